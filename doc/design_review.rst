@@ -1,0 +1,237 @@
+=======================================
+Rashtel-PXE tile encoder design review
+=======================================
+
+The first revision of the architecture was reviewed before any design work by three reviewers
+who had no part in it and got only the requirements and the architecture. Each looked for one kind of failure:
+ordinary operation, limits, errors and mode changes, and budgets. Every finding below comes with
+a concrete failing case, and its fix is part of Rashtel-PXE tile encoder specification.
+
+Each finding names the run of the top-level testbench that covers it. Where the flow or
+sign-off covers it, the report is named, and "first full pass" means that it has not run yet.
+Whether a run passes is recorded with the runs, not here.
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A detect pass in raster order and an encode pass by sub-block give different CRCs for any
+       tile that is not one flat colour, so the tile is resent at base without end. One CRC state
+       fed by interleaved bursts also takes in foreign beats.
+     - serious
+     - Every pass reads sub-block by sub-block in 4-beat bursts. Beats carry their pass kind and
+       the CRC keeps one state per kind.
+     - cases, workload
+   * - DR-2
+     - A one-plane refinement rewrites all 16 planes of every row and rebuilds the significance
+       map, 384 to 720 cycles against 48 for coding.
+     - serious
+     - The wavelet writes only the sign plane, the coded planes and a significance-above plane.
+     - workload
+   * - DR-3
+     - A tile changes between detection and its base pass. The commit owns no signature, sets
+       pending again, and the same packet is resent for a whole detect sweep.
+     - serious
+     - The commit writes the pass CRC as the signature.
+     - cases
+   * - DR-4
+     - During a full-screen change a slot reloads a tile from a scan read made before the tile was
+       picked, and the tile is encoded twice.
+     - moderate
+     - A dispatch is a compare-and-set on the entry.
+     - workload
+   * - DR-5
+     - A dispatch FIFO filled above the high watermark runs about 4 KB of refinement after the
+       credit falls below the low watermark.
+     - moderate
+     - Picks happen only when a pass can start at once.
+     - budget
+   * - DR-6
+     - Tile state is never initialized. From all-ones memories every entry reads in flight and no
+       tile is ever scheduled. A core reset during a refinement leaves its tile in flight.
+     - serious
+     - An initialization sweep after core reset, reused by a net reset and by refresh.
+     - reset_core
+   * - DR-7
+     - A core reset inside a packet leaves it open and the next packet is read as its payload. After
+       a net reset alone the first words out are the rest of a packet with no header.
+     - serious
+     - Packets end with a CRC word and a status word with ``stream_last``. The net side sends an
+       aborted close, and the packer drops its packet on a net reset.
+     - reset_core, reset_net, stalls
+   * - DR-8
+     - A core reset with two bursts outstanding leaves 13 beats owed, which shift every later
+       burst after the release.
+     - serious
+     - ``rst_core_n`` also resets the interconnect's AXI port. The testbench's memory model drops
+       its queue on a core reset.
+     - reset_core
+   * - DR-9
+     - Budgets on two consecutive network cycles are both lost. Pulses 24 ns apart load a mix of
+       two values (0x00FF then 0xFF00 loads as 0xFFFF). A reset of one side alone reloads an old
+       budget or makes a false event.
+     - moderate
+     - A pending register (newest wins, skips counted) and a held register stable through a
+       toggle pair. Both halves of the toggle pair are held in reset while either side is in
+       reset.
+     - budget, reset_net, reset_core
+   * - DR-10
+     - An SRAM clock advance of up to 0.3 ns spends half the 0.6 ns skew limit before OCV, and does
+       not remove the 1.05 ns SRAM input hold.
+     - moderate
+     - Advance capped at 0.15 ns, 0.45 ns for the tree, and delay cells at the SRAM inputs.
+     - clock tree report and sign-off clocks and slack at both corners, first full pass
+   * - DR-11
+     - The chip's drop from TopMetal2 adds to the block's, and feeding along every TopMetal1 strap
+       reads under 1%.
+     - moderate
+     - The 3% stays the block's own (one level). Sign-off feeds the grid only at the TopMetal2
+       crossings at 75.6 um pitch.
+     - sign-off IR drop, first full pass
+
+Lesser findings
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - Finding
+     - Fix or reason
+     - Covered by
+   * - The 7-cycle decision was not counted edge by edge.
+     - Counted from the last beat on the pins, CRC in one stage, one edge spare.
+     - decision
+   * - A fourth candidate slot served no rule, and stamps could wrap.
+     - Three slots. The scan clamps stamps older than half their range.
+     - cases
+   * - Display height in tiles could not describe 1,200 lines, and bursts could cross 4 KB.
+     - Height in lines, a multiple of 16. Base and stride are multiples of 64 bytes.
+     - geometry
+   * - ``COEFFS_PER_CYCLE`` = 32 does not divide a 48-coefficient word.
+     - Legal values are 8, 12, 16 and 24.
+     - none yet, only the default 16 is built
+   * - Each A1 change needed more than 30 gates.
+     - A0 has a live ``credit_empty`` bit and a kept cell for the text slot's low-watermark term.
+       The starved bit ignores the time before the first budget.
+     - budget, and the A1 equivalence proof, first full pass
+   * - A metal-only change adds no cells, so no antenna diode could be added.
+     - Every spare group holds an antenna diode.
+     - spare placement check, first full pass
+   * - A 40 um channel between the coefficient buffers failed global routing on this kit.
+     - The shared channel is at least 80 um.
+     - global routing of the first floorplan, first full pass
+   * - Estimates were low for the scheduler, the wavelet and the clock insertion.
+     - Raised to 3,500 cells, 7,500 cells and 2.6 ns.
+     - first synthesis and first clock tree
+   * - AXI error responses had no defined outcome.
+     - Status bit set, detect decision dropped, encode packet flagged, tile revisited.
+     - axi_error
+   * - The worst code length of a group of 16 coefficients was not derived.
+     - 33 bits, within the packer's 64-bit input.
+     - cases
+   * - Sign-off run time at this area was not estimated.
+     - None yet. It is measured at the first full run.
+     - first full pass
+
+Points found while deriving the specification
+=============================================
+
+These were found while the specification's sizes and reset rules were derived. They were not
+part of the independent review and have had no such review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - SP-1
+     - Nine short packets (6 words each) queue behind a low ``stream_ready``. The depth-8 end FIFO
+       overflows with 54 words in the data FIFO, and a ``stream_last`` is lost.
+     - serious
+     - The packer waits while the end FIFO is full, as it does for the data FIFO.
+     - stalls
+   * - SP-2
+     - A register request is raised while the core is in reset. If the core, on release, waits
+       for a fresh request edge, the handshake never ends.
+     - serious
+     - A request high at the core's release is served. A write may then take effect twice, which
+       no register's meaning depends on.
+     - reset_core
+   * - SP-3
+     - A short register-domain reset ends while the core still drives the acknowledge of the cut
+       request. A new request in the first cycle takes that acknowledge and reads stale data.
+     - serious
+     - After its own reset the register side treats the acknowledge as idle until it has seen it
+       low.
+     - reset_reg
+   * - SP-4
+     - A register-domain reset clears the held address and data while the core's synchronized
+       request is still high. The core writes a wrong value to a wrong address.
+     - moderate
+     - The held address, write flag and data have no reset.
+     - reset_reg
+   * - SP-5
+     - A net reset flushes a finished packet from the FIFO, and its commit lands after the
+       refresh sweep has written its tile. The tile stays marked sent and is never resent until
+       it changes.
+     - moderate
+     - The sweep writes each entry after every commit issued before the core saw the net reset.
+     - reset_net, refresh_race
+   * - SP-6
+     - The net side's request toggle returns to its reset value while the core's last-seen level
+       is 1, which makes a false budget event, or leaves the net side waiting for an acknowledge
+       that never comes. The fix of DR-9 as first written (each side loads its last-seen level
+       when its own reset ends) covers only the receiving side's own reset.
+     - moderate
+     - Both halves of the toggle pair are held in reset while either side is in reset, through
+       reset synchronizers that assert at once in each domain.
+     - budget, reset_net
+   * - SP-7
+     - The 7-cycle decision is uncontended only. Writes granted ahead of the decision delay its
+       SRAM write, and the measured decision time can exceed 7 under load.
+     - moderate
+     - None yet. The claim of a dispatch, the scan's clamp and a commit each go before a
+       decision, so under load a decision can pass the spare edge. The decision run measures
+       the figure with encode traffic.
+     - decision
+   * - SP-8
+     - A budget event and a packet word in one core cycle have no defined credit.
+     - minor
+     - The word is charged to the new budget.
+     - budget
+   * - SP-9
+     - A run of planes in which every coefficient becomes significant carries 33 bits a group,
+       more than the packer's word a cycle, so such planes take about 50 cycles.
+     - minor
+     - None. Such a plane needs every coefficient of a sub-block to become significant at the
+       same plane. The 48-cycle target is judged on the workload.
+     - workload
+   * - SP-10
+     - The pacer sends a budget in the first network cycle after ``rst_net_n`` rises, while the
+       domain is still in reset, and the budget is lost.
+     - minor
+     - None in the block, which has no ready on this input. The pacer gives its first budget
+       after the domain leaves reset, as Rashtel-PXE tile encoder integration notes state.
+     - reset_net
+   * - SP-11
+     - With one plane per refinement, a sub-block needs 72 buffer writes (sign, slot 12 and the
+       plane, rows 0 to 7 written in halves) against 64 fetch beats and 48 coding cycles, so
+       sustained refinement runs at 72 cycles a sub-block.
+     - moderate
+     - None yet. The coder still takes 48 cycles within a plane, which is the measured figure.
+       Two planes per refinement run at 96 cycles for two planes.
+     - workload

@@ -1,0 +1,125 @@
+==========================================
+Rashtel-PXE tile encoder integration notes
+==========================================
+
+``pxe_encoder`` is a hard block with eight SRAM macros, placed twice on the host chip, once per
+display head. The outline is a 3:2 rectangle of about 2,150 x 1,435 um, fixed from the first
+synthesis. The AXI4 port is on the west edge, the budget input and coded stream on the east
+edge, and the register port, resets and scan on the south edge. The LEF view gives the exact
+pin positions.
+
+These notes list what the chip must give the block. Ports and registers are specified in
+Rashtel-PXE tile encoder interface.
+
+Clocks
+======
+
+* ``clk_core`` (118 MHz) enters at the southwest corner, beside the DRAM controller, from the
+  chip's clock generator. The block's tree takes it from the corner pin to every core-clock sink
+  with at most 2.7 ns of insertion delay and 0.6 ns of skew. The chip balances its own tree to
+  the pin. The block's Liberty view carries the port timing with the insertion delay included.
+* ``clk_net`` (125 MHz) enters on the east edge and ``clk_reg`` (50 MHz) on the south edge.
+* The three clocks are asynchronous to each other and need no phase relation.
+* The port budgets are relative to each interface's own clock at the block's pin: 3.4 ns in and
+  out for AXI4, 4.2 ns in for the budget, 3.6 ns in and out for the stream and 10 ns for the
+  register port.
+* In shift mode all three clocks run at 25 MHz.
+
+Resets
+======
+
+* ``rst_core_n`` must also be the reset of the interconnect's AXI port that this block masters
+  (Rashtel-PXE tile encoder design review, DR-8). Both ends of the link are then reset together,
+  so no beats are owed after a core reset. The port's reset must be asserted with
+  ``rst_core_n`` and released no later than the block's first read. The block issues no read for
+  512 core cycles after its own release, because the initialization sweep runs first.
+* ``rst_net_n`` should be shared with the stream sink and the pacer. The sink must drop a packet
+  cut by a network reset, because the block cannot close it. The pacer's first budget must be
+  sampled no earlier than the third rising edge of ``clk_net`` after ``rst_net_n`` rises, since
+  earlier pulses are ignored.
+* Each reset may be asserted alone, at any time. The interface specification gives the outcome
+  at every port.
+
+AXI4 read port
+==============
+
+* The block masters a read-only AXI4 port on ``clk_core`` with 128-bit data and one ID. Every
+  burst is 4 beats of 16 bytes, INCR, aligned to 64 bytes.
+* Beats must return in order. ``m_axi_rlast`` must be high on every fourth beat.
+* ``m_axi_rready`` is high whenever the core is out of reset, so the interconnect never sees
+  back-pressure inside a burst.
+* Detection runs at one beat a cycle, 1.89 GB/s, during a detect sweep. At most 16 bursts are
+  outstanding, so the full rate needs a read latency of at most 64 core cycles (542 ns) from the
+  address handshake to the first beat. A longer latency slows detection in proportion and
+  breaks nothing.
+* Frame base and line stride are multiples of 64 bytes, so no burst crosses a 4 KB boundary.
+
+Budget and stream
+=================
+
+* The pacer sends one-cycle ``budget_valid`` pulses on ``clk_net`` with the 16-bit byte budget of
+  each interval. Close pulses are merged, the newest winning.
+* The stream sink takes 32-bit words with ``stream_valid`` and ``stream_ready``. A core reset can
+  withdraw a word that was offered and not taken. The sink must treat such a word as never sent,
+  and must accept an aborted close (0x5002_0000 with ``stream_last``) at any packet boundary.
+* The sink drops a refinement whose CRC word does not match the base it holds. The packet format
+  is given in Rashtel-PXE tile encoder specification, section Packet.
+
+Power grid
+==========
+
+* The block's supply pins are its vertical TopMetal1 straps (VDD and VSS). The grid below them
+  uses Metal1 rails and Metal5 straps.
+* The chip feeds the block from horizontal TopMetal2 straps at 75.6 um pitch (the kit's stock
+  pitch), with TopVia2 at every crossing of a TopMetal1 strap. These crossings are the feed
+  points, and the block's sign-off IR drop is computed with the grid fed only there.
+* The block keeps its static IR drop within 3% on each rail, measured from these feed points.
+  The chip's drop down to the TopMetal2 straps adds to it and is the chip's to budget.
+* A coarser TopMetal2 pitch, or straps that leave out part of the block, void the block's IR
+  figure.
+* Power at the workload is reported by the block's sign-off. The figure is not yet available.
+
+Layers and fill
+===============
+
+* The block routes signals on Metal1 to Metal5 and uses TopMetal1 for its supply straps.
+  TopMetal2 carries nothing of the block and belongs to the chip.
+* The block's GDS carries the kit's Activ and GatPoly fill. Metal fill over the block is the
+  chip's.
+
+Test
+====
+
+* The chip's test controller drives ``scan_en``, ``test_mode`` and the sixteen chains. Chains 0
+  to 13 are clocked by ``clk_core``, chain 14 by ``clk_net`` and chain 15 by ``clk_reg``.
+* In shift mode ``test_mode`` bypasses the reset synchronizers, so the reset pins act at once.
+* In functional mode ``scan_en`` and ``test_mode`` must be held low.
+
+Revisions
+=========
+
+A1 is a metal-only respin of A0. It adds the starved-link rule and the budget-starved status
+bit, and keeps every layer through Cont. A1 reads the same ID as A0, because its netlist must
+equal the A0 RTL with only the two changes. Firmware cannot tell the revisions apart by
+register.
+
+What the chip must give
+=======================
+
+==============================  ===========================================================
+Item                            Requirement
+==============================  ===========================================================
+core clock                      118 MHz at the southwest corner pin
+network and register clocks     125 MHz on the east edge, 50 MHz on the south edge
+AXI port reset                  the interconnect's port reset on ``rst_core_n``
+memory latency                  at most 64 core cycles for full detection rate
+read order                      in order, one ID, ``m_axi_rlast`` on every fourth beat
+stream sink                     drops withdrawn words and packets cut by a network reset
+pacer                           first budget no earlier than the third ``clk_net`` edge
+                                after ``rst_net_n`` rises
+supply                          TopMetal2 straps at 75.6 um pitch with TopVia2 at every
+                                crossing of the block's TopMetal1 straps
+IR drop above the block         the chip's own, in addition to the block's 3%
+layers                          TopMetal2 over the block, metal fill
+scan                            ``scan_en`` and ``test_mode`` low in functional mode
+==============================  ===========================================================

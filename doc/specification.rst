@@ -1,0 +1,762 @@
+=========================================
+Rashtel-PXE tile encoder specification
+=========================================
+
+The tile encoder reads one display head's frame buffer over AXI4 as 32x32 tiles and finds
+the tiles that changed since they were last sent. Each changed tile goes out as a bit-plane
+coded packet at a base plane. Spare link budget then refines sent tiles plane by plane until
+they are lossless. The host chip carries two of these encoders, one per display head.
+
+The block is one flat level, ``pxe_encoder``, in IHP SG13G2 at 118 MHz. It holds eight SRAM
+macros and about 31,000 standard cells. We keep it flat because a design of this size places,
+routes and times in minutes, so flat timing is the sign-off timing and no budget is split
+between levels. A0 is the first tape-out and A1 is a metal-only respin of A0.
+
+The ports and registers are specified in Rashtel-PXE tile encoder interface. The findings of
+the design review and their fixes are listed in Rashtel-PXE tile encoder design review.
+
+
+Block diagram
+=============
+
+::
+
+    AXI R -> fetch -+-> crc32 ------------+
+                    +-> classify ---------+-> change_detect -> tile_state <-> scheduler <-> governor
+                    |                                                                          ^
+                    |                                                   budget -> budget_sync -+
+                    |
+                    +-> colour_transform -> wavelet -> coef_buffer -> plane_coder
+                                                                           |
+                           stream <- stream_out <- out_fifo <- bit_packer <-+
+
+    reg_port -> csr
+
+The scheduler hands each pick to the fetch unit as a pass descriptor, and the packer commits
+each finished pass back to the tile state. Everything left of ``out_fifo`` runs on
+``clk_core``. The FIFO's read side, the stream port and the net side of ``budget_sync`` run on
+``clk_net``. The register port's front end runs on ``clk_reg``.
+
+
+Clocks, resets and modes
+========================
+
+============  ========  ===================  ==========  =========  ======================================
+Clock         Port      Entry                Frequency   Period     Contents
+============  ========  ===================  ==========  =========  ======================================
+core          clk_core  southwest corner     118 MHz     8.474 ns   all logic but the two rows below
+network       clk_net   east edge            125 MHz     8.000 ns   FIFO read side, stream, budget capture
+register      clk_reg   south edge           50 MHz      20.000 ns  register port front end
+============  ========  ===================  ==========  =========  ======================================
+
+* The three clocks are mutually asynchronous.
+* Setup uncertainty is 3% of each period (0.255, 0.240 and 0.600 ns). Hold uncertainty is
+  0.05 ns.
+* Each domain has its own active-low reset (``rst_core_n``, ``rst_net_n``, ``rst_reg_n``). It is
+  asserted asynchronously and released through a two-flop reset synchronizer in its own domain.
+  In test mode the synchronizer is bypassed and the pin drives the reset.
+* ``rst_core_n`` is also the reset of the interconnect's AXI port that this block masters,
+  because AXI4 resets both ends of a link together.
+* The functional mode ``func`` has ``scan_en`` = 0 and ``test_mode`` = 0. The shift mode has
+  both at 1 and all three clock pins at 25 MHz (40 ns).
+* Both modes are timed at the slow corner (1.08 V, 125 C) and at the fast corner, with 5% OCV.
+* The core clock tree must reach every core-clock sink, SRAM clock pins included, with at most
+  2.7 ns of insertion delay and 0.6 ns of skew.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a 3:2 rectangle, wider than tall, at 53% starting utilization. Utilization
+is counted as synthesized standard-cell area plus macro area over the core area, which is
+how the floorplan tool and the sign-off figure count it. The outline is set from the first
+synthesis and frozen at RTL freeze.
+
+================================  =====  ==================  ===========
+Macro                             Count  Size (um)           Area (um2)
+================================  =====  ==================  ===========
+RM_IHPSG13_1P_512x64_c2_bm_bist   5      784.48 x 191.34     750,512
+RM_IHPSG13_1P_256x48_c2_bm_bist   2      596.48 x 118.78     141,700
+RM_IHPSG13_2P_256x32_c2_bm_bist   1      702.83 x 136.97     96,267
+Total                             8                          988,478
+================================  =====  ==================  ===========
+
+With the planning estimate of 650,000 um2 of cells, the core area is
+(650,000 + 988,478) / 0.53 = 3.09 mm2. A 3:2 rectangle of that area has a height of
+sqrt(3.09 mm2 / 1.5) = 1,436 um and a width of 2,153 um, so the core is about
+2,150 x 1,435 um. The cells then fill 31% of the 2.10 mm2 that lies outside the macros.
+The remaining room carries the macro channels, the packer's lower local density and the
+spare cells.
+
+Macros and bands
+----------------
+
+* Every macro has its pins on one long edge, on Metal2. Macros sit along the north and south
+  edges with their pin edges facing the logic in the middle band. Neighbouring macros are at
+  least 40 um apart.
+* Two state banks are placed on the north edge (R0, pins south) and two on the south edge
+  (MX, pins north). Two banks side by side take 2 x 784.48 + 40 = 1,609 um of the 2,150 um
+  edge. On the south edge they are pushed east, so the southwest corner stays clear for the
+  clock entry, the register port, the resets and scan.
+* The fifth bank is placed in the middle band beside the scheduler.
+* The two coefficient buffers face each other across a shared channel of at least 80 um in
+  the centre. The transform enters the channel from the west and the coder leaves it to the
+  east. A 40 um channel failed global routing on this kit.
+* The output FIFO is placed at the east edge beside the stream pins.
+* The middle band runs west to east with the data: fetch, CRC and classifier at the AXI pins,
+  then transform, the coefficient channel, coder, packer and governor, and the FIFO's read side
+  at the east edge. Change detection and the state pipeline sit between the CRC and the banks.
+* Placement density is set so that logic clusters by unit instead of spreading over the core.
+
+Pins
+----
+
+=======  ======  ========================================================================
+Edge     Pins    Contents
+=======  ======  ========================================================================
+west     187     AXI4 read master
+east     53      ``clk_net``, budget input (17), coded stream (35)
+south    114     ``clk_core`` at the west end, ``clk_reg``, register port (75), three
+                 resets, scan (34)
+=======  ======  ========================================================================
+
+The 187 AXI pins on the 1,435 um west edge leave an average pitch of 7.7 um.
+
+Spare cells
+-----------
+
+A spare group of one ``sg13g2_sdfrbp_1``, one mux2, one nand2, one nor2, one inverter, one
+antenna diode and a tie-high and a tie-low cell is 127 um2. The 60 um reach sets their
+number. On a square grid of pitch p the farthest site lies p / sqrt(2) from a group, so
+p must not exceed 84 um. Over the 2.10 mm2 outside the macros this gives about 300 groups and
+38,000 um2, 5.8% of the planned cell area, above the 3% floor. Spare flops are on the core
+clock tree and on the scan chains.
+
+
+Clock tree and power grid
+=========================
+
+* The core clock enters at the southwest corner, but most of its loads (banks, coder, packer)
+  are far from it. A buffered trunk with a double-width rule runs on Metal4 and Metal5 from the
+  corner to the centroid of the core-clock sinks, and the tree builder works below its taps.
+* Counting buffer stages gives about 2.6 ns of insertion against the 2.7 ns limit. It is
+  measured at the first clock tree, and the trunk or the floorplan is changed if it exceeds
+  2.5 ns.
+* Of the 0.6 ns skew limit, 0.45 ns is given to the tree. SRAM clock pins may run at most
+  0.15 ns ahead of their registers.
+* The grid uses Metal1 rails, Metal5 straps and TopMetal1 straps. The block's supply pins are
+  the vertical TopMetal1 straps, which the chip feeds from its horizontal TopMetal2 straps.
+* The SRAMs have vertical Metal4 supply pins. Most of their VDD stripes stop 38.8 um short of
+  the pin edge, so the Metal5 straps over each macro are placed for that macro.
+* Static IR drop must stay within 3% on each rail at the workload's power, measured from the
+  block's pins. The block is the only level of this project, so the 3% is its own. Sign-off
+  feeds the grid only at the crossings of the chip's TopMetal2 straps (75.6 um pitch).
+* Signals route on Metal1 to Metal5. TopMetal2 carries nothing of the block.
+* The GDS carries the kit's Activ and GatPoly fill. Metal fill is left to the chip.
+
+
+Units
+=====
+
+======================================  ==================================================================  ===============
+Unit                                    Job                                                                 Cells (estimate)
+======================================  ==================================================================  ===============
+pxe_fetch                               tile addresses, AXI4 read bursts, registered beat copies            2,200
+pxe_crc32                               CRC-32 at 128 bits a cycle, one state per pass kind                 2,000
+pxe_classify                            colour count and edge count, text or picture                        3,500
+pxe_change_detect                       early state lookup, signature compare, state write                  800
+pxe_tile_state                          five bank wrappers, arbitration, forwarding, initialization sweep   2,700
+pxe_scheduler                           scan of the banks, candidates for three slots                       3,500
+pxe_governor                            byte credit, watermarks, slot pick                                  1,200
+pxe_colour_transform                    YCoCg-R at four pixels a cycle                                      600
+pxe_wavelet                             two-level reversible 5/3 lifting, bit-plane writes                  7,500
+pxe_coef_buffer                         ping-pong control of the two 256x48 buffers                         600
+pxe_plane_coder                         significance, sign and refinement bits with run-length coding       5,000
+pxe_bit_packer                          32-bit packing, header, CRC word and status word                    2,000
+pxe_out_fifo, pxe_stream_out            dual-clock FIFO around the 2P macro, stream port                    700
+pxe_budget_sync, pxe_reg_port, pxe_csr  crossings and control registers                                     1,500
+wrappers                                clock gates, synchronizers, reset synchronizers, SRAM wrappers      200
+======================================  ==================================================================  ===============
+
+The total is about 34,000 logic cells before scan, clock tree, repair and spare cells,
+against the customer's 31,000. The first synthesis gives the real count.
+
+``COEFFS_PER_CYCLE`` sets the coder's lanes and the packer's input width. A buffer word holds
+48 coefficients, so its legal values are the divisors of 48 between 8 and 32, namely 8, 12,
+16 and 24. The default is 16, the smallest value that meets the 48-cycle plane.
+
+
+Passes over the AXI port
+========================
+
+A pixel is a 32-bit word with blue in bits [7:0], green in [15:8] and red in [23:16]. Bits
+[31:24] are ignored. One 128-bit beat carries four pixels, with pixel 0 (the leftmost) in bits
+[31:0].
+
+Every pass reads a tile sub-block by sub-block. Sub-block k covers the 16x16 pixels at x
+offset 16 (k & 1) and y offset 16 (k >> 1), in the order 0, 1, 2, 3. Each sub-block row is one
+4-beat INCR burst, so a full tile is 64 bursts and 256 beats. The burst for sub-block k, row r
+of the tile at (tile_row, tile_col) starts at::
+
+    frame_base + (32 tile_row + 16 (k >> 1) + r) * stride + (32 tile_col + 16 (k & 1)) * 4
+
+* A detect pass sweeps the tiles in raster order, one beat a cycle, and repeats while
+  ``CONTROL.enable`` is set and no initialization sweep runs. Its beats go to the CRC and the
+  classifier, which never stall.
+* An encode pass re-reads one dispatched tile for the transform. Its beats also go through the
+  CRC, so a detect pass and an encode pass over the same pixels give the same signature.
+* Every beat carries a tag of its pass kind. The CRC keeps one running state per kind and the
+  classifier ignores encode beats, so the two kinds of burst can interleave beat by beat. The
+  fetch unit keeps a FIFO of issued bursts in issue order (kind and position), with at most
+  16 bursts outstanding. AXI returns the beats in order on one ID.
+* The fetch unit issues an encode burst only when the transform's 16-beat input FIFO has room
+  for all its beats. ``m_axi_rready`` is therefore high whenever the core is out of reset and
+  never falls inside a burst (Circuit Design, Design Example [Cache], Implementation Notes,
+  section Data In FIFO). Encode bursts go first and detect bursts take the remaining beats.
+* The display of 1920x1200 pixels is 60 x 38 = 2,280 tiles. Width is set in tiles (1 to 60)
+  and height in lines (a multiple of 16, from 16 to 1,200). When the height is an odd
+  multiple of 16 the bottom tile row is a half tile with sub-blocks 0 and 1 only (32 bursts,
+  128 beats). Frame base and line stride are multiples of 64 bytes, so no burst crosses a
+  4 KB boundary.
+* An error response (any nonzero ``m_axi_rresp``) does not stop a pass. A detect pass with
+  an error makes no decision. An encode pass with an error runs to its end, its packet
+  carries the error flag, and the tile keeps its state and is visited again.
+
+Signature
+---------
+
+The signature of a tile is the CRC-32 of IEEE 802.3 (reflected, polynomial 0xEDB88320,
+initial value and final XOR 0xFFFFFFFF) over its pixels in pass order. Each pixel gives three
+bytes, blue first, then green and red. This equals ``zlib.crc32`` over the 3-byte-per-pixel
+stream. The CRC unit takes 12 bytes a cycle.
+
+Classifier
+----------
+
+Over a tile's detect beats the classifier counts distinct 24-bit colours (saturating at 16)
+and edges. An edge is a pair of horizontally adjacent pixels in one sub-block row whose colours
+differ, so a tile has at most 960. A tile is text when its colour count is at most
+``CLASS.max_colours`` and its edge count is at least ``CLASS.min_edges``, and picture otherwise.
+
+
+Tile state
+==========
+
+Each tile has one 64-bit entry. Unused bits read zero.
+
+========  ==========  ===========================================================
+Bits      Field       Meaning
+========  ==========  ===========================================================
+[31:0]    signature   CRC-32 of the pixels last sent or detected
+[32]      class       1 = text, 0 = picture
+[36:33]   next_plane  next magnitude plane to send, 15 = lossless
+[52:37]   stamp       budget interval count when the tile was last sent
+[53]      sent        a base has been sent
+[54]      pending     the tile needs a base pass
+[55]      in_flight   an encode pass of the tile is running
+[63:56]   (zero)
+========  ==========  ===========================================================
+
+The bank of tile t is t[11:9] and its address is t[8:0]. Five banks of 512 give 2,560
+entries, of which at most 2,280 are used. The banks themselves hold the work to do. A changed
+tile is only marked pending, so a full-screen change never stalls detection.
+
+Initialization sweep
+--------------------
+
+After ``rst_core_n`` is released the sweep writes all 2,560 entries in 512 cycles, banks in
+parallel, as pending, not sent, not in flight, with every other field zero. Every tile
+therefore goes out at base. Detection and the scan wait for the sweep
+(``STATUS.init_busy``). A net reset and ``CONTROL.refresh`` start the same sweep, because
+the receiver has lost its tiles or must get them all again.
+
+Clients
+-------
+
+Four clients share the banks: the initialization sweep, change detection, the encode pass's
+dispatch and commit, and the scheduler's scan. The state pipeline grants one access a cycle,
+and a scan access reads all five banks at one address. The sweep goes first. Writes whose check
+is already done (the dispatch's claim of ``in_flight`` and the scan's clamp) come next, because
+their check has seen every earlier write. Commits, change detection, lookups, dispatch reads and
+scan reads follow in that order. Bit-masked writes change only the fields that a client owns.
+
+=================  =========================  ====================================================
+Client             Access                     Fields written
+=================  =========================  ====================================================
+sweep              write                      whole entry
+change detection   read at first beat, write  pending = 1 and class, when the signature differs
+dispatch           read, then write           in_flight = 1, as one compare-and-set
+commit             write                      see below
+scan               read, sometimes write      stamp (clamp of old stamps)
+=================  =========================  ====================================================
+
+State pipeline and forwarding
+-----------------------------
+
+Each bank has its own address, data, mask and read registers at its pins. The pipeline allows
+one registered transport cycle each way, so a bank can sit on either long edge. An access is
+granted at edge G, its address and data reach the bank's pin registers at G+1, the SRAM
+access is at G+2, the read register at the pin loads at G+3 and the client has the entry at
+G+4.
+
+The lookup, decision and update must appear single-cycle to every client, as the tag lookup
+of a cache does (Circuit Design, Design Example [Cache], Implementation Notes, section
+Overview). A write granted before a read reaches the SRAM first, because each bank's pipeline
+is in order. Writes granted after a read are forwarded into it:
+
+* When a write is granted, it is compared by tile with every read granted before it and not
+  yet consumed (stages G+1 to G+4) and with every held entry. A match takes the write's masked
+  fields.
+* Change detection issues its lookup at the tile's first beat and holds the entry in a
+  register that takes every later write to the same tile until the decision.
+* The dispatch's check and its write of ``in_flight`` act as one step against every other
+  write to the tile.
+
+Change decision
+---------------
+
+At the end of a detect pass with no AXI error, a signature that differs from the stored one
+writes pending = 1 and the new class. An equal signature writes nothing. The decision takes at
+most 7 core cycles from the cycle in which the tile's last beat is on the pins to the SRAM
+write edge, uncontended.
+
+=====  ==================================================================
+Edge   Register loaded
+=====  ==================================================================
+1      AXI R pin register (``pin_beat_last``)
+2      CRC state, signature final (``det_crc_valid``)
+3      compare result against the held entry, class result (``class_valid``)
+4      arbiter grant
+5      bank pin registers (address, data, mask)
+6      SRAM write
+7      spare
+=====  ==================================================================
+
+Dispatch and commit
+-------------------
+
+A dispatch reads the entry with forwarding and sets ``in_flight`` only if the tile is not in
+flight, lies inside the display, and is either pending (base pass) or sent, not pending, not
+lossless and still at the plane that the scheduler saw (refinement). Otherwise the pick is
+dropped. A candidate can be a whole scan sweep old, and this check keeps it from being
+encoded twice.
+
+At the end of an encode pass the packer commits the result with one masked write.
+
+==========================  ======================================================================
+Pass outcome                Fields written
+==========================  ======================================================================
+aborted                     in_flight = 0, pending = 1
+AXI error                   in_flight = 0
+base                        signature = pass CRC, in_flight = 0, pending = 0, sent = 1,
+                            next_plane = base_plane - 1 (15 when base_plane is 0), stamp = interval
+refinement, CRC unchanged   signature = pass CRC, in_flight = 0,
+                            next_plane = last_plane - 1 (15 when last_plane is 0), stamp = interval
+refinement, CRC changed     signature = pass CRC, in_flight = 0, pending = 1
+==========================  ======================================================================
+
+A refinement's CRC is unchanged when it equals the signature captured at dispatch.
+
+The base commit clears pending because the receiver holds exactly the pixels that the
+packet's CRC word names. A refinement of pixels that changed since dispatch is dropped by the
+receiver, and the tile goes back to base.
+
+The pass descriptor FIFO (depth 2) between the fetch unit and the transform decouples the
+state pipeline from the stages behind it.
+
+
+Scheduler and governor
+======================
+
+Scan and slots
+--------------
+
+The scheduler reads all five banks at one address a cycle whenever the banks are free, so a
+sweep of addresses 0 to 511 takes about 512 cycles. Each bank keeps its own best candidate for
+three slots, and the candidates are merged into the slot registers at the end of a sweep.
+
+=======  ===============================================================
+Slot     Entry
+=======  ===============================================================
+base     pending, not in flight
+text     sent, not pending, not in flight, class text, not lossless
+picture  the same with class picture
+=======  ===============================================================
+
+* Entries of tiles outside the display are ignored.
+* Age is the interval count minus the stamp, modulo 2^16. The oldest tile wins a slot, a tie
+  among refinements goes to the lower ``next_plane``, and then to the lower tile index.
+* When the scan reads an age of 2^15 or more it writes stamp = interval - 2^15, so ages never
+  wrap.
+* A slot register holds valid, tile, ``next_plane`` and age. A pick consumes it until the
+  next merge.
+
+Governor
+--------
+
+The governor holds a 16-bit byte credit and a 16-bit interval count, both zero after reset.
+Each budget event from the pacer loads the credit with the budget and advances the interval
+count. Each 32-bit word that the packer writes into the output FIFO takes 4 bytes from the
+credit, which saturates at zero. A word written in the cycle of a budget event is charged to
+the new budget.
+
+A pick is made only when the fetch unit can start the next encode pass at once and
+``CONTROL.enable`` is set. Eligibility therefore holds at the start of every pass, and no
+refinement waits in a queue while the credit falls.
+
+========================  ====================================
+Credit                    Eligible slots (A0)
+========================  ====================================
+at or above high mark     base, text, picture
+from low to high mark     base, text
+below low mark            base
+========================  ====================================
+
+The priority is base, then text, then picture. A refinement pass codes the planes from
+``next_plane`` down through ``CODING.refine_planes`` planes (stopping at plane 0). A base pass
+codes planes 10 down to ``CODING.base_plane``.
+
+The loop is one cycle. It runs from the credit register, through the charge of the emitted
+word, the compare with both watermarks, the eligibility of each slot and the pick, back into
+the credit and slot registers. It compares only registered values. The low-watermark term of
+the text slot's eligibility is one instantiated kit cell, kept through synthesis, so the A1
+change rewires one input.
+
+
+Transform
+=========
+
+* YCoCg-R per pixel: Co = R - B, t = B + (Co >>> 1), Cg = G - t, Y = t + (Cg >>> 1), with
+  arithmetic shifts. Y is 8 bits unsigned, Co and Cg are 9 bits signed. The components are
+  numbered Y = 0, Co = 1, Cg = 2.
+* Each component of each 16x16 sub-block runs two levels of the reversible 5/3 lifting alone.
+  Level 1 transforms every row, then every column. Level 2 does the same on the top-left 8x8.
+  The result uses the Mallat layout.
+* One lifting step on N samples (N = 16 or 8) is
+
+  ::
+
+      d[k] = x[2k+1] - ((x[2k] + x[2k+2]) >>> 1)       with x[N] = x[N-2]
+      s[k] = x[2k] + ((d[k-1] + d[k] + 2) >>> 2)       with d[-1] = d[0]
+
+  and gives s[0..N/2-1] followed by d[0..N/2-1]. The symmetric extension stays inside the
+  sub-block, so each sub-block inverts on its own.
+
+Magnitude bound
+---------------
+
+The linear part of the lifting has, in one dimension, L1 gains of 1.5 for the level-1 low band
+and 2 for the level-1 high band. The level-2 bands have gains of at most 1.625 (low) and 2.5
+(high), and the symmetric extension at the sub-block edges gives no larger gain. The largest two-dimensional
+gain is therefore 2.5 x 2.5 = 6.25, at the level-2 bands, and a component of magnitude 255
+(Co and Cg span -255 to 255) gives 6.25 x 255 = 1,594. An input of magnitude 255 whose signs
+follow the filter reaches this value up to rounding.
+
+Each rounding moves a value by at most 1/2 from the linear result. With inputs off by E, a
+lifting step is off by at most 2E + 3/4, so the four passes leave at most 0.75, 2.25, 5.25 and
+11.25. A coefficient is therefore at most 1,593.75 + 11.25 = 1,605 in magnitude, below
+2^11 = 2,048. One sign plane and 11 magnitude planes (10 down to 0) hold every coefficient,
+with 442 to spare.
+
+Coefficient buffer
+------------------
+
+A buffer word holds one bit-plane of one coefficient row: 16 columns by 3 components, with
+column c of component m in bit 16 m + c. The word address is 16 row + slot.
+
+========  ===========================================================================
+Slot      Contents
+========  ===========================================================================
+0 to 10   magnitude plane p (bit p of abs(c))
+11        sign (1 = negative)
+12        significant above the pass's first plane (abs(c) >> (first_plane + 1) != 0)
+13 to 15  unused
+========  ===========================================================================
+
+Sub-block k uses buffer k & 1. The wavelet writes only the sign slot, the coded planes and
+slot 12, as whole or half rows under the bit mask, as soon as that half is final. Only the 8x8
+low band is held in registers for the second level.
+
+
+Code
+====
+
+The payload of a packet is a sequence of groups, each the 16 coefficients of one row of one
+component. The loops run, from the outermost:
+
+#. each sub-block present (0 to 3, or 0 and 1 for a half tile),
+#. each plane p from the first plane down to the last,
+#. each row from 0 to 15,
+#. each component in the order Y, Co, Cg.
+
+Each coefficient starts the pass with its significance S from slot 12. At plane p a group whose
+coefficients all have S = 0 and bit p = 0 gives a single 0. Any other group gives a 1 and then,
+for each column from 0 to 15, bit p. A coefficient with S = 0 whose bit p is 1 is followed by its
+sign (1 = negative) and becomes significant for the rest of the pass. A group is at most
+1 + 16 + 16 = 33 bits.
+
+Bits are packed MSB first, so the first payload bit is bit 31 of the first payload word. The
+payload is padded with zeros to a word boundary once, at its end. A group's flag is emitted just
+before the bits of its first coefficient, so the stream does not depend on ``COEFFS_PER_CYCLE``.
+
+Coding rate
+-----------
+
+A sub-block plane holds 16 x 16 x 3 = 768 coefficients, 48 groups. At 16 coefficients a cycle
+the coder takes 48 cycles a plane, one group a cycle. The time of a sub-block in a pass is the
+largest of its 64 fetch beats, its buffer writes and 48 cycles per coded plane.
+
+Each written slot costs 24 buffer writes a sub-block, one for each of rows 8 to 15 and two for
+each of rows 0 to 7, whose halves become final at different levels. A pass writes the sign
+slot, slot 12 and its coded planes.
+
+====================  =======  ==============  ==========  ==============
+Pass                  Fetch    Buffer writes   Coding      Sub-block time
+====================  =======  ==============  ==========  ==============
+base, planes 10 to 6  64       7 x 24 = 168    5 x 48      240
+refinement, 1 plane   64       3 x 24 = 72     48          72
+refinement, 2 planes  64       4 x 24 = 96     2 x 48      96
+====================  =======  ==============  ==========  ==============
+
+A one-plane refinement is therefore bound by its buffer writes at 72 cycles a sub-block, and
+the coder idles for 24 of them. The coder still takes 48 cycles within each plane, which is
+what ``PERF_PLANE_CYCLES`` measures.
+
+The coder hands the packer at most 64 bits a cycle. At 16 lanes a cycle carries at most one
+group (33 bits). At 24 lanes it carries one and a half groups, at most 1 + 32 + 1 + 16 = 50 bits.
+The packer emits one word a cycle. A plane in which every coefficient becomes significant
+carries 48 x 33 = 1,584 bits, 49.5 words, so a run of such planes is limited by the packer to
+about 50 cycles each. Such a plane needs every coefficient of a sub-block to become significant
+at the same plane. The 48-cycle target is judged on the workload run.
+
+Packet
+======
+
+Each tile pass is one packet. The receiver applies a base when its status is clean. It applies a
+refinement only when the status is clean, its CRC word equals that of the base it holds for the
+tile and its planes follow on. It drops anything else.
+
+=========  ============================================================================
+Word       Contents
+=========  ============================================================================
+header     [31:28] 0xA, [27] 0, [26] half tile, [25] class, [24] kind (0 base,
+           1 refinement), [23:20] first plane, [19:16] last plane, [15:12] 0, [11:0] tile
+payload    N words, N >= 0
+CRC        CRC-32 of the tile's pixels as read by this pass
+status     [31:28] 0x5, [27:18] 0, [17] aborted, [16] AXI error, [15:0] N.
+           ``stream_last`` is set on this word only.
+=========  ============================================================================
+
+An aborted close is the single word 0x5002_0000 (aborted, N = 0) with ``stream_last``. The
+net side sends it after a core reset cut a packet that had started on the port.
+
+A full-tile base pass from plane 10 to plane 0 is at most 4 x 11 x 48 x 33 = 69,696 bits,
+2,178 words, within the 16-bit count. The smallest payload is one bit per group, 48 bits per
+sub-block plane, so a packet is never shorter than 6 words.
+
+
+Output FIFO and stream
+======================
+
+* The 256x32 two-port SRAM is written on ``clk_core`` by the packer (port A) and read on
+  ``clk_net`` (port B). Gray-coded 9-bit pointers cross through two-flop synchronizers each
+  way.
+* A flop FIFO of depth 8 carries the address of each packet's status word from the core to the
+  net side, where it is qualified by the synchronized write pointer. ``stream_last`` is set when
+  the read address equals the address at its head.
+* The packer waits while the FIFO or the end FIFO is full. Eight packets of 6 words fill the
+  end FIFO with only 48 words in the data FIFO.
+* ``stream_valid``, ``stream_data`` and ``stream_last`` leave registers and are stable while
+  ``stream_valid`` is high and ``stream_ready`` low.
+* The core writes at most one word a cycle (472 MB/s) and the net side can read one a cycle
+  (500 MB/s), so the FIFO fills only while ``stream_ready`` is held low.
+
+
+Crossings
+=========
+
+===================  ==========================================================================
+Crossing             Scheme
+===================  ==========================================================================
+output FIFO          Gray 9-bit pointers through two-flop synchronizers, data in the 2P macro,
+                     depth-8 flop FIFO of packet ends
+budget               net-side pending register (newest budget wins, skipped intervals counted,
+                     saturating at 255) and a held register that stays stable through a request
+                     and acknowledge toggle pair into ``clk_core``
+register port        four-phase request and acknowledge between ``clk_reg`` and ``clk_core``,
+                     address, write flag and data held by the register side
+resets               carried to other domains only as the reset rules below describe
+===================  ==========================================================================
+
+
+Reset rules
+===========
+
+No port accepts a transfer while the logic behind it is in reset. ``m_axi_rready`` and
+``m_axi_arvalid`` are low while the core is in reset. ``stream_valid`` is low while either side
+of the FIFO is in reset. ``reg_ack`` is low while the core is in reset.
+
+Core reset alone
+----------------
+
+* Every core register returns to its reset value, and the initialization sweep runs after the
+  release. The credit and the interval count are zero until the next budget event.
+* The interconnect's AXI port is reset with the core, so no beats are owed after the release.
+* The output FIFO is emptied. The net side sees the core reset through a synchronizer, drops
+  ``stream_valid`` and resets its read pointer. If a packet had started on the port (at least
+  one word transferred without its last), the net side sends the aborted close before any new
+  packet, once the core is out of reset.
+* Both halves of the budget toggle pair are held in reset while either side is in reset, so
+  the channel restarts idle and no event comes from the reset. A budget whose toggle pair the
+  reset cut is lost. A budget still pending on the net side is delivered after the release.
+* A register request that is high when the core leaves reset is served then. A write may
+  therefore take effect twice, which no register's meaning depends on.
+
+Net reset alone
+---------------
+
+* The output FIFO is emptied. The core's write pointer is held in reset, asserted
+  asynchronously by ``rst_net_n``, until both sides are out of reset.
+* The packer drops the rest of its packet and commits it as aborted, so the tile goes back to
+  pending. The first word on the port after a net reset is always a header.
+* The core starts the refresh sweep. The sweep writes each entry after every commit that was
+  issued before the core saw the net reset, so a packet lost in the FIFO never leaves its
+  tile marked as sent.
+* The budget toggle pair is held in reset on both sides, as for a core reset. The net reset
+  reaches the core through a reset synchronizer, which asserts at once, so the core's side is
+  in reset before the toggle's change can pass its two flops. A net reset therefore never makes
+  a budget event. The pending budget is cleared.
+* The credit and interval count in the core are unchanged.
+
+Register-port reset alone
+-------------------------
+
+* The register side drops its request. The core completes a request that it has already seen
+  or never sees it, as the four-phase protocol allows.
+* The held address, write flag and data have no reset, so a request that the core sees in the
+  two core cycles after the reset started is still carried out exactly as issued.
+* After its own reset the register side treats the core's acknowledge as idle until it has
+  seen it low. A fresh request in the first cycle after the reset can therefore not take the
+  acknowledge of the request that the reset cut.
+* Core state, the credit and the stream are unaffected.
+
+
+Test
+====
+
+* Full scan with mux-D scan flops (``sg13g2_sdfrbp``) in sixteen chains, each in one clock
+  domain. Chains 0 to 13 are in the core domain, chain 14 in the network domain and chain 15 in
+  the register domain. Chains are balanced within each domain.
+* No chain ends on the first stage of a synchronizer.
+* Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with SCE on ``scan_en``. The classifier,
+  transform, coder, packer and the banks' registers are gated by their enables.
+* The SRAMs are disabled while ``scan_en`` is high.
+
+
+A1 metal-only respin
+====================
+
+* Starved-link rule. Below the low watermark, text tiles that are not yet lossless stay
+  eligible. Picture refinements still stop. The change rewires one input of the kept
+  low-watermark cell of the text slot. A0 keeps at least 0.4 ns of setup slack on that path, so
+  the detour through spare cells still meets timing.
+* Budget-starved status bit (``STATUS.budget_starved``). It is set at a budget event when the
+  credit was zero in every cycle since the previous budget event, and cleared by writing 1. The
+  time from reset to the first budget event is no interval. A0 reads this bit as zero, and its
+  write strobe and read multiplexer are per bit. A0's live ``credit_empty`` bit already
+  decodes credit = 0.
+* Each change uses at most 30 spare gates. No cell is added or moved, so antenna repair on the
+  rerouted nets uses the spare diodes or layer changes.
+* Every layer through Cont, and the base-layer fill, matches A0 by layer XOR. A1 is proved
+  equivalent to the A0 RTL with both changes, and is signed off with the same limits.
+
+
+Sizes and margins
+=================
+
+Read path of the state banks
+----------------------------
+
+A bank's read data goes straight into a register placed under its pin and is used in the next
+cycle. The 512x64 macros have a read access of 6.4 to 6.6 ns at the slow corner, 6.8 ns with
+OCV, and the capture flop needs about 0.2 ns of setup at that slew. The path keeps
+8.474 - 0.255 - 6.8 - 0.2 = 1.2 ns for the wire to the register and the clock skew between them,
+so nothing else may sit on it. The 256x48 and 256x32 macros (5.3 ns, 5.6 ns with OCV) keep
+2.4 ns.
+
+SRAM input hold
+---------------
+
+The SRAM inputs need 0.85 to 1.05 ns of hold at the slow corner and 0.34 to 0.41 ns at the fast
+corner. A register's clock-to-output is about 0.4 ns at the slow corner, so with the 0.05 ns
+hold uncertainty about 0.7 ns must be added. It is added with delay cells at the roughly 1,000
+SRAM inputs that toggle (about 1,500 cells). The input count is 5 x 140 for the banks, 2 x 107
+for the coefficient buffers and 50 for the FIFO, 964 in all.
+
+Governor loop
+-------------
+
+The loop must close in 8.474 - 0.255 = 8.22 ns, less the 0.4 ns kept for the A1 detour, so A0
+has 7.82 ns. It is about 15 gate levels: clock-to-output, the 14-bit decrement at bit 2 with
+saturation and the reload multiplexer, two 16-bit magnitude compares, eligibility, the
+priority pick and setup. At 0.3 to 0.5 ns a level at the slow corner this is 4.5 to 6 ns, an
+estimate that the first synthesis replaces.
+
+Detection rate
+--------------
+
+Detection runs at one beat of four pixels a cycle on a sweep with no encode work. A
+1920x1200 frame is 576,000 beats, so a full sweep takes 4.88 ms at 118 MHz and reads
+1.89 GB/s. With 16 outstanding bursts of 4 beats the port keeps the rate for a read latency of
+up to 64 core cycles (542 ns), from the address handshake to the first beat.
+
+Change decision
+---------------
+
+The decision counts 6 edges from the last beat on the pins to the SRAM write, against the limit
+of 7, so one edge is spare. The held lookup has the whole detect pass, at least 256 cycles
+(128 for a half tile), to return, against the 4 cycles of the state pipeline.
+
+Coding
+------
+
+One plane of a sub-block is 768 coefficients, which is 48 cycles at 16 coefficients a cycle.
+A one-plane refinement takes 72 cycles a sub-block because of its buffer writes, and a run of
+planes in which every coefficient becomes significant is limited by the packer to about 50
+cycles a plane. Both are derived under Code.
+
+Stream and FIFO
+---------------
+
+The largest payload is 2,178 words, far more than the 256-word FIFO, so the FIFO is a rate
+buffer and a packet streams through it. When short packets queue behind a stalled stream, the
+end FIFO of depth 8 fills first and stops the packer.
+
+Initialization and scan
+-----------------------
+
+The initialization sweep and a scan sweep each take 512 cycles (4.34 us).
+
+Summary
+-------
+
+=================================  ================================================================
+Path or figure                     Budget
+=================================  ================================================================
+state bank read into its register  about 1.2 ns after 6.8 ns read with OCV and setup
+SRAM input hold                    1.05 ns slow, 0.41 ns fast, met with delay cells
+governor loop                      one cycle, 8.22 ns, with 0.4 ns kept for the A1 path
+change decision                    7 cycles, last beat on the pins to the SRAM write, one spare
+detection                          4 pixels a cycle, memory latency up to 64 cycles
+coding                             48 cycles per sub-block plane (72 a sub-block for 1-plane refinements)
+core clock                         insertion 2.7 ns (2.6 planned), skew 0.6 ns (0.45 for the tree)
+IR drop                            3% per rail, fed at the TopMetal2 crossings
+spares                             at least 3% of cell area, 60 um reach (5.8% planned)
+outline                            2,150 x 1,435 um at 650,000 um2 of cells and 53%
+=================================  ================================================================
+
+None of these figures comes from a run yet. The cell area, the insertion delay and the loop
+delay are estimates until the first synthesis and the first clock tree.
