@@ -1,0 +1,643 @@
+import zlib
+
+import numpy as np
+
+TILE = 32
+SUBBLOCK = 16
+TOP_PLANE = 10
+MAGNITUDE_PLANES = 11
+NO_PLANE = 15
+SIGN_SLOT = 11
+SIGNIFICANT_SLOT = 12
+GROUP_BITS_MAX = 1 + 2 * SUBBLOCK
+HEADER_MARK = 0xA
+STATUS_MARK = 0x5
+ABORTED_CLOSE = 0x5002_0000
+KIND_BASE = 0
+KIND_REFINE = 1
+MAX_COLOURS = 8  # CLASS register reset values
+MIN_EDGES = 16
+
+
+class PacketError(Exception):
+    pass
+
+
+# PIXELS
+
+def pixel_word(red, green, blue, spare=0):
+    return ((spare & 0xFF) << 24) | ((red & 0xFF) << 16) | ((green & 0xFF) << 8) | (blue & 0xFF)
+
+
+def pixel_rgb(word):
+    return (word >> 16) & 0xFF, (word >> 8) & 0xFF, word & 0xFF
+
+
+def beat_word(pixels):
+    value = 0
+    for index, pixel in enumerate(pixels):
+        value |= (int(pixel) & 0xFFFF_FFFF) << (32 * index)
+    return value
+
+
+def beat_pixels(beat):
+    return [(beat >> (32 * index)) & 0xFFFF_FFFF for index in range(4)]
+
+
+def tiles_high(height_lines):
+    return (height_lines + TILE - 1) // TILE
+
+
+def is_half_row(tile_row, height_lines):
+    return tile_row == tiles_high(height_lines) - 1 and height_lines % TILE == SUBBLOCK
+
+
+def subblock_count(half):
+    return 2 if half else 4
+
+
+def subblock_origin(index):
+    return SUBBLOCK * (index >> 1), SUBBLOCK * (index & 1)
+
+
+def frame_tiles(frame, width_tiles, height_lines):
+    """Yield (tile, tile_row, tile_col, half, pixels) in raster order of tiles."""
+    frame = np.asarray(frame, dtype=np.uint32)
+    for tile_row in range(tiles_high(height_lines)):
+        half = is_half_row(tile_row, height_lines)
+        rows = SUBBLOCK if half else TILE
+        for tile_col in range(width_tiles):
+            top = tile_row * TILE
+            left = tile_col * TILE
+            pixels = frame[top:top + rows, left:left + TILE].copy()
+            yield tile_row * width_tiles + tile_col, tile_row, tile_col, half, pixels
+
+
+def tile_is_half(pixels):
+    return np.asarray(pixels).shape[0] == SUBBLOCK
+
+
+def subblock_pixels(pixels, index):
+    row, col = subblock_origin(index)
+    return np.asarray(pixels, dtype=np.uint32)[row:row + SUBBLOCK, col:col + SUBBLOCK]
+
+
+def pass_pixels(pixels):
+    """Pixel words of a tile in pass order: sub-blocks, then rows, then columns."""
+    order = []
+    for index in range(subblock_count(tile_is_half(pixels))):
+        order.extend(int(word) for word in subblock_pixels(pixels, index).reshape(-1))
+    return order
+
+
+def pass_beats(pixels):
+    order = pass_pixels(pixels)
+    return [beat_word(order[start:start + 4]) for start in range(0, len(order), 4)]
+
+
+def burst_addresses(frame_base, stride, tile_row, tile_col, half):
+    """Start address of every 4-beat burst of one tile pass, in issue order."""
+    addresses = []
+    for index in range(subblock_count(half)):
+        for row in range(SUBBLOCK):
+            line = tile_row * TILE + SUBBLOCK * (index >> 1) + row
+            column = tile_col * TILE + SUBBLOCK * (index & 1)
+            addresses.append(frame_base + line * stride + column * 4)
+    return addresses
+
+
+# SIGNATURE
+
+def signature(pixels):
+    data = bytearray()
+    for word in pass_pixels(pixels):
+        data.append(word & 0xFF)
+        data.append((word >> 8) & 0xFF)
+        data.append((word >> 16) & 0xFF)
+    return zlib.crc32(bytes(data)) & 0xFFFF_FFFF
+
+
+# CLASSIFIER
+
+def classify(pixels, max_colours=MAX_COLOURS, min_edges=MIN_EDGES):
+    """Return (colours, edges, text) as the detect pass counts them."""
+    colour_set = set()
+    edges = 0
+    for index in range(subblock_count(tile_is_half(pixels))):
+        block = subblock_pixels(pixels, index) & 0xFF_FFFF
+        colour_set.update(int(word) for word in block.reshape(-1))
+        edges += int(np.count_nonzero(block[:, 1:] != block[:, :-1]))
+    colours = min(len(colour_set), 16)
+    text = colours <= max_colours and edges >= min_edges
+    return colours, edges, int(text)
+
+
+# COLOUR TRANSFORM
+
+def colour_forward(pixels):
+    words = np.asarray(pixels, dtype=np.int64)
+    red = (words >> 16) & 0xFF
+    green = (words >> 8) & 0xFF
+    blue = words & 0xFF
+    co = red - blue
+    t = blue + (co >> 1)
+    cg = green - t
+    y = t + (cg >> 1)
+    return np.stack([y, co, cg])
+
+
+def colour_inverse(components):
+    y, co, cg = (np.asarray(component, dtype=np.int64) for component in components)
+    t = y - (cg >> 1)
+    green = cg + t
+    blue = t - (co >> 1)
+    red = blue + co
+    return red, green, blue
+
+
+# WAVELET
+
+def lift_forward(samples):
+    """One 5/3 step along the last axis: low band then high band."""
+    x = np.asarray(samples, dtype=np.int64)
+    even = x[..., 0::2]
+    odd = x[..., 1::2]
+    right = np.concatenate([even[..., 1:], even[..., -1:]], axis=-1)
+    high = odd - ((even + right) >> 1)
+    left = np.concatenate([high[..., :1], high[..., :-1]], axis=-1)
+    low = even + ((left + high + 2) >> 2)
+    return np.concatenate([low, high], axis=-1)
+
+
+def lift_inverse(bands):
+    y = np.asarray(bands, dtype=np.int64)
+    half = y.shape[-1] // 2
+    low = y[..., :half]
+    high = y[..., half:]
+    left = np.concatenate([high[..., :1], high[..., :-1]], axis=-1)
+    even = low - ((left + high + 2) >> 2)
+    right = np.concatenate([even[..., 1:], even[..., -1:]], axis=-1)
+    odd = high + ((even + right) >> 1)
+    x = np.empty_like(y)
+    x[..., 0::2] = even
+    x[..., 1::2] = odd
+    return x
+
+
+def _rows_then_columns(block, step):
+    block = step(block)
+    return np.swapaxes(step(np.swapaxes(block, -1, -2)), -1, -2)
+
+
+def _columns_then_rows(block, step):
+    block = np.swapaxes(step(np.swapaxes(block, -1, -2)), -1, -2)
+    return step(block)
+
+
+def wavelet_forward(block):
+    """Two levels on the last two axes (16 x 16), Mallat layout."""
+    c = _rows_then_columns(np.asarray(block, dtype=np.int64), lift_forward)
+    c[..., :8, :8] = _rows_then_columns(c[..., :8, :8], lift_forward)
+    return c
+
+
+def wavelet_inverse(coefficients):
+    c = np.array(coefficients, dtype=np.int64)
+    c[..., :8, :8] = _columns_then_rows(c[..., :8, :8], lift_inverse)
+    return _columns_then_rows(c, lift_inverse)
+
+
+def subblock_coefficients(block_pixels):
+    """c[component][row][col] of one 16 x 16 sub-block, components Y, Co, Cg."""
+    return wavelet_forward(colour_forward(block_pixels))
+
+
+def tile_coefficients(pixels):
+    count = subblock_count(tile_is_half(pixels))
+    return np.stack([subblock_coefficients(subblock_pixels(pixels, index)) for index in range(count)])
+
+
+def subblock_from_coefficients(coefficients):
+    red, green, blue = colour_inverse(wavelet_inverse(coefficients))
+    red, green, blue = (np.clip(value, 0, 255) for value in (red, green, blue))
+    return ((red << 16) | (green << 8) | blue).astype(np.uint32)
+
+
+def tile_from_coefficients(coefficients):
+    count = len(coefficients)
+    pixels = np.zeros((TILE if count == 4 else SUBBLOCK, TILE), dtype=np.uint32)
+    for index in range(count):
+        row, col = subblock_origin(index)
+        pixels[row:row + SUBBLOCK, col:col + SUBBLOCK] = subblock_from_coefficients(coefficients[index])
+    return pixels
+
+
+# COEFFICIENT BUFFER
+
+def buffer_address(row, slot):
+    return 16 * row + slot
+
+
+def _plane_word(bits):
+    word = 0
+    for component in range(3):
+        for col in range(SUBBLOCK):
+            if bits[component, col]:
+                word |= 1 << (16 * component + col)
+    return word
+
+
+def buffer_words(coefficients, first_plane, last_plane=0):
+    """Words the wavelet writes for one sub-block pass: {address: 48-bit word}."""
+    magnitude = np.abs(coefficients)
+    if magnitude.max() >= 1 << MAGNITUDE_PLANES:
+        raise ValueError("coefficient magnitude exceeds 11 planes")
+    words = {}
+    for row in range(SUBBLOCK):
+        for plane in range(first_plane, last_plane - 1, -1):
+            words[buffer_address(row, plane)] = _plane_word((magnitude[:, row, :] >> plane) & 1)
+        words[buffer_address(row, SIGN_SLOT)] = _plane_word(coefficients[:, row, :] < 0)
+        words[buffer_address(row, SIGNIFICANT_SLOT)] = _plane_word((magnitude[:, row, :] >> (first_plane + 1)) != 0)
+    return words
+
+
+# CODE
+
+class BitWriter:
+    def __init__(self):
+        self.bits = []
+
+    def put(self, bits):
+        self.bits.extend(bits)
+
+    def words(self):
+        padded = self.bits + [0] * (-len(self.bits) % 32)
+        result = []
+        for start in range(0, len(padded), 32):
+            word = 0
+            for bit in padded[start:start + 32]:
+                word = (word << 1) | bit
+            result.append(word)
+        return result
+
+
+class BitReader:
+    def __init__(self, words):
+        self.words = [int(word) & 0xFFFF_FFFF for word in words]
+        self.position = 0
+
+    def get(self):
+        if self.position >= 32 * len(self.words):
+            raise PacketError("payload overrun")
+        word = self.words[self.position >> 5]
+        bit = (word >> (31 - (self.position & 31))) & 1
+        self.position += 1
+        return bit
+
+    def check_end(self):
+        used_words = (self.position + 31) // 32
+        if used_words != len(self.words):
+            raise PacketError(f"payload has {len(self.words)} words, code used {used_words}")
+        for position in range(self.position, 32 * len(self.words)):
+            if (self.words[position >> 5] >> (31 - (position & 31))) & 1:
+                raise PacketError("non-zero padding")
+
+
+def code_group(plane_bits, sign_bits, significant):
+    """Bits of one group of 16 and the significance after it (16-bit masks, bit = column)."""
+    if significant == 0 and plane_bits == 0:
+        return [0], significant
+    bits = [1]
+    for col in range(SUBBLOCK):
+        bit = (plane_bits >> col) & 1
+        bits.append(bit)
+        if not (significant >> col) & 1 and bit:
+            bits.append((sign_bits >> col) & 1)
+            significant |= 1 << col
+    return bits, significant
+
+
+def decode_group(reader, significant):
+    """Return (plane_bits, new_sign_bits, significant) read from one group."""
+    if reader.get() == 0:
+        return 0, 0, significant
+    plane_bits = 0
+    sign_bits = 0
+    for col in range(SUBBLOCK):
+        bit = reader.get()
+        plane_bits |= bit << col
+        if not (significant >> col) & 1 and bit:
+            sign_bits |= reader.get() << col
+            significant |= 1 << col
+    return plane_bits, sign_bits, significant
+
+
+def _lanes(word, component):
+    return (word >> (16 * component)) & 0xFFFF
+
+
+def code_subblock(words, first_plane, last_plane, writer, group_sizes=None):
+    """Code one sub-block from its buffer words, as the plane coder reads them."""
+    significant = [[_lanes(words[buffer_address(row, SIGNIFICANT_SLOT)], component) for component in range(3)]
+                   for row in range(SUBBLOCK)]
+    for plane in range(first_plane, last_plane - 1, -1):
+        for row in range(SUBBLOCK):
+            plane_word = words[buffer_address(row, plane)]
+            sign_word = words[buffer_address(row, SIGN_SLOT)]
+            for component in range(3):
+                bits, significant[row][component] = code_group(
+                    _lanes(plane_word, component), _lanes(sign_word, component), significant[row][component])
+                writer.put(bits)
+                if group_sizes is not None:
+                    group_sizes.append(len(bits))
+
+
+def payload_words(pixels, first_plane, last_plane, group_sizes=None):
+    writer = BitWriter()
+    for coefficients in tile_coefficients(pixels):
+        code_subblock(buffer_words(coefficients, first_plane, last_plane), first_plane, last_plane,
+                      writer, group_sizes)
+    return writer.words()
+
+
+def decode_subblock(reader, first_plane, last_plane, magnitude, negative):
+    """Add planes first..last to one sub-block's known magnitudes and signs, in place."""
+    for plane in range(first_plane, last_plane - 1, -1):
+        for row in range(SUBBLOCK):
+            for component in range(3):
+                significant = 0
+                for col in range(SUBBLOCK):
+                    if magnitude[component, row, col]:
+                        significant |= 1 << col
+                plane_bits, sign_bits, _ = decode_group(reader, significant)
+                for col in range(SUBBLOCK):
+                    if (plane_bits >> col) & 1:
+                        magnitude[component, row, col] |= 1 << plane
+                    if (sign_bits >> col) & 1:
+                        negative[component, row, col] = True
+
+
+# PACKET
+
+def header_word(tile, half, text, kind, first_plane, last_plane):
+    return ((HEADER_MARK << 28) | (int(half) << 26) | (int(text) << 25) | (kind << 24)
+            | (first_plane << 20) | (last_plane << 16) | (tile & 0xFFF))
+
+
+def status_word(payload_count, aborted=False, error=False):
+    return (STATUS_MARK << 28) | (int(aborted) << 17) | (int(error) << 16) | (payload_count & 0xFFFF)
+
+
+def pass_planes(kind, base_plane=6, next_plane=None, refine_planes=1):
+    """(first_plane, last_plane) of a base or refinement pass."""
+    if kind == KIND_BASE:
+        return TOP_PLANE, base_plane
+    return next_plane, max(next_plane - (refine_planes - 1), 0)
+
+
+def plane_after(last_plane):
+    return NO_PLANE if last_plane == 0 else last_plane - 1
+
+
+def encode_tile(pixels, tile, kind, first_plane, last_plane, text=None, error=False, group_sizes=None):
+    """Expected packet words of one tile pass: header, payload, CRC word, status word."""
+    if text is None:
+        text = classify(pixels)[2]
+    half = tile_is_half(pixels)
+    payload = payload_words(pixels, first_plane, last_plane, group_sizes)
+    return ([header_word(tile, half, text, kind, first_plane, last_plane)] + payload
+            + [signature(pixels), status_word(len(payload), error=error)])
+
+
+def parse_packet(words):
+    """Split one packet into its fields, or raise PacketError on bad framing."""
+    words = [int(word) & 0xFFFF_FFFF for word in words]
+    if len(words) == 1 and words[0] == ABORTED_CLOSE:
+        raise PacketError("aborted close")
+    if len(words) < 3:
+        raise PacketError("packet shorter than header, CRC and status")
+    header, crc, status = words[0], words[-2], words[-1]
+    if header >> 28 != HEADER_MARK or (header >> 27) & 1 or (header >> 12) & 0xF:
+        raise PacketError("bad header word")
+    if status >> 28 != STATUS_MARK or (status >> 18) & 0x3FF:
+        raise PacketError("bad status word")
+    packet = {
+        "tile": header & 0xFFF,
+        "half": (header >> 26) & 1,
+        "text": (header >> 25) & 1,
+        "kind": (header >> 24) & 1,
+        "first_plane": (header >> 20) & 0xF,
+        "last_plane": (header >> 16) & 0xF,
+        "payload": words[1:-2],
+        "crc": crc,
+        "aborted": (status >> 17) & 1,
+        "error": (status >> 16) & 1,
+        "count": status & 0xFFFF,
+    }
+    if packet["count"] != len(packet["payload"]):
+        raise PacketError("status count differs from payload length")
+    if not TOP_PLANE >= packet["first_plane"] >= packet["last_plane"]:
+        raise PacketError("bad plane range")
+    return packet
+
+
+# RECEIVER
+
+class TileRecord:
+    def __init__(self, half, crc, text):
+        count = subblock_count(half)
+        self.half = half
+        self.crc = crc
+        self.text = text
+        self.last_plane = NO_PLANE
+        self.magnitude = np.zeros((count, 3, SUBBLOCK, SUBBLOCK), dtype=np.int64)
+        self.negative = np.zeros((count, 3, SUBBLOCK, SUBBLOCK), dtype=bool)
+
+    def copy(self):
+        record = TileRecord(self.half, self.crc, self.text)
+        record.last_plane = self.last_plane
+        record.magnitude = self.magnitude.copy()
+        record.negative = self.negative.copy()
+        return record
+
+    def coefficients(self):
+        return np.where(self.negative, -self.magnitude, self.magnitude)
+
+    def lossless(self):
+        return self.last_plane == 0
+
+    def pixels(self):
+        return tile_from_coefficients(self.coefficients())
+
+
+class Receiver:
+    """Applies bases and refinements by the CRC rule and rebuilds tiles."""
+
+    def __init__(self):
+        self.tiles = {}
+        self.open_words = []
+        self.log = []
+
+    def feed(self, word, last):
+        """Take one stream word; at stream_last return (applied, reason) for the packet."""
+        self.open_words.append(int(word) & 0xFFFF_FFFF)
+        if not last:
+            return None
+        words, self.open_words = self.open_words, []
+        return self.accept(words)
+
+    def accept(self, words):
+        try:
+            packet = parse_packet(words)
+            record = self._apply(packet)
+        except PacketError as error:
+            self.log.append((False, str(error)))
+            return False, str(error)
+        self.tiles[packet["tile"]] = record
+        reason = "base" if packet["kind"] == KIND_BASE else "refinement"
+        self.log.append((True, reason))
+        return True, reason
+
+    def _apply(self, packet):
+        if packet["aborted"]:
+            raise PacketError("aborted")
+        if packet["error"]:
+            raise PacketError("AXI error")
+        if packet["kind"] == KIND_BASE:
+            if packet["first_plane"] != TOP_PLANE:
+                raise PacketError("base does not start at the top plane")
+            record = TileRecord(packet["half"], packet["crc"], packet["text"])
+        else:
+            held = self.tiles.get(packet["tile"])
+            if held is None:
+                raise PacketError("refinement without a base")
+            if held.crc != packet["crc"]:
+                raise PacketError("CRC differs from the held base")
+            if held.half != packet["half"]:
+                raise PacketError("half-tile flag differs from the held base")
+            if held.last_plane == 0 or packet["first_plane"] != held.last_plane - 1:
+                raise PacketError("planes do not follow on")
+            record = held.copy()
+        reader = BitReader(packet["payload"])
+        for index in range(subblock_count(record.half)):
+            decode_subblock(reader, packet["first_plane"], packet["last_plane"],
+                            record.magnitude[index], record.negative[index])
+        reader.check_end()
+        record.last_plane = packet["last_plane"]
+        return record
+
+    def pixels(self, tile):
+        return self.tiles[tile].pixels()
+
+    def lossless(self, tile):
+        return tile in self.tiles and self.tiles[tile].lossless()
+
+
+# BOUNDS
+
+def _affine_lift(center, radius):
+    """5/3 step on affine forms along axis -2 of center ([..., N, inputs + 1], constant last)."""
+    def right(array, axis):
+        head = np.take(array, range(1, array.shape[axis]), axis=axis)
+        return np.concatenate([head, np.take(array, [-1], axis=axis)], axis=axis)
+
+    def left(array, axis):
+        tail = np.take(array, range(0, array.shape[axis] - 1), axis=axis)
+        return np.concatenate([np.take(array, [0], axis=axis), tail], axis=axis)
+
+    even_center, odd_center = center[..., 0::2, :], center[..., 1::2, :]
+    even_radius, odd_radius = radius[..., 0::2], radius[..., 1::2]
+
+    # floor(v / 2) lies in v / 2 - 1/4 +- 1/4
+    high_center = odd_center - (even_center + right(even_center, -2)) / 2
+    high_center[..., -1] += 0.25
+    high_radius = odd_radius + (even_radius + right(even_radius, -1)) / 2 + 0.25
+
+    # floor((v + 2) / 4) lies in v / 4 + 1/8 +- 3/8
+    low_center = even_center + (left(high_center, -2) + high_center) / 4
+    low_center[..., -1] += 0.125
+    low_radius = even_radius + (left(high_radius, -1) + high_radius) / 4 + 0.375
+
+    return (np.concatenate([low_center, high_center], axis=-2),
+            np.concatenate([low_radius, high_radius], axis=-1))
+
+
+def _affine_columns(center, radius):
+    center, radius = _affine_lift(np.swapaxes(center, 0, 1), radius.T)
+    return np.swapaxes(center, 0, 1), radius.T
+
+
+def _affine_wavelet():
+    inputs = SUBBLOCK * SUBBLOCK
+    center = np.zeros((SUBBLOCK, SUBBLOCK, inputs + 1))
+    center[:, :, :inputs] = np.eye(inputs).reshape(SUBBLOCK, SUBBLOCK, inputs)
+    radius = np.zeros((SUBBLOCK, SUBBLOCK))
+
+    center, radius = _affine_columns(*_affine_lift(center, radius))
+    corner_center, corner_radius = _affine_columns(*_affine_lift(center[:8, :8].copy(), radius[:8, :8].copy()))
+    center[:8, :8] = corner_center
+    radius[:8, :8] = corner_radius
+    return center, radius
+
+
+def magnitude_bound():
+    """Upper bound and an achieved value of |c| per component, with the symmetric extension.
+
+    The upper bound takes Y as independent samples in 0..255 and Co and Cg in -255..255, with
+    every rounding of the lifting at its worst, so it holds for every tile. The achieved value
+    is the transform of real pixels that follow the signs of the worst coefficient's weights.
+    """
+    center, radius = _affine_wavelet()
+    weights = center[..., :-1]
+    constant = center[..., -1]
+    positive = np.clip(weights, 0, None).sum(axis=-1)
+    negative = np.clip(weights, None, 0).sum(axis=-1)
+    ranges = {0: (0, 255), 1: (-255, 255), 2: (-255, 255)}
+    result = {}
+    for component, (minimum, maximum) in ranges.items():
+        upper = positive * maximum + negative * minimum + constant + radius
+        lower = positive * minimum + negative * maximum + constant - radius
+        bound = np.maximum(np.abs(upper), np.abs(lower))
+        row, col = np.unravel_index(np.argmax(bound), bound.shape)
+        result[component] = {
+            "bound": float(bound[row, col]),
+            "gain": float(np.abs(weights[row, col]).sum()),
+            "position": (int(row), int(col)),
+            "achieved": _achieved(component, row, col),
+        }
+    return result
+
+
+WORST_COLOURS = {
+    0: ((255, 255, 255), (0, 0, 0)),
+    1: ((255, 0, 0), (0, 0, 255)),
+    2: ((0, 255, 0), (255, 0, 255)),
+}
+
+
+def worst_block(component, position=None, polarity=1):
+    """16 x 16 pixels that drive one coefficient of a component towards its bound."""
+    center, _ = _affine_wavelet()
+    if position is None:
+        position = magnitude_bound()[component]["position"]
+    up = center[position][:-1].reshape(SUBBLOCK, SUBBLOCK) * polarity > 0
+    high, low = (pixel_word(*colour) for colour in WORST_COLOURS[component])
+    return np.where(up, high, low).astype(np.uint32)
+
+
+def _achieved(component, row, col):
+    return max(int(abs(subblock_coefficients(worst_block(component, (row, col), polarity))[component, row, col]))
+               for polarity in (1, -1))
+
+
+def main():
+    names = ("Y", "Co", "Cg")
+    for component, figures in magnitude_bound().items():
+        row, col = figures["position"]
+        print(f"{names[component]}: |c| <= {int(figures['bound'])} ({figures['bound']:.3f} at row {row} col {col}, "
+              f"L1 gain {figures['gain']:.4f}), reached {figures['achieved']}")
+    print(f"group bits at most {GROUP_BITS_MAX}")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,465 @@
+import sys
+import zlib
+
+import numpy as np
+
+import pxe_model as model
+
+WHITE = model.pixel_word(255, 255, 255)
+BLACK = model.pixel_word(0, 0, 0)
+
+
+# TILES
+
+def random_tile(seed, rows=32):
+    rng = np.random.default_rng(seed)
+    return rng.integers(0, 1 << 32, size=(rows, 32), dtype=np.uint64).astype(np.uint32)
+
+
+def flat_tile(word, rows=32):
+    return np.full((rows, 32), word, dtype=np.uint32)
+
+
+def text_tile(rows=32):
+    tile = flat_tile(model.pixel_word(250, 250, 245), rows)
+    ink = model.pixel_word(20, 20, 90)
+    for top in range(2, rows - 6, 10):
+        for left in range(1, 28, 7):
+            tile[top:top + 7, left] = ink
+            tile[top, left:left + 5] = ink
+            tile[top + 3, left:left + 4] = ink
+    tile[rows - 2, :] = model.pixel_word(200, 30, 30)
+    return tile
+
+
+def gradient_tile(rows=32):
+    y, x = np.mgrid[0:rows, 0:32]
+    return ((x * 8) << 16 | (y * 8) << 8 | (255 - x * 4 - y * 3)).astype(np.uint32)
+
+
+def checker_tile(first, second, rows=32):
+    y, x = np.mgrid[0:rows, 0:32]
+    return np.where((x + y) % 2 == 0, first, second).astype(np.uint32)
+
+
+def worst_tile(component, rows=32):
+    return np.tile(model.worst_block(component), (rows // 16, 2))
+
+
+def significant_row_tile():
+    """Grey tile whose row 8 of Y coefficients is all +-1, so plane 0 codes a 33-bit group."""
+    coefficients = np.zeros((3, 16, 16), dtype=np.int64)
+    coefficients[0, :4, :4] = 128
+    coefficients[0, 8, :] = [1, -1] * 8
+    grey = model.wavelet_inverse(coefficients)[0]
+    assert grey.min() >= 0 and grey.max() <= 255
+    block = (grey * 0x01_0101).astype(np.uint32)
+    assert (model.subblock_coefficients(block) == coefficients).all()
+    return np.tile(block, (2, 2))
+
+
+def sample_tiles():
+    tiles = {
+        "random": random_tile(1),
+        "random_half": random_tile(2, rows=16),
+        "flat": flat_tile(model.pixel_word(12, 200, 77)),
+        "flat_black": flat_tile(BLACK),
+        "flat_white_half": flat_tile(WHITE, rows=16),
+        "text": text_tile(),
+        "text_half": text_tile(rows=16),
+        "gradient": gradient_tile(),
+        "checker_black_white": checker_tile(BLACK, WHITE),
+        "checker_red_blue": checker_tile(model.pixel_word(255, 0, 0), model.pixel_word(0, 0, 255)),
+        "checker_green_magenta_half": checker_tile(model.pixel_word(0, 255, 0), model.pixel_word(255, 0, 255), 16),
+        "significant_row": significant_row_tile(),
+    }
+    for component in range(3):
+        tiles[f"worst_{component}"] = worst_tile(component)
+    return tiles
+
+
+def reach_lossless(pixels, base_plane, refine_planes, tile=7):
+    receiver = model.Receiver()
+    first, last = model.pass_planes(model.KIND_BASE, base_plane)
+    packets = [model.encode_tile(pixels, tile, model.KIND_BASE, first, last)]
+    next_plane = model.plane_after(last)
+    while next_plane != model.NO_PLANE:
+        first, last = model.pass_planes(model.KIND_REFINE, next_plane=next_plane, refine_planes=refine_planes)
+        packets.append(model.encode_tile(pixels, tile, model.KIND_REFINE, first, last))
+        next_plane = model.plane_after(last)
+    for packet in packets:
+        applied, reason = receiver.accept(packet)
+        assert applied, reason
+    assert receiver.lossless(tile)
+    return receiver
+
+
+def expected_pixels(pixels):
+    return np.asarray(pixels, dtype=np.uint32) & 0xFF_FFFF
+
+
+# TRANSFORM
+
+def test_colour_round_trip_every_colour():
+    green, blue = np.mgrid[0:256, 0:256]
+    for red in range(256):
+        words = (red << 16) | (green << 8) | blue
+        y, co, cg = model.colour_forward(words)
+        assert y.min() >= 0 and y.max() <= 255
+        assert co.min() >= -255 and co.max() <= 255
+        assert cg.min() >= -255 and cg.max() <= 255
+        back_red, back_green, back_blue = model.colour_inverse((y, co, cg))
+        assert (back_red == red).all() and (back_green == green).all() and (back_blue == blue).all()
+
+
+def test_colour_known_value():
+    y, co, cg = model.colour_forward(np.array([model.pixel_word(200, 100, 50)]))
+    assert (int(y[0]), int(co[0]), int(cg[0])) == (112, 150, -25)
+
+
+def test_lift_round_trip():
+    rng = np.random.default_rng(3)
+    for length in (16, 8):
+        samples = rng.integers(-2000, 2000, size=(500, length))
+        assert (model.lift_inverse(model.lift_forward(samples)) == samples).all()
+
+
+def test_lift_known_value():
+    samples = np.arange(16) ** 2
+    low_band = [0, 4, 16, 36, 64, 100, 144, 203]
+    high_band = [-1, -1, -1, -1, -1, -1, -1, 29]
+    assert list(model.lift_forward(samples)) == low_band + high_band
+
+
+def test_wavelet_round_trip():
+    rng = np.random.default_rng(4)
+    for _ in range(200):
+        block = rng.integers(-255, 256, size=(3, 16, 16))
+        assert (model.wavelet_inverse(model.wavelet_forward(block)) == block).all()
+
+
+def test_wavelet_flat_block_is_dc_only():
+    block = np.full((16, 16), 77)
+    coefficients = model.wavelet_forward(block)
+    assert (coefficients[:4, :4] == 77).all()
+    coefficients[:4, :4] = 0
+    assert not coefficients.any()
+
+
+def test_magnitude_bound():
+    figures = model.magnitude_bound()
+    for component in range(3):
+        assert figures[component]["achieved"] <= figures[component]["bound"] < 1 << model.MAGNITUDE_PLANES
+    assert figures[1]["achieved"] >= 1594 and figures[2]["achieved"] >= 1594
+    for name, pixels in sample_tiles().items():
+        magnitude = np.abs(model.tile_coefficients(pixels))
+        for component in range(3):
+            assert magnitude[:, component].max() <= figures[component]["bound"], name
+    assert np.abs(model.tile_coefficients(worst_tile(1))).max() >= 1594
+
+
+# CODE
+
+def test_group_worst_case_is_33_bits():
+    bits, significant = model.code_group(0xFFFF, 0xA5A5, 0)
+    assert len(bits) == model.GROUP_BITS_MAX == 33
+    assert significant == 0xFFFF
+    assert bits[:5] == [1, 1, 1, 1, 0]
+
+
+def test_group_zero_flag():
+    assert model.code_group(0, 0xFFFF, 0) == ([0], 0)
+    bits, _ = model.code_group(0, 0, 0x0001)
+    assert bits == [1] + [0] * 16
+
+
+def test_group_round_trip():
+    rng = np.random.default_rng(5)
+    for _ in range(2000):
+        plane, sign, significant = (int(value) for value in rng.integers(0, 1 << 16, size=3))
+        significant &= int(rng.integers(0, 1 << 16))
+        writer = model.BitWriter()
+        bits, after = model.code_group(plane, sign, significant)
+        writer.put(bits)
+        reader = model.BitReader(writer.words())
+        read_plane, read_sign, read_after = model.decode_group(reader, significant)
+        assert reader.position == len(bits)
+        assert (read_plane, read_after) == (plane, after)
+        assert read_sign == sign & plane & ~significant & 0xFFFF
+
+
+def test_no_group_exceeds_33_bits():
+    worst = 0
+    for name, pixels in sample_tiles().items():
+        for first, last in ((10, 0), (10, 6), (5, 5), (3, 2)):
+            sizes = []
+            model.payload_words(pixels, first, last, sizes)
+            assert max(sizes) <= model.GROUP_BITS_MAX, name
+            assert len(sizes) == model.subblock_count(model.tile_is_half(pixels)) * (first - last + 1) * 48
+            worst = max(worst, max(sizes))
+    assert worst == model.GROUP_BITS_MAX
+
+
+def test_buffer_word_layout():
+    coefficients = np.zeros((3, 16, 16), dtype=np.int64)
+    coefficients[2, 5, 9] = -0b10010000101
+    coefficients[0, 5, 0] = 4
+    words = model.buffer_words(coefficients, first_plane=7, last_plane=2)
+    assert sorted(words) == sorted(16 * row + slot for row in range(16) for slot in (7, 6, 5, 4, 3, 2, 11, 12))
+    bit = 1 << (16 * 2 + 9)
+    assert words[16 * 5 + 7] == bit
+    assert words[16 * 5 + 2] == bit | 1
+    assert words[16 * 5 + 6] == 0 and words[16 * 5 + 3] == 0
+    assert words[16 * 5 + 11] == bit
+    assert words[16 * 5 + 12] == bit
+    assert words[16 * 4 + 12] == 0
+
+
+def test_payload_is_msb_first_and_padded():
+    assert model.payload_words(flat_tile(BLACK), 10, 10) == [0] * 6
+
+    # Y low band of 255, rows 0..3 code as 1 10 10 10 10 then twelve zeros, Co and Cg as 0 0
+    assert model.payload_words(flat_tile(WHITE), 7, 7) == [0xD500_01AA, 0x0003_5400, 0x06A8_0000, 0] * 4
+
+    sizes = []
+    words = model.payload_words(text_tile(), 10, 6, sizes)
+    spare = 32 * len(words) - sum(sizes)
+    assert 0 < spare < 32
+    assert words[-1] & ((1 << spare) - 1) == 0
+
+
+def test_packet_fields():
+    pixels = text_tile(rows=16)
+    words = model.encode_tile(pixels, 0x9AB, model.KIND_REFINE, 5, 4, text=0, error=True)
+    assert words[0] == 0xA000_0000 | 1 << 26 | 1 << 24 | 5 << 20 | 4 << 16 | 0x9AB
+    assert model.encode_tile(text_tile(), 0x123, model.KIND_BASE, 10, 7, text=1)[0] == 0xA2A7_0123
+    assert words[-2] == model.signature(pixels)
+    assert words[-1] == 0x5001_0000 | (len(words) - 3)
+    assert model.status_word(0, aborted=True) == model.ABORTED_CLOSE
+
+
+def test_pass_planes():
+    assert model.pass_planes(model.KIND_BASE, 6) == (10, 6)
+    assert model.pass_planes(model.KIND_REFINE, next_plane=5, refine_planes=2) == (5, 4)
+    assert model.pass_planes(model.KIND_REFINE, next_plane=0, refine_planes=2) == (0, 0)
+    assert model.plane_after(0) == model.NO_PLANE and model.plane_after(6) == 5
+
+
+# LOSSLESS
+
+def test_every_tile_reaches_lossless():
+    for name, pixels in sample_tiles().items():
+        for base_plane, refine_planes in ((6, 1), (10, 2), (0, 1), (3, 2)):
+            receiver = reach_lossless(pixels, base_plane, refine_planes)
+            assert (receiver.pixels(7) == expected_pixels(pixels)).all(), (name, base_plane, refine_planes)
+
+
+def test_random_tiles_reach_lossless():
+    for seed in range(10, 16):
+        pixels = random_tile(seed, rows=16 if seed % 3 == 0 else 32)
+        receiver = reach_lossless(pixels, 6, 1)
+        assert (receiver.pixels(7) == expected_pixels(pixels)).all(), seed
+
+
+def test_base_alone_is_not_lossless_for_noise():
+    pixels = random_tile(20)
+    receiver = model.Receiver()
+    assert receiver.accept(model.encode_tile(pixels, 1, model.KIND_BASE, 10, 6))[0]
+    assert not receiver.lossless(1)
+    assert not (receiver.pixels(1) == expected_pixels(pixels)).all()
+
+
+def test_half_tile():
+    pixels = gradient_tile(rows=16)
+    words = model.encode_tile(pixels, 3, model.KIND_BASE, 10, 6)
+    assert (words[0] >> 26) & 1 == 1
+    assert len(model.pass_beats(pixels)) == 128
+    receiver = reach_lossless(pixels, 6, 1, tile=3)
+    assert receiver.pixels(3).shape == (16, 32)
+    assert (receiver.pixels(3) == expected_pixels(pixels)).all()
+
+
+# RECEIVER
+
+def test_receiver_drops_bad_packets():
+    pixels = random_tile(30)
+    base = model.encode_tile(pixels, 4, model.KIND_BASE, 10, 6)
+    refine = model.encode_tile(pixels, 4, model.KIND_REFINE, 5, 5)
+    bad_packets = {
+        "header mark": [base[0] ^ 0x1000_0000] + base[1:],
+        "header reserved bit": [base[0] | 1 << 27] + base[1:],
+        "status mark": base[:-1] + [base[-1] ^ 0x3000_0000],
+        "count": base[:-1] + [base[-1] + 1],
+        "missing word": base[:5] + base[6:],
+        "extra payload word": base[:-2] + [0] + base[-2:],
+        "error": base[:-1] + [base[-1] | 1 << 16],
+        "aborted": base[:-1] + [base[-1] | 1 << 17],
+        "aborted close": [model.ABORTED_CLOSE],
+        "short": base[-2:],
+        "base not at top": model.encode_tile(pixels, 4, model.KIND_BASE, 9, 6),
+        "truncated payload": base[:3] + [base[-2], model.status_word(2)],
+    }
+    padded = model.encode_tile(flat_tile(WHITE), 4, model.KIND_BASE, 7, 7)
+    padded[1] |= 1
+    bad_packets["padding"] = padded
+    for name, words in bad_packets.items():
+        receiver = model.Receiver()
+        applied, _ = receiver.accept(words)
+        assert not applied, name
+        assert 4 not in receiver.tiles, name
+        assert not receiver.accept(refine)[0], name
+
+
+def test_receiver_drops_refinement_with_other_crc():
+    before = text_tile()
+    after = before.copy()
+    after[20, 20] = model.pixel_word(1, 2, 3)
+    receiver = model.Receiver()
+    assert receiver.accept(model.encode_tile(before, 9, model.KIND_BASE, 10, 6))[0]
+    held = receiver.tiles[9]
+    applied, reason = receiver.accept(model.encode_tile(after, 9, model.KIND_REFINE, 5, 5))
+    assert not applied and "CRC" in reason
+    assert receiver.tiles[9] is held and held.last_plane == 6
+    assert receiver.accept(model.encode_tile(after, 9, model.KIND_BASE, 10, 6))[0]
+    for plane in range(5, -1, -1):
+        assert receiver.accept(model.encode_tile(after, 9, model.KIND_REFINE, plane, plane))[0]
+    assert (receiver.pixels(9) == expected_pixels(after)).all()
+
+
+def test_receiver_drops_refinements_out_of_order():
+    pixels = gradient_tile()
+    receiver = model.Receiver()
+    assert not receiver.accept(model.encode_tile(pixels, 2, model.KIND_REFINE, 5, 5))[0]
+    assert receiver.accept(model.encode_tile(pixels, 2, model.KIND_BASE, 10, 6))[0]
+    assert not receiver.accept(model.encode_tile(pixels, 2, model.KIND_REFINE, 4, 4))[0]
+    assert not receiver.accept(model.encode_tile(pixels[:16], 2, model.KIND_REFINE, 5, 5))[0]
+    assert receiver.accept(model.encode_tile(pixels, 2, model.KIND_REFINE, 5, 4))[0]
+    assert not receiver.accept(model.encode_tile(pixels, 2, model.KIND_REFINE, 5, 5))[0]
+    assert receiver.tiles[2].last_plane == 4
+
+    # an empty tile codes only zero flags, so only the plane rule can drop these
+    pixels = flat_tile(BLACK)
+    assert receiver.accept(model.encode_tile(pixels, 3, model.KIND_BASE, 10, 6))[0]
+    assert not receiver.accept(model.encode_tile(pixels, 3, model.KIND_REFINE, 4, 4))[0]
+    assert receiver.accept(model.encode_tile(pixels, 3, model.KIND_REFINE, 5, 5))[0]
+    assert not receiver.accept(model.encode_tile(pixels, 3, model.KIND_REFINE, 5, 5))[0]
+    assert receiver.tiles[3].last_plane == 5
+
+
+def test_receiver_stream_framing():
+    pixels = text_tile()
+    receiver = model.Receiver()
+    first = model.encode_tile(pixels, 0, model.KIND_BASE, 10, 6)
+    second = model.encode_tile(pixels, 1, model.KIND_BASE, 10, 6)
+    results = []
+    for word in first[:4]:
+        results.append(receiver.feed(word, False))
+    results.append(receiver.feed(model.ABORTED_CLOSE, True))
+    for index, word in enumerate(second):
+        results.append(receiver.feed(word, index == len(second) - 1))
+    decided = [result for result in results if result is not None]
+    assert [applied for applied, _ in decided] == [False, True]
+    assert list(receiver.tiles) == [1]
+
+
+# SIGNATURE AND CLASSIFIER
+
+def crc32_bitwise(data):
+    crc = 0xFFFF_FFFF
+    for byte in data:
+        crc ^= byte
+        for _ in range(8):
+            crc = (crc >> 1) ^ (0xEDB8_8320 if crc & 1 else 0)
+    return crc ^ 0xFFFF_FFFF
+
+
+def test_signature_order_and_bytes():
+    pixels = random_tile(40)
+    data = bytearray()
+    for index in range(4):
+        top, left = 16 * (index >> 1), 16 * (index & 1)
+        for row in range(16):
+            for col in range(16):
+                red, green, blue = model.pixel_rgb(int(pixels[top + row, left + col]))
+                data += bytes((blue, green, red))
+    assert model.signature(pixels) == crc32_bitwise(data) == zlib.crc32(bytes(data))
+    assert model.signature(pixels) == model.signature(pixels ^ np.uint32(0xFF00_0000))
+    swapped = pixels.copy()
+    swapped[:16, :16], swapped[:16, 16:] = pixels[:16, 16:], pixels[:16, :16]
+    assert model.signature(swapped) != model.signature(pixels)
+    raster = bytearray()
+    for word in pixels.reshape(-1):
+        red, green, blue = model.pixel_rgb(int(word))
+        raster += bytes((blue, green, red))
+    assert model.signature(pixels) != zlib.crc32(bytes(raster))
+
+
+def test_beats_and_bursts():
+    pixels = gradient_tile()
+    beats = model.pass_beats(pixels)
+    assert len(beats) == 256
+    assert beats[0] & 0xFFFF_FFFF == pixels[0, 0]
+    assert beats[0] >> 96 == pixels[0, 3]
+    assert beats[4] & 0xFFFF_FFFF == pixels[1, 0]
+    assert beats[64] & 0xFFFF_FFFF == pixels[0, 16]
+    assert beats[128] & 0xFFFF_FFFF == pixels[16, 0]
+    assert model.beat_pixels(beats[5]) == [int(word) for word in pixels[1, 4:8]]
+    addresses = model.burst_addresses(0x1000, 7680, 2, 3, half=False)
+    assert len(addresses) == 64
+    assert addresses[0] == 0x1000 + 64 * 7680 + 96 * 4
+    assert addresses[17] == 0x1000 + 65 * 7680 + 112 * 4
+    assert addresses[32] == 0x1000 + 80 * 7680 + 96 * 4
+    assert len(model.burst_addresses(0, 256, 1, 0, half=True)) == 32
+
+
+def test_frame_geometry():
+    frame = np.arange(64 * 48, dtype=np.uint32).reshape(48, 64)
+    tiles = list(model.frame_tiles(frame, 2, 48))
+    assert [(tile, half) for tile, _, _, half, _ in tiles] == [(0, False), (1, False), (2, True), (3, True)]
+    assert tiles[3][4][0, 0] == frame[32, 32]
+    assert model.tiles_high(1200) == 38 and model.is_half_row(37, 1200)
+    assert not model.is_half_row(0, 32)
+
+
+def test_classifier():
+    assert model.classify(flat_tile(WHITE)) == (1, 0, 0)
+    assert model.classify(checker_tile(BLACK, WHITE)) == (2, 960, 1)
+    assert model.classify(checker_tile(BLACK, WHITE, rows=16)) == (2, 480, 1)
+    split = flat_tile(BLACK)
+    split[:, 16:] = WHITE
+    assert model.classify(split) == (2, 0, 0)
+    split[:, 15] = WHITE
+    assert model.classify(split) == (2, 32, 1)
+    assert model.classify(split ^ np.uint32(0x5A00_0000)) == (2, 32, 1)
+    assert model.classify(random_tile(50))[0] == 16
+    assert model.classify(gradient_tile())[2] == 0
+    assert model.classify(text_tile())[2] == 1
+    assert model.classify(split, min_edges=33)[2] == 0
+    assert model.classify(split, max_colours=1)[2] == 0
+    eight = flat_tile(BLACK)
+    for index in range(7):
+        eight[0, 2 * index] = model.pixel_word(index + 1, 0, 0)
+    assert model.classify(eight) == (8, 13, 0)
+    eight[1, :] = eight[0, :]
+    assert model.classify(eight) == (8, 26, 1)
+    eight[2, 0] = WHITE
+    assert model.classify(eight) == (9, 27, 0)
+
+
+def main():
+    tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
+    failed = []
+    for name, function in tests:
+        try:
+            function()
+        except Exception as error:
+            failed.append(name)
+            print(f"FAIL {name}: {type(error).__name__} {error}")
+        else:
+            print(f"PASS {name}")
+    print(f"{len(tests) - len(failed)} passed, {len(failed)} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
