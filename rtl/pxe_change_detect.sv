@@ -1,0 +1,229 @@
+// Change detection: early state lookup, signature compare and the pending write of a changed tile.
+module pxe_change_detect (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         init_busy,
+
+  input  logic         det_start,
+  input  logic [11:0]  det_tile,
+  input  logic         det_crc_valid,
+  input  logic [31:0]  det_crc,
+  input  logic         class_valid,
+  input  logic         class_text,
+  input  logic         det_error,
+
+  output logic         lookup_req,
+  output logic [11:0]  lookup_tile,
+  input  logic         lookup_grant,
+  input  logic         result_valid,
+  input  logic [1:0]   result_kind,
+  input  logic [31:0]  result_signature,
+
+  input  logic         update_signature_valid,
+  input  logic [4:0]   update_banks,
+  input  logic [8:0]   update_addr,
+  input  logic [31:0]  update_signature,
+
+  output logic         decide_ready,
+  output logic         decide_req,
+  output logic [11:0]  decide_tile,
+  output logic         decide_class,
+  input  logic         decide_grant,
+
+  input  logic         perf_decision_clear,
+  output logic [7:0]   perf_decision
+);
+
+  localparam logic [1:0] KIND_LOOKUP = 2'd0;
+
+  function automatic logic [4:0] bank_select(input logic [2:0] bank);
+    logic [4:0] onehot;
+    onehot = '0;
+    if (bank < 3'd5) begin
+      onehot[bank] = 1'b1;
+    end
+    return onehot;
+  endfunction
+
+  // LOOKUP REQUEST
+  logic        request_pending;
+  logic [11:0] request_tile;
+
+  // HELD LOOKUP
+  logic        held_valid;
+  logic        held_flight;
+  logic [11:0] held_tile;
+  logic [31:0] held_signature;
+  logic        held_hit;
+  logic [31:0] held_signature_now;
+  logic        lookup_return;
+
+  // DECISION
+  logic        crc_taken;
+  logic [31:0] crc_value;
+  logic        error_seen;
+  logic        error_value;
+  logic        class_taken;
+  logic        class_value;
+  logic        class_now;
+  logic [7:0]  edge_count;
+  logic        decision_ready;
+  logic        differ_held;
+  logic        differ_update;
+  logic        decision_write;
+  logic        decision_done;
+  logic [7:0]  latency;
+  logic        written;
+  logic [7:0]  written_latency;
+
+  // Keep the held entry until its decision is made
+  assign lookup_req  = request_pending && !held_flight && !(crc_taken && held_valid) && !init_busy;
+  assign lookup_tile = request_tile;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_pending <= 1'b0;
+    end else if (init_busy) begin
+      request_pending <= 1'b0;
+    end else if (det_start) begin
+      request_pending <= 1'b1;
+    end else if (lookup_grant) begin
+      request_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (det_start) begin
+      request_tile <= det_tile;
+    end
+  end
+
+  assign lookup_return = result_valid && (result_kind == KIND_LOOKUP) && held_flight;
+
+  // A later write to the held tile replaces its signature
+  assign held_hit           = update_signature_valid && |(update_banks & bank_select(held_tile[11:9]))
+                              && (update_addr == held_tile[8:0]);
+  assign held_signature_now = held_hit ? update_signature : held_signature;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid  <= 1'b0;
+      held_flight <= 1'b0;
+    end else if (init_busy) begin
+      held_valid  <= 1'b0;
+      held_flight <= 1'b0;
+    end else if (lookup_grant) begin
+      held_valid  <= 1'b0;
+      held_flight <= 1'b1;
+    end else if (lookup_return) begin
+      held_valid  <= 1'b1;
+      held_flight <= 1'b0;
+    end else if (decision_done) begin
+      held_valid  <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_grant) begin
+      held_tile <= request_tile;
+    end
+    if (lookup_return) begin
+      held_signature <= result_signature;
+    end else begin
+      held_signature <= held_signature_now;
+    end
+  end
+
+  // DECISION CAPTURE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_seen  <= 1'b0;
+      crc_taken   <= 1'b0;
+      class_taken <= 1'b0;
+    end else if (init_busy) begin
+      error_seen  <= 1'b0;
+      crc_taken   <= 1'b0;
+      class_taken <= 1'b0;
+    end else begin
+      if (det_error) begin
+        error_seen <= 1'b1;
+      end else if (det_crc_valid) begin
+        error_seen <= 1'b0;
+      end
+      if (det_crc_valid) begin
+        crc_taken <= held_valid || held_flight || request_pending;
+      end else if (decision_done) begin
+        crc_taken <= 1'b0;
+      end
+      if (decision_done) begin
+        class_taken <= 1'b0;
+      end else if (class_valid && crc_taken) begin
+        class_taken <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (det_crc_valid) begin
+      crc_value   <= det_crc;
+      error_value <= error_seen;
+    end
+    if (class_valid) begin
+      class_value <= class_text;
+    end
+  end
+
+  // COMPARE AND WRITE
+  // The class is used straight from the classifier in its valid cycle. The compare runs in the cycle of the
+  // grant, so it has seen every write granted before its own. It is made against the held and the newly
+  // written signature side by side, so the hit does not have to steer 32 bits first.
+  assign class_now      = class_taken ? class_value : class_text;
+  assign decision_ready = crc_taken && (class_taken || class_valid) && held_valid && !init_busy;
+  assign differ_held    = (crc_value != held_signature);
+  assign differ_update  = (crc_value != update_signature);
+  assign decision_write = decision_ready && !error_value && (held_hit ? differ_update : differ_held);
+  assign decision_done  = decision_ready && decide_grant;
+
+  assign decide_ready = decision_ready;
+  assign decide_req   = decision_write;
+  assign decide_tile  = held_tile;
+  assign decide_class = class_now;
+
+  // DECISION LATENCY
+  // The count reaches 3 in the cycle after det_crc_valid; the write edge is three edges after the grant cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edge_count <= '0;
+    end else if (det_crc_valid) begin
+      edge_count <= 8'd3;
+    end else if (crc_taken && edge_count != 8'hFF) begin
+      edge_count <= edge_count + 8'd1;
+    end
+  end
+
+  assign latency = (edge_count > 8'd252) ? 8'hFF : edge_count + 8'd3;
+
+  // The maximum is taken a cycle after the write is granted, off the path of the signature compare
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written <= 1'b0;
+    end else begin
+      written <= decide_grant && decision_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_latency <= latency;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      perf_decision <= '0;
+    end else if (written && (perf_decision_clear || written_latency > perf_decision)) begin
+      perf_decision <= written_latency;
+    end else if (perf_decision_clear) begin
+      perf_decision <= '0;
+    end
+  end
+
+endmodule
