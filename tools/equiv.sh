@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+if [[ $# -lt 4 ]]; then
+  echo "usage: tools/equiv.sh WORK_DIR NETLIST STAGES_DIR RTL_LIST [stitched]" >&2
+  exit 2
+fi
+
+work=$(realpath -m "$1")
+netlist=$(realpath "$2")
+stages=$(realpath "$3")
+rtl_list=$(realpath "$4")
+stitched=${5:-}
+platform=${PLATFORM_DIR:?}
+kit=${KIT_REFS:?}
+top=${TOP:-pxe_encoder}
+
+# LIBRARIES
+libs=("$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
+for macro in RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist; do
+  lib=$platform/lib/${macro}_slow_1p08V_125C.lib
+  [[ -f $lib ]] || lib=$kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+  libs+=("$lib")
+done
+lib_args=()
+for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
+
+# INPUTS
+# eqcheck refuses inputs in its working folder and paths through links, so the inputs go one folder below.
+rm -rf "$work"
+mkdir -p "$work/in"
+mapfile -t sources < "$rtl_list"
+# Stitched scan outputs have no counterpart in the RTL, so they come off the reference and off a copy of the
+# netlist.
+remove=()
+if [[ $stitched == stitched ]]; then
+  remove=(--remove-port scan_out)
+  sed -e '/^ *scan_out,$/d' -e '/^ *output \[15:0\] scan_out;$/d' -e '/^ *assign scan_out\[/d' \
+    "$netlist" > "$work/in/net.v"
+else
+  cp "$netlist" "$work/in/net.v"
+fi
+gatesyn ref --top "$top" "${lib_args[@]}" "${remove[@]}" -o "$work/in/ref.v" \
+  --findings "$work/findings.txt" "${sources[@]}"
+cp -r "$stages" "$work/in/stages"
+
+quoted_libs=$(printf "'%s', " "${libs[@]}")
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [${quoted_libs%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk_core', 'clk_net', 'clk_reg']
+constants: {scan_en: 0, test_mode: 0}
+control_rule: off
+hints: ['in/stages']
+budget_wall_s: ${EQUIV_WALL_S:-1800}
+threads: ${THREADS:-4}
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+JOB
+
+# CHECK
+# Only exit 0 is a pass: 2 is no answer, and the others are refusals or faults.
+cd "$work"
+eqcheck --config job.yaml

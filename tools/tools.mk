@@ -1,0 +1,19 @@
+KIT_REFS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
+THREADS ?= 4
+
+# SYNTHESIS
+# $(call SYNTHESIZE,rtl_list,sdc,out_dir)
+SYNTHESIZE = KIT_REFS=$(KIT_REFS) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) TOP=$(TOP) KEEP_CELL=$(KEEP_CELL) \
+	RTL_LIST=$(1) SDC=$(2) SYNTH_OUT=$(3) gatesyn tools/synth.tcl
+
+# LAYOUT
+# $(call LAYOUT,script) runs one OpenROAD-command stage
+LAYOUT = laypnr -threads $(THREADS) -exit $(1)
+
+# EQUIVALENCE
+# $(call EQUIVALENCE,work_dir,netlist,synthesis_stages,rtl_list[,stitched])
+EQUIVALENCE = KIT_REFS=$(KIT_REFS) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) TOP=$(TOP) \
+	tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
+
+# PICTURES
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
