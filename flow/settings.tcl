@@ -1,0 +1,86 @@
+set design pxe_encoder
+set kit_refs $::env(KIT_REFS)
+set build_dir $::env(BUILD_DIR)
+set netlist $::env(NETLIST)
+set func_sdc $::env(FUNC_SDC)
+set mode_sdc [dict create func $func_sdc shift $::env(SHIFT_SDC)]
+
+set platform_dir $::env(PLATFORM_DIR)
+set threads $::env(THREADS)
+
+# Views come from the flow platform where it has them, as sign-off reads them, else from the kit. The platform's
+# technology LEF has other via rules than the kit's, and a DEF written with one does not load with the other.
+proc view {platform_file kit_file} {
+  if {[file exists $platform_file]} { return $platform_file }
+  return $kit_file
+}
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set sram_lefs {}
+set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach master $sram_masters {
+  lappend sram_lefs [view $platform_dir/lef/$master.lef $kit_refs/sg13g2_sram/lef/$master.lef]
+  lappend slow_libs [view $platform_dir/lib/${master}_slow_1p08V_125C.lib \
+                          $kit_refs/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib]
+}
+
+# FLOORPLAN
+set keep_cells {u_governor.u_text_low_term}
+set core_aspect 1.5                  ;# width over height
+set start_utilization 0.53           ;# synthesized cell area plus macro area over the core
+set core_margin 20.0
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+
+# MACROS
+set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set coef_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set fifo_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set macro_halo 40.0                  ;# least space between a macro and its neighbour
+set coef_channel 90.0                ;# shared channel between the coefficient buffers, 80 at least
+set row_halo 2.0                     ;# rows stop this far from a macro
+set row_min_width 50.0               ;# narrower row pieces between macros are dropped
+set manufacturing_grid 0.005
+set southwest_clear 150.0            ;# corner left to the clock entry, register port, resets and scan
+
+# PINS
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set clock_corner_offset 10.0         ;# clk_core east of the southwest corner of the core
+set clock_corner_reach 50.0
+
+# POWER
+set rail_width 0.44
+set metal5_width 1.6                 ;# 1.8 and wider block the rail via stacks beside macros (PDN-0178)
+set metal5_pitch 37.8
+set metal5_offset 10.0
+set topmetal1_width 2.2
+set topmetal1_pitch 75.6
+set topmetal1_offset 13.6
+set sram_strap_width 2.0
+set sram_strap_pitch 20.0
+set sram_strap_offset 10.0           ;# the first strap crosses the short VDD! pins near the pin edge
+
+# SCAN
+set scan_chains {clk_core 14 clk_net 1 clk_reg 1}
+set scan_swap {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set sync_first_stage {*stage1*}      ;# first stages of the synchronizers and reset synchronizers
+
+# SPARES
+set spare_masters {
+  sg13g2_sdfrbp_1 sg13g2_mux2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_antennanp sg13g2_tiehi sg13g2_tielo
+}
+set spare_pitch 80.0                 ;# square grid, so every site is within 57 um of a group centre
+set spare_reach 60.0
+set spare_min_share 0.03
+
+# PLACEMENT
+set routing_layers Metal1-Metal5
+set place_density 0.62
