@@ -63,7 +63,8 @@ module pxe_bit_packer (
   logic         accept;
   logic         insert;
   logic         start;
-  logic [127:0] placed;
+  logic [159:0] placed;
+  logic         emit_ready;
   logic [95:0]  insert_high;
   logic [95:0]  insert_low;
   logic         fill_full;
@@ -90,15 +91,18 @@ module pxe_bit_packer (
 
   // INPUT SIDE
   assign drop_now = dropping | net_reset_core;
-  assign pk_ready = ~in_packet | (~end_seen & (drop_now | (fill <= 7'd32)));
+  // An item may also enter while a full word leaves in the same cycle, so dense planes of up to 32 bits a
+  // group stream without a bubble
+  assign emit_ready = word_ready & ~head_pending & fill_full;
+  assign pk_ready   = ~in_packet | (~end_seen & (drop_now | (fill <= 7'd32) | ((fill <= 7'd64) & emit_ready)));
   assign accept   = pk_valid & pk_ready;
   assign insert   = accept & ~drop_now;
   assign start    = accept & pk_start;
 
-  // An item is accepted only while acc holds 32 bits or fewer, so fill[5:0] is enough for the shift
-  assign placed      = {pk_bits, 64'd0} >> fill[5:0];
-  assign insert_high = insert ? placed[127:32] : 96'd0;
-  assign insert_low  = insert ? placed[95:0] : 96'd0;
+  // An item enters at fill when no word leaves, or at fill - 32 when one does
+  assign placed      = {pk_bits, 96'd0} >> fill;
+  assign insert_high = insert ? placed[159:64] : 96'd0;
+  assign insert_low  = insert ? placed[127:32] : 96'd0;
 
   // OUTPUT WORD SELECT
   assign fill_full  = fill >= 7'd32;
