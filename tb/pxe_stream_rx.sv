@@ -1,0 +1,69 @@
+`timescale 1ns/1ps
+
+module pxe_stream_rx
+  import pxe_tb_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_net_n,
+  input  logic        rst_core_n,
+  input  logic        valid,
+  output logic        ready,
+  input  logic [31:0] data,
+  input  logic        last
+);
+
+  int     stall_pct = 0;
+  bit     checking  = 0;
+  int     core_reset_cycles;
+  bit     held;
+  bit     net_reset_seen;
+  bit     header_next;             // a net reset leaves no packet open
+  logic [31:0] held_data;
+  logic        held_last;
+
+  // Packets are judged as they complete, so an open packet at a reset is closed by the design's aborted word.
+  always @(posedge clk) begin
+    core_reset_cycles = rst_core_n ? 0 : core_reset_cycles + 1;
+
+    if (checking) begin
+      if (!rst_net_n && net_reset_seen && valid)
+        fail("stream_valid high during the net reset");
+      if (core_reset_cycles > 4 && valid)
+        fail("stream_valid high during the core reset");
+      if (held && rst_net_n && rst_core_n && (!valid || data != held_data || last != held_last))
+        fail("stream word changed before stream_ready");
+    end
+    net_reset_seen = !rst_net_n;
+    held      = valid && !ready && rst_net_n;
+    held_data = data;
+    held_last = last;
+
+    // The receiver shares the net reset and loses a partial packet with it
+    if (!rst_net_n)
+      header_next = 1;
+    if (!rst_net_n && rx_length > 0) begin
+      if (!quiet)
+        $display("%t: %0d words of an open packet lost at the net reset", $realtime, rx_length);
+      rx_length = 0;
+    end
+
+    if (checking && rst_net_n && valid && ready) begin
+      if (header_next && data[31:28] != 4'hA)
+        fail($sformatf("first stream word after the net reset is 0x%08h, not a header", data));
+      header_next = 0;
+      if (rx_length >= MAX_WORDS) begin
+        fail("stream packet longer than any coded tile");
+        rx_length = 0;
+      end
+      rx_words[rx_length] = data;
+      rx_length++;
+      if (last) begin
+        rx_packet();
+        rx_length = 0;
+      end
+    end
+
+    ready <= rst_net_n && ($urandom_range(99, 0) >= stall_pct);
+  end
+
+endmodule

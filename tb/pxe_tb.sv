@@ -1,0 +1,951 @@
+`timescale 1ns/1ps
+
+module pxe_tb;
+  import pxe_tb_pkg::*;
+
+  real   watchdog_ms = 20.0;
+  string test_name;
+
+  // CLOCKS AND RESETS
+  real core_period = 8.474;
+  real net_period  = 8.0;
+  real reg_period  = 20.0;
+
+  logic clk_core   = 1'b0;
+  logic clk_net    = 1'b0;
+  logic clk_reg    = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_net_n  = 1'b0;
+  logic rst_reg_n  = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    #1.3;
+    forever #(core_period / 2) clk_core = ~clk_core;
+  end
+
+  initial begin
+    #2.9;
+    forever #(net_period / 2) clk_net = ~clk_net;
+  end
+
+  initial begin
+    #0.7;
+    forever #(reg_period / 2) clk_reg = ~clk_reg;
+  end
+
+  // DUT PORTS
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [31:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic [3:0]   m_axi_arcache;
+  logic [2:0]   m_axi_arprot;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [127:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         budget_valid = 1'b0;
+  logic [15:0]  budget_bytes = '0;
+  logic         stream_valid;
+  logic         stream_ready;
+  logic [31:0]  stream_data;
+  logic         stream_last;
+  logic         reg_req      = 1'b0;
+  logic         reg_write    = 1'b0;
+  logic [7:0]   reg_addr     = '0;
+  logic [31:0]  reg_wdata    = '0;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en      = 1'b0;
+  logic         test_mode    = 1'b0;
+  logic [15:0]  scan_in      = '0;
+  logic [15:0]  scan_out;
+
+  pxe_encoder dut (.*);
+
+  pxe_axi_slave u_memory (
+    .clk     (clk_core),
+    .rst_n   (rst_core_n),
+    .arvalid (m_axi_arvalid),
+    .arready (m_axi_arready),
+    .araddr  (m_axi_araddr),
+    .arlen   (m_axi_arlen),
+    .arsize  (m_axi_arsize),
+    .arburst (m_axi_arburst),
+    .arcache (m_axi_arcache),
+    .arprot  (m_axi_arprot),
+    .rvalid  (m_axi_rvalid),
+    .rready  (m_axi_rready),
+    .rdata   (m_axi_rdata),
+    .rresp   (m_axi_rresp),
+    .rlast   (m_axi_rlast)
+  );
+
+  pxe_stream_rx u_receiver (
+    .clk        (clk_net),
+    .rst_net_n  (rst_net_n),
+    .rst_core_n (rst_core_n),
+    .valid      (stream_valid),
+    .ready      (stream_ready),
+    .data       (stream_data),
+    .last       (stream_last)
+  );
+
+  // CYCLE COUNT AND PORT CHECKS
+  bit checking = 0;
+  int core_reset_reg_cycles;
+  bit reg_ack_before;
+  bit reg_req_before;
+
+  // Outputs are judged from the first edge after a reset pin falls, since the pin may fall at an edge.
+  bit core_reset_seen;
+
+  always @(posedge clk_core) begin
+    core_cycle++;
+    if (checking && !rst_core_n && core_reset_seen && (m_axi_arvalid || m_axi_rready))
+      fail("AXI arvalid or rready high during the core reset");
+    core_reset_seen = !rst_core_n;
+  end
+
+  always @(posedge clk_reg) begin
+    core_reset_reg_cycles = rst_core_n ? 0 : core_reset_reg_cycles + 1;
+    if (checking && rst_reg_n) begin
+      if (core_reset_reg_cycles > 3 && reg_ack)
+        fail("reg_ack high during the core reset");
+      if (reg_ack && !reg_ack_before && !reg_req && !reg_req_before)
+        fail("reg_ack rose with no request");
+    end
+    reg_ack_before = reg_ack;
+    reg_req_before = reg_req;
+  end
+
+  // PACER
+  int pacer_period;
+  int pacer_bytes;
+  int pacer_count;
+  int pulse_queue [$];
+  bit pulse_in_reset;
+
+  always @(posedge clk_net) begin
+    if (pulse_queue.size() > 0 && (rst_net_n || pulse_in_reset)) begin
+      budget_valid <= 1'b1;
+      budget_bytes <= 16'(pulse_queue.pop_front());
+    end else if (pacer_period > 0 && rst_net_n && pacer_count + 1 >= pacer_period) begin
+      pacer_count = 0;
+      budget_valid <= 1'b1;
+      budget_bytes <= 16'(pacer_bytes);
+    end else begin
+      pacer_count  = pacer_count + 1;
+      budget_valid <= 1'b0;
+    end
+  end
+
+  task automatic pace(int period, int bytes);
+    pacer_period = period;
+    pacer_bytes  = bytes;
+  endtask
+
+  // REGISTER PORT
+  // One process drives the port, so that the four-phase sequence exists once. A register reset ends the
+  // access as the master's own reset would.
+  bit          port_busy;
+  bit          port_write;
+  logic [7:0]  port_address;
+  logic [31:0] port_wdata;
+  logic [31:0] port_rdata;
+  bit          port_done;
+  int          port_wait;
+
+  initial forever begin
+    wait (port_busy);
+    port_done  = 0;
+    port_rdata = '0;
+    @(posedge clk_reg);
+    reg_req   <= 1'b1;
+    reg_write <= port_write;
+    reg_addr  <= port_address;
+    reg_wdata <= port_wdata;
+    port_wait = 0;
+    do begin
+      @(posedge clk_reg);
+      port_wait++;
+    end while (!reg_ack && rst_reg_n && port_wait <= 5000);
+    reg_req <= 1'b0;
+    if (rst_reg_n && reg_ack) begin
+      port_rdata = reg_rdata;
+      port_wait  = 0;
+      do begin
+        @(posedge clk_reg);
+        port_wait++;
+      end while (reg_ack && rst_reg_n && port_wait <= 5000);
+      if (rst_reg_n && reg_ack)
+        fail($sformatf("reg_ack stays high for register 0x%02h", port_address));
+      port_done = rst_reg_n;
+    end else if (rst_reg_n) begin
+      fail($sformatf("no reg_ack for register 0x%02h", port_address));
+    end
+    port_busy = 0;
+  end
+
+  task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit done);
+    port_write   = write;
+    port_address = address;
+    port_wdata   = wdata;
+    port_busy    = 1;
+    wait (!port_busy);
+    rdata = port_rdata;
+    done  = port_done;
+  endtask
+
+  task automatic reg_write_word(logic [7:0] address, logic [31:0] data);
+    logic [31:0] unused;
+    bit          done;
+    reg_access(1'b1, address, data, unused, done);
+  endtask
+
+  task automatic reg_read_word(logic [7:0] address, output logic [31:0] data);
+    bit done;
+    reg_access(1'b0, address, '0, data, done);
+  endtask
+
+  task automatic reg_expect(logic [7:0] address, logic [31:0] mask, logic [31:0] expected);
+    logic [31:0] data;
+    reg_read_word(address, data);
+    if ((data & mask) != (expected & mask))
+      fail($sformatf("register 0x%02h reads 0x%08h, expected 0x%08h under mask 0x%08h", address, data,
+                     expected, mask));
+  endtask
+
+  // SEQUENCING HELPERS
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic reset_all();
+    checking                 = 0;
+    u_memory.checking        = 0;
+    u_receiver.checking      = 0;
+    rst_core_n = 1'b0;
+    rst_net_n  = 1'b0;
+    rst_reg_n  = 1'b0;
+    repeat (8) @(posedge clk_reg);
+    epoch++;
+    rx_length = 0;
+    checking            = 1;
+    u_memory.checking   = 1;
+    u_receiver.checking = 1;
+    @(posedge clk_net);
+    rst_net_n = 1'b1;
+    @(posedge clk_reg);
+    rst_reg_n = 1'b1;
+    @(posedge clk_core);
+    rst_core_n = 1'b1;
+  endtask
+
+  task automatic check_reset_values();
+    reg_expect(REG_ID, 32'hFFFF_FFFF, 32'h5058_1000);
+    reg_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(REG_STATUS, 32'hFFFF_FFFE, 32'h4);
+    reg_expect(REG_FRAME_BASE, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(REG_LINE_STRIDE, 32'hFFFF_FFFF, 32'h1E00);
+    reg_expect(REG_WIDTH_TILES, 32'hFFFF_FFFF, 32'd60);
+    reg_expect(REG_HEIGHT_LINES, 32'hFFFF_FFFF, 32'd1200);
+    reg_expect(REG_CODING, 32'hFFFF_FFFF, 32'h16);
+    reg_expect(REG_WATERMARKS, 32'hFFFF_FFFF, 32'h0400_0100);
+    reg_expect(REG_CLASS, 32'hFFFF_FFFF, 32'h0010_0008);
+    reg_expect(REG_CREDIT, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(REG_BUDGET_SKIPPED, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(REG_PERF_PLANES, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(REG_PERF_CYCLES, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(REG_PERF_DECISION, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(8'h0F, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(8'hFF, 32'hFFFF_FFFF, 32'h0);
+  endtask
+
+  task automatic wait_init();
+    logic [31:0] status;
+    int          polls;
+    polls = 0;
+    do begin
+      reg_read_word(REG_STATUS, status);
+      polls++;
+      if (polls > 400) begin
+        fail("STATUS.init_busy never clears");
+        return;
+      end
+    end while (status[0]);
+  endtask
+
+  int low_watermark  = 256;
+  int high_watermark = 1024;
+
+  task automatic configure(bit enable);
+    reg_write_word(REG_FRAME_BASE, FB_BASE);
+    reg_write_word(REG_LINE_STRIDE, stride_bytes);
+    reg_write_word(REG_WIDTH_TILES, width_tiles);
+    reg_write_word(REG_HEIGHT_LINES, height_lines);
+    reg_write_word(REG_CODING, (refine_planes << 4) | base_plane);
+    reg_write_word(REG_WATERMARKS, (high_watermark << 16) | low_watermark);
+    reg_expect(REG_FRAME_BASE, 32'hFFFF_FFFF, FB_BASE);
+    reg_expect(REG_LINE_STRIDE, 32'hFFFF_FFFF, stride_bytes & 32'hFFC0);
+    reg_expect(REG_WIDTH_TILES, 32'hFFFF_FFFF, width_tiles);
+    reg_expect(REG_HEIGHT_LINES, 32'hFFFF_FFFF, height_lines & 32'h7F0);
+    reg_expect(REG_CODING, 32'hFFFF_FFFF, (refine_planes << 4) | base_plane);
+    wait_init();
+    if (enable)
+      reg_write_word(REG_CONTROL, 32'h1);
+  endtask
+
+  bit sweep_on_start;
+
+  // Paints a new screen of the given size and brings the block up on it.
+  task automatic start_screen(int width, int height, int stride, bit first);
+    width_tiles  = width;
+    height_lines = height;
+    stride_bytes = stride;
+    for (int n = 0; n < FB_WORDS; n++)
+      fb[n] = 32'hDEAD_0000 | n[15:0];
+    paint_screen();
+    rx_clear();
+    reset_all();
+    if (sweep_on_start)
+      sweep_arm();
+    if (first)
+      check_reset_values();
+    configure(1'b1);
+  endtask
+
+  task automatic change_random_tiles(int count);
+    repeat (count)
+      touch_tile($urandom_range(num_tiles() - 1, 0), $urandom_range(2, 0));
+  endtask
+
+  // Runs with random changes, one every `every` core cycles.
+  task automatic traffic(int cycles, int every);
+    for (int n = 0; n < cycles; n += every) begin
+      core_cycles(every);
+      change_random_tiles(1);
+    end
+  endtask
+
+  // Waits with a generous budget until every tile is rebuilt at lossless and equals the frame buffer.
+  task automatic settle(int max_cycles, string what);
+    longint start;
+    start = core_cycle;
+    pace(200, 16'hFFFF);
+    while (unverified_tiles() != 0 && core_cycle - start < max_cycles)
+      core_cycles(500);
+    if (unverified_tiles() != 0) begin
+      int shown;
+      shown = 0;
+      for (int tile = 0; tile < num_tiles() && shown < 5; tile++)
+        if (!rx_verified[tile]) begin
+          fail($sformatf("%s: tile %0d not lossless after %0d cycles (base %0d, next plane %0d, CRC 0x%08h, screen 0x%08h)",
+                         what, tile, max_cycles, rx_have_base[tile], rx_next[tile], rx_crc[tile], tile_crc(tile)));
+          shown++;
+        end
+    end else begin
+      $display("%t: %s: all %0d tiles lossless after %0d cycles", $realtime, what, num_tiles(), core_cycle - start);
+    end
+  endtask
+
+  function automatic int tiles_with_base();
+    int count;
+    count = 0;
+    for (int tile = 0; tile < num_tiles(); tile++)
+      if (rx_have_base[tile])
+        count++;
+    return count;
+  endfunction
+
+  task automatic wait_bases(int max_cycles, string what);
+    longint start;
+    start = core_cycle;
+    while (tiles_with_base() < num_tiles() && core_cycle - start < max_cycles)
+      core_cycles(500);
+    if (tiles_with_base() < num_tiles())
+      fail($sformatf("%s: %0d of %0d tiles sent at base after %0d cycles", what, tiles_with_base(), num_tiles(),
+                     max_cycles));
+  endtask
+
+  task automatic check_base_crcs(string what);
+    for (int tile = 0; tile < num_tiles(); tile++)
+      if (rx_have_base[tile] && rx_crc[tile] != tile_crc(tile)) begin
+        fail($sformatf("%s: tile %0d base CRC 0x%08h, frame buffer 0x%08h", what, tile, rx_crc[tile],
+                       tile_crc(tile)));
+        return;
+      end
+  endtask
+
+  // TESTS
+  task automatic test_workload();
+    logic [31:0] planes;
+    logic [31:0] cycles;
+    watchdog_ms = 4.5;
+    start_screen(8, 128, 1280, 1'b1);
+    pace(600, 3000);
+    traffic(100000, 2500);
+    settle(400000, "workload");
+    reg_read_word(REG_PERF_PLANES, planes);
+    reg_read_word(REG_PERF_CYCLES, cycles);
+    if (planes == 0)
+      fail("PERF_PLANES is zero after the workload");
+    else
+      $display("FIGURE plane_cycles %0.2f", real'(cycles) / real'(planes));
+    $display("PERF_PLANES %0d, PERF_PLANE_CYCLES %0d", planes, cycles);
+  endtask
+
+  // Bases at the top plane only and no budget, so a static screen leaves detection alone on the port.
+  task automatic quiet_screen(int width, int height);
+    base_plane = 10;
+    start_screen(width, height, width * 128, 1'b0);
+    wait_bases(200000, "static screen");
+    check_base_crcs("static screen");
+    core_cycles(3000);
+  endtask
+
+  task automatic test_sweep();
+    int     pixels;
+    longint start;
+    watchdog_ms = 1.0;
+    quiet_screen(8, 128);
+    sweep_arm();
+    start = core_cycle;
+    while (sweep_state < 3 && core_cycle - start < 40000)
+      core_cycles(100);
+    if (sweep_state == 4)
+      fail($sformatf("beat at 0x%08h inside a sweep of a static screen", sweep_foreign));
+    else if (sweep_state != 3)
+      fail("no whole detect sweep seen");
+    else begin
+      pixels = 4 * sweep_addrs.size();
+      $display("FIGURE detect_pixels_per_cycle %0.3f", real'(pixels) / real'(sweep_last - sweep_first + 1));
+      $display("sweep of %0d pixels from cycle %0d to %0d", pixels, sweep_first, sweep_last);
+    end
+    if (rx_refine_count != 0 || rx_base_count != num_tiles())
+      fail($sformatf("static screen sent %0d bases and %0d refinements", rx_base_count, rx_refine_count));
+  endtask
+
+  task automatic test_decision();
+    logic [31:0] worst;
+    logic [31:0] value;
+    int          tiles [3] = '{5, 10, 3};
+    watchdog_ms = 1.0;
+    quiet_screen(4, 128);
+    reg_write_word(REG_PERF_DECISION, 32'h0);
+    reg_expect(REG_PERF_DECISION, 32'hFF, 32'h0);
+    worst = 0;
+    foreach (tiles[n]) begin
+      int     bases;
+      longint start;
+      bases = rx_bases[tiles[n]];
+      touch_tile(tiles[n], n % 3);
+      start = core_cycle;
+      while (rx_bases[tiles[n]] == bases && core_cycle - start < 20000)
+        core_cycles(100);
+      if (rx_bases[tiles[n]] == bases)
+        fail($sformatf("changed tile %0d never sent", tiles[n]));
+      else if (rx_crc[tiles[n]] != tile_crc(tiles[n]))
+        fail($sformatf("changed tile %0d sent with CRC 0x%08h", tiles[n], rx_crc[tiles[n]]));
+      reg_read_word(REG_PERF_DECISION, value);
+      if (value[7:0] > worst)
+        worst = value[7:0];
+    end
+    if (worst == 0)
+      fail("PERF_DECISION stays zero after three changed tiles");
+    else
+      $display("FIGURE decision_cycles %0d", worst);
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] width;
+    bit          done;
+    bit          expect_abort;
+    int          aborted;
+    watchdog_ms = 2.5;
+    u_receiver.stall_pct = 20;
+    start_screen(4, 128, 512, 1'b0);
+    pace(400, 2500);
+    traffic(20000, 2000);
+    while (!(rx_length > 2 && u_memory.queue.size() > 0))
+      core_cycles(1);
+    aborted = rx_aborted;
+    $display("%t: core reset with %0d words of a packet out and %0d bursts owed", $realtime, rx_length,
+             u_memory.queue.size());
+    rst_core_n = 1'b0;
+    epoch++;
+    fork
+      reg_access(1'b0, REG_WIDTH_TILES, '0, width, done);
+      begin
+        repeat (10) @(posedge clk_net);
+        expect_abort = rx_length > 0 || rx_aborted > aborted;
+        core_cycles(30);
+        @(posedge clk_core);
+        rst_core_n = 1'b1;
+      end
+    join
+    if (!done || width != 32'd60)
+      fail($sformatf("WIDTH_TILES read across the core reset gave 0x%08h, not its reset value", width));
+    configure(1'b1);
+    traffic(10000, 2000);
+    settle(200000, "after the core reset");
+    if (expect_abort && rx_aborted == aborted)
+      fail("no aborted close after a core reset cut a packet");
+  endtask
+
+  task automatic test_reset_net();
+    int bases [MAX_TILES];
+    watchdog_ms = 2.5;
+    u_receiver.stall_pct = 20;
+    start_screen(4, 128, 512, 1'b0);
+    pace(400, 2500);
+    traffic(20000, 2000);
+    while (!(rx_length > 2 && u_memory.queue.size() > 0))
+      core_cycles(1);
+    $display("%t: net reset with %0d words of a packet out", $realtime, rx_length);
+    for (int tile = 0; tile < num_tiles(); tile++)
+      bases[tile] = rx_bases[tile];
+    @(posedge clk_net);
+    rst_net_n = 1'b0;
+    epoch++;
+    repeat (20) @(posedge clk_net);
+    pulse_queue.push_back(300);
+    rst_net_n = 1'b1;
+    traffic(10000, 2000);
+    settle(200000, "after the net reset");
+    for (int tile = 0; tile < num_tiles(); tile++)
+      if (rx_bases[tile] == bases[tile])
+        fail($sformatf("tile %0d not resent at base after the net reset", tile));
+  endtask
+
+  task automatic test_reset_reg();
+    logic [31:0] data;
+    bit          done;
+    watchdog_ms = 2.5;
+    start_screen(4, 128, 512, 1'b0);
+    pace(400, 2500);
+    traffic(15000, 2000);
+    fork
+      reg_access(1'b1, REG_CONTROL, 32'h1, data, done);
+      begin
+        @(posedge clk_reg);
+        @(posedge clk_reg);
+        rst_reg_n = 1'b0;
+      end
+    join
+    $display("%t: register reset inside a write (completed %0d)", $realtime, done);
+    repeat (10) @(posedge clk_reg);
+    rst_reg_n = 1'b1;
+    reg_read_word(REG_WIDTH_TILES, data);
+    if (data != width_tiles)
+      fail($sformatf("WIDTH_TILES reads %0d after the register reset", data));
+    reg_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h1);
+    traffic(10000, 2000);
+    settle(200000, "after the register reset");
+    if (rx_aborted != 0)
+      fail("a register reset cut a packet");
+  endtask
+
+  task automatic read_credit(output int credit, output int interval, output int skipped);
+    logic [31:0] data;
+    reg_read_word(REG_CREDIT, data);
+    credit   = data[15:0];
+    interval = data[31:16];
+    reg_read_word(REG_BUDGET_SKIPPED, data);
+    skipped = data[7:0];
+  endtask
+
+  task automatic budget_burst(int values [$], int gap, string what);
+    int credit;
+    int interval;
+    int skipped;
+    int previous;
+    int unused;
+    read_credit(unused, previous, unused);
+    foreach (values[n]) begin
+      pulse_queue.push_back(values[n]);
+      repeat (gap) @(posedge clk_net);
+    end
+    core_cycles(100);
+    read_credit(credit, interval, skipped);
+    if (credit != values[values.size() - 1])
+      fail($sformatf("%s: credit 0x%04h, newest budget 0x%04h", what, credit, values[values.size() - 1]));
+    if (interval == previous || interval - previous + skipped > values.size()
+        || (interval - previous == 1 && skipped != values.size() - 1))
+      fail($sformatf("%s: %0d budgets gave %0d events, last skipped count %0d", what, values.size(),
+                     interval - previous, skipped));
+  endtask
+
+  task automatic test_budget();
+    int credit;
+    int interval;
+    int skipped;
+    int previous;
+    int refinements;
+    int reading;
+    watchdog_ms = 3.5;
+    width_tiles  = 4;
+    height_lines = 64;
+    stride_bytes = 512;
+    paint_screen();
+    rx_clear();
+    reset_all();
+    wait_init();
+
+    // crossing alone, nothing coded
+    budget_burst('{16'h00FF}, 1, "one budget");
+    reg_expect(REG_STATUS, 32'h4, 32'h0);
+    budget_burst('{16'h1234, 16'h4321}, 0, "two budgets in consecutive cycles");
+    budget_burst('{16'h00FF, 16'hFF00}, 3, "two budgets 24 ns apart");
+    budget_burst('{16'h0101, 16'h0202, 16'h0303, 16'h0404, 16'h0505}, 0, "five budgets back to back");
+
+    // net reset alone: no event, then a budget in its first cycle
+    read_credit(credit, previous, skipped);
+    @(posedge clk_net);
+    rst_net_n = 1'b0;
+    repeat (10) @(posedge clk_net);
+    pulse_queue.push_back(16'h0777);
+    rst_net_n = 1'b1;
+    core_cycles(100);
+    read_credit(credit, interval, skipped);
+    if (interval != previous || credit != 16'h0505)
+      fail($sformatf("net reset alone: interval %0d to %0d, credit 0x%04h", previous, interval, credit));
+    budget_burst('{16'h0888}, 1, "budget after the net reset");
+
+    // core reset alone with a budget sent inside it
+    @(posedge clk_core);
+    rst_core_n = 1'b0;
+    epoch++;
+    core_cycles(5);
+    pulse_queue.push_back(16'h0999);
+    core_cycles(20);
+    rst_core_n = 1'b1;
+    core_cycles(200);
+    read_credit(credit, interval, skipped);
+    // A budget that reaches the net side during the core reset may wait and be delivered afterwards
+    if (!((interval == 0 && credit == 0) || (interval == 1 && credit == 16'h0999)))
+      fail($sformatf("core reset alone: interval %0d, credit 0x%04h", interval, credit));
+    budget_burst('{16'h0AAA}, 1, "budget after the core reset");
+
+    // budget in the cycle the net reset starts
+    pulse_in_reset = 1;
+    read_credit(credit, previous, skipped);
+    @(posedge clk_net);
+    pulse_queue.push_back(16'h0BBB);
+    rst_net_n = 1'b0;
+    repeat (10) @(posedge clk_net);
+    rst_net_n = 1'b1;
+    pulse_in_reset = 0;
+    core_cycles(100);
+    read_credit(credit, interval, skipped);
+    if (interval != previous || credit != 16'h0AAA)
+      fail($sformatf("budget at the net reset: interval %0d to %0d, credit 0x%04h", previous, interval, credit));
+
+    // watermarks: bases always, no refinement below the low watermark
+    rx_clear();
+    reset_all();
+    configure(1'b1);
+    wait_bases(100000, "watermarks");
+    previous = rx_base_count;
+    for (int tile = 0; tile < num_tiles(); tile += 2)
+      touch_tile(tile, 0);
+    reading = beat_tile;
+    while (rx_base_count < previous + num_tiles() / 2 && rx_refine_count == 0)
+      core_cycles(500);
+
+    // A tile read by detection at the moment of the change takes the class of the mixed content
+    for (int tile = 0; tile < num_tiles(); tile += 2)
+      if (tile != reading && rx_text[tile] != tile_is_text(tile, 8, 16))
+        fail($sformatf("tile %0d sent with class %0d", tile, rx_text[tile]));
+    core_cycles(20000);
+    pace(300, 200);
+    core_cycles(30000);
+    if (rx_refine_count != 0)
+      fail($sformatf("%0d refinements sent below the low watermark", rx_refine_count));
+
+    check_refine_text_only = 1;
+    pace(300, 700);
+    core_cycles(40000);
+    if (rx_refine_text == 0)
+      fail("no text refinement between the watermarks");
+    check_refine_text_only = 0;
+
+    pace(300, 8000);
+    core_cycles(40000);
+    if (rx_refine_picture == 0)
+      fail("no picture refinement above the high watermark");
+
+    pace(300, 100);
+    core_cycles(3000);
+    refinements = rx_refine_count + 2;
+    change_random_tiles(4);
+    core_cycles(30000);
+    if (rx_refine_count > refinements)
+      fail($sformatf("%0d refinements started after the credit fell below the low watermark",
+                     rx_refine_count - refinements + 2));
+    settle(200000, "budget");
+  endtask
+
+  task automatic test_axi();
+    int          errors_before;
+    logic [31:0] status;
+    longint      start;
+    watchdog_ms = 3.5;
+    u_memory.latency      = 30;
+    u_memory.ar_stall_pct = 30;
+    u_memory.r_stall_pct  = 20;
+    u_receiver.stall_pct  = 40;
+    start_screen(4, 128, 512, 1'b0);
+    pace(400, 4000);
+    traffic(20000, 1500);
+    settle(300000, "AXI stalls");
+
+    // error on a detect pass
+    reg_expect(REG_STATUS, 32'h2, 32'h0);
+    u_memory.error_visits_seen = 0;
+    u_memory.error_tile        = 7;
+    u_memory.error_visit       = 1;
+    touch_tile(7, 2);
+    start = core_cycle;
+    while (u_memory.errors_sent == 0 && core_cycle - start < 30000)
+      core_cycles(100);
+    core_cycles(100);
+    reg_read_word(REG_STATUS, status);
+    if (!status[1])
+      fail("STATUS.axi_error not set after an error response");
+    reg_write_word(REG_STATUS, 32'h2);
+    reg_expect(REG_STATUS, 32'h2, 32'h0);
+    settle(200000, "after an error on a detect pass");
+
+    // error on an encode pass
+    errors_before              = rx_error_packets;
+    u_memory.error_visits_seen = 0;
+    u_memory.error_tile        = 13;
+    u_memory.error_visit       = 2;
+    touch_tile(13, 1);
+    settle(200000, "after an error on an encode pass");
+    if (u_memory.errors_sent != 2)
+      fail($sformatf("%0d error responses sent, expected 2", u_memory.errors_sent));
+    if (rx_error_packets == errors_before)
+      fail("no packet carried the AXI error of its encode pass");
+    reg_expect(REG_STATUS, 32'h2, 32'h2);
+    u_memory.error_tile = -1;
+  endtask
+
+  task automatic test_geometry();
+    longint start;
+    int     refinements;
+    watchdog_ms = 10.0;
+    refine_planes = 2;
+    start_screen(1, 32, 128, 1'b0);
+    pace(200, 16'hFFFF);
+    settle(50000, "one tile");
+
+    // bases at plane 0 are lossless at once
+    base_plane  = 0;
+    refinements = rx_refine_count;
+    start_screen(1, 1200, 128, 1'b0);
+    settle(300000, "1,200 lines one tile wide");
+    if (rx_refine_count != refinements)
+      fail("refinement sent after a lossless base");
+
+    // The stream is held off so that the block stops starting passes and detection sweeps all 2,280 tiles
+    // alone. Sending every tile at base would take longer than the bench may run.
+    base_plane = 10;
+    pace(0, 0);
+    u_receiver.stall_pct = 100;
+    sweep_lenient  = 1;
+    sweep_on_start = 1;
+    start_screen(60, 1200, 7680, 1'b0);
+    start = core_cycle;
+    while (sweep_state < 3 && core_cycle - start < 900000)
+      core_cycles(1000);
+    if (sweep_state != 3)
+      fail($sformatf("60 x 38 tiles: %0d of %0d sweep beats seen in order", sweep_expect, sweep_addrs.size()));
+    else
+      $display("%t: 60 x 38 tiles: every tile read in sweep order, %0d other beats between", $realtime,
+               sweep_others);
+    u_receiver.stall_pct = 0;
+    core_cycles(20000);
+    check_base_crcs("60 x 38 tiles");
+    if (tiles_with_base() == 0)
+      fail("60 x 38 tiles: no base sent");
+  endtask
+
+  task automatic test_changes();
+    int     bases [MAX_TILES];
+    int     tile;
+    int     reads;
+    longint start;
+    watchdog_ms = 3.5;
+    start_screen(4, 64, 512, 1'b0);
+    settle(150000, "first screen");
+
+    // full-screen change
+    for (int n = 0; n < num_tiles(); n++) begin
+      bases[n] = rx_bases[n];
+      touch_tile(n, $urandom_range(2, 0));
+    end
+    settle(200000, "full-screen change");
+    for (int n = 0; n < num_tiles(); n++)
+      if (rx_bases[n] != bases[n] + 1)
+        fail($sformatf("tile %0d sent at base %0d times after one change", n, rx_bases[n] - bases[n]));
+
+    // second change between detection and the encode pass
+    tile     = 6;
+    bases[0] = rx_bases[tile];
+    reads    = tile_reads[tile];
+    touch_tile(tile, 1);
+    start = core_cycle;
+    while (tile_reads[tile] == reads && core_cycle - start < 20000)
+      @(posedge clk_core);
+    touch_tile(tile, 0);
+    settle(100000, "change after detection");
+    if (rx_bases[tile] != bases[0] + 1)
+      fail($sformatf("tile %0d sent at base %0d times for two quick changes", tile, rx_bases[tile] - bases[0]));
+
+    // change just after the base, inside its refinements
+    tile     = 3;
+    bases[0] = rx_bases[tile];
+    touch_tile(tile, 2);
+    start = core_cycle;
+    while (rx_bases[tile] == bases[0] && core_cycle - start < 20000)
+      @(posedge clk_net);
+    touch_tile(tile, 1);
+    settle(100000, "change inside refinements");
+
+    // refresh
+    for (int n = 0; n < num_tiles(); n++)
+      bases[n] = rx_bases[n];
+    reg_write_word(REG_CONTROL, 32'h3);
+    epoch++;
+    for (int n = 0; n < num_tiles(); n++)
+      rx_verified[n] = 0;
+    reg_expect(REG_STATUS, 32'h1, 32'h1);
+    reg_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h1);
+    settle(200000, "refresh");
+    for (int n = 0; n < num_tiles(); n++)
+      if (rx_bases[n] == bases[n])
+        fail($sformatf("tile %0d not resent after the refresh", n));
+  endtask
+
+  logic [31:0] case_frame [64 * 1200];
+
+  task automatic test_cases();
+    int packets;
+    watchdog_ms = 1.0;
+    $readmemh("tests/cases/geometry.hex", case_geometry);
+    $readmemh("tests/cases/frame.hex", case_frame);
+    $readmemh("tests/cases/tiles.hex", case_tiles);
+    $readmemh("tests/cases/packets.hex", case_words);
+    $readmemh("tests/cases/packet_index.hex", case_index);
+    packets       = case_geometry[6];
+    width_tiles   = case_geometry[2];
+    height_lines  = case_geometry[1];
+    stride_bytes  = 4 * case_geometry[0];
+    base_plane    = case_geometry[4];
+    refine_planes = case_geometry[5];
+    if (num_tiles() != case_geometry[3] || packets > CASE_PACKETS || case_geometry[7] > CASE_WORDS
+        || case_geometry[0] * case_geometry[1] > 64 * 1200) begin
+      fail("case geometry does not fit the bench");
+      return;
+    end
+    for (int n = 0; n < FB_WORDS; n++)
+      fb[n] = '0;
+    for (int n = 0; n < case_geometry[0] * case_geometry[1]; n++)
+      fb[n] = case_frame[n];
+
+    // the bench's own CRC, classifier and decoder on the model's packets
+    for (int tile = 0; tile < num_tiles(); tile++) begin
+      if (tile_crc(tile) != case_tiles[4 * tile])
+        fail($sformatf("case tile %0d: bench CRC 0x%08h, model 0x%08h", tile, tile_crc(tile), case_tiles[4 * tile]));
+      if (tile_is_text(tile, case_geometry[8], case_geometry[9]) != case_tiles[4 * tile + 3][0])
+        fail($sformatf("case tile %0d: bench class differs from the model's", tile));
+    end
+    rx_clear();
+    for (int n = 0; n < packets; n++) begin
+      rx_length = case_index[2 * n + 1];
+      for (int k = 0; k < rx_length; k++)
+        rx_words[k] = case_words[case_index[2 * n] + k];
+      rx_packet();
+    end
+    if (unverified_tiles() != 0 || rx_base_count != num_tiles() || rx_refine_count != packets - num_tiles())
+      fail($sformatf("model packets rebuild %0d of %0d tiles", num_tiles() - unverified_tiles(), num_tiles()));
+    else
+      $display("bench decoder rebuilds all %0d case tiles from %0d model packets", num_tiles(), packets);
+    rx_packets      = 0;
+    rx_base_count   = 0;
+    rx_refine_count = 0;
+    rx_refine_text  = 0;
+
+    // the design on the same screen, word by word
+    rx_clear();
+    reset_all();
+    compare_cases = 1;
+    configure(1'b1);
+    pace(200, 16'hFFFF);
+    settle(200000, "cases");
+    compare_cases = 0;
+    for (int n = 0; n < packets; n++)
+      if (case_seen[n] != 1)
+        fail($sformatf("expected packet %0d (header 0x%08h) sent %0d times", n, case_words[case_index[2 * n]],
+                       case_seen[n]));
+    $display("%0d of %0d design packets equal the model's", case_matches, rx_packets);
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":   test_workload();
+      "sweep":      test_sweep();
+      "decision":   test_decision();
+      "reset_core": test_reset_core();
+      "reset_net":  test_reset_net();
+      "reset_reg":  test_reset_reg();
+      "budget":     test_budget();
+      "axi":        test_axi();
+      "geometry":   test_geometry();
+      "changes":    test_changes();
+      "cases":      test_cases();
+      default:      fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // WATCHDOG AND VERDICT
+
+  task automatic verdict();
+    $display("%0d packets: %0d bases, %0d refinements (%0d text), %0d dropped, %0d aborted, %0d with AXI error",
+             rx_packets, rx_base_count, rx_refine_count, rx_refine_text, rx_dropped, rx_aborted, rx_error_packets);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL with %0d errors", errors);
+    $finish;
+  endtask
+
+  initial begin
+    int seed;
+    $timeformat(-9, 1, " ns", 0);
+    crc_init();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    quiet = 1;
+    run_test(test_name);
+    verdict();
+  end
+
+  initial begin
+    #1;
+    while ($realtime < watchdog_ms * 1.0e6)
+      #10000;
+    fail($sformatf("watchdog: test %s still running after %0.1f ms", test_name, watchdog_ms));
+    verdict();
+  end
+
+endmodule
