@@ -84,12 +84,12 @@ RM_IHPSG13_2P_256x32_c2_bm_bist   1      702.83 x 136.97     96,267
 Total                             8                          988,478
 ================================  =====  ==================  ===========
 
-With the planning estimate of 650,000 um2 of cells, the core area is
-(650,000 + 988,478) / 0.53 = 3.09 mm2. A 3:2 rectangle of that area has a height of
-sqrt(3.09 mm2 / 1.5) = 1,436 um and a width of 2,153 um, so the core is about
-2,150 x 1,435 um. The cells then fill 31% of the 2.10 mm2 that lies outside the macros.
-The remaining room carries the macro channels, the packer's lower local density and the
-spare cells.
+The planning estimate of 650,000 um2 of cells gave a core of about 2,150 x 1,435 um. The first
+synthesis gives 965,263 um2 of standard cells, so the core area is
+(965,263 + 988,478) / 0.53 = 3.686 mm2. A 3:2 rectangle of that area is 2,353.0 x 1,568.7 um,
+and the die adds a ring of about 20 um for the power ring and pins (2,393.3 x 1,614.1 um).
+The cells fill 36% of the 2.70 mm2 that lies outside the macros. The remaining room carries
+the macro channels, the packer's lower local density and the spare cells.
 
 Macros and bands
 ----------------
@@ -161,32 +161,39 @@ Clock tree and power grid
 Units
 =====
 
-======================================  ==================================================================  ===============
-Unit                                    Job                                                                 Cells (estimate)
-======================================  ==================================================================  ===============
-pxe_fetch                               tile addresses, AXI4 read bursts, registered beat copies            2,200
-pxe_crc32                               CRC-32 at 128 bits a cycle, one state per pass kind                 2,000
-pxe_classify                            colour count and edge count, text or picture                        3,500
-pxe_change_detect                       early state lookup, signature compare, state write                  800
-pxe_tile_state                          five bank wrappers, arbitration, forwarding, initialization sweep   2,700
-pxe_scheduler                           scan of the banks, candidates for three slots                       3,500
-pxe_governor                            byte credit, watermarks, slot pick                                  1,200
-pxe_colour_transform                    YCoCg-R at four pixels a cycle                                      600
-pxe_wavelet                             two-level reversible 5/3 lifting, bit-plane writes                  7,500
-pxe_coef_buffer                         ping-pong control of the two 256x48 buffers                         600
-pxe_plane_coder                         significance, sign and refinement bits with run-length coding       5,000
-pxe_bit_packer                          32-bit packing, header, CRC word and status word                    2,000
-pxe_out_fifo, pxe_stream_out            dual-clock FIFO around the 2P macro, stream port                    700
-pxe_budget_sync, pxe_reg_port, pxe_csr  crossings and control registers                                     1,500
-wrappers                                clock gates, synchronizers, reset synchronizers, SRAM wrappers      200
-======================================  ==================================================================  ===============
+======================================  =================================================================  ========  ===========
+Unit                                    Job                                                                Estimate  Synthesized
+======================================  =================================================================  ========  ===========
+pxe_fetch                               tile addresses, AXI4 read bursts, registered beat copies              2,200        2,848
+pxe_crc32                               CRC-32 at 128 bits a cycle, one state per pass kind                   2,000          927
+pxe_classify                            colour count and edge count, text or picture                          3,500        6,102
+pxe_change_detect                       early state lookup, signature compare, state write                      800          470
+pxe_tile_state                          five bank wrappers, arbitration, forwarding, initialization sweep     2,700        2,159
+pxe_scheduler                           scan of the banks, candidates for three slots                         3,500        5,799
+pxe_governor                            byte credit, watermarks, slot pick                                    1,200          270
+pxe_colour_transform                    YCoCg-R at four pixels a cycle                                          600        3,854
+pxe_wavelet                             two-level reversible 5/3 lifting, bit-plane writes                    7,500       15,089
+pxe_coef_buffer                         ping-pong control of the two 256x48 buffers                             600          493
+pxe_plane_coder                         significance, sign and refinement bits with run-length coding         5,000        3,362
+pxe_bit_packer                          32-bit packing, header, CRC word and status word                      2,000        1,418
+pxe_out_fifo, pxe_stream_out            dual-clock FIFO around the 2P macro, stream port                        700        1,354
+pxe_budget_sync, pxe_reg_port, pxe_csr  crossings and control registers                                       1,500        1,548
+wrappers                                clock gates, synchronizers, reset synchronizers, SRAM wrappers          200           15
+======================================  =================================================================  ========  ===========
 
-The total is about 34,000 logic cells before scan, clock tree, repair and spare cells,
-against the customer's 31,000. The first synthesis gives the real count.
+The plan's estimate was about 34,000 logic cells before scan, clock tree, repair and spare
+cells. The first synthesis (run s01 in the runs table) gives 47,388 cells, of which 44,283 are
+logic cells once buffers and ties are set aside, and 13,170 are flip-flops. The top level adds
+1,680 buffers. The wavelet is twice its estimate because its line buffers, level-1 output
+collection and low-band store hold about 5,300 flip-flops. The classifier compares four pixels
+a cycle with 15 stored colours (60 comparators of 24 bits). The corrected planned size of the
+block is therefore 47,000 cells, against the customer's 31,000.
 
 ``COEFFS_PER_CYCLE`` sets the coder's lanes and the packer's input width. A buffer word holds
 48 coefficients, so its legal values are the divisors of 48 between 8 and 32, namely 8, 12,
-16 and 24. The default is 16, the smallest value that meets the 48-cycle plane.
+16 and 24. The code does not depend on it. It stays at 16: the count at 16 is already above
+31,000, and no smaller value meets the 48-cycle plane. The RTL implements 16 only, and
+elaboration stops with an error for any other value.
 
 
 Passes over the AXI port
@@ -319,7 +326,8 @@ Change decision
 ---------------
 
 At the end of a detect pass with no AXI error, a signature that differs from the stored one
-writes pending = 1 and the new class. An equal signature writes nothing. The decision takes at
+writes pending = 1 and the new class. An equal signature writes the class alone, so that a tile
+whose base pass went out before its first detect pass still gets its class. The decision takes at
 most 7 core cycles from the cycle in which the tile's last beat is on the pins to the SRAM
 write edge, uncontended.
 

@@ -26,6 +26,7 @@ module pxe_change_detect (
 
   output logic         decide_ready,
   output logic         decide_req,
+  output logic         decide_changed,
   output logic [11:0]  decide_tile,
   output logic         decide_class,
   input  logic         decide_grant,
@@ -181,11 +182,14 @@ module pxe_change_detect (
   assign decision_ready = crc_taken && (class_taken || class_valid) && held_valid && !init_busy;
   assign differ_held    = (crc_value != held_signature);
   assign differ_update  = (crc_value != update_signature);
-  assign decision_write = decision_ready && !error_value && (held_hit ? differ_update : differ_held);
+  // Every clean decision writes the class, so a tile based before its first detect pass gets its class too.
+  // Only a changed signature sets pending.
+  assign decision_write = decision_ready && !error_value;
   assign decision_done  = decision_ready && decide_grant;
 
   assign decide_ready = decision_ready;
-  assign decide_req   = decision_write;
+  assign decide_req     = decision_write;
+  assign decide_changed = held_hit ? differ_update : differ_held;
   assign decide_tile  = held_tile;
   assign decide_class = class_now;
 

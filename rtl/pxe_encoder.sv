@@ -105,6 +105,7 @@ module pxe_encoder #(
   logic              lookup_grant;
   logic              decide_ready;
   logic              decide_req;
+  logic              decide_changed;
   logic [11:0]       decide_tile;
   logic              decide_class;
   logic              decide_grant;
@@ -394,6 +395,7 @@ module pxe_encoder #(
     .update_signature       (update_signature),
     .decide_ready           (decide_ready),
     .decide_req             (decide_req),
+    .decide_changed         (decide_changed),
     .decide_tile            (decide_tile),
     .decide_class           (decide_class),
     .decide_grant           (decide_grant),
@@ -421,6 +423,7 @@ module pxe_encoder #(
     .lookup_grant           (lookup_grant),
     .decide_ready           (decide_ready),
     .decide_req             (decide_req),
+    .decide_changed         (decide_changed),
     .decide_tile            (decide_tile),
     .decide_class           (decide_class),
     .decide_grant           (decide_grant),

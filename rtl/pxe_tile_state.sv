@@ -22,6 +22,7 @@ module pxe_tile_state (
   output logic          lookup_grant,
   input  logic          decide_ready,     // a decision is due; decide_req then says if it writes
   input  logic          decide_req,
+  input  logic          decide_changed,   // the signature differs, so the write also sets pending
   input  logic [11:0]   decide_tile,
   input  logic          decide_class,
   output logic          decide_grant,
@@ -233,7 +234,7 @@ module pxe_tile_state (
       next_banks = bank_select(decide_tile[11:9]);
       next_addr  = decide_tile[8:0];
       next_mask[F_CLASS]   = 1'b1;
-      next_mask[F_PENDING] = 1'b1;
+      next_mask[F_PENDING] = decide_changed;
       next_data[32] = decide_class;
       next_data[54] = 1'b1;
     end else begin
