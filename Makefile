@@ -25,7 +25,7 @@ export FUNC_SDC SHIFT_SDC
 
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
 
-.PHONY: FORCE synth floorplan macros pins scan power spares place stitch timing picture check equiv ci clean
+.PHONY: FORCE synth floorplan macros pins scan power spares place stitch cts groute droute final timing picture check equiv ci clean
 
 # SYNTHESIS
 # The source list is rewritten only when it changes, so that an added or removed file also rebuilds.
@@ -57,6 +57,7 @@ $(eval $(call stage,5_power,$(PNR_DIR)/4_scan.odb,power))
 $(eval $(call stage,6_spares,$(PNR_DIR)/5_power.odb,spares))
 $(eval $(call stage,7_place,$(PNR_DIR)/6_spares.odb,place,$(FUNC_SDC)))
 $(eval $(call stage,8_stitch,$(PNR_DIR)/7_place.odb,stitch))
+$(eval $(call stage,9_cts,$(PNR_DIR)/8_stitch.odb,cts,$(FUNC_SDC) flow/report.tcl))
 
 # PLACED TIMING
 $(PNR_DIR)/8_stitch.def $(PNR_DIR)/8_stitch.v $(PNR_DIR)/timing_func.rpt &: $(PNR_DIR)/8_stitch.odb flow/timing.tcl $(FLOW_COMMON) $(FUNC_SDC)
@@ -77,6 +78,7 @@ power: $(PNR_DIR)/5_power.odb
 spares: $(PNR_DIR)/6_spares.odb
 place: $(PNR_DIR)/7_place.odb
 stitch: $(PNR_DIR)/8_stitch.odb
+cts: $(PNR_DIR)/9_cts.odb
 timing: $(PNR_DIR)/timing_func.rpt $(PNR_DIR)/timing_shift.rpt
 
 # PICTURE
@@ -96,7 +98,30 @@ equiv: $(PNR_DIR)/8_stitch.v $(NETLIST) tools/equiv.sh
 	  > $(BUILD)/equiv.log 2>&1 || (tail -5 $(BUILD)/equiv.log; exit 1)
 	tail -1 $(BUILD)/equiv.log
 
-ci: check equiv
+# Scan shift through every chain of the stitched netlist, and a four-state run of the RTL with unknown SRAM contents
+CHECKS_DIR := build/checks
+KIT_CELL_MODELS := $(addprefix $(KIT_REFS)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
+KIT_SRAM_MODELS := $(addprefix $(KIT_REFS)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+  RM_IHPSG13_1P_256x48_c2_bm_bist.v RM_IHPSG13_2P_256x32_c2_bm_bist.v)
+
+.PHONY: scan-sim xcheck
+
+scan-sim: $(PNR_DIR)/8_stitch.v scripts/scan_sim.py
+	$(PYTHON) scripts/scan_sim.py prepare --netlist $(PNR_DIR)/8_stitch.v --chains $(PNR_DIR)/scan_chains.rpt \
+	  --out $(CHECKS_DIR)/scan --models $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS)
+	$(call SIMULATE,$(CHECKS_DIR)/scan,$(CHECKS_DIR)/scan/files.f,pxe_scan_tb) > $(CHECKS_DIR)/scan/sim.log 2>&1; \
+	  $(PYTHON) scripts/scan_sim.py check --chains $(PNR_DIR)/scan_chains.rpt --out $(CHECKS_DIR)/scan --status $$?
+
+xcheck: $(RTL) scripts/xcheck.py
+	$(PYTHON) scripts/xcheck.py prepare --top rtl/$(TOP).sv --rtl $(RTL) --models $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) \
+	  --out $(CHECKS_DIR)/xcheck
+	$(call SIMULATE,$(CHECKS_DIR)/xcheck,$(CHECKS_DIR)/xcheck/files.f,pxe_xcheck_tb) > $(CHECKS_DIR)/xcheck/sim.log 2>&1; \
+	  $(PYTHON) scripts/xcheck.py check --log $(CHECKS_DIR)/xcheck/sim.log --status $$?
+
+# Every check of a landing, as CI runs it
+ci:
+	THREADS=$(THREADS) scripts/ci.sh
 
 $(SYNTH_DIR) $(PNR_DIR):
 	mkdir -p $@

@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Runs every check of a landing in turn and closes with one count of passed and failed steps.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS="${THREADS:-4}"
+OUT=build/ci
+mkdir -p "$OUT"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@" > "$OUT/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $OUT/$name.log:"
+    tail -25 "$OUT/$name.log"
+  fi
+}
+
+# MODEL
+step model python3 model/test_model.py
+
+# FUNCTION
+# Lock, design, bench, throughput goals and mutants, from the sources alone
+step function signoff run signoff/pxe_encoder.toml --only lock,design,bench,goals,mutants --out "$OUT/function"
+
+# FLOW THROUGH PLACEMENT
+# Synthesis, floorplan, placement, scan stitching, placed timing and the floorplan and scan check
+step flow make check THREADS="$THREADS"
+step equivalence make equiv THREADS="$THREADS"
+step early signoff run signoff/pxe_encoder.toml --early build/flow/pnr/8_stitch.def --out "$OUT/early"
+
+echo "ci: ${failures[*]:-no step} failed"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
