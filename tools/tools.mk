@@ -15,5 +15,12 @@ LAYOUT = laypnr -threads $(THREADS) -exit $(1)
 EQUIVALENCE = KIT_REFS=$(KIT_REFS) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) TOP=$(TOP) \
 	tools/equiv.sh $(1) $(2) $(3) $(4) $(5)
 
+# SIMULATION
+# $(call SIMULATE,work_dir,file_list,top) runs one four-state simulation inside work_dir, with the kit's
+# models in their functional form and without timing
+SIM_TIMEOUT ?= 900
+SIMULATE = (cd $(1) && timeout $(SIM_TIMEOUT) poppy sim -f $(abspath $(2)) --top $(3) --timescale 1ns/1ps \
+	-nospecify -DFUNCTIONAL --threads $(THREADS) --seed 1)
+
 # PICTURES
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init
