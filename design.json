@@ -90,6 +90,7 @@
       "+test=axi",
       "+test=geometry",
       "+test=changes",
+      "+test=stream",
       "+test=cases"
     ]
   },

@@ -26,7 +26,8 @@ module pxe_axi_slave
   int r_stall_pct   = 0;
   bit checking      = 0;       // protocol checks, once reset has acted
   int error_tile    = -1;      // tile whose sub-block 1, row 3 burst answers with SLVERR
-  int error_visit   = 0;       // which read of that burst, counted from arming
+  int error_visit   = 0;       // first read of that burst that fails, counted from arming
+  int error_reads   = 1;       // reads that fail from there on
   int error_visits_seen;
   int errors_sent;
 
@@ -43,13 +44,13 @@ module pxe_axi_slave
   logic [31:0] ar_held;
 
   function automatic bit address_ok(logic [31:0] address);
-    return address >= FB_BASE && address < FB_BASE + 4 * FB_WORDS;
+    return address >= fb_base && address < fb_base + 4 * FB_WORDS;
   endfunction
 
   function automatic logic [127:0] beat_data(logic [31:0] address);
     logic [127:0] data;
     for (int n = 0; n < 4; n++)
-      data[32 * n +: 32] = fb[(address - FB_BASE) / 4 + n];
+      data[32 * n +: 32] = fb[(address - fb_base) / 4 + n];
     return data;
   endfunction
 
@@ -57,13 +58,13 @@ module pxe_axi_slave
     logic [31:0] offset;
     int          x;
     int          y;
-    offset = address - FB_BASE;
+    offset = address - fb_base;
     y = int'(offset) / stride_bytes;
     x = (int'(offset) % stride_bytes) / 4;
     if (error_tile < 0 || (y / 32) * width_tiles + x / 32 != error_tile || x % 32 != 16 || y % 32 != 3)
       return 0;
     error_visits_seen++;
-    return error_visits_seen == error_visit;
+    return error_visits_seen >= error_visit && error_visits_seen < error_visit + error_reads;
   endfunction
 
   // A core reset also resets this end of the link, so every burst still owed is dropped.
@@ -120,7 +121,8 @@ module pxe_axi_slave
         if (queue.size() > 0 && queue[0].due <= core_cycle && $urandom_range(99, 0) >= r_stall_pct
             && address_ok(queue[0].address)) begin
           rvalid <= 1'b1;
-          rdata  <= beat_data(queue[0].address + 16 * beat);
+          // A failed beat carries garbage, so that a decision taken from it shows up
+          rdata  <= beat_data(queue[0].address + 16 * beat) ^ ((queue[0].error && beat == 2) ? '1 : '0);
           rlast  <= (beat == 3);
           rresp  <= (queue[0].error && beat == 2) ? 2'b10 : 2'b00;
           if (queue[0].error && beat == 2)

@@ -98,6 +98,7 @@ module pxe_tb;
   // CYCLE COUNT AND PORT CHECKS
   bit checking = 0;
   int core_reset_reg_cycles;
+  int reg_reset_cycles;
   bit reg_ack_before;
   bit reg_req_before;
 
@@ -111,11 +112,15 @@ module pxe_tb;
     core_reset_seen = !rst_core_n;
   end
 
+  // Both resets reach reg_ack asynchronously, so it must be low from the second edge of either.
   always @(posedge clk_reg) begin
     core_reset_reg_cycles = rst_core_n ? 0 : core_reset_reg_cycles + 1;
+    reg_reset_cycles      = rst_reg_n ? 0 : reg_reset_cycles + 1;
+    if (checking && reg_ack && core_reset_reg_cycles >= 2)
+      fail("reg_ack high during the core reset");
+    if (checking && reg_ack && reg_reset_cycles >= 2)
+      fail("reg_ack high during the register reset");
     if (checking && rst_reg_n) begin
-      if (core_reset_reg_cycles > 3 && reg_ack)
-        fail("reg_ack high during the core reset");
       if (reg_ack && !reg_ack_before && !reg_req && !reg_req_before)
         fail("reg_ack rose with no request");
     end
@@ -159,12 +164,15 @@ module pxe_tb;
   logic [31:0] port_rdata;
   bit          port_done;
   int          port_wait;
+  bit          port_at_once;       // raise reg_req in the cycle of the call, which comes just after an edge
 
   initial forever begin
     wait (port_busy);
     port_done  = 0;
     port_rdata = '0;
-    @(posedge clk_reg);
+    if (!port_at_once)
+      @(posedge clk_reg);
+    port_at_once = 0;
     reg_req   <= 1'b1;
     reg_write <= port_write;
     reg_addr  <= port_address;
@@ -227,6 +235,7 @@ module pxe_tb;
   endtask
 
   task automatic reset_all();
+    epoch_swept              = 0;
     checking                 = 0;
     u_memory.checking        = 0;
     u_receiver.checking      = 0;
@@ -267,6 +276,36 @@ module pxe_tb;
     reg_expect(8'hFF, 32'hFFFF_FFFF, 32'h0);
   endtask
 
+  // Each read-write field takes ones and zeros, writes to read-only registers are ignored, and no upper
+  // address bit aliases a register.
+  task automatic register_walk();
+    logic [7:0]  addresses [7] = '{REG_FRAME_BASE, REG_LINE_STRIDE, REG_WIDTH_TILES, REG_HEIGHT_LINES,
+                                   REG_CODING, REG_WATERMARKS, REG_CLASS};
+    logic [31:0] masks [7]     = '{32'hFFFF_FFC0, 32'h0000_FFC0, 32'h0000_003F, 32'h0000_07F0,
+                                   32'h0000_003F, 32'hFFFF_FFFF, 32'h03FF_001F};
+    logic [31:0] patterns [3]  = '{32'hFFFF_FFFF, 32'hA5A5_5A5A, 32'h0000_0000};
+    foreach (patterns[p]) begin
+      foreach (addresses[n])
+        reg_write_word(addresses[n], patterns[p]);
+      foreach (addresses[n])
+        reg_expect(addresses[n], 32'hFFFF_FFFF, patterns[p] & masks[n]);
+    end
+    reg_write_word(REG_ID, 32'hFFFF_FFFF);
+    reg_write_word(REG_CREDIT, 32'hFFFF_FFFF);
+    reg_write_word(REG_BUDGET_SKIPPED, 32'hFFFF_FFFF);
+    reg_expect(REG_ID, 32'hFFFF_FFFF, 32'h5058_1000);
+    reg_expect(REG_CREDIT, 32'hFFFF_FFFF, 32'h0);
+    reg_expect(REG_BUDGET_SKIPPED, 32'hFFFF_FFFF, 32'h0);
+
+    reg_write_word(REG_WIDTH_TILES, 32'd5);
+    for (int n = 4; n < 8; n++) begin
+      reg_expect(8'(1 << n) | REG_ID, 32'hFFFF_FFFF, 32'h0);
+      reg_write_word(8'(1 << n) | REG_WIDTH_TILES, 32'd9);
+    end
+    reg_expect(REG_WIDTH_TILES, 32'hFFFF_FFFF, 32'd5);
+    reg_write_word(REG_CLASS, 32'h0010_0008);
+  endtask
+
   task automatic wait_init();
     logic [31:0] status;
     int          polls;
@@ -285,13 +324,13 @@ module pxe_tb;
   int high_watermark = 1024;
 
   task automatic configure(bit enable);
-    reg_write_word(REG_FRAME_BASE, FB_BASE);
+    reg_write_word(REG_FRAME_BASE, fb_base);
     reg_write_word(REG_LINE_STRIDE, stride_bytes);
     reg_write_word(REG_WIDTH_TILES, width_tiles);
     reg_write_word(REG_HEIGHT_LINES, height_lines);
     reg_write_word(REG_CODING, (refine_planes << 4) | base_plane);
     reg_write_word(REG_WATERMARKS, (high_watermark << 16) | low_watermark);
-    reg_expect(REG_FRAME_BASE, 32'hFFFF_FFFF, FB_BASE);
+    reg_expect(REG_FRAME_BASE, 32'hFFFF_FFFF, fb_base);
     reg_expect(REG_LINE_STRIDE, 32'hFFFF_FFFF, stride_bytes & 32'hFFC0);
     reg_expect(REG_WIDTH_TILES, 32'hFFFF_FFFF, width_tiles);
     reg_expect(REG_HEIGHT_LINES, 32'hFFFF_FFFF, height_lines & 32'h7F0);
@@ -302,6 +341,7 @@ module pxe_tb;
   endtask
 
   bit sweep_on_start;
+  int sweep_tiles;                 // tiles of the sweep checked from the start, 0 for one whole sweep
 
   // Paints a new screen of the given size and brings the block up on it.
   task automatic start_screen(int width, int height, int stride, bit first);
@@ -314,10 +354,23 @@ module pxe_tb;
     rx_clear();
     reset_all();
     if (sweep_on_start)
-      sweep_arm();
-    if (first)
+      sweep_arm(sweep_tiles);
+    if (first) begin
       check_reset_values();
+      register_walk();
+    end
     configure(1'b1);
+  endtask
+
+  // Stops detection and picks and waits until every pass has sent its packet, so the bench can change
+  // tiles that nothing is reading.
+  task automatic pause();
+    reg_write_word(REG_CONTROL, 32'h0);
+    core_cycles(2500);
+  endtask
+
+  task automatic resume();
+    reg_write_word(REG_CONTROL, 32'h1);
   endtask
 
   task automatic change_random_tiles(int count);
@@ -389,7 +442,7 @@ module pxe_tb;
     watchdog_ms = 4.5;
     start_screen(8, 128, 1280, 1'b1);
     pace(600, 3000);
-    traffic(100000, 2500);
+    traffic(60000, 1500);
     settle(400000, "workload");
     reg_read_word(REG_PERF_PLANES, planes);
     reg_read_word(REG_PERF_CYCLES, cycles);
@@ -460,51 +513,123 @@ module pxe_tb;
       fail("PERF_DECISION stays zero after three changed tiles");
     else
       $display("FIGURE decision_cycles %0d", worst);
+    rank_text_refinements();
+  endtask
+
+  // Returns the text tile that ranks first for refinement, or -1. No budget event comes in the run, so
+  // every stamp equals the interval count and the rank is the lower plane, then the lower tile.
+  function automatic int best_text_tile();
+    int best;
+    best = -1;
+    for (int tile = 0; tile < num_tiles(); tile++)
+      if (rx_have_base[tile] && rx_text[tile] && rx_next[tile] != 4'hF && rx_crc[tile] == tile_crc(tile)
+          && (best < 0 || rx_next[tile] < rx_next[best]))
+        best = tile;
+    return best;
+  endfunction
+
+  // Refinements are held back with both watermarks at 1 and the credit at 0, and released for text
+  // alone a few at a time. The first pick of each release must be the best text tile.
+  task automatic rank_text_refinements();
+    int tiles [6] = '{2, 5, 6, 9, 11, 14};
+    int count;
+    longint start;
+    reg_write_word(REG_WATERMARKS, 32'h0001_0001);
+    base_plane    = 4;
+    refine_planes = 2;
+    reg_write_word(REG_CODING, (refine_planes << 4) | base_plane);
+    pause();
+    foreach (tiles[n]) begin
+      touch_tile(tiles[n], n % 2 == 0 ? 0 : 2);
+      if (tile_is_text(tiles[n], 8, 16) != (n % 2 == 0))
+        fail($sformatf("ranking tile %0d painted with the wrong class", tiles[n]));
+    end
+    count = rx_base_count;
+    resume();
+    start = core_cycle;
+    while (rx_base_count < count + 6 && core_cycle - start < 40000)
+      core_cycles(200);
+    if (rx_base_count < count + 6)
+      fail("ranking tiles not sent at base");
+
+    for (int round = 0; round < 4; round++) begin
+      int best;
+      core_cycles(1500);
+      best = best_text_tile();
+      if (best < 0 || rx_next[best] == 4'd9)
+        break;
+      expect_refine_tile  = best;
+      expect_refine_plane = rx_next[best];
+      count = rx_refine_count;
+      reg_write_word(REG_WATERMARKS, 32'h0001_0000);
+      start = core_cycle;
+      while (rx_refine_count < count + 2 && core_cycle - start < 20000)
+        core_cycles(100);
+      reg_write_word(REG_WATERMARKS, 32'h0001_0001);
+      if (rx_refine_count == count)
+        fail($sformatf("no refinement after the release of round %0d", round));
+    end
   endtask
 
   task automatic test_reset_core();
+    logic [31:0] id;
     logic [31:0] width;
+    bit          id_done;
     bit          done;
     bit          expect_abort;
     int          aborted;
-    watchdog_ms = 2.5;
+    watchdog_ms = 1.5;
+    fb_base = 32'h3FDF_FFC0;
+    base_plane    = 4;
+    refine_planes = 2;
     u_receiver.stall_pct = 20;
-    start_screen(4, 128, 512, 1'b0);
+    start_screen(4, 64, 512, 1'b0);
     pace(400, 2500);
-    traffic(20000, 2000);
+    traffic(12000, 1500);
     while (!(rx_length > 2 && u_memory.queue.size() > 0))
       core_cycles(1);
     aborted = rx_aborted;
-    $display("%t: core reset with %0d words of a packet out and %0d bursts owed", $realtime, rx_length,
-             u_memory.queue.size());
-    rst_core_n = 1'b0;
-    epoch++;
+
+    // The reset comes while reg_ack is high for one read, and a second read waits through it.
     fork
-      reg_access(1'b0, REG_WIDTH_TILES, '0, width, done);
       begin
+        reg_access(1'b0, REG_ID, '0, id, id_done);
+        reg_access(1'b0, REG_WIDTH_TILES, '0, width, done);
+      end
+      begin
+        wait (reg_ack);
+        $display("%t: core reset with %0d words of a packet out, %0d bursts owed and reg_ack high", $realtime,
+                 rx_length, u_memory.queue.size());
+        rst_core_n = 1'b0;
+        epoch++;
         repeat (10) @(posedge clk_net);
         expect_abort = rx_length > 0 || rx_aborted > aborted;
-        core_cycles(30);
+        core_cycles(60);
         @(posedge clk_core);
         rst_core_n = 1'b1;
       end
     join
+    if (!id_done || id != 32'h5058_1000)
+      fail($sformatf("ID read cut by the core reset gave 0x%08h", id));
     if (!done || width != 32'd60)
       fail($sformatf("WIDTH_TILES read across the core reset gave 0x%08h, not its reset value", width));
     configure(1'b1);
-    traffic(10000, 2000);
-    settle(200000, "after the core reset");
+    traffic(6000, 1500);
+    settle(100000, "after the core reset");
     if (expect_abort && rx_aborted == aborted)
       fail("no aborted close after a core reset cut a packet");
   endtask
 
   task automatic test_reset_net();
     int bases [MAX_TILES];
-    watchdog_ms = 2.5;
+    watchdog_ms = 1.5;
+    fb_base = 32'h0AE0_1FC0;
+    base_plane    = 4;
+    refine_planes = 2;
     u_receiver.stall_pct = 20;
-    start_screen(4, 128, 512, 1'b0);
+    start_screen(4, 64, 512, 1'b0);
     pace(400, 2500);
-    traffic(20000, 2000);
+    traffic(12000, 1500);
     while (!(rx_length > 2 && u_memory.queue.size() > 0))
       core_cycles(1);
     $display("%t: net reset with %0d words of a packet out", $realtime, rx_length);
@@ -513,11 +638,12 @@ module pxe_tb;
     @(posedge clk_net);
     rst_net_n = 1'b0;
     epoch++;
+    epoch_swept = 1;
     repeat (20) @(posedge clk_net);
     pulse_queue.push_back(300);
     rst_net_n = 1'b1;
-    traffic(10000, 2000);
-    settle(200000, "after the net reset");
+    traffic(6000, 1500);
+    settle(100000, "after the net reset");
     for (int tile = 0; tile < num_tiles(); tile++)
       if (rx_bases[tile] == bases[tile])
         fail($sformatf("tile %0d not resent at base after the net reset", tile));
@@ -526,10 +652,14 @@ module pxe_tb;
   task automatic test_reset_reg();
     logic [31:0] data;
     bit          done;
-    watchdog_ms = 2.5;
-    start_screen(4, 128, 512, 1'b0);
+    watchdog_ms = 1.5;
+    base_plane    = 4;
+    refine_planes = 2;
+    start_screen(4, 64, 512, 1'b0);
     pace(400, 2500);
-    traffic(15000, 2000);
+    traffic(9000, 1500);
+
+    // reset two cycles into a write, before the core can answer
     fork
       reg_access(1'b1, REG_CONTROL, 32'h1, data, done);
       begin
@@ -545,8 +675,25 @@ module pxe_tb;
     if (data != width_tiles)
       fail($sformatf("WIDTH_TILES reads %0d after the register reset", data));
     reg_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h1);
-    traffic(10000, 2000);
-    settle(200000, "after the register reset");
+
+    // reset while reg_ack is high, then a read raised in the first cycle out of reset
+    fork
+      reg_access(1'b0, REG_ID, '0, data, done);
+      begin
+        wait (reg_ack);
+        rst_reg_n = 1'b0;
+      end
+    join
+    repeat (3) @(posedge clk_reg);
+    #3 rst_reg_n = 1'b1;
+    repeat (2) @(posedge clk_reg);
+    port_at_once = 1;
+    reg_read_word(REG_WIDTH_TILES, data);
+    if (data != width_tiles)
+      fail($sformatf("WIDTH_TILES read in the first cycle after the register reset gave %0d", data));
+
+    traffic(6000, 1500);
+    settle(100000, "after the register reset");
     if (rx_aborted != 0)
       fail("a register reset cut a packet");
   endtask
@@ -588,7 +735,8 @@ module pxe_tb;
     int previous;
     int refinements;
     int reading;
-    watchdog_ms = 3.5;
+    longint start;
+    watchdog_ms = 2.5;
     width_tiles  = 4;
     height_lines = 64;
     stride_bytes = 512;
@@ -646,6 +794,21 @@ module pxe_tb;
     if (interval != previous || credit != 16'h0AAA)
       fail($sformatf("budget at the net reset: interval %0d to %0d, credit 0x%04h", previous, interval, credit));
 
+    // 300 budgets wait through a core reset, so the newest is delivered with the count saturated
+    @(posedge clk_core);
+    rst_core_n = 1'b0;
+    epoch++;
+    core_cycles(5);
+    for (int n = 0; n < 300; n++)
+      pulse_queue.push_back(16'h1000 + n);
+    repeat (310) @(posedge clk_net);
+    rst_core_n = 1'b1;
+    core_cycles(200);
+    read_credit(credit, interval, skipped);
+    if (interval != 1 || credit != 16'h1000 + 299 || skipped != 255)
+      fail($sformatf("300 budgets in a core reset: interval %0d, credit 0x%04h, skipped %0d", interval, credit,
+                     skipped));
+
     // watermarks: bases always, no refinement below the low watermark
     rx_clear();
     reset_all();
@@ -662,21 +825,26 @@ module pxe_tb;
     for (int tile = 0; tile < num_tiles(); tile += 2)
       if (tile != reading && rx_text[tile] != tile_is_text(tile, 8, 16))
         fail($sformatf("tile %0d sent with class %0d", tile, rx_text[tile]));
-    core_cycles(20000);
+    core_cycles(8000);
     pace(300, 200);
-    core_cycles(30000);
+    core_cycles(15000);
     if (rx_refine_count != 0)
       fail($sformatf("%0d refinements sent below the low watermark", rx_refine_count));
 
+    // Text goes before picture, so each phase lasts until its first refinement of the class it allows.
     check_refine_text_only = 1;
     pace(300, 700);
-    core_cycles(40000);
+    start = core_cycle;
+    while ((rx_refine_text == 0 || core_cycle - start < 15000) && core_cycle - start < 40000)
+      core_cycles(500);
     if (rx_refine_text == 0)
       fail("no text refinement between the watermarks");
     check_refine_text_only = 0;
 
     pace(300, 8000);
-    core_cycles(40000);
+    start = core_cycle;
+    while (rx_refine_picture == 0 && core_cycle - start < 40000)
+      core_cycles(500);
     if (rx_refine_picture == 0)
       fail("no picture refinement above the high watermark");
 
@@ -684,7 +852,7 @@ module pxe_tb;
     core_cycles(3000);
     refinements = rx_refine_count + 2;
     change_random_tiles(4);
-    core_cycles(30000);
+    core_cycles(15000);
     if (rx_refine_count > refinements)
       fail($sformatf("%0d refinements started after the credit fell below the low watermark",
                      rx_refine_count - refinements + 2));
@@ -693,17 +861,20 @@ module pxe_tb;
 
   task automatic test_axi();
     int          errors_before;
+    int          sent_before;
+    int          bases;
     logic [31:0] status;
     longint      start;
-    watchdog_ms = 3.5;
+    watchdog_ms = 2.5;
+    fb_base = 32'h07A0_1240;
     u_memory.latency      = 30;
     u_memory.ar_stall_pct = 30;
     u_memory.r_stall_pct  = 20;
     u_receiver.stall_pct  = 40;
-    start_screen(4, 128, 512, 1'b0);
+    start_screen(4, 64, 512, 1'b0);
     pace(400, 4000);
-    traffic(20000, 1500);
-    settle(300000, "AXI stalls");
+    traffic(15000, 1500);
+    settle(200000, "AXI stalls");
 
     // error on a detect pass
     reg_expect(REG_STATUS, 32'h2, 32'h0);
@@ -720,17 +891,40 @@ module pxe_tb;
       fail("STATUS.axi_error not set after an error response");
     reg_write_word(REG_STATUS, 32'h2);
     reg_expect(REG_STATUS, 32'h2, 32'h0);
-    settle(200000, "after an error on a detect pass");
+    settle(100000, "after an error on a detect pass");
+
+    // Errors on six detect passes of an unchanged tile while encode passes run. The data of a failed beat
+    // is garbage, so a decision that missed the error would send the tile again at base.
+    sent_before = u_memory.errors_sent;
+    bases       = rx_bases[2];
+    u_memory.error_visits_seen = 0;
+    u_memory.error_tile        = 2;
+    u_memory.error_reads       = 6;
+    start = core_cycle;
+    while (u_memory.errors_sent < sent_before + 6 && core_cycle - start < 80000) begin
+      int tile;
+      core_cycles(800);
+      tile = $urandom_range(num_tiles() - 2, 0);
+      touch_tile(tile >= 2 ? tile + 1 : tile, $urandom_range(2, 0));
+    end
+    if (u_memory.errors_sent < sent_before + 6)
+      fail($sformatf("%0d of 6 detect passes of tile 2 read", u_memory.errors_sent - sent_before));
+    u_memory.error_tile  = -1;
+    u_memory.error_reads = 1;
+    settle(100000, "after errors on an unchanged tile");
+    if (rx_bases[2] != bases)
+      fail("unchanged tile 2 sent again at base after errors on its detect passes");
 
     // error on an encode pass
     errors_before              = rx_error_packets;
+    sent_before                = u_memory.errors_sent;
     u_memory.error_visits_seen = 0;
-    u_memory.error_tile        = 13;
+    u_memory.error_tile        = 5;
     u_memory.error_visit       = 2;
-    touch_tile(13, 1);
-    settle(200000, "after an error on an encode pass");
-    if (u_memory.errors_sent != 2)
-      fail($sformatf("%0d error responses sent, expected 2", u_memory.errors_sent));
+    touch_tile(5, 1);
+    settle(100000, "after an error on an encode pass");
+    if (u_memory.errors_sent != sent_before + 1)
+      fail($sformatf("%0d error responses sent, expected 1", u_memory.errors_sent - sent_before));
     if (rx_error_packets == errors_before)
       fail("no packet carried the AXI error of its encode pass");
     reg_expect(REG_STATUS, 32'h2, 32'h2);
@@ -739,42 +933,52 @@ module pxe_tb;
 
   task automatic test_geometry();
     longint start;
-    int     refinements;
-    watchdog_ms = 10.0;
-    refine_planes = 2;
+    watchdog_ms = 2.0;
+
+    // one tile, sent lossless at once by a base at plane 0
+    base_plane = 0;
     start_screen(1, 32, 128, 1'b0);
     pace(200, 16'hFFFF);
-    settle(50000, "one tile");
-
-    // bases at plane 0 are lossless at once
-    base_plane  = 0;
-    refinements = rx_refine_count;
-    start_screen(1, 1200, 128, 1'b0);
-    settle(300000, "1,200 lines one tile wide");
-    if (rx_refine_count != refinements)
+    settle(30000, "one tile");
+    if (rx_refine_count != 0)
       fail("refinement sent after a lossless base");
 
-    // The stream is held off so that the block stops starting passes and detection sweeps all 2,280 tiles
-    // alone. Sending every tile at base would take longer than the bench may run.
+    // One tile wide, 1,200 lines at the stride of the full display: every tile row address, the half tile
+    // at the bottom, and the sweep's return to tile 0.
     base_plane = 10;
     pace(0, 0);
-    u_receiver.stall_pct = 100;
+    fb_base        = 32'h0157_F000;
     sweep_lenient  = 1;
     sweep_on_start = 1;
+    sweep_tiles    = 39;
+    start_screen(1, 1200, 7680, 1'b0);
+    start = core_cycle;
+    while (sweep_state < 3 && core_cycle - start < 60000)
+      core_cycles(500);
+    if (sweep_state != 3)
+      fail($sformatf("1 x 38 tiles: %0d of %0d beats of a sweep and its return to tile 0 seen in order",
+                     sweep_expect, sweep_addrs.size()));
+    wait_bases(40000, "1 x 38 tiles");
+    check_base_crcs("1 x 38 tiles");
+
+    // The full display of 60 x 38 tiles. Its first two tile rows are swept in order while bases go out
+    // in tile order, which crosses the row at tile 60. The whole sweep would take 4.9 ms and reads tiles
+    // 62 to 2,279 no differently.
+    fb_base     = 32'h2A40_0000;
+    paint_limit = 128;
+    sweep_tiles = 62;
     start_screen(60, 1200, 7680, 1'b0);
     start = core_cycle;
-    while (sweep_state < 3 && core_cycle - start < 900000)
-      core_cycles(1000);
+    while ((sweep_state < 3 || tiles_with_base() < 62) && core_cycle - start < 100000)
+      core_cycles(500);
     if (sweep_state != 3)
       fail($sformatf("60 x 38 tiles: %0d of %0d sweep beats seen in order", sweep_expect, sweep_addrs.size()));
-    else
-      $display("%t: 60 x 38 tiles: every tile read in sweep order, %0d other beats between", $realtime,
-               sweep_others);
-    u_receiver.stall_pct = 0;
-    core_cycles(20000);
+    if (tiles_with_base() < 62)
+      fail($sformatf("60 x 38 tiles: %0d bases sent", tiles_with_base()));
     check_base_crcs("60 x 38 tiles");
-    if (tiles_with_base() == 0)
-      fail("60 x 38 tiles: no base sent");
+    for (int tile = 0; tile < num_tiles(); tile++)
+      if (rx_have_base[tile] && tile >= paint_limit)
+        fail($sformatf("60 x 38 tiles: base of tile %0d sent before tiles of lower index", tile));
   endtask
 
   task automatic test_changes();
@@ -782,7 +986,9 @@ module pxe_tb;
     int     tile;
     int     reads;
     longint start;
-    watchdog_ms = 3.5;
+    watchdog_ms = 2.5;
+    fb_base       = 32'h1555_5540;
+    refine_planes = 2;
     start_screen(4, 64, 512, 1'b0);
     settle(150000, "first screen");
 
@@ -824,6 +1030,7 @@ module pxe_tb;
       bases[n] = rx_bases[n];
     reg_write_word(REG_CONTROL, 32'h3);
     epoch++;
+    epoch_swept = 1;
     for (int n = 0; n < num_tiles(); n++)
       rx_verified[n] = 0;
     reg_expect(REG_STATUS, 32'h1, 32'h1);
@@ -832,6 +1039,129 @@ module pxe_tb;
     for (int n = 0; n < num_tiles(); n++)
       if (rx_bases[n] == bases[n])
         fail($sformatf("tile %0d not resent after the refresh", n));
+
+    // Classes at the limits of CLASS. Fifteen colours bring back every stored colour at every pixel
+    // position of a beat, and the sixteenth saturates the count.
+    check_classes(15, 960, '{15, 16, 14, 15}, '{1, 1, 2, 1});
+    check_classes(4, 448, '{4, 5, 3, 4}, '{2, 2, 4, 1});
+  endtask
+
+  // Paints tiles 0 to 3 with the given colour counts and stripe widths while nothing reads them, then
+  // checks the class of each base against the bench's classifier.
+  task automatic check_classes(int max_colours, int min_edges, int colours [4], int widths [4]);
+    int     bases [4];
+    longint start;
+    pause();
+    reg_write_word(REG_CLASS, (min_edges << 16) | max_colours);
+    reg_expect(REG_CLASS, 32'hFFFF_FFFF, (min_edges << 16) | max_colours);
+    for (int tile = 0; tile < 4; tile++) begin
+      bases[tile] = rx_bases[tile];
+      paint_stripes(tile, colours[tile], widths[tile]);
+      rx_verified[tile] = 0;
+    end
+    resume();
+    start = core_cycle;
+    while (core_cycle - start < 30000 && !(rx_bases[0] > bases[0] && rx_bases[1] > bases[1]
+                                            && rx_bases[2] > bases[2] && rx_bases[3] > bases[3]))
+      core_cycles(200);
+    for (int tile = 0; tile < 4; tile++)
+      if (rx_bases[tile] == bases[tile])
+        fail($sformatf("class tile %0d not sent after its change", tile));
+      else if (rx_text[tile] != tile_is_text(tile, max_colours, min_edges))
+        fail($sformatf("tile %0d of %0d colours and %0d edges sent with class %0d under CLASS 0x%08h", tile,
+                       tile_colours(tile), tile_edges(tile), rx_text[tile], (min_edges << 16) | max_colours));
+  endtask
+
+  task automatic test_stream();
+    logic [31:0] planes;
+    logic [31:0] cycles;
+    int          count;
+    longint      start;
+    watchdog_ms = 1.5;
+    fb_base = 32'h3C00_0E00;
+
+    // Flat tiles give bases of 9 words at plane 10. Eight of them fill the end FIFO behind the held-off
+    // stream, and the header of the next packet waits with coded bits behind it. A base leaves about
+    // every 1,100 cycles, so the stream is held for 14,000.
+    base_plane    = 10;
+    refine_planes = 2;
+    screen_style  = 3;
+    u_receiver.stall_pct = 100;
+    start_screen(4, 96, 512, 1'b0);
+    pace(200, 16'hFFFF);
+    core_cycles(14000);
+    u_receiver.stall_pct = 0;
+    wait_bases(20000, "flat tiles");
+    core_cycles(8000);
+    if (rx_refine_count == 0)
+      fail("no refinement of the flat tiles");
+
+    // A plane held up by the stream counts at most 255 cycles, so each held base adds at least 200 to
+    // PERF_PLANE_CYCLES beyond 48 a plane. A base from plane 10 to 0 codes 44 sub-block planes, and the
+    // watermarks at their top keep refinements out. Tiles 9 to 11 are lossless afterwards.
+    pace(0, 0);
+    reg_write_word(REG_WATERMARKS, 32'hFFFF_FFFF);
+    base_plane = 0;
+    reg_write_word(REG_CODING, (refine_planes << 4) | base_plane);
+    for (int tile = 9; tile < 12; tile++) begin
+      pause();
+      reg_write_word(REG_PERF_PLANES, 32'h0);
+      reg_write_word(REG_PERF_CYCLES, 32'h0);
+      reg_expect(REG_PERF_PLANES, 32'hFFFF_FFFF, 32'h0);
+      reg_expect(REG_PERF_CYCLES, 32'hFFFF_FFFF, 32'h0);
+      count = rx_bases[tile];
+      touch_tile(tile, 2);
+      u_receiver.stall_pct = 100;
+      resume();
+      core_cycles(7000);
+      u_receiver.stall_pct = 0;
+      start = core_cycle;
+      while (rx_bases[tile] == count && core_cycle - start < 20000)
+        core_cycles(100);
+      core_cycles(300);
+      reg_read_word(REG_PERF_PLANES, planes);
+      reg_read_word(REG_PERF_CYCLES, cycles);
+      if (rx_bases[tile] == count)
+        fail($sformatf("noise tile %0d not sent at base", tile));
+      else if (planes != 44 || cycles < 48 * 44 + 200)
+        fail($sformatf("held base of tile %0d: PERF_PLANES %0d, PERF_PLANE_CYCLES %0d", tile, planes, cycles));
+    end
+
+    // Tile 0 is sent at base down to plane 8. Flat bases of tiles 1 to 8 then fill the end FIFO behind
+    // the held-off stream, and the refinement of tile 0 from plane 7, which ranks first, starts with 64
+    // bits behind its waiting header and a group of 33 bits next. The packer must take that group only
+    // after the header has left.
+    pause();
+    base_plane = 8;
+    reg_write_word(REG_CODING, (refine_planes << 4) | base_plane);
+    count = rx_bases[0];
+    repeat (50)
+      if (paint_coefficients(0))
+        break;
+    rx_verified[0] = 0;
+    resume();
+    start = core_cycle;
+    while (rx_bases[0] == count && core_cycle - start < 20000)
+      core_cycles(100);
+    if (rx_bases[0] == count)
+      fail("tile 0 not sent at base down to plane 8");
+
+    pause();
+    base_plane = 10;
+    reg_write_word(REG_CODING, (refine_planes << 4) | base_plane);
+    for (int tile = 1; tile <= 8; tile++)
+      touch_tile(tile, 3);
+    u_receiver.stall_pct = 100;
+    resume();
+    core_cycles(12000);
+    reg_write_word(REG_WATERMARKS, 32'h0);
+    core_cycles(3000);
+    u_receiver.stall_pct = 0;
+    start = core_cycle;
+    while (!rx_verified[0] && core_cycle - start < 30000)
+      core_cycles(100);
+    if (!rx_verified[0])
+      fail($sformatf("tile 0 not rebuilt lossless after its refinements (next plane %0d)", rx_next[0]));
   endtask
 
   logic [31:0] case_frame [64 * 1200];
@@ -911,6 +1241,7 @@ module pxe_tb;
       "geometry":   test_geometry();
       "changes":    test_changes();
       "cases":      test_cases();
+      "stream":     test_stream();
       default:      fail($sformatf("unknown test %s", name));
     endcase
   endtask

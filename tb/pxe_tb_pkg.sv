@@ -3,7 +3,6 @@
 package pxe_tb_pkg;
 
   // FRAME BUFFER AND GEOMETRY
-  localparam logic [31:0] FB_BASE    = 32'h2000_0000;
   localparam int          FB_WORDS   = 1 << 22;
   localparam int          MAX_TILES  = 2280;
   localparam int          TILE_COEFS = 3072;       // 4 sub-blocks x 3 components x 256
@@ -27,6 +26,7 @@ package pxe_tb_pkg;
   localparam logic [7:0] REG_PERF_DECISION  = 8'h0E;
 
   logic [31:0] fb [FB_WORDS];
+  logic [31:0] fb_base = 32'h2000_0000;   // runs move it to vary the address bits
 
   // Loop bounds are variables so that the simulator keeps these loops rolled.
   int side       = 16;
@@ -42,6 +42,7 @@ package pxe_tb_pkg;
   longint core_cycle;
   int     errors;
   int     epoch;                   // bumped by every reset or refresh after which bases are resent
+  bit     epoch_swept;             // the epoch began with a refresh sweep
   bit     quiet;                   // fewer progress lines
 
   function automatic void fail(string message);
@@ -90,7 +91,7 @@ package pxe_tb_pkg;
   endfunction
 
   function automatic logic [31:0] burst_address(int tile, int sb, int row);
-    return FB_BASE + pixel_y(tile, sb, row) * stride_bytes + pixel_x(tile, sb, 0) * 4;
+    return fb_base + pixel_y(tile, sb, row) * stride_bytes + pixel_x(tile, sb, 0) * 4;
   endfunction
 
   // CRC-32
@@ -123,20 +124,16 @@ package pxe_tb_pkg;
   endfunction
 
   // CLASSIFIER
-  function automatic bit tile_is_text(int tile, int max_colours, int min_edges);
+  function automatic int tile_colours(int tile);
     logic [23:0] seen [16];
     int          colours;
-    int          edges;
     colours = 0;
-    edges   = 0;
     for (int sb = 0; sb < subblocks(tile); sb++)
       for (int row = 0; row < side; row++)
         for (int col = 0; col < side; col++) begin
           logic [23:0] pixel;
           bit          found;
           pixel = tile_pixel(tile, sb, row, col)[23:0];
-          if (col > 0 && pixel != tile_pixel(tile, sb, row, col - 1)[23:0])
-            edges++;
           found = 0;
           for (int n = 0; n < colours; n++)
             if (seen[n] == pixel)
@@ -146,7 +143,22 @@ package pxe_tb_pkg;
             colours++;
           end
         end
-    return colours <= max_colours && edges >= min_edges;
+    return colours;
+  endfunction
+
+  function automatic int tile_edges(int tile);
+    int edges;
+    edges = 0;
+    for (int sb = 0; sb < subblocks(tile); sb++)
+      for (int row = 0; row < side; row++)
+        for (int col = 1; col < side; col++)
+          if (tile_pixel(tile, sb, row, col)[23:0] != tile_pixel(tile, sb, row, col - 1)[23:0])
+            edges++;
+    return edges;
+  endfunction
+
+  function automatic bit tile_is_text(int tile, int max_colours, int min_edges);
+    return tile_colours(tile) <= max_colours && tile_edges(tile) >= min_edges;
   endfunction
 
   // TILE CONTENT
@@ -181,6 +193,19 @@ package pxe_tb_pkg;
         end
   endfunction
 
+  // Exactly `count` colours in vertical stripes `width` pixels wide, shifted from row to row so that
+  // every colour comes back at every pixel position of a beat.
+  function automatic void paint_stripes(int tile, int count, int width);
+    logic [31:0] palette [16];
+    content_serial++;
+    for (int n = 0; n < count; n++)
+      palette[n] = {8'h00, 8'(content_serial), 8'($urandom_range(255, 0)), 8'(n)};
+    for (int sb = 0; sb < subblocks(tile); sb++)
+      for (int row = 0; row < side; row++)
+        for (int col = 0; col < side; col++)
+          set_tile_pixel(tile, sb, row, col, palette[(col / width + 5 * row + 3 * sb) % count]);
+  endfunction
+
   // Every change gives content that the tile has never held, so that two bases with one CRC mean a repeat.
   function automatic void change_tile(int tile, int style);
     logic [31:0] previous;
@@ -190,9 +215,12 @@ package pxe_tb_pkg;
       set_tile_pixel(tile, 0, 0, 0, tile_pixel(tile, 0, 0, 0) ^ 32'h0000_0001);
   endfunction
 
+  int paint_limit = MAX_TILES;   // tiles past it keep the fill pattern
+  int screen_style = -1;         // one style for every tile, or a random one each
+
   function automatic void paint_screen();
-    for (int tile = 0; tile < num_tiles(); tile++)
-      paint_tile(tile, $urandom_range(2, 0));
+    for (int tile = 0; tile < num_tiles() && tile < paint_limit; tile++)
+      paint_tile(tile, screen_style >= 0 ? screen_style : $urandom_range(2, 0));
   endfunction
 
   // RECEIVER STATE
@@ -203,6 +231,7 @@ package pxe_tb_pkg;
   bit          rx_text      [MAX_TILES];
   bit          rx_verified  [MAX_TILES];
   int          rx_epoch     [MAX_TILES];
+  bit          rx_repeated  [MAX_TILES];
   int          rx_bases     [MAX_TILES];
   logic [11:0] rx_coef      [MAX_TILES * TILE_COEFS];   // [11] negative, [10:0] magnitude
   logic [31:0] rx_words     [MAX_WORDS];
@@ -218,6 +247,8 @@ package pxe_tb_pkg;
   int rx_error_packets;
   int rx_out_of_sequence;
   bit check_refine_text_only;      // watermark phase between low and high
+  int expect_refine_tile = -1;     // the next refinement must be of this tile
+  int expect_refine_plane;
 
   // EXPECTED PACKETS OF THE MODEL'S CASES
   localparam int CASE_WORDS   = 65536;
@@ -347,6 +378,47 @@ package pxe_tb_pkg;
     inverse_level(16);
   endfunction
 
+  // Paints a tile from chosen coefficients and returns 0 when a pixel falls outside 0 to 255. Every
+  // sub-block is flat at Y = 127. Row 10 of sub-block 0 holds Co and Cg coefficients of 128 with random
+  // signs, so a pass from plane 7 starts with 31 groups of one bit and then two of 33 bits. The last bit
+  // of the second, the sign of Cg in column 15, is 1.
+  function automatic bit paint_coefficients(int tile);
+    bit in_range;
+    in_range = 1;
+    for (int sb = 0; sb < subblocks(tile); sb++) begin
+      for (int comp = 0; comp < components; comp++) begin
+        for (int row = 0; row < side; row++)
+          for (int col = 0; col < side; col++)
+            block[row][col] = (comp == 0 && row < 4 && col < 4) ? 127 : 0;
+        if (sb == 0 && comp > 0)
+          for (int col = 0; col < side; col++)
+            block[10][col] = (comp == 2 && col == 15) || $urandom_range(1, 0) ? -128 : 128;
+        inverse_level(8);
+        inverse_level(16);
+        case (comp)
+          0:       plane_y = block;
+          1:       plane_co = block;
+          default: plane_cg = block;
+        endcase
+      end
+      for (int row = 0; row < side; row++)
+        for (int col = 0; col < side; col++) begin
+          int t;
+          int red;
+          int green;
+          int blue;
+          t     = plane_y[row][col] - (plane_cg[row][col] >>> 1);
+          green = plane_cg[row][col] + t;
+          blue  = t - (plane_co[row][col] >>> 1);
+          red   = blue + plane_co[row][col];
+          if (red < 0 || red > 255 || green < 0 || green > 255 || blue < 0 || blue > 255)
+            in_range = 0;
+          set_tile_pixel(tile, sb, row, col, {8'h00, 8'(red), 8'(green), 8'(blue)});
+        end
+    end
+    return in_range;
+  endfunction
+
   // Rebuilds a held tile. crc_ok compares with the CRC word of its base, screen_ok with the frame buffer now.
   function automatic void rebuild_tile(int tile, output bit crc_ok, output bit screen_ok);
     logic [31:0] crc;
@@ -448,8 +520,16 @@ package pxe_tb_pkg;
     if (kind == 0) begin
       if (first != 10 || last != base_plane)
         fail($sformatf("tile %0d base codes planes %0d to %0d, expected 10 to %0d", tile, first, last, base_plane));
-      if (rx_have_base[tile] && rx_crc[tile] == crc && rx_epoch[tile] == epoch)
-        fail($sformatf("tile %0d sent at base twice with CRC 0x%08h and no change between", tile, crc));
+      // A pass that started before a refresh sweep may commit before the sweep reaches its tile, which then
+      // goes out once more with the same pixels.
+      if (rx_have_base[tile] && rx_crc[tile] == crc && rx_epoch[tile] == epoch) begin
+        if (epoch_swept && !rx_repeated[tile])
+          rx_repeated[tile] = 1;
+        else
+          fail($sformatf("tile %0d sent at base twice with CRC 0x%08h and no change between", tile, crc));
+      end
+      if (rx_epoch[tile] != epoch)
+        rx_repeated[tile] = 0;
       for (int n = 0; n < TILE_COEFS; n++)
         rx_coef[tile * TILE_COEFS + n] = '0;
       rx_have_base[tile] = 1;
@@ -460,6 +540,10 @@ package pxe_tb_pkg;
       rx_bases[tile]++;
       rx_base_count++;
     end else begin
+      if (expect_refine_tile >= 0 && (tile != expect_refine_tile || first != expect_refine_plane))
+        fail($sformatf("refinement of tile %0d from plane %0d sent first, tile %0d ranks first at plane %0d",
+                       tile, first, expect_refine_tile, expect_refine_plane));
+      expect_refine_tile = -1;
       if (!rx_have_base[tile] || rx_crc[tile] != crc) begin
         rx_dropped++;
         return;
@@ -566,13 +650,17 @@ package pxe_tb_pkg;
   int          tile_reads [MAX_TILES];   // last beats of tile passes seen at the pins
   int          beat_tile;                // tile of the latest beat
 
-  function automatic void sweep_arm();
+  // Arms the check of a sweep over the given number of tiles from tile 0, wrapping past the last.
+  function automatic void sweep_arm(int tiles = 0);
     sweep_addrs.delete();
-    for (int tile = 0; tile < num_tiles(); tile++)
+    for (int count = 0; count < (tiles > 0 ? tiles : num_tiles()); count++) begin
+      int tile;
+      tile = count % num_tiles();
       for (int sb = 0; sb < subblocks(tile); sb++)
         for (int row = 0; row < side; row++)
           for (int beat = 0; beat < side / 4; beat++)
             sweep_addrs.push_back(burst_address(tile, sb, row) + 16 * beat);
+    end
     sweep_state = 1;
   endfunction
 
@@ -581,7 +669,7 @@ package pxe_tb_pkg;
     int x;
     int y;
     int tile;
-    offset = int'(address - FB_BASE);
+    offset = int'(address - fb_base);
     y      = offset / stride_bytes;
     x      = (offset % stride_bytes) / 4;
     tile   = (y / 32) * width_tiles + x / 32;
