@@ -30,7 +30,7 @@ Findings
      - serious
      - Every pass reads sub-block by sub-block in 4-beat bursts. Beats carry their pass kind and
        the CRC keeps one state per kind.
-     - cases, workload
+     - cases, workload, changes
    * - DR-2
      - A one-plane refinement rewrites all 16 planes of every row and rebuilds the significance
        map, 384 to 720 cycles against 48 for coding.
@@ -42,13 +42,13 @@ Findings
        pending again, and the same packet is resent for a whole detect sweep.
      - serious
      - The commit writes the pass CRC as the signature.
-     - cases
+     - changes
    * - DR-4
      - During a full-screen change a slot reloads a tile from a scan read made before the tile was
        picked, and the tile is encoded twice.
      - moderate
      - A dispatch is a compare-and-set on the entry.
-     - workload
+     - changes (full-screen change, each tile based once)
    * - DR-5
      - A dispatch FIFO filled above the high watermark runs about 4 KB of refinement after the
        credit falls below the low watermark.
@@ -67,7 +67,7 @@ Findings
      - serious
      - Packets end with a CRC word and a status word with ``stream_last``. The net side sends an
        aborted close, and the packer drops its packet on a net reset.
-     - reset_core, reset_net, stalls
+     - reset_core, reset_net, axi (stream stalls)
    * - DR-8
      - A core reset with two bursts outstanding leaves 13 beats owed, which shift every later
        burst after the release.
@@ -113,7 +113,7 @@ Lesser findings
      - decision
    * - A fourth candidate slot served no rule, and stamps could wrap.
      - Three slots. The scan clamps stamps older than half their range.
-     - cases
+     - budget (three slots); the clamp is not reached by any run
    * - Display height in tiles could not describe 1,200 lines, and bursts could cross 4 KB.
      - Height in lines, a multiple of 16. Base and stride are multiples of 64 bytes.
      - geometry
@@ -126,16 +126,16 @@ Lesser findings
      - budget, and the A1 equivalence proof, first full pass
    * - A metal-only change adds no cells, so no antenna diode could be added.
      - Every spare group holds an antenna diode.
-     - spare placement check, first full pass
+     - spare placement check of the placed design (p01)
    * - A 40 um channel between the coefficient buffers failed global routing on this kit.
      - The shared channel is at least 80 um.
      - global routing of the first floorplan, first full pass
    * - Estimates were low for the scheduler, the wavelet and the clock insertion.
      - Raised to 3,500 cells, 7,500 cells and 2.6 ns.
-     - first synthesis and first clock tree
+     - first synthesis (s01); the clock insertion at the first clock tree
    * - AXI error responses had no defined outcome.
      - Status bit set, detect decision dropped, encode packet flagged, tile revisited.
-     - axi_error
+     - axi
    * - The worst code length of a group of 16 coefficients was not derived.
      - 33 bits, within the packer's 64-bit input.
      - cases
@@ -163,7 +163,7 @@ part of the independent review and have had no such review.
        overflows with 54 words in the data FIFO, and a ``stream_last`` is lost.
      - serious
      - The packer waits while the end FIFO is full, as it does for the data FIFO.
-     - stalls
+     - axi (stream stalls)
    * - SP-2
      - A register request is raised while the core is in reset. If the core, on release, waits
        for a fresh request edge, the handshake never ends.
@@ -190,7 +190,7 @@ part of the independent review and have had no such review.
        it changes.
      - moderate
      - The sweep writes each entry after every commit issued before the core saw the net reset.
-     - reset_net, refresh_race
+     - reset_net, changes (refresh)
    * - SP-6
      - The net side's request toggle returns to its reset value while the core's last-seen level
        is 1, which makes a false budget event, or leaves the net side waiting for an acknowledge
@@ -206,7 +206,7 @@ part of the independent review and have had no such review.
      - moderate
      - None yet. The claim of a dispatch, the scan's clamp and a commit each go before a
        decision, so under load a decision can pass the spare edge. The decision run measures
-       the figure with encode traffic.
+       the uncontended figure only.
      - decision
    * - SP-8
      - A budget event and a packet word in one core cycle have no defined credit.
@@ -233,5 +233,30 @@ part of the independent review and have had no such review.
        sustained refinement runs at 72 cycles a sub-block.
      - moderate
      - None yet. The coder still takes 48 cycles within a plane, which is the measured figure.
-       Two planes per refinement run at 96 cycles for two planes.
+       The wavelet's level-1 collection is held until both of its rows are written, so the
+       datapath measured 106 cycles a sub-block for one-plane refinements and 129 for two.
+       Double-buffering that collection (about 800 flip-flops) would bring them near 72 and 96.
      - workload
+   * - SP-12
+     - A tile whose base pass commits before its first detect pass keeps the class that the
+       initialization sweep wrote (picture), because the decision wrote the class only with a
+       changed signature. A text tile is then refined as a picture tile until it changes.
+     - moderate
+     - Every clean decision writes the class; only a changed signature also sets pending.
+     - budget (class against the testbench's classifier)
+   * - SP-13
+     - The packer took an item only with at most 32 bits held, so dense planes stalled the coder
+       one cycle in three and the workload measured 62 cycles a plane.
+     - serious
+     - The packer also takes an item while a full word leaves in the same cycle (run b01).
+     - workload
+   * - SP-14
+     - A pick consumes its slot until the next merge, so each slot starts at most one pass a
+       scan sweep (about 522 cycles). A full-screen change then sends about one base every
+       1,090 cycles, about 21 ms for a whole 1920x1200 screen, and refinements are limited by
+       the scan rather than by the coder.
+     - moderate
+     - None yet. Reloading a slot from the bank candidates in the middle of a sweep would raise
+       the rate. No target of the specification is missed.
+     - geometry (60 x 38), changes. No run sends more than 512 tiles, so the merge of candidates
+       from different banks is not reached, and two mutants in it survive.

@@ -233,10 +233,12 @@ Register behaviour
 * ``PERF_PLANES`` counts sub-block planes coded. ``PERF_PLANE_CYCLES`` adds, for each plane,
   the core cycles from its first group entering the coder to its last, both counted. A plane
   that never stalls adds 768 / ``COEFFS_PER_CYCLE`` (48 at 16). The average plane time is
-  ``PERF_PLANE_CYCLES`` / ``PERF_PLANES``.
+  ``PERF_PLANE_CYCLES`` / ``PERF_PLANES``. A plane's own count stops at 255 cycles, so a plane
+  held longer behind a stalled stream adds 255.
 * ``PERF_DECISION`` holds the largest decision time over detect passes that wrote the tile
   state. The time is counted in core cycles from the cycle in which the tile's last beat is on
   the pins (cycle 0) to the SRAM write edge. An uncontended decision reads 6. The limit is 7.
+  The register saturates at 255.
 * A write of any value clears a PERF register.
 
 
@@ -350,7 +352,8 @@ reset and after it leaves reset.
      - unaffected
    * - budget
      - A budget in transfer is lost. The credit and the interval count are 0 until the next
-       event.
+       event. A budget that the pacer gives during the core reset is held on the network side and
+       delivered as the first event after the reset ends.
      - Pulses are ignored. No event comes from the reset. The credit is unchanged.
      - unaffected
    * - stream
