@@ -7,8 +7,9 @@ SYNTHESIZE = KIT_REFS=$(KIT_REFS) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS
 	RTL_LIST=$(1) SDC=$(2) SYNTH_OUT=$(3) gatesyn tools/synth.tcl
 
 # LAYOUT
-# $(call LAYOUT,script) runs one OpenROAD-command stage
-LAYOUT = laypnr -threads $(THREADS) -exit $(1)
+# $(call LAYOUT,script) runs one OpenROAD-command stage. The hooks set the layout tool's own options, which the
+# stages take from variables.
+LAYOUT = LAYOUT_HOOKS=tools/layout_hooks.tcl laypnr -threads $(THREADS) -exit $(1)
 
 # EQUIVALENCE
 # $(call EQUIVALENCE,work_dir,netlist,synthesis_stages,rtl_list[,stitched])
