@@ -24,8 +24,9 @@ export NETLIST
 export FUNC_SDC SHIFT_SDC
 
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
+ROUTE_COMMON := $(FUNC_SDC) $(SHIFT_SDC) flow/modes.tcl flow/report.tcl tools/layout_hooks.tcl
 
-.PHONY: FORCE synth floorplan macros pins scan power spares place stitch cts groute droute final timing picture check equiv ci clean
+.PHONY: FORCE synth floorplan macros pins scan power spares place stitch cts groute droute final gds timing picture check equiv ci clean
 
 # SYNTHESIS
 # The source list is rewritten only when it changes, so that an added or removed file also rebuilds.
@@ -57,7 +58,15 @@ $(eval $(call stage,5_power,$(PNR_DIR)/4_scan.odb,power))
 $(eval $(call stage,6_spares,$(PNR_DIR)/5_power.odb,spares))
 $(eval $(call stage,7_place,$(PNR_DIR)/6_spares.odb,place,$(FUNC_SDC)))
 $(eval $(call stage,8_stitch,$(PNR_DIR)/7_place.odb,stitch))
-$(eval $(call stage,9_cts,$(PNR_DIR)/8_stitch.odb,cts,$(FUNC_SDC) flow/report.tcl))
+$(eval $(call stage,9_cts,$(PNR_DIR)/8_stitch.odb,cts,$(ROUTE_COMMON)))
+$(eval $(call stage,10_groute,$(PNR_DIR)/9_cts.odb,groute,$(ROUTE_COMMON)))
+$(eval $(call stage,11_droute,$(PNR_DIR)/10_groute.odb,droute,$(ROUTE_COMMON)))
+
+# FINAL VIEWS
+$(PNR_DIR)/12_final.odb $(PNR_DIR)/12_final.def $(PNR_DIR)/12_final.v $(PNR_DIR)/12_final.spef &: \
+  $(PNR_DIR)/11_droute.odb flow/final.tcl $(FLOW_COMMON) $(ROUTE_COMMON)
+	FROM_DB=$< $(call LAYOUT,flow/final.tcl) > $(PNR_DIR)/final.log 2>&1 || (tail -20 $(PNR_DIR)/final.log; exit 1)
+	cat $(PNR_DIR)/12_final.rpt
 
 # PLACED TIMING
 $(PNR_DIR)/8_stitch.def $(PNR_DIR)/8_stitch.v $(PNR_DIR)/timing_func.rpt &: $(PNR_DIR)/8_stitch.odb flow/timing.tcl $(FLOW_COMMON) $(FUNC_SDC)
@@ -79,13 +88,51 @@ spares: $(PNR_DIR)/6_spares.odb
 place: $(PNR_DIR)/7_place.odb
 stitch: $(PNR_DIR)/8_stitch.odb
 cts: $(PNR_DIR)/9_cts.odb
+groute: $(PNR_DIR)/10_groute.odb
+droute: $(PNR_DIR)/11_droute.odb
+final: $(PNR_DIR)/$(TOP).gds $(PNR_DIR)/routed.png
 timing: $(PNR_DIR)/timing_func.rpt $(PNR_DIR)/timing_shift.rpt
 
 # PICTURE
 $(PNR_DIR)/placed.png: $(PNR_DIR)/8_stitch.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
 
+$(PNR_DIR)/routed.png: $(PNR_DIR)/12_final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(PNR_DIR)/picture_routed.log 2>&1
+
 picture: $(PNR_DIR)/placed.png
+
+# GDS
+# The DEF is merged with the cell and macro layouts by the flow platform's script, then the kit's filler adds the
+# Activ and GatPoly fill inside a temporary frame (flow/gds_fill.py). Metal fill is left to the chip.
+KLAYOUT ?= klayout
+SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+kit_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2).$(1) $(KIT_REFS)/sg13g2_sram/$(1)/$(2).$(1)))
+SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(call kit_view,lef,$(master)))
+SRAM_GDS := $(foreach master,$(SRAM_MASTERS),$(call kit_view,gds,$(master)))
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+$(PNR_DIR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt | $(PNR_DIR)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(PNR_DIR) \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS) \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(PNR_DIR)/12_merged.gds: $(PNR_DIR)/12_final.def $(PNR_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$< \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(PNR_DIR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(PNR_DIR)/gds_merge.log 2>&1 || (tail -20 $(PNR_DIR)/gds_merge.log; exit 1)
+
+$(PNR_DIR)/$(TOP).gds: $(PNR_DIR)/12_merged.gds flow/gds_fill.py
+	$(KLAYOUT) -zz -rd step=frame -rd top=$(TOP) -rd macros='RM_IHPSG13_.*' -rd input=$< \
+	  -rd output=$(PNR_DIR)/12_framed.gds -r flow/gds_fill.py > $(PNR_DIR)/gds_fill.log 2>&1
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz \
+	  -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py -rd output_file=$(PNR_DIR)/12_filled.gds \
+	  -rd no_metal -rd no_topmetal $(PNR_DIR)/12_framed.gds >> $(PNR_DIR)/gds_fill.log 2>&1
+	$(KLAYOUT) -zz -rd step=strip -rd top=$(TOP) -rd input=$(PNR_DIR)/12_filled.gds -rd output=$@ \
+	  -r flow/gds_fill.py >> $(PNR_DIR)/gds_fill.log 2>&1
+
+gds: $(PNR_DIR)/$(TOP).gds
 
 # CHECKS
 check: $(PNR_DIR)/8_stitch.def $(PNR_DIR)/timing_func.rpt $(PNR_DIR)/timing_shift.rpt
@@ -107,17 +154,38 @@ KIT_SRAM_MODELS := $(addprefix $(KIT_REFS)/sg13g2_sram/verilog/,RM_IHPSG13_1P_co
 
 .PHONY: scan-sim xcheck
 
-scan-sim: $(PNR_DIR)/8_stitch.v scripts/scan_sim.py
-	$(PYTHON) scripts/scan_sim.py prepare --netlist $(PNR_DIR)/8_stitch.v --chains $(PNR_DIR)/scan_chains.rpt \
+# Any later netlist with the same chains can be given on the command line
+SCAN_NETLIST ?= $(PNR_DIR)/8_stitch.v
+SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.rpt
+
+scan-sim: $(SCAN_NETLIST) scripts/scan_sim.py
+	$(PYTHON) scripts/scan_sim.py prepare --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
 	  --out $(CHECKS_DIR)/scan --models $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS)
 	$(call SIMULATE,$(CHECKS_DIR)/scan,$(CHECKS_DIR)/scan/files.f,pxe_scan_tb) > $(CHECKS_DIR)/scan/sim.log 2>&1; \
-	  $(PYTHON) scripts/scan_sim.py check --chains $(PNR_DIR)/scan_chains.rpt --out $(CHECKS_DIR)/scan --status $$?
+	  $(PYTHON) scripts/scan_sim.py check --chains $(SCAN_CHAINS) --out $(CHECKS_DIR)/scan --status $$?
 
 xcheck: $(RTL) scripts/xcheck.py
 	$(PYTHON) scripts/xcheck.py prepare --top rtl/$(TOP).sv --rtl $(RTL) --models $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) \
 	  --out $(CHECKS_DIR)/xcheck
 	$(call SIMULATE,$(CHECKS_DIR)/xcheck,$(CHECKS_DIR)/xcheck/files.f,pxe_xcheck_tb) > $(CHECKS_DIR)/xcheck/sim.log 2>&1; \
 	  $(PYTHON) scripts/xcheck.py check --log $(CHECKS_DIR)/xcheck/sim.log --status $$?
+
+# SIMULATION
+# One run of the top-level bench in four states, for example make sim TEST=workload. The run's plusargs go
+# into the file list.
+TEST ?= workload
+SIM_DIR := build/sim
+BENCH_FILES := tb/pxe_tb_pkg.sv tb/pxe_axi_slave.sv tb/pxe_stream_rx.sv tb/pxe_tb.sv
+BENCH_CELL_MODELS := tb/sg13g2_slgcp_1.sv tb/sg13g2_or2_1.sv
+
+.PHONY: sim
+
+sim: $(RTL) $(BENCH_FILES) $(BENCH_CELL_MODELS)
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(abspath $(KIT_SRAM_MODELS) $(BENCH_CELL_MODELS) $(RTL) $(BENCH_FILES)) +test=$(TEST) \
+	  > $(SIM_DIR)/$(TEST).f
+	$(call SIMULATE,.,$(SIM_DIR)/$(TEST).f,pxe_tb) > $(SIM_DIR)/$(TEST).log 2>&1; status=$$?; \
+	  tail -3 $(SIM_DIR)/$(TEST).log; test $$status -eq 0 && tail -1 $(SIM_DIR)/$(TEST).log | grep -qx 'BENCH PASS'
 
 # Every check of a landing, as CI runs it
 ci:

@@ -70,8 +70,10 @@ put_macro [lindex $coefs 0] $coef_x [expr {$core_center_y + $coef_channel / 2}] 
 put_macro [lindex $coefs 1] $coef_x [expr {$core_center_y - $coef_channel / 2 - $coef_height}] MX
 
 # OUTPUT FIFO
-# At the east edge above the south banks, beside the stream pins, pins facing north.
-set fifo_y [expr {$core_y0 + $bank_height + $spacing}]
+# At the east edge above the south banks, beside the stream pins, pins facing north. The channel below it
+# carries the pins of the bank under it, which span the bank's whole width. At 40 um it overflowed in global
+# routing.
+set fifo_y [expr {$core_y0 + $bank_height + $fifo_channel + $inset}]
 put_macro [lindex $fifos 0] [expr {$east_x - $fifo_width}] $fifo_y MX
 
 # FIFTH BANK

@@ -37,6 +37,8 @@ step function signoff run signoff/pxe_encoder.toml --only lock,design,bench,goal
 # Synthesis, floorplan, placement, scan stitching, placed timing and the floorplan and scan check
 step flow make check THREADS="$THREADS"
 step equivalence make equiv THREADS="$THREADS"
+step scan-shift make scan-sim THREADS="$THREADS"
+step four-state make xcheck THREADS="$THREADS"
 step early signoff run signoff/pxe_encoder.toml --early build/flow/pnr/8_stitch.def --out "$OUT/early"
 
 echo "ci: ${failures[*]:-no step} failed"
