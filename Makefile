@@ -102,6 +102,10 @@ $(PNR_DIR)/routed.png: $(PNR_DIR)/12_final.def flow/picture.tcl
 
 picture: $(PNR_DIR)/placed.png
 
+# The README's picture in doc/pictures is this target's output, the routed picture reduced to 800 pixels wide.
+doc/pictures/routed.png: $(PNR_DIR)/routed.png
+	convert $< -resize 800x -colors 64 -strip $@
+
 # GDS
 # The DEF is merged with the cell and macro layouts by the flow platform's script, then the kit's filler adds the
 # Activ and GatPoly fill inside a temporary frame (flow/gds_fill.py). Metal fill is left to the chip.

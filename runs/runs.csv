@@ -4,3 +4,18 @@ p01,909c17b,global placement,clk_core,0.523,0.000,-0.697,,,965263,47388,ideal cl
 p01,909c17b,global placement,clk_net,1.180,0.000,-0.325,,,965263,47388,ideal clocks; slow corner
 p01,909c17b,global placement,clk_reg,8.760,0.000,0.209,,,965263,47388,ideal clocks; slow corner
 b01,513b0a6,rtl bench,,,,,,,,,plane_cycles 62 before the packer change and 48 after it
+r01,52f431d,global route,clk_core,0.822,0.000,0.039,146 on 120,not run,1371051,,trunk of 6 and four taps; insertion 3.19 ns skew 1.50 ns
+r02,52f431d,detailed route,clk_core,0.714,0.000,0.036,127 on 103,1765,1418979,,trunk of 4 and one tap with gated trees first
+r03,52f431d,final,clk_core,0.806,0.000,0.033,163 on 133,0,1423422,,Metal5 straps between rail via stacks
+r04,52f431d,final,clk_core,0.864,0.000,0.020,37 on 30,0,1373042,,90 um channel under the output FIFO; sign-off hold -0.003 and 143 ports unbuffered
+r05,52f431d,final,clk_core,0.984,0.000,0.061,27 on 26,0,1374943,,port buffers; hold margin 0.03 ns
+r06,52f431d,final,clk_core,0.899,0.000,0.051,22 on 22,0,1378512,,SRAM clock lead aimed at 0.08 ns
+r07,52f431d,final,clk_core,1.203,0.000,0.073,65 on 50,0,1377523,,tree without the tool's own options: skew 0.75 ns
+r08,52f431d,detailed route,clk_core,0.762,0.000,0.072,22 on 22,0,1378512,,options from the tool layer
+r09,52f431d,final,clk_core,0.919,0.000,0.053,23 on 23,0,1378626,,port buffers checked after repair; sign-off hold -0.006
+r10,52f431d,detailed route,clk_core,0.796,0.000,0.072,15 on 15,0,1379207,,hold margin 0.06 ns
+r11,52f431d,final,clk_core,0.883,0.000,0.085,24 on 23,0,1381049,,hold margin 0.10 ns; sign-off slack clocks electrical routing antenna pass; DRC M1.e 4 NW.b1 20
+r12,52f431d,final,clk_core,0.883,0.000,0.085,24 on 23,0,1381049,,run 11 again from the final scripts
+r13,52f431d,final,clk_core,0.854,0.000,0.086,5 on 5,0,1382079,,rows 3 um from macros and Metal1 band; sign-off DRC main rules pass; insertion 2.09 ns skew 0.26 ns
+c01,52f431d,global placement,clk_core,0.654,0.000,-0.692,,,,47388,CI run of the placement flow before the clock tree (ideal clocks)
+b02,834aadd,rtl bench,,,,,,,,,bench 21.1 s; lines 99.6% branches 98.8%; mutants 29 of 30 and 17 of 20; plane_cycles 48; detect 4.000; decision 6

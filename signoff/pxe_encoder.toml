@@ -18,7 +18,8 @@ reason = "scan flops are swapped in and stitched into sixteen chains after the f
 
 [files]
 synth = "build/flow/synth/pxe_encoder.v"
-def = "build/flow/pnr/8_stitch.def"
+def = "build/flow/pnr/12_final.def"
+gds = "build/flow/pnr/pxe_encoder.gds"
 
 [[mode]]
 name = "func"
