@@ -102,8 +102,8 @@ $(PNR_DIR)/routed.png: $(PNR_DIR)/12_final.def flow/picture.tcl
 
 picture: $(PNR_DIR)/placed.png
 
-# The README's picture in doc/pictures is this target's output, the routed picture reduced to 800 pixels wide.
-doc/pictures/routed.png: $(PNR_DIR)/routed.png
+# The pictures in doc/pictures are these targets' outputs, reduced to 800 pixels wide.
+doc/pictures/%.png: $(PNR_DIR)/%.png
 	convert $< -resize 800x -colors 64 -strip $@
 
 # GDS
