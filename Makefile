@@ -138,6 +138,12 @@ $(PNR_DIR)/$(TOP).gds: $(PNR_DIR)/12_merged.gds flow/gds_fill.py
 
 gds: $(PNR_DIR)/$(TOP).gds
 
+# FEED POINTS
+# Sign-off's IR drop is fed at the crossings of the chip's TopMetal2 straps with the block's TopMetal1 straps.
+# The committed file is this target's output.
+signoff/$(TOP).sources.toml: $(PNR_DIR)/12_final.def scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py --def $< --out $@
+
 # CHECKS
 check: $(PNR_DIR)/8_stitch.def $(PNR_DIR)/timing_func.rpt $(PNR_DIR)/timing_shift.rpt
 	$(PYTHON) flow/check_floorplan.py --def $(PNR_DIR)/8_stitch.def --settings flow/settings.tcl \

@@ -72,7 +72,9 @@ Power grid
   uses Metal1 rails and Metal5 straps.
 * The chip feeds the block from horizontal TopMetal2 straps at 75.6 um pitch (the kit's stock
   pitch), with TopVia2 at every crossing of a TopMetal1 strap. These crossings are the feed
-  points, and the block's sign-off IR drop is computed with the grid fed only there.
+  points, and the block's sign-off IR drop is computed with the grid fed only there. The feed
+  points assume VDD straps 13.6 um above the core's lower edge and VSS straps half a pitch
+  higher, as the kit's stock grid places them. A chip grid at another offset moves them.
 * The block keeps its static IR drop within 3% on each rail, measured from these feed points.
   The chip's drop down to the TopMetal2 straps adds to it and is the chip's to budget.
 * A coarser TopMetal2 pitch, or straps that leave out part of the block, void the block's IR

@@ -1,4 +1,4 @@
-include = "signoff/pxe_encoder.limits.toml"
+include = ["signoff/pxe_encoder.limits.toml", "signoff/pxe_encoder.sources.toml"]
 design = "design.json"
 
 [[macro]]
