@@ -59,9 +59,9 @@ Budget and stream
 
 * The pacer sends one-cycle ``budget_valid`` pulses on ``clk_net`` with the 16-bit byte budget of
   each interval. Close pulses are merged, the newest winning.
-* The stream sink takes 32-bit words with ``stream_valid`` and ``stream_ready``. A core reset can
-  withdraw a word that was offered and not taken. The sink must treat such a word as never sent,
-  and must accept an aborted close (0x5002_0000 with ``stream_last``) at any packet boundary.
+* The stream sink takes 32-bit words with ``stream_valid`` and ``stream_ready``. An offered word
+  is withdrawn only by a network reset; across a core reset it stays offered until taken. The sink
+  must accept an aborted close (0x5002_0000 with ``stream_last``) after any word of a packet.
 * The sink drops a refinement whose CRC word does not match the base it holds. The packet format
   is given in Rashtel-PXE tile encoder specification, section Packet.
 

@@ -98,8 +98,7 @@ Coded stream (clk_net)
 ==============  ===  =====  ===============================================================
 Port            Dir  Width  Description
 ==============  ===  =====  ===============================================================
-stream_valid    out  1      word valid, low while either the core or the network domain
-                            is in reset
+stream_valid    out  1      word valid, low while the network domain is in reset
 stream_ready    in   1      word taken when high with ``stream_valid``
 stream_data     out  32     packet word
 stream_last     out  1      high on the status word of a packet and on an aborted close
@@ -108,7 +107,8 @@ stream_last     out  1      high on the status word of a packet and on an aborte
 * A word is transferred on a rising edge of ``clk_net`` with ``stream_valid`` and
   ``stream_ready`` both high. ``stream_data`` and ``stream_last`` are stable while
   ``stream_valid`` is high and ``stream_ready`` low.
-* A reset is the only case in which ``stream_valid`` falls without a transfer (see Resets).
+* A network reset is the only case in which ``stream_valid`` falls without a transfer (see
+  Resets). A word offered when the core enters reset stays offered, unchanged, until it is taken.
 * Packets follow each other with no gap word. Each starts with a header and ends with its
   status word.
 
@@ -279,7 +279,9 @@ For the testbench these rules give two checks that hold in every case:
   enough for the last clean base packet of every tile to carry the CRC of its current pixels.
   Refinements with a matching CRC follow as the budget allows.
 * After a refresh is requested (``reg_req`` rises for the write), every tile of the display
-  is sent in a clean base packet that ends after that edge.
+  is sent in a clean base packet whose header is transferred after that edge. A packet that was
+  already under way does not count, since the receiver that asked for the refresh may have
+  missed its first words.
 
 Budget and credit
 -----------------
@@ -357,9 +359,9 @@ reset and after it leaves reset.
      - Pulses are ignored. No event comes from the reset. The credit is unchanged.
      - unaffected
    * - stream
-     - ``stream_valid`` falls, even under a stall, and a word offered and not taken is
-       withdrawn. After the core leaves reset an aborted close comes first if a packet had
-       started on the port.
+     - A word already offered stays offered, unchanged, until it is taken. No further word
+       of the packet follows. Once that word is taken and the core has left reset, an aborted
+       close comes first if a packet is still open on the port.
      - ``stream_valid`` is low. A packet cut on the port is not closed. The first word after
        the reset is a header.
      - unaffected

@@ -368,6 +368,16 @@ refinement, CRC changed     signature = pass CRC, in_flight = 0, pending = 1
 
 A refinement's CRC is unchanged when it equals the signature captured at dispatch.
 
+A pass claimed before a sweep starts (a net reset or ``CONTROL.refresh``) is stale, and its
+commit writes nothing. The entry keeps what the sweep wrote (pending, not sent, not in flight),
+so the tile goes out again at base. Otherwise a base pass whose first words a restarted receiver
+missed would leave its tile marked as sent, and a static tile would stay wrong at the receiver
+until its pixels changed. Passes commit in the order of their claims, so the tile state counts
+the passes claimed and not yet committed, takes that count as the number of stale passes when a
+sweep starts, and drops that many commits. A commit that waits for its write when the sweep
+starts is dropped as well. A sweep that starts during a sweep marks the same way, so no number
+of refreshes lets a stale commit through.
+
 The base commit clears pending because the receiver holds exactly the pixels that the
 packet's CRC word names. A refinement of pixels that changed since dispatch is dropped by the
 receiver, and the tile goes back to base.
@@ -604,8 +614,9 @@ Reset rules
 ===========
 
 No port accepts a transfer while the logic behind it is in reset. ``m_axi_rready`` and
-``m_axi_arvalid`` are low while the core is in reset. ``stream_valid`` is low while either side
-of the FIFO is in reset. ``reg_ack`` is low while the core is in reset.
+``m_axi_arvalid`` are low while the core is in reset. ``stream_valid`` is low while the network
+side is in reset, and no word is read from the FIFO while either side is. ``reg_ack`` is low while
+the core is in reset.
 
 Core reset alone
 ----------------
@@ -613,10 +624,12 @@ Core reset alone
 * Every core register returns to its reset value, and the initialization sweep runs after the
   release. The credit and the interval count are zero until the next budget event.
 * The interconnect's AXI port is reset with the core, so no beats are owed after the release.
-* The output FIFO is emptied. The net side sees the core reset through a synchronizer, drops
-  ``stream_valid`` and resets its read pointer. If a packet had started on the port (at least
-  one word transferred without its last), the net side sends the aborted close before any new
-  packet, once the core is out of reset.
+* The output FIFO is emptied. The net side sees the core reset through a synchronizer, stops
+  reading the FIFO and resets its read pointer. A word that the port already offers stays in the
+  output register, unchanged, until it is taken, because an offered word may not be withdrawn
+  under the valid/ready handshake. Once that word is taken (or at once, if none is offered) and
+  the core is out of reset, the net side sends the aborted close before any new packet if a
+  packet is open on the port (at least one word transferred without its last).
 * Both halves of the budget toggle pair are held in reset while either side is in reset, so
   the channel restarts idle and no event comes from the reset. A budget whose toggle pair the
   reset cut is lost. A budget still pending on the net side is delivered after the release.
@@ -630,9 +643,9 @@ Net reset alone
   asynchronously by ``rst_net_n``, until both sides are out of reset.
 * The packer drops the rest of its packet and commits it as aborted, so the tile goes back to
   pending. The first word on the port after a net reset is always a header.
-* The core starts the refresh sweep. The sweep writes each entry after every commit that was
-  issued before the core saw the net reset, so a packet lost in the FIFO never leaves its
-  tile marked as sent.
+* The core starts the refresh sweep. The commits of passes claimed before it are stale and
+  dropped (section Dispatch and commit), so a packet lost in the FIFO never leaves its tile
+  marked as sent.
 * The budget toggle pair is held in reset on both sides, as for a core reset. The net reset
   reaches the core through a reset synchronizer, which asserts at once, so the core's side is
   in reset before the toggle's change can pass its two flops. A net reset therefore never makes

@@ -25,8 +25,10 @@ module pxe_stream_out (
   logic [1:0]  count;
   logic [2:0]  pending;
 
-  logic        cut;           // first cycle after a reset of either side
+  logic        live;          // the read side has left its reset
+  logic        cut;           // a reset of either side is not yet answered
   logic        packet_open;   // words sent since the last stream_last
+  logic        open_next;     // the same, after this cycle's transfer
 
   logic        load;
   logic [31:0] head_data;
@@ -38,14 +40,15 @@ module pxe_stream_out (
   // READ REQUESTS
   // Three entries cover the SRAM read latency, so the port can send a word every cycle
   assign pending   = {1'b0, count} + {2'b00, read_valid};
-  assign read_take = read_avail & (pending < 3'd3);
+  assign read_take = read_avail & (pending < 3'd3) & ~cut;
 
   // stream_ready reaches the output register through one gate, since a registered copy
   // would arrive a cycle after the transfer it has to stop
   assign load        = stream_ready | ~stream_valid;
   assign head_valid  = count != 2'd0;
   assign pop         = load & head_valid;
-  assign abort_close = cut & packet_open;
+  assign open_next   = (stream_valid & stream_ready) ? ~stream_last : packet_open;
+  assign abort_close = cut & live & open_next;
 
   // ENTRY BUFFER
   always_ff @(posedge clk) begin
@@ -76,14 +79,28 @@ module pxe_stream_out (
     end
   end
 
-  // OUTPUT REGISTER
+  // RESET ANSWER
+  // After a reset of either side the first load decides on the aborted close, so a word that was offered when
+  // the core reset came is taken first. No word is read from the FIFO until then.
   always_ff @(posedge clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
-      cut          <= 1'b1;
+      live <= 1'b0;
+      cut  <= 1'b1;
+    end else begin
+      live <= 1'b1;
+      if (live & load) begin
+        cut <= 1'b0;
+      end
+    end
+  end
+
+  // OUTPUT REGISTER
+  // A core reset leaves an offered word in place until it is taken, as the valid/ready handshake requires
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       stream_valid <= 1'b0;
       stream_last  <= 1'b0;
     end else begin
-      cut <= 1'b0;
       if (load) begin
         stream_valid <= head_valid | abort_close;
         stream_last  <= abort_close | (head_valid & head_last);

@@ -144,10 +144,41 @@ module pxe_tile_state (
     end
   end
 
+  // STALE PASSES
+  // Every pass claimed before a sweep starts is stale, and its commit is dropped, so that the entry keeps what
+  // the sweep wrote and the tile goes out again at base. Passes commit in the order of their claims, so a count
+  // of the passes still open when the sweep starts marks the stale ones. A commit held at the start is dropped.
+  logic [3:0] passes_open;    // claimed, not yet committed
+  logic [3:0] passes_stale;   // the oldest of them, claimed before the latest sweep started
+  logic       commit_stale;
+  logic       commit_taken;
+
+  assign commit_stale = commit_valid & (refresh_start | (passes_stale != 4'd0));
+  assign commit_taken = commit_valid & ~commit_stale;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      passes_open  <= 4'd0;
+      passes_stale <= 4'd0;
+    end else begin
+      passes_open <= passes_open + {3'd0, claim_req} - {3'd0, commit_valid};
+      if (refresh_start) begin
+        passes_stale <= passes_open + {3'd0, claim_req} - {3'd0, commit_valid};
+      end else if (commit_stale) begin
+        passes_stale <= passes_stale - 4'd1;
+      end
+    end
+  end
+
+  commit_claimed: assert property (@(posedge clk) disable iff (!rst_n) commit_valid |-> passes_open != 4'd0);
+  passes_bounded: assert property (@(posedge clk) disable iff (!rst_n) passes_open != 4'd15);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       commit_held <= 1'b0;
-    end else if (commit_valid) begin
+    end else if (refresh_start) begin
+      commit_held <= 1'b0;
+    end else if (commit_taken) begin
       commit_held <= 1'b1;
     end else if (commit_grant) begin
       commit_held <= 1'b0;
@@ -155,7 +186,7 @@ module pxe_tile_state (
   end
 
   always_ff @(posedge clk) begin
-    if (commit_valid) begin
+    if (commit_taken) begin
       commit_held_tile      <= commit_tile;
       commit_held_mask      <= commit_mask;
       commit_held_signature <= commit_crc;
