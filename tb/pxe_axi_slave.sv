@@ -25,11 +25,15 @@ module pxe_axi_slave
   int ar_stall_pct  = 0;
   int r_stall_pct   = 0;
   bit checking      = 0;       // protocol checks, once reset has acted
-  int error_tile    = -1;      // tile whose sub-block 1, row 3 burst answers with SLVERR
+  int error_tile    = -1;      // tile whose burst at error_subblock, error_row answers with SLVERR
+  int error_subblock = 1;
+  int error_row     = 3;
   int error_visit   = 0;       // first read of that burst that fails, counted from arming
   int error_reads   = 1;       // reads that fail from there on
   int error_visits_seen;
   int errors_sent;
+  int          error_stream_words;    // words of the packet under way at the receiver when the error beat left
+  logic [31:0] error_stream_header;
 
   // BURST QUEUE
   typedef struct {
@@ -61,7 +65,8 @@ module pxe_axi_slave
     offset = address - fb_base;
     y = int'(offset) / stride_bytes;
     x = (int'(offset) % stride_bytes) / 4;
-    if (error_tile < 0 || (y / 32) * width_tiles + x / 32 != error_tile || x % 32 != 16 || y % 32 != 3)
+    if (error_tile < 0 || (y / 32) * width_tiles + x / 32 != error_tile || x % 32 != 16 * (error_subblock & 1)
+        || y % 32 != 16 * (error_subblock >> 1) + error_row)
       return 0;
     error_visits_seen++;
     return error_visits_seen >= error_visit && error_visits_seen < error_visit + error_reads;
@@ -125,8 +130,11 @@ module pxe_axi_slave
           rdata  <= beat_data(queue[0].address + 16 * beat) ^ ((queue[0].error && beat == 2) ? '1 : '0);
           rlast  <= (beat == 3);
           rresp  <= (queue[0].error && beat == 2) ? 2'b10 : 2'b00;
-          if (queue[0].error && beat == 2)
+          if (queue[0].error && beat == 2) begin
             errors_sent++;
+            error_stream_words  = rx_length;
+            error_stream_header = rx_words[0];
+          end
         end else begin
           rvalid <= 1'b0;
           rlast  <= 1'b0;

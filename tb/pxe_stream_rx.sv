@@ -25,13 +25,16 @@ module pxe_stream_rx
   always @(posedge clk) begin
     core_reset_cycles = rst_core_n ? 0 : core_reset_cycles + 1;
 
+    // An offered word stays, unchanged, until it is taken. Only a net reset may withdraw it, and a core reset
+    // lets no new word be offered once the net side has seen it.
     if (checking) begin
       if (!rst_net_n && net_reset_seen && valid)
         fail("stream_valid high during the net reset");
-      if (core_reset_cycles > 4 && valid)
-        fail("stream_valid high during the core reset");
-      if (held && rst_net_n && rst_core_n && (!valid || data != held_data || last != held_last))
-        fail("stream word changed before stream_ready");
+      if (core_reset_cycles > 4 && valid && !held)
+        fail("stream word offered during the core reset");
+      if (held && rst_net_n && (!valid || data != held_data || last != held_last))
+        fail($sformatf("stream word 0x%08h (last %0d) withdrawn or changed before stream_ready: valid %0d, 0x%08h",
+                       held_data, held_last, valid, data));
     end
     net_reset_seen = !rst_net_n;
     held      = valid && !ready && rst_net_n;
@@ -39,8 +42,10 @@ module pxe_stream_rx
     held_last = last;
 
     // The receiver shares the net reset and loses a partial packet with it
-    if (!rst_net_n)
+    if (!rst_net_n) begin
       header_next = 1;
+      rx_discard  = 0;
+    end
     if (!rst_net_n && rx_length > 0) begin
       if (!quiet)
         $display("%t: %0d words of an open packet lost at the net reset", $realtime, rx_length);
@@ -51,15 +56,27 @@ module pxe_stream_rx
       if (header_next && data[31:28] != 4'hA)
         fail($sformatf("first stream word after the net reset is 0x%08h, not a header", data));
       header_next = 0;
-      if (rx_length >= MAX_WORDS) begin
-        fail("stream packet longer than any coded tile");
-        rx_length = 0;
-      end
-      rx_words[rx_length] = data;
-      rx_length++;
-      if (last) begin
-        rx_packet();
-        rx_length = 0;
+      if (rx_discard) begin
+        if (last) begin
+          rx_discard = 0;
+          rx_discarded++;
+        end
+      end else begin
+        if (rx_length == 0) begin
+          rx_header_time = $realtime;
+          if (data[31:28] != 4'hA)
+            fail($sformatf("packet starts with 0x%08h, not a header", data));
+        end
+        if (rx_length >= MAX_WORDS) begin
+          fail("stream packet longer than any coded tile");
+          rx_length = 0;
+        end
+        rx_words[rx_length] = data;
+        rx_length++;
+        if (last) begin
+          rx_packet();
+          rx_length = 0;
+        end
       end
     end
 

@@ -173,6 +173,8 @@ module pxe_tb;
     if (!port_at_once)
       @(posedge clk_reg);
     port_at_once = 0;
+    if (port_write && port_address == REG_CONTROL && port_wdata[1])
+      rx_restart("refresh requested");
     reg_req   <= 1'b1;
     reg_write <= port_write;
     reg_addr  <= port_address;
@@ -618,11 +620,12 @@ module pxe_tb;
     settle(100000, "after the core reset");
     if (expect_abort && rx_aborted == aborted)
       fail("no aborted close after a core reset cut a packet");
+    core_resets_under_stall();
   endtask
 
   task automatic test_reset_net();
     int bases [MAX_TILES];
-    watchdog_ms = 1.5;
+    watchdog_ms = 2.0;
     fb_base = 32'h0AE0_1FC0;
     base_plane    = 4;
     refine_planes = 2;
@@ -637,8 +640,7 @@ module pxe_tb;
       bases[tile] = rx_bases[tile];
     @(posedge clk_net);
     rst_net_n = 1'b0;
-    epoch++;
-    epoch_swept = 1;
+    rx_restart("net reset");
     repeat (20) @(posedge clk_net);
     pulse_queue.push_back(300);
     rst_net_n = 1'b1;
@@ -647,6 +649,8 @@ module pxe_tb;
     for (int tile = 0; tile < num_tiles(); tile++)
       if (rx_bases[tile] == bases[tile])
         fail($sformatf("tile %0d not resent at base after the net reset", tile));
+    check_refreshed("net reset");
+    refresh_during_base();
   endtask
 
   task automatic test_reset_reg();
@@ -744,6 +748,7 @@ module pxe_tb;
     rx_clear();
     reset_all();
     wait_init();
+    net_resets_with_toggle();
 
     // crossing alone, nothing coded
     budget_burst('{16'h00FF}, 1, "one budget");
@@ -865,7 +870,7 @@ module pxe_tb;
     int          bases;
     logic [31:0] status;
     longint      start;
-    watchdog_ms = 2.5;
+    watchdog_ms = 3.5;
     fb_base = 32'h07A0_1240;
     u_memory.latency      = 30;
     u_memory.ar_stall_pct = 30;
@@ -929,6 +934,7 @@ module pxe_tb;
       fail("no packet carried the AXI error of its encode pass");
     reg_expect(REG_STATUS, 32'h2, 32'h2);
     u_memory.error_tile = -1;
+    error_in_subblock_2();
   endtask
 
   task automatic test_geometry();
@@ -1029,16 +1035,13 @@ module pxe_tb;
     for (int n = 0; n < num_tiles(); n++)
       bases[n] = rx_bases[n];
     reg_write_word(REG_CONTROL, 32'h3);
-    epoch++;
-    epoch_swept = 1;
-    for (int n = 0; n < num_tiles(); n++)
-      rx_verified[n] = 0;
     reg_expect(REG_STATUS, 32'h1, 32'h1);
     reg_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h1);
     settle(200000, "refresh");
     for (int n = 0; n < num_tiles(); n++)
       if (rx_bases[n] == bases[n])
         fail($sformatf("tile %0d not resent after the refresh", n));
+    check_refreshed("refresh");
 
     // Classes at the limits of CLASS. Fifteen colours bring back every stored colour at every pixel
     // position of a beat, and the sixteenth saturates the count.
@@ -1228,6 +1231,264 @@ module pxe_tb;
     $display("%0d of %0d design packets equal the model's", case_matches, rx_packets);
   endtask
 
+  // REFRESH AND ERROR CASES
+  // Waits for the base of a noise tile to be under way on the port, then requests a refresh, once or twice.
+  // The pass was claimed before the sweep, so its commit must not leave the tile marked as sent.
+  function automatic bit base_under_way(int tile);
+    return rx_length >= 3 && rx_words[0][31:28] == 4'hA && rx_words[0][11:0] == tile && !rx_words[0][24];
+  endfunction
+
+  task automatic refresh_in_base(int tile, int requests);
+    int     bases;
+    int     discarded;
+    longint start;
+    bases     = rx_bases[tile];
+    discarded = rx_discarded;
+    touch_tile(tile, 2);
+    start = core_cycle;
+    while (!base_under_way(tile) && core_cycle - start < 20000)
+      @(posedge clk_net);
+    if (!base_under_way(tile)) begin
+      fail($sformatf("base of tile %0d never seen on the port", tile));
+      return;
+    end
+    $display("%t: %0d words of the base of tile %0d out, refresh requested %0d times", $realtime, rx_length, tile,
+             requests);
+    repeat (requests)
+      reg_write_word(REG_CONTROL, 32'h3);
+    start = core_cycle;
+    while (rx_discard && core_cycle - start < 20000)
+      core_cycles(10);
+    if (rx_discarded != discarded + 1 || rx_bases[tile] != bases)
+      fail($sformatf("base of tile %0d was not under way at the refresh", tile));
+    start = core_cycle;
+    while (!rx_refreshed[tile] && core_cycle - start < 30000)
+      core_cycles(100);
+    if (!rx_refreshed[tile])
+      fail($sformatf("tile %0d not sent again at base after a refresh during its base pass (%0d refinements dropped)",
+                     tile, rx_dropped));
+    else
+      $display("%t: tile %0d sent again at base, CRC 0x%08h", $realtime, tile, rx_crc[tile]);
+  endtask
+
+  task automatic refresh_during_base();
+    fb_base       = 32'h0C40_0A00;
+    base_plane    = 5;
+    refine_planes = 2;
+    screen_style  = 2;
+    u_receiver.stall_pct = 0;
+    start_screen(4, 64, 512, 1'b0);
+    settle(100000, "noise screen");
+
+    refresh_in_base(5, 1);
+    settle(100000, "refresh during a base pass");
+    check_refreshed("refresh during a base pass");
+
+    refresh_in_base(2, 2);
+    settle(100000, "two refreshes during a base pass");
+    check_refreshed("two refreshes during a base pass");
+  endtask
+
+  // A failed beat of sub-block 2 of an encode pass, after sub-block 0 has left on the port. The pass runs to its
+  // end, its packet closes with the error flag, and the tile is sent again while the others are still served.
+  task automatic error_in_subblock_2();
+    int     tile;
+    int     bases;
+    int     aborted;
+    int     sent_before;
+    longint start;
+    fb_base       = 32'h1F00_0040;
+    base_plane    = 6;
+    refine_planes = 2;
+    screen_style  = 2;
+    u_memory.latency      = 6;
+    u_memory.ar_stall_pct = 0;
+    u_memory.r_stall_pct  = 0;
+    u_receiver.stall_pct  = 0;
+    start_screen(4, 128, 512, 1'b0);
+    wait_bases(40000, "noise screen");
+
+    // Sixteen tiles keep the tile's next detect pass well behind its encode pass, so the second read is the encode
+    tile = 9;
+    pause();
+    bases       = rx_bases[tile];
+    aborted     = rx_aborted;
+    sent_before = u_memory.errors_sent;
+    touch_tile(tile, 2);
+    u_memory.error_visits_seen = 0;
+    u_memory.error_tile        = tile;
+    u_memory.error_subblock    = 2;
+    u_memory.error_row         = 12;
+    u_memory.error_visit       = 2;
+    resume();
+    start = core_cycle;
+    while (rx_error_tile != tile && core_cycle - start < 30000)
+      core_cycles(50);
+    u_memory.error_tile = -1;
+    if (u_memory.errors_sent != sent_before + 1)
+      fail($sformatf("%0d error responses sent, expected 1", u_memory.errors_sent - sent_before));
+    if (rx_aborted != aborted)
+      fail("the pass with the AXI error ended in an aborted close");
+    if (rx_error_tile != tile) begin
+      fail($sformatf("no packet of tile %0d closed with the AXI error flag", tile));
+      return;
+    end
+    $display("%t: flagged packet of tile %0d closed after %0d words, error beat sent with %0d words of 0x%08h out",
+             $realtime, tile, rx_error_length, u_memory.error_stream_words, u_memory.error_stream_header);
+    $display("sub-block 0 code ends in payload word %0d", rx_error_sb0_words);
+    if (u_memory.error_stream_header[11:0] != tile || u_memory.error_stream_header[31:28] != 4'hA
+        || rx_error_sb0_words < 0 || u_memory.error_stream_words < 1 + rx_error_sb0_words)
+      fail("the error beat of sub-block 2 came before sub-block 0 was coded");
+    reg_expect(REG_STATUS, 32'h2, 32'h2);
+
+    start = core_cycle;
+    while (rx_bases[tile] == bases && core_cycle - start < 30000)
+      core_cycles(100);
+    if (rx_bases[tile] == bases)
+      fail($sformatf("tile %0d not sent again after its pass with the AXI error", tile));
+    else if (rx_crc[tile] != tile_crc(tile))
+      fail($sformatf("tile %0d sent again with CRC 0x%08h, frame buffer 0x%08h", tile, rx_crc[tile], tile_crc(tile)));
+    else
+      $display("%t: tile %0d sent again at base", $realtime, tile);
+
+    touch_tile(0, 1);
+    touch_tile(15, 0);
+    touch_tile(tile, 0);
+    settle(100000, "after an error in sub-block 2");
+  endtask
+
+  // Budgets that cross one by one, then a net reset alone. The credit, the interval count and
+  // STATUS.credit_empty must stay as they were, during the reset and after it.
+  int budget_toggles;              // events since the toggle pair was last reset
+
+  task automatic net_reset_after_budgets(int budgets, int bytes, string what);
+    int          credit;
+    int          interval;
+    int          skipped;
+    int          held_credit;
+    int          held_interval;
+    int          previous;
+    int          unused;
+    logic [31:0] status_before;
+    logic [31:0] status;
+    read_credit(unused, previous, unused);
+    for (int n = 0; n < budgets; n++) begin
+      pulse_queue.push_back(bytes + n);
+      repeat (40) @(posedge clk_net);
+    end
+    core_cycles(50);
+    read_credit(held_credit, held_interval, skipped);
+    if (held_interval != previous + budgets || held_credit != bytes + budgets - 1)
+      fail($sformatf("%s: %0d budgets gave interval %0d to %0d and credit 0x%04h", what, budgets, previous,
+                     held_interval, held_credit));
+    budget_toggles += budgets;
+    reg_read_word(REG_STATUS, status_before);
+    $display("%t: %s: interval %0d, credit 0x%04h, request toggle %0d, net reset", $realtime, what, held_interval,
+             held_credit, budget_toggles % 2);
+
+    @(posedge clk_net);
+    rst_net_n = 1'b0;
+    read_credit(credit, interval, unused);
+    reg_read_word(REG_STATUS, status);
+    if (credit != held_credit || interval != held_interval)
+      fail($sformatf("%s: in the net reset interval %0d, credit 0x%04h", what, interval, credit));
+    if (status[2] != status_before[2])
+      fail($sformatf("%s: STATUS.credit_empty %0d in the net reset, %0d before", what, status[2], status_before[2]));
+    repeat (10) @(posedge clk_net);
+    rst_net_n = 1'b1;
+    budget_toggles = 0;
+    core_cycles(100);
+    read_credit(credit, interval, unused);
+    reg_read_word(REG_STATUS, status);
+    if (credit != held_credit || interval != held_interval)
+      fail($sformatf("%s: after the net reset interval %0d, credit 0x%04h", what, interval, credit));
+    if (status[2] != status_before[2])
+      fail($sformatf("%s: STATUS.credit_empty %0d after the net reset, %0d before", what, status[2],
+                     status_before[2]));
+  endtask
+
+  task automatic net_resets_with_toggle();
+    budget_toggles = 0;
+    net_reset_after_budgets(1, 16'h0120, "one budget");
+    net_reset_after_budgets(3, 16'h0340, "three budgets");
+    net_reset_after_budgets(2, 16'h0560, "two budgets");
+    net_reset_after_budgets(1, 16'h0000, "one empty budget");
+    net_reset_after_budgets(0, 16'h0001, "no budget");
+    net_reset_after_budgets(1, 16'h0780, "one budget after the resets");
+  endtask
+
+  // A core reset while the port offers a nonzero payload word that the receiver holds off. The word must stay,
+  // unchanged, until it is taken, and the aborted close must follow it once the core is out of reset.
+  task automatic core_reset_under_stall(bit take_in_reset, string what);
+    logic [31:0] word;
+    int          words;
+    int          aborted;
+    longint      start;
+    start = core_cycle;
+    do begin
+      u_receiver.stall_pct = 0;
+      @(posedge clk_net);
+      while (rx_length < 2 && core_cycle - start < 40000)
+        @(posedge clk_net);
+      u_receiver.stall_pct = 100;
+      repeat (2) @(posedge clk_net);
+    end while (!(stream_valid && !stream_ready && !stream_last && stream_data != 0 && rx_length >= 2)
+               && core_cycle - start < 40000);
+    if (!(stream_valid && !stream_ready && !stream_last && stream_data != 0)) begin
+      fail($sformatf("%s: no payload word held on the port", what));
+      u_receiver.stall_pct = 0;
+      return;
+    end
+    word    = stream_data;
+    words   = rx_length;
+    aborted = rx_aborted;
+    $display("%t: %s: core reset with word 0x%08h offered after %0d words of a packet", $realtime, what, word, words);
+    rst_core_n = 1'b0;
+    epoch++;
+    core_cycles(40);
+    if (!stream_valid || stream_data != word)
+      fail($sformatf("%s: in the core reset the port offers 0x%08h (valid %0d)", what, stream_data, stream_valid));
+    if (take_in_reset) begin
+      u_receiver.stall_pct = 0;
+      repeat (20) @(posedge clk_net);
+      @(posedge clk_core);
+      rst_core_n = 1'b1;
+    end else begin
+      // The block is brought up again under the stall, so that new packets wait behind the held word
+      @(posedge clk_core);
+      rst_core_n = 1'b1;
+      configure(1'b1);
+      core_cycles(4000);
+      if (!stream_valid || stream_data != word)
+        fail($sformatf("%s: after the core reset the port offers 0x%08h (valid %0d)", what, stream_data,
+                       stream_valid));
+      u_receiver.stall_pct = 0;
+    end
+    start = core_cycle;
+    while (rx_aborted == aborted && core_cycle - start < 2000)
+      @(posedge clk_net);
+    if (rx_aborted == aborted)
+      fail($sformatf("%s: no aborted close after the held word", what));
+    else if (rx_abort_length != words + 2 || rx_abort_before != word)
+      fail($sformatf("%s: aborted close after %0d words, the word before it 0x%08h, expected %0d and 0x%08h", what,
+                     rx_abort_length, rx_abort_before, words + 2, word));
+    if (take_in_reset)
+      configure(1'b1);
+  endtask
+
+  task automatic core_resets_under_stall();
+    fb_base       = 32'h2B00_1C00;
+    base_plane    = 4;
+    refine_planes = 2;
+    screen_style  = 2;
+    start_screen(4, 64, 512, 1'b0);
+    pace(400, 2500);
+    core_reset_under_stall(1'b1, "word taken in the core reset");
+    core_cycles(3000);
+    core_reset_under_stall(1'b0, "word taken after the core reset");
+    settle(100000, "after the core resets under a stall");
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload":   test_workload();
@@ -1249,6 +1510,8 @@ module pxe_tb;
   // WATCHDOG AND VERDICT
 
   task automatic verdict();
+    if (refresh_open)
+      check_refreshed("end of run");
     $display("%0d packets: %0d bases, %0d refinements (%0d text), %0d dropped, %0d aborted, %0d with AXI error",
              rx_packets, rx_base_count, rx_refine_count, rx_refine_text, rx_dropped, rx_aborted, rx_error_packets);
     if (errors == 0)

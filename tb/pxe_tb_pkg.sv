@@ -236,6 +236,12 @@ package pxe_tb_pkg;
   logic [11:0] rx_coef      [MAX_TILES * TILE_COEFS];   // [11] negative, [10:0] magnitude
   logic [31:0] rx_words     [MAX_WORDS];
   int          rx_length;
+  bit          rx_refreshed [MAX_TILES];  // a clean base whose header came after the latest refresh request
+  realtime     rx_header_time;           // transfer of the current packet's first word
+  realtime     refresh_time;
+  bit          refresh_open;             // a refresh was requested and is not yet checked
+  bit          rx_discard;               // the rest of the packet under way at a refresh is lost
+  int          rx_discarded;
 
   int rx_packets;
   int rx_base_count;
@@ -245,6 +251,11 @@ package pxe_tb_pkg;
   int rx_dropped;
   int rx_aborted;
   int rx_error_packets;
+  int          rx_abort_length;    // words of the latest aborted packet, its close included
+  logic [31:0] rx_abort_before;    // the word just before that close
+  int rx_error_tile = -1;          // the latest packet with the AXI error flag
+  int rx_error_length;
+  int rx_error_sb0_words;
   int rx_out_of_sequence;
   bit check_refine_text_only;      // watermark phase between low and high
   int expect_refine_tile = -1;     // the next refinement must be of this tile
@@ -268,7 +279,44 @@ package pxe_tb_pkg;
       rx_verified[tile]  = 0;
       rx_next[tile]      = 4'hF;
       rx_bases[tile]     = 0;
+      rx_refreshed[tile] = 0;
     end
+    refresh_open = 0;
+  endfunction
+
+  // The receiver that asks for a refresh restarts and loses every tile it held. A packet already under way
+  // is lost with it, because its first words may have been missed.
+  function automatic void rx_restart(string what);
+    epoch++;
+    epoch_swept  = 1;
+    refresh_open = 1;
+    refresh_time = $realtime;
+    for (int tile = 0; tile < MAX_TILES; tile++) begin
+      rx_have_base[tile] = 0;
+      rx_verified[tile]  = 0;
+      rx_next[tile]      = 4'hF;
+      rx_refreshed[tile] = 0;
+    end
+    if (rx_length > 0) begin
+      rx_discard = 1;
+      rx_length  = 0;
+    end
+    if (!quiet)
+      $display("%t: %s, receiver restarted", $realtime, what);
+  endfunction
+
+  // Every tile must have gone out in a clean base packet whose header was transferred after the request
+  function automatic void check_refreshed(string what);
+    int missing;
+    missing = 0;
+    for (int tile = 0; tile < num_tiles(); tile++)
+      if (!rx_refreshed[tile]) begin
+        if (missing < 5)
+          fail($sformatf("%s: tile %0d not sent in a clean base packet with its header after the request at %t",
+                         what, tile, refresh_time));
+        missing++;
+      end
+    refresh_open = 0;
   endfunction
 
   function automatic int coef_index(int tile, int sb, int comp, int row, int col);
@@ -324,6 +372,24 @@ package pxe_tb_pkg;
             end
           end
     return canonical;
+  endfunction
+
+  // A flagged base is still decoded as far as its first sub-block, to find where that sub-block's code ends.
+  // The tile's coefficients are kept aside meanwhile.
+  logic [11:0] coef_saved [TILE_COEFS];
+
+  function automatic int first_subblock_words(int tile, int first, int last, int count);
+    for (int n = 0; n < TILE_COEFS; n++) begin
+      coef_saved[n] = rx_coef[tile * TILE_COEFS + n];
+      rx_coef[tile * TILE_COEFS + n] = '0;
+    end
+    rd_pos     = 0;
+    rd_limit   = 32 * count;
+    rd_overrun = 0;
+    void'(decode_pass(tile, 1, first, last));
+    for (int n = 0; n < TILE_COEFS; n++)
+      rx_coef[tile * TILE_COEFS + n] = coef_saved[n];
+    return rd_overrun ? -1 : (rd_pos + 31) / 32;
   endfunction
 
   // INVERSE TRANSFORM
@@ -478,6 +544,8 @@ package pxe_tb_pkg;
     end
     if (status[17]) begin
       rx_aborted++;
+      rx_abort_length = rx_length;
+      rx_abort_before = (rx_length > 1) ? rx_words[rx_length - 2] : '0;
       if (!quiet)
         $display("%t: aborted close after %0d words", $realtime, rx_length - 1);
       return;
@@ -512,6 +580,9 @@ package pxe_tb_pkg;
     end
     if (status[16]) begin
       rx_error_packets++;
+      rx_error_tile      = tile;
+      rx_error_length    = rx_length;
+      rx_error_sb0_words = (kind == 0) ? first_subblock_words(tile, first, last, count) : -1;
       if (!quiet)
         $display("%t: tile %0d packet with AXI error dropped", $realtime, tile);
       return;
@@ -537,6 +608,8 @@ package pxe_tb_pkg;
       rx_half[tile]      = half;
       rx_text[tile]      = text;
       rx_epoch[tile]     = epoch;
+      if (rx_header_time > refresh_time)
+        rx_refreshed[tile] = 1;
       rx_bases[tile]++;
       rx_base_count++;
     end else begin
