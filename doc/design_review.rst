@@ -189,7 +189,8 @@ part of the independent review and have had no such review.
        refresh sweep has written its tile. The tile stays marked sent and is never resent until
        it changes.
      - moderate
-     - The sweep writes each entry after every commit issued before the core saw the net reset.
+     - The commits of passes claimed before a sweep starts are dropped as stale (RC-1), which
+       covers this case as well.
      - reset_net, changes (refresh)
    * - SP-6
      - The net side's request toggle returns to its reset value while the core's last-seen level
@@ -260,3 +261,58 @@ part of the independent review and have had no such review.
        the rate. No target of the specification is missed.
      - geometry (60 x 38), changes. No run sends more than 512 tiles, so the merge of candidates
        from different banks is not reached, and two mutants in it survive.
+
+Cases from a second review of the plan
+======================================
+
+A second reading of the architecture and the requirements gave four more cases. Each held for
+the plan as written. Two had already been settled differently by the specification, and two
+were open in the RTL until commit 486d367. Each now has a testbench phase, and the two RTL
+fixes were seen to fail those phases before the change (run b03).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - RC-1
+     - A refresh comes while a tile's base pass is under way and its first words are lost at the
+       restarted receiver. The sweep marks the tile pending, then the old pass commits and marks
+       it sent, so the receiver never gets a usable base until the pixels change.
+     - serious
+     - Passes claimed before a sweep starts are stale and their commits write nothing. The tile
+       state counts open passes and drops that many commits (specification, section Dispatch
+       and commit).
+     - reset_net (refresh during a base pass, twice), changes
+   * - RC-2
+     - An error beat in sub-block 2 of an encode pass. If the pass stops, the tile stays in flight
+       and its packet stays open; if it commits normally, it stores the CRC of bad data.
+     - serious
+     - Already settled by the specification. The pass runs to its end, its status word carries
+       the error flag and closes the packet, and the commit clears only ``in_flight``, so the tile
+       keeps pending and its signature and goes out again.
+     - axi (error in sub-block 2)
+   * - RC-3
+     - After an odd number of budgets a net reset alone returns the request toggle to 0, and the
+       core takes the change as a budget event.
+     - serious
+     - Already settled by the specification (SP-6). Both halves of the toggle pair are held in
+       reset while either side is in reset.
+     - budget (net resets after one, three and two budgets)
+   * - RC-4
+     - A core reset withdraws a stream word that is offered under a stall, which breaks the
+       valid/ready rule at a receiver that is not in reset.
+     - moderate
+     - The output register keeps the offered word until it is taken and only then decides on the
+       aborted close. No new word is read from the FIFO until then.
+     - reset_core (core resets under a stall), every run (receiver model's handshake check)
+
+A tile whose encode passes fail again and again keeps its old stamp, so it stays the oldest
+candidate and can take its slot at every scan sweep while the error lasts. The case was found by
+reasoning and no run shows it. The specification leaves the stamp unchanged on an error, and we
+have left it so.
+

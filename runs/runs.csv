@@ -19,3 +19,4 @@ r12,52f431d,final,clk_core,0.883,0.000,0.085,24 on 23,0,1381049,,run 11 again fr
 r13,52f431d,final,clk_core,0.854,0.000,0.086,5 on 5,0,1382079,,rows 3 um from macros and Metal1 band; sign-off DRC main rules pass; insertion 2.09 ns skew 0.26 ns
 c01,52f431d,global placement,clk_core,0.654,0.000,-0.692,,,,47388,placement flow as CI runs it (ideal clocks); clk_net +1.518; clk_reg +8.851; A1 path +1.731; utilization 52.94%; spares 6.43%
 b02,834aadd,rtl bench,,,,,,,,,bench 21.1 s; lines 99.6% branches 98.8%; mutants 29 of 30 and 17 of 20; plane_cycles 48; detect 4.000; decision 6
+b03,a8b13ee,rtl bench,,,,,,,,,refresh during a base pass and core reset under a stall fail on cfe01c6 and pass; bench 26.6 s; lines 99.65% branches 98.84%; mutants 29 of 30 and 17 of 20
