@@ -138,6 +138,77 @@ $(PNR_DIR)/$(TOP).gds: $(PNR_DIR)/12_merged.gds flow/gds_fill.py
 
 gds: $(PNR_DIR)/$(TOP).gds
 
+# HAND-OFF VIEWS AND FINAL CHECKS
+# Every view is taken from the final database. Each corner's timing model and SPEF come from one session with only
+# that corner loaded, and read the functional constraints without set_driving_cell, which the model would
+# otherwise count into every arc. The mode constraints are read after the slow corner's parasitics.
+VIEWS_DIR ?= $(BUILD)/views
+VIEW_CORNERS := slow fast
+VIEW_MODES := func shift
+VIEWS := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) $(VIEWS_DIR)/liberty_check.rpt
+VIEW_SESSION = VIEWS_DIR=$(VIEWS_DIR) FROM_DB=$(PNR_DIR)/12_final.odb
+
+.PHONY: views final-checks clock-figures final-floorplan
+
+$(VIEWS_DIR):
+	mkdir -p $@
+
+$(VIEWS_DIR)/$(TOP).gds: $(PNR_DIR)/$(TOP).gds $(PNR_DIR)/12_final.odb | $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).v: $(PNR_DIR)/12_final.v $(PNR_DIR)/12_final.odb | $(VIEWS_DIR)
+	cp $< $@
+
+# A driving cell written in any other form than a line of its own stops the build instead of reaching the model
+$(VIEWS_DIR)/model.sdc: $(FUNC_SDC) | $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $< > $@.new
+	! grep -n set_driving_cell $@.new
+	mv $@.new $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(PNR_DIR)/12_final.odb $(VIEWS_DIR)/model.sdc flow/views.tcl \
+  $(FLOW_COMMON) | $(VIEWS_DIR)
+	VIEW_STEP=$* VIEW_SDC=$(VIEWS_DIR)/model.sdc $(VIEW_SESSION) $(call LAYOUT,flow/views.tcl) > $(VIEWS_DIR)/$*.log 2>&1 \
+	  || (tail -20 $(VIEWS_DIR)/$*.log; exit 1)
+
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(PNR_DIR)/12_final.odb $(VIEWS_DIR)/$(TOP)_slow.spef constraints/$(TOP).%.sdc \
+  flow/views.tcl $(FLOW_COMMON) | $(VIEWS_DIR)
+	VIEW_STEP=$* VIEW_SPEF=$(VIEWS_DIR)/$(TOP)_slow.spef $(VIEW_SESSION) $(call LAYOUT,flow/views.tcl) \
+	  > $(VIEWS_DIR)/$*.log 2>&1 || (tail -20 $(VIEWS_DIR)/$*.log; exit 1)
+
+$(VIEWS_DIR)/$(TOP).lef: $(PNR_DIR)/12_final.odb flow/views.tcl $(FLOW_COMMON) | $(VIEWS_DIR)
+	VIEW_STEP=abstract $(VIEW_SESSION) $(call LAYOUT,flow/views.tcl) > $(VIEWS_DIR)/abstract.log 2>&1 \
+	  || (tail -20 $(VIEWS_DIR)/abstract.log; exit 1)
+
+$(VIEWS_DIR)/liberty_check.rpt: $(VIEWS_DIR)/$(TOP)_slow.lib $(VIEWS_DIR)/$(TOP)_fast.lib scripts/compare_liberty.py
+	$(PYTHON) scripts/compare_liberty.py --slow $< --fast $(VIEWS_DIR)/$(TOP)_fast.lib --report $@.new
+	mv $@.new $@
+
+views: $(VIEWS)
+
+# The clock figures and the floorplan, spare and scan check on the routed layout. Both run every time, and a
+# report is left only by a run that passed.
+FINAL_CHECKS_DIR ?= $(BUILD)/final_checks
+
+clock-figures: $(PNR_DIR)/12_final.odb $(PNR_DIR)/12_final.spef flow/clock_figures.tcl $(FLOW_COMMON) $(FUNC_SDC)
+	mkdir -p $(FINAL_CHECKS_DIR)
+	rm -f $(FINAL_CHECKS_DIR)/clock_figures.rpt
+	CLOCK_SPEF=$(PNR_DIR)/12_final.spef CLOCK_REPORT=$(FINAL_CHECKS_DIR)/clock_figures.new FROM_DB=$< \
+	  $(call LAYOUT,flow/clock_figures.tcl) > $(FINAL_CHECKS_DIR)/clock_figures.log 2>&1; status=$$?; \
+	  cat $(FINAL_CHECKS_DIR)/clock_figures.new; test $$status -eq 0 || exit 1
+	mv $(FINAL_CHECKS_DIR)/clock_figures.new $(FINAL_CHECKS_DIR)/clock_figures.rpt
+
+final-floorplan: $(PNR_DIR)/12_final.def
+	mkdir -p $(FINAL_CHECKS_DIR)
+	$(PYTHON) flow/check_floorplan.py --def $< --settings flow/settings.tcl --netlist $(NETLIST) \
+	  --platform $(PLATFORM_DIR) --kit $(KIT_REFS) --chains $(PNR_DIR)/scan_chains.rpt \
+	  > $(FINAL_CHECKS_DIR)/floorplan.new; status=$$?; cat $(FINAL_CHECKS_DIR)/floorplan.new; test $$status -eq 0
+	mv $(FINAL_CHECKS_DIR)/floorplan.new $(FINAL_CHECKS_DIR)/floorplan.rpt
+
+final-checks: clock-figures final-floorplan
+	$(MAKE) scan-sim SCAN_NETLIST=$(PNR_DIR)/12_final.v
+
 # FEED POINTS
 # Sign-off's IR drop is fed at the crossings of the chip's TopMetal2 straps with the block's TopMetal1 straps.
 # The committed file is this target's output.

@@ -10,6 +10,8 @@ import numpy
 
 ORIENT = {"N": "R0", "FS": "MX", "FN": "MY", "S": "R180", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 SCAN_FLOP = re.compile(r"^sg13g2_sdfrbpq?_\d$")
+# Cells that the repairs put on a scan path, with their output pin. Inverters come in pairs.
+SCAN_PASS = re.compile(r"^sg13g2_(buf|dlygate\w+|inv)_\d+$")
 PLAIN_FLOP = re.compile(r"^sg13g2_dfrbpq?_\d$")
 PIN_SIDES = [
     (re.compile(r"^m_axi_"), "west"),
@@ -294,9 +296,35 @@ def main():
     domains = dict(zip(settings["scan_chains"][0::2], map(int, settings["scan_chains"][1::2])))
     chain_count = sum(domains.values())
     readers = defaultdict(list)
+    passes = defaultdict(list)
     for (component, pin), net in net_of.items():
         if pin == "SCD":
             readers[net].append(component)
+        elif pin == "A" and SCAN_PASS.match(design["components"][component]["master"]):
+            passes[net].append(component)
+
+    # Port, hold and repair buffers of the later stages stand between the flops of a chain. A scan data pin or
+    # output reached through an odd number of inverters is reported apart.
+    def scan_step(net):
+        flops_found, outputs, inverted, nets, visited = [], [], [], [(net, 0)], set()
+        while nets:
+            current, parity = nets.pop()
+            if current in visited:
+                continue
+            visited.add(current)
+            ports = [pin for component, pin in design["nets"][current] if component == "PIN"]
+            found = readers.get(current, []) + ports
+            if parity:
+                inverted += found
+            else:
+                flops_found += readers.get(current, [])
+                outputs += found
+            for cell in passes.get(current, []):
+                inverter = design["components"][cell]["master"].startswith("sg13g2_inv_")
+                output = net_of.get((cell, "Y" if inverter else "X"))
+                if output is not None:
+                    nets.append((output, parity ^ inverter))
+        return flops_found, outputs, inverted
     seen = set()
     lengths = defaultdict(list)
     first_stage = "".join(settings["sync_first_stage"]).strip("*")
@@ -305,9 +333,11 @@ def main():
         net = pin_net.get(f"scan_in[{chain}]")
         members = []
         while net is not None and len(members) <= len(flops):
-            if ("PIN", f"scan_out[{chain}]") in design["nets"][net]:
+            next_flops, outputs, inverted = scan_step(net)
+            if inverted:
+                problems.append(f"{' '.join(inverted[:3])} inverted from net {net}")
+            if f"scan_out[{chain}]" in outputs:
                 break
-            next_flops = readers.get(net, [])
             if len(next_flops) != 1:
                 problems.append(f"{len(next_flops)} scan data pins on net {net}")
                 break
@@ -338,6 +368,21 @@ def main():
         reported = [line.split() for line in open(args.chains) if line.startswith("chain ")]
         check.expect(len(reported) == chain_count, f"stitch report lists {len(reported)} chains")
 
+    # PLACED CELLS
+    # Once placed, the netlist's own area grows by the tree, repairs, port buffers and spares. Fill cells
+    # are left out. No limit applies to these figures, which are printed for the record.
+    fill_masters = set(settings["fill_masters"])
+    placed_area = 0.0
+    for part in design["components"].values():
+        if part["master"] in sram_masters or part["master"] in fill_masters or part["x"] is None:
+            continue
+        width, height = sizes[part["master"]]
+        placed_area += width * height
+    free_area = core_width * core_height - macro_area
+    with_macros = (placed_area + macro_area) / (core_width * core_height)
+    print(f"note  placed cell area {placed_area:.0f} um2 without fill, {100 * placed_area / free_area:.1f}% of the "
+          f"{free_area / 1e6:.3f} mm2 outside the macros, {100 * with_macros:.1f}% of the core with the macros")
+
     # SPARES
     groups = defaultdict(list)
     for name, part in design["components"].items():
@@ -349,15 +394,20 @@ def main():
     share = spare_area / cell_area if cell_area else 0.0
     minimum = float(settings["spare_min_share"])
     check.expect(share >= minimum, f"spare cells {100 * share:.2f}% of synthesized cell area (at least {100 * minimum:.0f}%)")
+    placed_share = spare_area / placed_area if placed_area else 0.0
+    check.expect(placed_share >= minimum,
+                 f"spare cells {100 * placed_share:.2f}% of placed cell area (at least {100 * minimum:.0f}%)")
     wanted = sorted(settings["spare_masters"])
     complete = all(sorted(cell[4] for cell in cells) == wanted for cells in groups.values())
     check.expect(bool(groups) and complete, f"{len(groups)} spare groups, each with its full set of cells")
-    if groups:
+    spare_reach = float(settings["spare_reach"])
+    if not groups:
+        check.expect(False, f"every site within {spare_reach} um of a spare group (no groups found)")
+    else:
         boxes_array = numpy.array([(min(c[0] for c in cells), min(c[1] for c in cells),
                                     max(c[0] + c[2] for c in cells), max(c[1] + c[3] for c in cells))
                                    for cells in groups.values()])
         worst = 0.0
-        spare_reach = float(settings["spare_reach"])
         for x0, y, x1 in design["rows"]:
             xs = numpy.arange(x0, x1 + 1, 2 * unit) / unit
             ys = numpy.full_like(xs, y / unit + row_height / 2)
