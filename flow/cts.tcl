@@ -58,6 +58,7 @@ proc add_buffer {name master_name x y} {
   return $inst
 }
 
+# A net never takes its driver's name, since a netlist cannot hold a cell and a wire of one name.
 proc add_net {name} {
   odb::dbNet_create [ord::get_db_block] $name
 }
@@ -104,7 +105,7 @@ for {set index 0} {$index <= $hops} {incr index} {
   set y [expr {$start_y + $share * ($centre_y - $start_y)}]
   set name [expr {$index == $hops ? "clock_tap" : "clock_trunk_$index"}]
   set buffer [add_buffer $name $trunk_buffer $x $y]
-  set output [add_net $name]
+  set output [add_net ${name}_net]
   odb::dbITerm_connect [$buffer findITerm A] $driver_net
   odb::dbITerm_connect [$buffer findITerm X] $output
   lappend trunk_cells $name
@@ -165,7 +166,7 @@ foreach port {clk_net clk_reg} {
     set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 0 }]] / [llength $members]}]
     set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members]}]
     set buffer [add_buffer ${port}_root_$group $trunk_buffer $x $y]
-    set output [add_net ${port}_root_$group]
+    set output [add_net ${port}_root_${group}_net]
     foreach member $members {
       set term [lindex $member 2]
       $term disconnect

@@ -14,6 +14,11 @@ foreach name $keep_cells {
   $inst setDoNotTouch 1
 }
 
+# The routability-driven placer judges congestion against the same reserve as the global router.
+foreach {layer share} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+
 # GLOBAL PLACEMENT
 # The target density lies above the cells' share of the free area, so each unit clusters near its macros and
 # pins instead of spreading over the core.
