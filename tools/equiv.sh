@@ -31,12 +31,18 @@ rm -rf "$work"
 mkdir -p "$work/in"
 mapfile -t sources < "$rtl_list"
 # Stitched scan outputs have no counterpart in the RTL, so they come off the reference and off a copy of the
-# netlist.
+# netlist. The port becomes an inner wire, which serves both the placed netlist (assigns) and the routed one
+# (port buffers drive it).
 remove=()
 if [[ $stitched == stitched ]]; then
   remove=(--remove-port scan_out)
-  sed -e '/^ *scan_out,$/d' -e '/^ *output \[15:0\] scan_out;$/d' -e '/^ *assign scan_out\[/d' \
+  sed -E -e '/^ *scan_out,$/d' -e 's/^( *)output (\[[0-9]+:[0-9]+\] )?scan_out;$/\1wire \2scan_out;/' \
     "$netlist" > "$work/in/net.v"
+  if grep -qE '^ *(output .*\<scan_out\>|scan_out[,)])' "$work/in/net.v" \
+      || ! grep -qE '^ *wire (\[[0-9]+:[0-9]+\] )?scan_out;$' "$work/in/net.v"; then
+    echo "equiv.sh: scan_out is still a port of $work/in/net.v" >&2
+    exit 1
+  fi
 else
   cp "$netlist" "$work/in/net.v"
 fi
