@@ -26,7 +26,7 @@ export FUNC_SDC SHIFT_SDC
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
 ROUTE_COMMON := $(FUNC_SDC) $(SHIFT_SDC) flow/modes.tcl flow/report.tcl tools/layout_hooks.tcl
 
-.PHONY: FORCE synth floorplan macros pins scan power spares place stitch cts groute droute final gds timing picture check equiv ci clean
+.PHONY: FORCE synth floorplan macros pins scan power spares place stitch cts groute droute final gds timing picture check equiv equiv-final ci signoff clean
 
 # SYNTHESIS
 # The source list is rewritten only when it changes, so that an added or removed file also rebuilds.
@@ -226,6 +226,12 @@ equiv: $(PNR_DIR)/8_stitch.v $(NETLIST) tools/equiv.sh
 	  > $(BUILD)/equiv.log 2>&1 || (tail -5 $(BUILD)/equiv.log; exit 1)
 	tail -1 $(BUILD)/equiv.log
 
+# The routed netlist, with its tree, repair and port buffers, against the RTL.
+equiv-final: $(PNR_DIR)/12_final.v $(NETLIST) tools/equiv.sh
+	$(call EQUIVALENCE,$(BUILD)/equiv_final,$(PNR_DIR)/12_final.v,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/rtl.f,stitched) \
+	  > $(BUILD)/equiv_final.log 2>&1 || (tail -5 $(BUILD)/equiv_final.log; exit 1)
+	tail -1 $(BUILD)/equiv_final.log
+
 # Scan shift through every chain of the stitched netlist, and a four-state run of the RTL with unknown SRAM contents
 CHECKS_DIR := build/checks
 KIT_CELL_MODELS := $(addprefix $(KIT_REFS)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
@@ -271,6 +277,10 @@ sim: $(RTL) $(BENCH_FILES) $(BENCH_CELL_MODELS)
 # Every check of a landing, as CI runs it
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
+
+# The whole sign-off: layout to GDS, views, the project's own checks on the routed layout, then the sign-off command
+signoff:
+	THREADS=$(THREADS) BUILD=$(BUILD) scripts/signoff.sh
 
 $(SYNTH_DIR) $(PNR_DIR):
 	mkdir -p $@
