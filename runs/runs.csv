@@ -20,3 +20,9 @@ r13,52f431d,final,clk_core,0.854,0.000,0.086,5 on 5,0,1382079,,rows 3 um from ma
 c01,52f431d,global placement,clk_core,0.654,0.000,-0.692,,,,47388,placement flow as CI runs it (ideal clocks); clk_net +1.518; clk_reg +8.851; A1 path +1.731; utilization 52.94%; spares 6.43%
 b02,834aadd,rtl bench,,,,,,,,,bench 21.1 s; lines 99.6% branches 98.8%; mutants 29 of 30 and 17 of 20; plane_cycles 48; detect 4.000; decision 6
 b03,a8b13ee,rtl bench,,,,,,,,,refresh during a base pass and core reset under a stall fail on cfe01c6 and pass; bench 26.6 s; lines 99.65% branches 98.84%; mutants 29 of 30 and 17 of 20
+r14,486d367,final,clk_core,0.756,0.000,0.084,10 on 10,0,1376242,47352,new RTL through GDS; whole sign-off stopped on a cell and a net of one name (clk_reg_root_0); DRC main rules pass; metal density fails
+g01,486d367,global route,clk_core,0.838,0.000,0.100,13 on 13,,1376081,47352,place density 0.58 instead of 0.62; not adopted
+g02,486d367,global route,clk_core,0.673,0.000,0.100,85 on 79,,1377418,47352,one site of padding each side of the plane coder's cells; not adopted
+g03,486d367,global route,clk_core,0.720,0.000,0.100,7 on 7,,1375181,47352,placer given the router's layer adjustments; adopted in r15
+g04,486d367,global route,clk_core,0.720,0.000,0.100,7 on 7,,1375181,47352,as g03 with 100 congestion rounds; the router still stops at round 25
+r15,94524d6,final,clk_core,0.777,0.000,0.078,7 on 7,0,1375186,47352,first whole sign-off: OPEN on the metal density rules alone; insertion 1.98 ns skew 0.23 ns
