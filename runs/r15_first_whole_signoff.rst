@@ -81,5 +81,15 @@ Not run
 
 * The kit's extra DRC rules (``[decks] extra_rules = false``), as a release of this size leaves
   them out.
-* A second whole run with the record row removed. The clean-checkout ``make signoff`` is the
-  next run.
+
+Run r16
+-------
+
+``make signoff THREADS=8`` on a clean checkout of commit eab78db rebuilt everything from the
+committed files in 87 minutes (layout and GDS 47, sign-off 38) and passed all six of its steps.
+Its final DEF equals that of r15, and the sign-off run ended::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN pxe_encoder (not signed off): 29 passed; open: drc; not applicable: frozen, rebuilt, levels, faults
+
+``runs/r16_signoff_excerpt.txt`` holds its report's lines.

@@ -26,3 +26,4 @@ g02,486d367,global route,clk_core,0.673,0.000,0.100,85 on 79,,1377418,47352,one 
 g03,486d367,global route,clk_core,0.720,0.000,0.100,7 on 7,,1375181,47352,placer given the router's layer adjustments; adopted in r15
 g04,486d367,global route,clk_core,0.720,0.000,0.100,7 on 7,,1375181,47352,as g03 with 100 congestion rounds; the router still stops at round 25
 r15,94524d6,final,clk_core,0.777,0.000,0.078,7 on 7,0,1375186,47352,first whole sign-off: OPEN on the metal density rules alone; insertion 1.98 ns skew 0.23 ns
+r16,eab78db,final,clk_core,0.777,0.000,0.078,7 on 7,0,1375186,47352,make signoff on a clean checkout; same DEF as r15; SIGNOFF OPEN with drc metal density rows pending; 29 checks pass
