@@ -101,3 +101,9 @@ max = 48
 [[goal]]
 figure = "bench_decision_cycles"
 max = 7
+
+# OUTLINE
+# The die that 3:2 and 53% starting utilization gave at RTL freeze: 2,393.28 x 1,614.06 um.
+[[goal]]
+figure = "die_area_um2"
+max = 3863000
