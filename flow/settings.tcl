@@ -10,6 +10,9 @@ set threads $::env(THREADS)
 
 # Views come from the flow platform where it has them, as sign-off reads them, else from the kit. The platform's
 # technology LEF has other via rules than the kit's, and a DEF written with one does not load with the other.
+# The SRAMs' Liberty is the exception: the platform's copy gives the output pins a max_capacitance of 6.4e-14 in a
+# library whose unit is 1 pF, where the kit's gives 0.064, and the two differ in that line alone. Repair would
+# otherwise chase every SRAM output.
 proc view {platform_file kit_file} {
   if {[file exists $platform_file]} { return $platform_file }
   return $kit_file
@@ -22,10 +25,8 @@ set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 foreach master $sram_masters {
   lappend sram_lefs [view $platform_dir/lef/$master.lef $kit_refs/sg13g2_sram/lef/$master.lef]
-  lappend slow_libs [view $platform_dir/lib/${master}_slow_1p08V_125C.lib \
-                          $kit_refs/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib]
-  lappend fast_libs [view $platform_dir/lib/${master}_fast_1p32V_m55C.lib \
-                          $kit_refs/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib]
+  lappend slow_libs $kit_refs/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib
+  lappend fast_libs $kit_refs/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib
 }
 
 # FLOORPLAN
