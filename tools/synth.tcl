@@ -4,14 +4,11 @@ set platform $env(PLATFORM_DIR)
 set out $env(SYNTH_OUT)
 set_thread_count $env(THREADS)
 
-# Views as the layout reads them: the flow platform's where it has them, else the kit's.
+# Views as the layout reads them: the flow platform's cells, and the SRAMs' Liberty from the kit, whose output
+# capacitance limit is in the library's unit.
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
-  set lib $platform/lib/${macro}_slow_1p08V_125C.lib
-  if {![file exists $lib]} {
-    set lib $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-  }
-  read_liberty $lib
+  read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
 read_lef -tech $platform/lef/sg13g2_tech.lef
 
