@@ -14,6 +14,7 @@ module pxe_csr #(
   input  logic        init_busy,
   input  logic        axi_error,
   input  logic        credit_empty,
+  input  logic        budget_event,
   input  logic [15:0] credit,
   input  logic [15:0] interval,
   input  logic [7:0]  budget_skipped,
@@ -61,6 +62,7 @@ module pxe_csr #(
   logic        axi_error_clear;
   logic        axi_error_flag;
   logic        net_reset_seen;
+  logic        budget_starved;
   logic [31:0] perf_planes;
   logic [31:0] perf_plane_sum;
   logic [31:0] status_read;
@@ -138,6 +140,33 @@ module pxe_csr #(
     end
   end
 
+  // BUDGET-STARVED STATUS
+  // A0 has no such bit and reads 0. In A1 an interval runs from the cycle after one budget event to the next
+  // event, whose cycle still holds the old credit. The first event after a core reset opens the first interval.
+  // A set in the cycle of a clear is kept.
+`ifdef PXE_REV_A1
+  logic budget_seen;
+  logic credit_zero_run;
+  logic starved_clear;
+
+  assign starved_clear = write_status & csr_wdata[3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      budget_seen     <= 1'b0;
+      credit_zero_run <= 1'b0;
+      budget_starved  <= 1'b0;
+    end else begin
+      budget_seen     <= budget_seen | budget_event;
+      credit_zero_run <= budget_event | (credit_zero_run & credit_empty);
+      budget_starved  <= (budget_event & budget_seen & credit_zero_run & credit_empty)
+                       | (budget_starved & ~starved_clear);
+    end
+  end
+`else
+  assign budget_starved = 1'b0;
+`endif
+
   // PERFORMANCE COUNTERS
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -162,7 +191,7 @@ module pxe_csr #(
   assign status_read[0]    = init_busy;
   assign status_read[1]    = axi_error_flag;
   assign status_read[2]    = credit_empty;
-  assign status_read[3]    = 1'b0;
+  assign status_read[3]    = budget_starved;
   assign status_read[4]    = 1'b0;
   assign status_read[31:5] = 27'd0;
 

@@ -721,6 +721,7 @@ module pxe_encoder #(
     .init_busy           (init_busy),
     .axi_error           (axi_error),
     .credit_empty        (credit_empty),
+    .budget_event        (budget_event),
     .credit              (credit),
     .interval            (interval),
     .budget_skipped      (event_skipped),

@@ -71,8 +71,13 @@ module pxe_governor (
   assign at_or_above_high = high_zero || (word_written ? ({1'b0, credit_start} >= high_plus_word)
                                                        : (credit_start >= cfg_high_watermark));
 
-  // Kept through synthesis as its own cell, because the starved-link respin rewires its B input
+  // Kept through synthesis as its own cell, because the starved-link respin rewires its B input. The text slot
+  // holds only tiles below lossless, so A1 makes the term true below the low watermark too.
+`ifdef PXE_REV_A1
+  assign starved_rule = 1'b1;
+`else
   assign starved_rule = 1'b0;
+`endif
 
   sg13g2_or2_1 u_text_low_term (
     .A (at_or_above_low),
