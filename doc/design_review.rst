@@ -231,13 +231,18 @@ part of the independent review and have had no such review.
    * - SP-11
      - With one plane per refinement, a sub-block needs 72 buffer writes (sign, slot 12 and the
        plane, rows 0 to 7 written in halves) against 64 fetch beats and 48 coding cycles, so
-       sustained refinement runs at 72 cycles a sub-block.
+       sustained refinement runs at 72 cycles a sub-block at best. The wavelet's level-1
+       collection holds one row pair and the wavelet takes no beat while that pair waits for
+       the writer, so beats and writes take turns. With the detect sweep's bursts held off,
+       run b06 measured 105 cycles a sub-block for one-plane refinements and 130 for two.
      - moderate
-     - None yet. The coder still takes 48 cycles within a plane, which is the measured figure.
-       The wavelet's level-1 collection is held until both of its rows are written, so the
-       datapath measured 106 cycles a sub-block for one-plane refinements and 129 for two.
-       Double-buffering that collection (about 800 flip-flops) would bring them near 72 and 96.
-     - workload
+     - Open in A0. The coder still takes 48 cycles within a plane (48.00 in run r15). For a
+       later revision, a second level-1 collection (about 800 flip-flops) would let a pair be
+       written while the next one fills. In run b06 a one-plane pass of 434 cycles spends 105
+       waiting for the collection, 35 for the level-2 intake and 9 for the close of a sub-block
+       (175, 55 and 15 of 536 with two planes). The fix alone would therefore not reach 72 and
+       96, and no run has checked it.
+     - workload, and run b06 for the sub-block time
    * - SP-12
      - A tile whose base pass commits before its first detect pass keeps the class that the
        initialization sweep wrote (picture), because the decision wrote the class only with a
@@ -261,6 +266,18 @@ part of the independent review and have had no such review.
        the rate. No target of the specification is missed.
      - geometry (60 x 38), changes. No run sends more than 512 tiles, so the merge of candidates
        from different banks is not reached, and two mutants in it survive.
+   * - SP-15
+     - The fetch unit issues an encode burst only when the transform's 16-beat FIFO has room for
+       it, and a detect burst whenever a burst slot is free. While a detect sweep runs, every
+       encode burst is issued behind 15 outstanding bursts, so an encode pass gets about one
+       beat in four. Run b06 measured 272 cycles a sub-block for base and refinement passes
+       alike, and tile passes starting every 1,088 to 1,108 cycles, in the workload run.
+     - moderate
+     - Open in A0. This sets the rate of bases during a full-screen change as well as the rate
+       of refinements. Keeping a few burst slots free for encode bursts, or pausing detect issue
+       while an encode pass is short of beats, would let the pass run at the wavelet's rate. No
+       run has checked either.
+     - run b06 (a probe on the workload run). No testbench run checks the figure.
 
 Cases from a second review of the plan
 ======================================

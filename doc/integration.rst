@@ -3,10 +3,10 @@ Rashtel-PXE tile encoder integration notes
 ==========================================
 
 ``pxe_encoder`` is a hard block with eight SRAM macros, placed twice on the host chip, once per
-display head. The outline is a 3:2 rectangle of about 2,150 x 1,435 um, fixed from the first
-synthesis. The AXI4 port is on the west edge, the budget input and coded stream on the east
-edge, and the register port, resets and scan on the south edge. The LEF view gives the exact
-pin positions.
+display head. The die is a 3:2 rectangle of 2,393.28 x 1,614.06 um, set from the first
+synthesis and unchanged in run r15. The AXI4 port is on the west edge, the budget input and
+coded stream on the east edge, and the register port, resets and scan on the south edge. The
+LEF view gives the exact pin positions.
 
 These notes list what the chip must give the block. Ports and registers are specified in
 Rashtel-PXE tile encoder interface.
@@ -16,8 +16,9 @@ Clocks
 
 * ``clk_core`` (118 MHz) enters at the southwest corner, beside the DRAM controller, from the
   chip's clock generator. The block's tree takes it from the corner pin to every core-clock sink
-  with at most 2.7 ns of insertion delay and 0.6 ns of skew. The chip balances its own tree to
-  the pin. The block's Liberty view carries the port timing with the insertion delay included.
+  with at most 2.7 ns of insertion delay and 0.6 ns of skew (1.98 ns and 0.23 ns in run r15).
+  The chip balances its own tree to the pin. The block's Liberty view carries the port timing
+  with the insertion delay included.
 * ``clk_net`` (125 MHz) enters on the east edge and ``clk_reg`` (50 MHz) on the south edge.
 * The three clocks are asynchronous to each other and need no phase relation.
 * The port budgets are relative to each interface's own clock at the block's pin: 3.4 ns in and
@@ -48,10 +49,11 @@ AXI4 read port
 * Beats must return in order. ``m_axi_rlast`` must be high on every fourth beat.
 * ``m_axi_rready`` is high whenever the core is out of reset, so the interconnect never sees
   back-pressure inside a burst.
-* Detection runs at one beat a cycle, 1.89 GB/s, during a detect sweep. At most 16 bursts are
-  outstanding, so the full rate needs a read latency of at most 64 core cycles (542 ns) from the
-  address handshake to the first beat. A longer latency slows detection in proportion and
-  breaks nothing.
+* Detection runs at one beat a cycle, 1.89 GB/s, during a detect sweep (4.000 pixels a cycle
+  at 6 cycles of latency in run r15). At most 16 bursts are outstanding, so the full rate needs
+  a read latency of at most 64 core cycles (542 ns) from the address handshake to the first
+  beat. This bound is derived, and no testbench run has gone beyond 30 cycles. A longer latency
+  slows detection in proportion and breaks nothing.
 * Frame base and line stride are multiples of 64 bytes, so no burst crosses a 4 KB boundary.
 
 Budget and stream
@@ -75,19 +77,74 @@ Power grid
   points, and the block's sign-off IR drop is computed with the grid fed only there. The feed
   points assume VDD straps 13.6 um above the core's lower edge and VSS straps half a pitch
   higher, as the kit's stock grid places them. A chip grid at another offset moves them.
-* The block keeps its static IR drop within 3% on each rail, measured from these feed points.
-  The chip's drop down to the TopMetal2 straps adds to it and is the chip's to budget.
+* The block keeps its static IR drop within 3% on each rail, measured from these feed points
+  (0.081% on VDD and 0.062% on VSS in run r15). The chip's drop down to the TopMetal2 straps
+  adds to it and is the chip's to budget.
 * A coarser TopMetal2 pitch, or straps that leave out part of the block, void the block's IR
   figure.
-* Power at the workload is reported by the block's sign-off. The figure is not yet available.
+* Power at the workload is reported by the block's sign-off, 102.8 mW at the typical corner in
+  run r15.
 
-Layers and fill
-===============
+Layers
+======
 
 * The block routes signals on Metal1 to Metal5 and uses TopMetal1 for its supply straps.
   TopMetal2 carries nothing of the block and belongs to the chip.
-* The block's GDS carries the kit's Activ and GatPoly fill. Metal fill over the block is the
-  chip's.
+* The block's GDS carries the kit's Activ and GatPoly fill, kept off the SRAM macros. Metal fill
+  over the block is the chip's.
+
+Metal fill
+==========
+
+The block is not a filled chip. Its GDS carries only the Activ and GatPoly fill. Metal fill on
+Metal1 to TopMetal2 over the block belongs to the chip, as the TopMetal2 straps do, and is
+placed by the chip's filler. The kit's density rules judge a filled chip, so the block alone cannot
+meet them, and TopMetal2 rule TM2.c never can. Sign-off therefore does not run the density rules
+on the block. It runs the kit's main rules, which the block passes. The density rules belong to
+the chip's sign-off after fill.
+
+The block's own coverage, from the density rules of run r15, is below. On Metal2 to Metal5 all
+20 windows of 800 x 800 um are also under the 25% window minimum (M2Fil.h to M5Fil.h).
+
+==========  ==============  ===============
+Layer       Block (r15)     Global minimum
+==========  ==============  ===============
+Metal1      29%             35% (M1.j)
+Metal2      15%             35% (M2.j)
+Metal3      19%             35% (M3.j)
+Metal4      16%             35% (M4.j)
+Metal5      15%             35% (M5.j)
+TopMetal1   6%              25% (TM1.c)
+TopMetal2   none            25% (TM2.c)
+==========  ==============  ===============
+
+The chip's filler must keep at least the kit's spacing from fill to drawn metal of the same
+layer (SG13G2 Layout Rules, sections 5.18 Metal(n):filler, 5.23 TopMetal1:filler and 5.26
+TopMetal2:filler).
+
+==================  ===============================================  =======
+Rule                Fill to drawn metal                              Minimum
+==================  ===============================================  =======
+M1Fil.c to M5Fil.c  Metal1 to Metal5 fill to wires of its own layer  0.42 um
+TM1Fil.c            TopMetal1 fill to TopMetal1                      3.0 um
+TM2Fil.c            TopMetal2 fill to TopMetal2                      3.0 um
+==================  ===============================================  =======
+
+The kit's stock metal fill keeps exactly these halos. On Metal1 to Metal5 it places squares of
+1 um and larger, 1.5 um apart on Metal1 and Metal2 and 2.0 um apart on Metal3 to Metal5. On
+TopMetal1 and TopMetal2 it places 5 x 10 um shapes 3.05 um apart.
+
+The block's parasitics, and the Liberty views and sign-off timing made from them, come from a
+layout without metal fill, so the fill's coupling to the block's wires is not in them. The slack below is the margin
+that the block leaves for it, from sign-off of the final run at both corners. The chip should
+time the filled block against it.
+
+=====================  ===========  ==========
+Corner                 Setup slack  Hold slack
+=====================  ===========  ==========
+slow, 1.08 V, 125 C    TBD-run      TBD-run
+fast, 1.32 V, -40 C    TBD-run      TBD-run
+=====================  ===========  ==========
 
 Test
 ====
@@ -122,6 +179,7 @@ pacer                           first budget no earlier than the third ``clk_net
 supply                          TopMetal2 straps at 75.6 um pitch with TopVia2 at every
                                 crossing of the block's TopMetal1 straps
 IR drop above the block         the chip's own, in addition to the block's 3%
-layers                          TopMetal2 over the block, metal fill
+layers                          TopMetal2 over the block, metal fill keeping the spacing
+                                of section Metal fill
 scan                            ``scan_en`` and ``test_mode`` low in functional mode
 ==============================  ===========================================================

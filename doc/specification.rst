@@ -8,8 +8,10 @@ coded packet at a base plane. Spare link budget then refines sent tiles plane by
 they are lossless. The host chip carries two of these encoders, one per display head.
 
 The block is one flat level, ``pxe_encoder``, in IHP SG13G2 at 118 MHz. It holds eight SRAM
-macros and about 31,000 standard cells. We keep it flat because a design of this size places,
-routes and times in minutes, so flat timing is the sign-off timing and no budget is split
+macros. The requirements estimate about 31,000 standard cells, the corrected planned size is
+47,000 (section Units), and the frozen RTL synthesizes to 47,352 cells (run r15). We keep it
+flat because a design of this size places, routes and times in minutes (synthesis to the final
+views took 5 minutes in run r14), so flat timing is the sign-off timing and no budget is split
 between levels. A0 is the first tape-out and A1 is a metal-only respin of A0.
 
 The ports and registers are specified in Rashtel-PXE tile encoder interface. The findings of
@@ -85,9 +87,10 @@ Total                             8                          988,478
 ================================  =====  ==================  ===========
 
 The planning estimate of 650,000 um2 of cells gave a core of about 2,150 x 1,435 um. The first
-synthesis gives 965,263 um2 of standard cells, so the core area is
+synthesis (run s01) gives 965,263 um2 of standard cells, so the core area is
 (965,263 + 988,478) / 0.53 = 3.686 mm2. A 3:2 rectangle of that area is 2,353.0 x 1,568.7 um,
-and the die adds a ring of about 20 um for the power ring and pins (2,393.3 x 1,614.1 um).
+and the die adds a ring of about 20 um for the power ring and pins (2,393.3 x 1,614.1 um). Run
+p01 placed this outline at 52.93% utilization, and it is unchanged in run r15.
 The cells fill 36% of the 2.70 mm2 that lies outside the macros. The remaining room carries
 the macro channels, the packer's lower local density and the spare cells.
 
@@ -98,13 +101,15 @@ Macros and bands
   edges with their pin edges facing the logic in the middle band. Neighbouring macros are at
   least 40 um apart.
 * Two state banks are placed on the north edge (R0, pins south) and two on the south edge
-  (MX, pins north). Two banks side by side take 2 x 784.48 + 40 = 1,609 um of the 2,150 um
-  edge. On the south edge they are pushed east, so the southwest corner stays clear for the
-  clock entry, the register port, the resets and scan.
+  (MX, pins north). Two banks side by side take 2 x 784.48 + 40 = 1,609 um of the 2,353 um
+  core width. On the south edge they are pushed east, so the southwest corner stays clear for
+  the clock entry, the register port, the resets and scan.
 * The fifth bank is placed in the middle band beside the scheduler.
 * The two coefficient buffers face each other across a shared channel of at least 80 um in
   the centre. The transform enters the channel from the west and the coder leaves it to the
-  east. A 40 um channel failed global routing on this kit.
+  east. The 80 um follows the design review, which reports that a 40 um channel failed global
+  routing on this kit. No run of this block has tried a narrower channel, and run p01 placed it
+  at 90 um.
 * The output FIFO is placed at the east edge beside the stream pins.
 * The middle band runs west to east with the data: fetch, CRC and classifier at the AXI pins,
   then transform, the coefficient channel, coder, packer and governor, and the FIFO's read side
@@ -123,7 +128,7 @@ south    114     ``clk_core`` at the west end, ``clk_reg``, register port (75), 
                  resets, scan (34)
 =======  ======  ========================================================================
 
-The 187 AXI pins on the 1,435 um west edge leave an average pitch of 7.7 um.
+The 187 AXI pins on the 1,568.7 um west edge of the core leave an average pitch of 8.4 um.
 
 Spare cells
 -----------
@@ -131,9 +136,12 @@ Spare cells
 A spare group of one ``sg13g2_sdfrbp_1``, one mux2, one nand2, one nor2, one inverter, one
 antenna diode and a tie-high and a tie-low cell is 127 um2. The 60 um reach sets their
 number. On a square grid of pitch p the farthest site lies p / sqrt(2) from a group, so
-p must not exceed 84 um. Over the 2.10 mm2 outside the macros this gives about 300 groups and
-38,000 um2, 5.8% of the planned cell area, above the 3% floor. Spare flops are on the core
-clock tree and on the scan chains.
+p must not exceed 84 um. Over the 2.10 mm2 outside the macros of the planning outline, the
+plan estimated about 300 groups and 38,000 um2, 5.8% of the planned cell area, above the 3%
+floor. Run p01 placed 490 groups on an 80 um grid (6.45% of cell area, every site within
+55.3 um of a group). After repair the routed block of run r15 has spares of 4.52% of placed
+cell area with every site within 56.3 um. Spare flops are on the core clock tree and on the
+scan chains.
 
 
 Clock tree and power grid
@@ -142,18 +150,20 @@ Clock tree and power grid
 * The core clock enters at the southwest corner, but most of its loads (banks, coder, packer)
   are far from it. A buffered trunk with a double-width rule runs on Metal4 and Metal5 from the
   corner to the centroid of the core-clock sinks, and the tree builder works below its taps.
-* Counting buffer stages gives about 2.6 ns of insertion against the 2.7 ns limit. It is
-  measured at the first clock tree, and the trunk or the floorplan is changed if it exceeds
-  2.5 ns.
+* Counting buffer stages gave an estimate of about 2.6 ns of insertion against the 2.7 ns
+  limit, and the trunk or the floorplan is changed if a clock tree exceeds 2.5 ns. The routed
+  block of run r15 has 1.98 ns of insertion and 0.23 ns of skew over every core-clock sink,
+  SRAM clock pins included.
 * Of the 0.6 ns skew limit, 0.45 ns is given to the tree. SRAM clock pins may run at most
-  0.15 ns ahead of their registers.
+  0.15 ns ahead of their registers. The largest lead in run r15 is 0.076 ns.
 * The grid uses Metal1 rails, Metal5 straps and TopMetal1 straps. The block's supply pins are
   the vertical TopMetal1 straps, which the chip feeds from its horizontal TopMetal2 straps.
 * The SRAMs have vertical Metal4 supply pins. Most of their VDD stripes stop 38.8 um short of
   the pin edge, so the Metal5 straps over each macro are placed for that macro.
 * Static IR drop must stay within 3% on each rail at the workload's power, measured from the
   block's pins. The block is the only level of this project, so the 3% is its own. Sign-off
-  feeds the grid only at the crossings of the chip's TopMetal2 straps (75.6 um pitch).
+  feeds the grid only at the crossings of the chip's TopMetal2 straps (75.6 um pitch). Run r15
+  measured 0.081% on VDD and 0.062% on VSS.
 * Signals route on Metal1 to Metal5. TopMetal2 carries nothing of the block.
 * The GDS carries the kit's Activ and GatPoly fill. Metal fill is left to the chip.
 
@@ -162,7 +172,7 @@ Units
 =====
 
 ======================================  =================================================================  ========  ===========
-Unit                                    Job                                                                Estimate  Synthesized
+Unit                                    Job                                                                Estimate  s01
 ======================================  =================================================================  ========  ===========
 pxe_fetch                               tile addresses, AXI4 read bursts, registered beat copies              2,200        2,848
 pxe_crc32                               CRC-32 at 128 bits a cycle, one state per pass kind                   2,000          927
@@ -181,13 +191,15 @@ pxe_budget_sync, pxe_reg_port, pxe_csr  crossings and control registers         
 wrappers                                clock gates, synchronizers, reset synchronizers, SRAM wrappers          200           15
 ======================================  =================================================================  ========  ===========
 
-The plan's estimate was about 34,000 logic cells before scan, clock tree, repair and spare
-cells. The first synthesis (run s01 in the runs table) gives 47,388 cells, of which 44,283 are
-logic cells once buffers and ties are set aside, and 13,170 are flip-flops. The top level adds
+The estimate column is the plan's and the last column is the first synthesis, run s01. The
+plan's estimate was about 34,000 logic cells before scan, clock tree, repair and spare cells.
+The first synthesis gives 47,388 cells, of which 44,283 are logic cells once buffers and ties
+are set aside, and 13,170 are flip-flops. The top level adds
 1,680 buffers. The wavelet is twice its estimate because its line buffers, level-1 output
 collection and low-band store hold about 5,300 flip-flops. The classifier compares four pixels
 a cycle with 15 stored colours (60 comparators of 24 bits). The corrected planned size of the
-block is therefore 47,000 cells, against the customer's 31,000.
+block is therefore 47,000 cells, against the customer's 31,000. The frozen RTL synthesizes to
+47,352 cells, of which 44,491 are logic cells (run r15).
 
 ``COEFFS_PER_CYCLE`` sets the coder's lanes and the packer's input width. A buffer word holds
 48 coefficients, so its legal values are the divisors of 48 between 8 and 32, namely 8, 12,
@@ -222,7 +234,10 @@ of the tile at (tile_row, tile_col) starts at::
 * The fetch unit issues an encode burst only when the transform's 16-beat input FIFO has room
   for all its beats. ``m_axi_rready`` is therefore high whenever the core is out of reset and
   never falls inside a burst (Circuit Design, Design Example [Cache], Implementation Notes,
-  section Data In FIFO). Encode bursts go first and detect bursts take the remaining beats.
+  section Data In FIFO). An encode burst is issued ahead of a detect burst when both are ready.
+  While a detect sweep runs, though, detect bursts take every free burst slot whenever the
+  transform's FIFO has no room, so each encode burst waits behind 15 outstanding bursts and an
+  encode pass gets about one beat in four (run b06, section Coding rate).
 * The display of 1920x1200 pixels is 60 x 38 = 2,280 tiles. Width is set in tiles (1 to 60)
   and height in lines (a multiple of 16, from 16 to 1,200). When the height is an odd
   multiple of 16 the bottom tile row is a half tile with sub-blocks 0 and 1 only (32 bursts,
@@ -524,24 +539,36 @@ Coding rate
 -----------
 
 A sub-block plane holds 16 x 16 x 3 = 768 coefficients, 48 groups. At 16 coefficients a cycle
-the coder takes 48 cycles a plane, one group a cycle. The time of a sub-block in a pass is the
-largest of its 64 fetch beats, its buffer writes and 48 cycles per coded plane.
+the coder takes 48 cycles a plane, one group a cycle. The largest of a sub-block's 64 fetch
+beats, its buffer writes and 48 cycles per coded plane is a lower bound on its time in a pass.
 
 Each written slot costs 24 buffer writes a sub-block, one for each of rows 8 to 15 and two for
 each of rows 0 to 7, whose halves become final at different levels. A pass writes the sign
 slot, slot 12 and its coded planes.
 
-====================  =======  ==============  ==========  ==============
-Pass                  Fetch    Buffer writes   Coding      Sub-block time
-====================  =======  ==============  ==========  ==============
-base, planes 10 to 6  64       7 x 24 = 168    5 x 48      240
-refinement, 1 plane   64       3 x 24 = 72     48          72
-refinement, 2 planes  64       4 x 24 = 96     2 x 48      96
-====================  =======  ==============  ==========  ==============
+The last two columns are the mean interval before each finished sub-block after the first of a
+pass, as measured on the workload run in run b06. In the first the detect sweep runs, as it does in
+use. In the second the sweep's bursts were held off in the simulation, so the wavelet sets the
+time.
 
-A one-plane refinement is therefore bound by its buffer writes at 72 cycles a sub-block, and
-the coder idles for 24 of them. The coder still takes 48 cycles within each plane, which is
-what ``PERF_PLANE_CYCLES`` measures.
+====================  =======  ==============  ==========  =====  ===========  ===========
+Pass                  Fetch    Buffer writes   Coding      Bound  Sweep on     Sweep off
+====================  =======  ==============  ==========  =====  ===========  ===========
+base, planes 10 to 6  64       7 x 24 = 168    5 x 48      240    272          238
+refinement, 1 plane   64       3 x 24 = 72     48          72     272          105
+refinement, 2 planes  64       4 x 24 = 96     2 x 48      96     272          130
+====================  =======  ==============  ==========  =====  ===========  ===========
+
+No pass reaches its bound, for two reasons. While the detect sweep runs, every encode sub-block
+takes 272 cycles, because encode bursts queue behind detect bursts (section Passes over the AXI
+port). Tile passes then start every 1,088 to 1,108 cycles whatever their planes. With the sweep
+held off, the wavelet's level-1 collection limits refinements. It holds a single row pair, and
+the wavelet takes no beat while that pair waits for the writer, so the fetch beats and the
+buffer writes take turns instead of overlapping. Both limits are open in A0 (Rashtel-PXE tile
+encoder design review, SP-11 and SP-15).
+
+The coder still takes 48 cycles within each plane, which is what ``PERF_PLANE_CYCLES`` measures
+(48.00 in run r15).
 
 The coder hands the packer at most 64 bits a cycle. At 16 lanes a cycle carries at most one
 group (33 bits). At 24 lanes it carries one and a half groups, at most 1 + 32 + 1 + 16 = 50 bits.
@@ -714,8 +741,10 @@ SRAM input hold
 The SRAM inputs need 0.85 to 1.05 ns of hold at the slow corner and 0.34 to 0.41 ns at the fast
 corner. A register's clock-to-output is about 0.4 ns at the slow corner, so with the 0.05 ns
 hold uncertainty about 0.7 ns must be added. It is added with delay cells at the roughly 1,000
-SRAM inputs that toggle (about 1,500 cells). The input count is 5 x 140 for the banks, 2 x 107
-for the coefficient buffers and 50 for the FIFO, 964 in all.
+SRAM inputs that toggle. The input count is 5 x 140 for the banks, 2 x 107 for the coefficient
+buffers and 50 for the FIFO, 964 in all. The plan estimated about 1,500 delay cells. Hold repair
+inserted 2,208 cells in run r13, counting every hold fix and not only those at the SRAM inputs,
+and sign-off reads +0.047 ns of hold slack in run r15.
 
 Governor loop
 -------------
@@ -724,30 +753,37 @@ The loop must close in 8.474 - 0.255 = 8.22 ns, less the 0.4 ns kept for the A1 
 has 7.82 ns. It is about 15 gate levels: clock-to-output, the 14-bit decrement at bit 2 with
 saturation and the reload multiplexer, two 16-bit magnitude compares, eligibility, the
 priority pick and setup. At 0.3 to 0.5 ns a level at the slow corner this is 4.5 to 6 ns, an
-estimate that the first synthesis replaces.
+estimate. No run reports the loop's own delay. The loop meets timing within the sign-off setup
+slack of +0.733 ns (run r15), and the A1 eligibility path through the kept cell has +1.706 ns
+in the flow's own timing of run r15.
 
 Detection rate
 --------------
 
-Detection runs at one beat of four pixels a cycle on a sweep with no encode work. A
-1920x1200 frame is 576,000 beats, so a full sweep takes 4.88 ms at 118 MHz and reads
-1.89 GB/s. With 16 outstanding bursts of 4 beats the port keeps the rate for a read latency of
-up to 64 core cycles (542 ns), from the address handshake to the first beat.
+Detection runs at one beat of four pixels a cycle on a sweep with no encode work, and the
+sweep run measured 4.000 pixels a cycle (run r15) at the testbench's memory latency of
+6 cycles. A 1920x1200 frame is 576,000 beats, so a full sweep takes 4.88 ms at 118 MHz and
+reads 1.89 GB/s. With 16 outstanding bursts of 4 beats the port keeps the rate for a read
+latency of up to 64 core cycles (542 ns), from the address handshake to the first beat. That
+latency bound is derived and not measured, because no testbench run goes beyond 30 cycles.
 
 Change decision
 ---------------
 
 The decision counts 6 edges from the last beat on the pins to the SRAM write, against the limit
-of 7, so one edge is spare. The held lookup has the whole detect pass, at least 256 cycles
-(128 for a half tile), to return, against the 4 cycles of the state pipeline.
+of 7, so one edge is spare. The decision run measured 6 (run r15), uncontended. The held
+lookup has the whole detect pass, at least 256 cycles (128 for a half tile), to return, against
+the 4 cycles of the state pipeline.
 
 Coding
 ------
 
-One plane of a sub-block is 768 coefficients, which is 48 cycles at 16 coefficients a cycle.
-A one-plane refinement takes 72 cycles a sub-block because of its buffer writes, and a run of
-planes in which every coefficient becomes significant is limited by the packer to about 50
-cycles a plane. Both are derived under Code.
+One plane of a sub-block is 768 coefficients, which is 48 cycles at 16 coefficients a cycle,
+and the workload run measured 48.00 (run r15). A one-plane refinement is bound by its buffer
+writes at 72 cycles a sub-block, and a run of planes in which every coefficient becomes
+significant is limited by the packer to about 50 cycles a plane. Run b06 measured 272 cycles a
+sub-block for every pass while the detect sweep runs, and 105 cycles for one-plane and 130 for
+two-plane refinements with the sweep held off. All of these are given under Code.
 
 Stream and FIFO
 ---------------
@@ -759,25 +795,35 @@ end FIFO of depth 8 fills first and stops the packer.
 Initialization and scan
 -----------------------
 
-The initialization sweep and a scan sweep each take 512 cycles (4.34 us).
+The initialization sweep takes 512 cycles (4.34 us). A scan sweep takes at least as long, and
+longer while other clients hold the banks.
 
 Summary
 -------
 
-=================================  ================================================================
-Path or figure                     Budget
-=================================  ================================================================
-state bank read into its register  about 1.2 ns after 6.8 ns read with OCV and setup
-SRAM input hold                    1.05 ns slow, 0.41 ns fast, met with delay cells
-governor loop                      one cycle, 8.22 ns, with 0.4 ns kept for the A1 path
-change decision                    7 cycles, last beat on the pins to the SRAM write, one spare
-detection                          4 pixels a cycle, memory latency up to 64 cycles
-coding                             48 cycles per sub-block plane (72 a sub-block for 1-plane refinements)
-core clock                         insertion 2.7 ns (2.6 planned), skew 0.6 ns (0.45 for the tree)
-IR drop                            3% per rail, fed at the TopMetal2 crossings
-spares                             at least 3% of cell area, 60 um reach (5.8% planned)
-outline                            2,150 x 1,435 um at 650,000 um2 of cells and 53%
-=================================  ================================================================
+=================================  ===========================================  ====================================
+Path or figure                     Budget                                       Measured (run)
+=================================  ===========================================  ====================================
+state bank read into its register  about 1.2 ns after 6.8 ns read with OCV      not reported alone, every path
+                                   and setup                                    meets setup by +0.733 ns (r15)
+SRAM input hold                    1.05 ns slow, 0.41 ns fast, met with delay   hold slack +0.047 ns (r15)
+                                   cells
+governor loop                      one cycle, 8.22 ns, with 0.4 ns kept for     A1 path +1.706 ns (r15, flow)
+                                   the A1 path
+change decision                    7 cycles, last beat on the pins to the SRAM  6 cycles, uncontended (r15)
+                                   write, one spare
+detection                          4 pixels a cycle, memory latency up to 64    4.000 at 6 cycles of latency (r15)
+                                   cycles
+coding                             48 cycles per sub-block plane                48.00 (r15)
+one-plane refinement               72 cycles a sub-block                        272 with the sweep, 105 without (b06)
+core clock                         insertion 2.7 ns (2.6 estimated), skew       1.98 ns, 0.23 ns (r15, flow)
+                                   0.6 ns (0.45 for the tree)
+IR drop                            3% per rail, fed at the TopMetal2 crossings  0.081% VDD, 0.062% VSS (r15)
+spares                             at least 3% of cell area, 60 um reach (5.8%  4.52%, 56.3 um (r15)
+                                   estimated)
+outline                            3:2 at 53% starting utilization              2,353.0 x 1,568.7 um core at 52.93%
+                                                                                (p01, unchanged in r15)
+=================================  ===========================================  ====================================
 
-None of these figures comes from a run yet. The cell area, the insertion delay and the loop
-delay are estimates until the first synthesis and the first clock tree.
+The budgets were set before any run. The cell area, the insertion delay and the loop delay
+were estimates, and the measured column now gives the figure of each run named there.
