@@ -19,10 +19,39 @@ foreach {layer share} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
 
+# MACRO CHANNELS
+# A channel is the gap between two macros that face each other across rows, over the span that they share. The
+# blockages steer global placement only: spare groups already stand in the channels, so they are taken off
+# before legalization.
+set channel_blockages {}
+set macro_boxes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_boxes [list [$inst getName] [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+                         [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
+}
+foreach lower $macro_boxes {
+  lassign $lower lower_name lx0 ly0 lx1 ly1
+  foreach upper $macro_boxes {
+    lassign $upper upper_name ux0 uy0 ux1 uy1
+    set x0 [expr {max($lx0, $ux0)}]
+    set x1 [expr {min($lx1, $ux1)}]
+    set gap [expr {$uy0 - $ly1}]
+    if {$x1 <= $x0 || $gap <= 0 || $gap > $channel_max_gap} continue
+    lappend channel_blockages [create_blockage -region [list $x0 $ly1 $x1 $uy0] -max_density $channel_density]
+    puts [format "channel %s / %s: %.2f %.2f %.2f %.2f at %d%%" $lower_name $upper_name $x0 $ly1 $x1 $uy0 \
+      $channel_density]
+  }
+}
+
 # GLOBAL PLACEMENT
 # The target density lies above the cells' share of the free area, so each unit clusters near its macros and
 # pins instead of spreading over the core.
 global_placement -timing_driven -routability_driven -density $place_density
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # ELECTRICAL REPAIR
 # Slew, capacitance and the kit's fanout limit of 8 are repaired before legalization, because the high-fanout

@@ -94,6 +94,10 @@ set spare_min_share 0.03
 # PLACEMENT
 set routing_layers Metal1-Metal5
 set place_density 0.62
+# The placer filled the channels between facing macros to the target density, and global routing overflowed at
+# their mouths (run g05). Cells in a channel narrower than channel_max_gap are held to channel_density percent.
+set channel_max_gap 100.0
+set channel_density 45
 
 # CLOCK TREE
 set trunk_buffer sg13g2_buf_16
