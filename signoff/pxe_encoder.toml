@@ -119,6 +119,10 @@ workload = "test=workload"
 # DECKS
 # The kit's extra rules are left out as at a release, which drops them for a design of over 10,000 cells. They
 # run on a single core.
+# The density rules are not run: they judge a filled chip, and this block carries only Activ and GatPoly fill.
+# Metal fill and TopMetal2 belong to the chip (Rashtel-PXE tile encoder specification, section Clock tree and
+# power grid), so TM2.c and the metal density rules cannot pass on the block. The chip's filler works from the
+# figures in the integration notes, section Metal fill.
 [decks]
 extra_rules = false
-density = true
+density = false
