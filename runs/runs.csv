@@ -32,3 +32,4 @@ b06,317fc06,rtl bench,,,,,,,,,encode sub-block 272 cycles with the detect sweep 
 n00,8448bbe,global route,clk_core,1.024,0.000,0.100,24 on 23,,1372624,,SRAM Liberty from the kit; 21 edges over reserve in the congestion report after repair
 g05,2c6211c,global route,clk_core,0.999,0.000,0.100,1 on 1,,1376872,,45% partial blockage in the macro channels during global placement; 4 edges over reserve
 g06,2c6211c,global route,clk_core,1.067,0.000,0.100,6 on 6,,1379626,,g05 plus one site of padding on the classifier; 6 edges over reserve; not kept
+r17,2dd34d9,final,clk_core,0.960,0.000,0.052,4 on 4,0,1376894,64173,SRAM Liberty from the kit and macro channel blockages; whole sign-off SIGNOFF PASS; power 102.66 mW; IR 0.073%
