@@ -135,15 +135,15 @@ The kit's stock metal fill keeps exactly these halos. On Metal1 to Metal5 it pla
 TopMetal1 and TopMetal2 it places 5 x 10 um shapes 3.05 um apart.
 
 The block's parasitics, and the Liberty views and sign-off timing made from them, come from a
-layout without metal fill, so the fill's coupling to the block's wires is not in them. The slack below is the margin
-that the block leaves for it, from sign-off of the final run at both corners. The chip should
-time the filled block against it.
+layout without metal fill, so the fill's coupling to the block's wires is not in them. The slack
+below is the margin that the block leaves for it, from sign-off of run r17 in the functional
+mode at both corners. The chip should time the filled block against it.
 
 =====================  ===========  ==========
 Corner                 Setup slack  Hold slack
 =====================  ===========  ==========
-slow, 1.08 V, 125 C    TBD-run      TBD-run
-fast, 1.32 V, -40 C    TBD-run      TBD-run
+slow, 1.08 V, 125 C    +0.960 ns    +0.248 ns
+fast, 1.32 V, -40 C    +3.154 ns    +0.052 ns
 =====================  ===========  ==========
 
 Test
