@@ -259,8 +259,8 @@ part of the independent review and have had no such review.
      - moderate
      - None yet. Reloading a slot from the bank candidates in the middle of a sweep would raise
        the rate. No target of the specification is missed.
-     - geometry (60 x 38), changes. No run sends more than 512 tiles, so the merge of candidates
-       from different banks is not reached, and two mutants in it survive.
+     - geometry (60 x 38, and a screen of 1,025 tiles whose bank 2 base and four text picks the
+       merge between banks decides, run b04), changes
 
 Cases from a second review of the plan
 ======================================

@@ -28,3 +28,4 @@ g04,486d367,global route,clk_core,0.720,0.000,0.100,7 on 7,,1375181,47352,as g03
 r15,94524d6,final,clk_core,0.777,0.000,0.078,7 on 7,0,1375186,47352,first whole sign-off: OPEN on the metal density rules alone; insertion 1.98 ns skew 0.23 ns
 r16,eab78db,final,clk_core,0.777,0.000,0.078,7 on 7,0,1375186,47352,make signoff on a clean checkout; same DEF as r15; SIGNOFF OPEN with drc metal density rows pending; 29 checks pass
 x01,94524d6,drc with extra rules,,,,,,,,,GDS of r15 with a copy of the configuration setting extra_rules true; the extra rules add no marker; only the metal density rules fail, as in r15
+b04,317fc06,rtl bench,,,,,,,,,working tree on 317fc06; bank merge phase in geometry catches mutants 97 and 104; X read data while rvalid is low; bench 28.6 s; lines 99.65% branches 98.84%; mutants 29 of 30 and 19 of 20

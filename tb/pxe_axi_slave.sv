@@ -78,9 +78,9 @@ module pxe_axi_slave
       queue.delete();
       beat        = 0;
       rvalid     <= 1'b0;
-      rlast      <= 1'b0;
-      rresp      <= 2'b00;
-      rdata      <= '0;
+      rlast      <= 1'bx;
+      rresp      <= 2'bxx;
+      rdata      <= 'x;
       arready    <= 1'b0;
       ar_pending <= 1'b0;
     end else begin
@@ -136,9 +136,11 @@ module pxe_axi_slave
             error_stream_header = rx_words[0];
           end
         end else begin
+          // The payload is unknown while rvalid is low, so a four-state run flags data taken without it
           rvalid <= 1'b0;
-          rlast  <= 1'b0;
-          rresp  <= 2'b00;
+          rdata  <= 'x;
+          rlast  <= 1'bx;
+          rresp  <= 2'bxx;
         end
       end
     end

@@ -985,6 +985,83 @@ module pxe_tb;
     for (int tile = 0; tile < num_tiles(); tile++)
       if (rx_have_base[tile] && tile >= paint_limit)
         fail($sformatf("60 x 38 tiles: base of tile %0d sent before tiles of lower index", tile));
+    bank_merge();
+  endtask
+
+  // BANK MERGE
+  // Releases text refinements for a moment and checks that the first one goes to the given tile.
+  task automatic release_text(int tile, string what);
+    int     count;
+    longint start;
+    expect_refine_tile  = tile;
+    expect_refine_plane = rx_next[tile];
+    count = rx_refine_count;
+    reg_write_word(REG_WATERMARKS, 32'h0001_0000);
+    core_cycles(300);
+    reg_write_word(REG_WATERMARKS, 32'h0001_0001);
+    start = core_cycle;
+    while (rx_refine_count == count && core_cycle - start < 8000)
+      core_cycles(100);
+    expect_refine_tile = -1;
+    if (rx_refine_count != count + 1)
+      fail($sformatf("%s: %0d text refinements after one release", what, rx_refine_count - count));
+    core_cycles(2000);
+  endtask
+
+  // The candidates take their ages as the scan reads them, so the bench waits two sweeps after the last budget
+  task automatic send_budgets(int count);
+    repeat (count) begin
+      pulse_queue.push_back(0);
+      repeat (40) @(posedge clk_net);
+    end
+    core_cycles(1200);
+  endtask
+
+  // A screen of 1,025 tiles reaches bank 2 with its last tile, whose base goes out only when the merge takes it
+  // from bank 2 after banks 0 and 1 have run out of pending tiles. Five text tiles lie in banks 0, 1 and 2 among
+  // flat picture tiles. Budgets of zero bytes then age them so that the first text pick of each release is
+  // decided between banks: by the lower bank on equal keys, and by a later bank whose tile is older by one
+  // interval in the low bits of the age and then across a multiple of 64.
+  task automatic bank_merge();
+    int text_tiles [5] = '{200, 300, 600, 700, 1024};
+    int credit;
+    int interval;
+    int skipped;
+    watchdog_ms    = $realtime / 1.0e6 + 12.0;
+    fb_base        = 32'h0440_0C00;
+    base_plane     = 10;
+    refine_planes  = 1;
+    screen_style   = 3;
+    paint_limit    = MAX_TILES;
+    sweep_on_start = 0;
+    sweep_lenient  = 0;
+    pace(0, 0);
+    start_screen(41, 800, 5248, 1'b0);
+    reg_write_word(REG_WATERMARKS, 32'h0001_0001);
+    foreach (text_tiles[n]) begin
+      repeat (5)
+        if (!tile_is_text(text_tiles[n], 8, 16))
+          change_tile(text_tiles[n], 0);
+      if (!tile_is_text(text_tiles[n], 8, 16))
+        fail($sformatf("bank merge: tile %0d not painted as text", text_tiles[n]));
+    end
+    wait_bases(1300000, "bank merge");
+    check_base_crcs("bank merge");
+    for (int tile = 0; tile < num_tiles(); tile++)
+      if (rx_text[tile] != (tile inside {text_tiles}))
+        fail($sformatf("bank merge: tile %0d sent with class %0d", tile, rx_text[tile]));
+
+    // Every stamp is 0, so the interval is the age of every tile
+    send_budgets(1);
+    release_text(200, "equal keys in banks 0, 1 and 2");
+    release_text(300, "equal keys after the first pick");
+    release_text(600, "bank 1 older by one interval");
+    send_budgets(63);
+    read_credit(credit, interval, skipped);
+    if (interval != 64)
+      fail($sformatf("bank merge: interval count %0d after 64 budgets", interval));
+    release_text(700, "bank 1 older across 64 intervals");
+    $display("%t: bank merge: bases of all %0d tiles and four ranked text picks", $realtime, num_tiles());
   endtask
 
   task automatic test_changes();
