@@ -126,7 +126,7 @@ mutants caught, control draw       17 of 20             19 of 20
 Both columns come from ``signoff run signoff/pxe_encoder.toml --only
 lock,design,bench,coverage,mutants -j 4``. Before is the working tree on 317fc06 with only the
 slave model's unknown ``rdata`` in it, after is the working tree with all the changes of this
-run. The twelve runs also pass in the four-state simulator after the change.
+run, committed as b7d71be (its bench and RTL). The twelve runs also pass in the four-state simulator after the change.
 
 Still open
 ----------
