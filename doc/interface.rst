@@ -224,11 +224,19 @@ Register behaviour
   ``STATUS.init_busy`` is high while a sweep runs (512 core cycles).
 * ``STATUS.axi_error`` is set by any beat with a nonzero ``m_axi_rresp``.
 * ``STATUS.credit_empty`` is high while the credit is 0.
-* ``STATUS.budget_starved`` (A1) is set at a budget event when the credit was 0 in every core
-  cycle since the previous budget event. The time from a core reset to the first budget event
-  does not count.
+* ``STATUS.budget_starved`` is implemented in A1 and reads 0 in A0. In A1 it is set at a budget
+  event when the credit was 0 in every core cycle from the cycle after the previous budget event
+  up to and including the cycle of this one. It stays set until a write with bit 3 at 1. The
+  first budget event after a core reset only opens an interval, so the time from the reset to
+  that event never sets the bit. A core reset clears the bit. A network reset makes no budget
+  event and leaves the interval running.
 * ``STATUS.stream_aborted`` is not implemented in A0 and reads 0. An aborted close is seen
   only on the stream.
+* ``WATERMARKS`` sets the credit at which refinements may start. Bases start at any credit.
+  In A0 a text refinement needs the low watermark. In A1 it needs none (the starved-link rule),
+  so the text tiles of a starved link still reach lossless. Picture refinements need the high
+  watermark in both revisions. The slots are given in Rashtel-PXE tile encoder specification,
+  section Governor.
 * ``CREDIT`` gives the credit and the interval count sampled in one core cycle.
 * ``PERF_PLANES`` counts sub-block planes coded. ``PERF_PLANE_CYCLES`` adds, for each plane,
   the core cycles from its first group entering the coder to its last, both counted. A plane
@@ -297,6 +305,31 @@ two or more budgets close together      The newest budget waiting to cross wins.
 budget event and a word, one cycle      The word is charged to the new budget, so the credit
                                         becomes the budget less 4, saturating at 0.
 a word while the credit is 0            The credit stays 0. The word is sent.
+======================================  ======================================================
+
+Budget-starved status
+---------------------
+
+The bit exists in A1 only. In A0 every outcome below reads 0.
+
+======================================  ======================================================
+Case                                    Outcome
+======================================  ======================================================
+set and a write of 1, one cycle         The set is kept, so the bit reads 1 afterwards.
+write with bit 3 at 0                   The bit keeps its value.
+budget event and a core reset           The reset clears the bit and the interval. A budget
+                                        whose toggle pair the reset cut is lost, and one still
+                                        pending on the network side arrives after the release
+                                        as the first event, which only opens an interval.
+budget event and a network reset        The reset makes no event, because the toggle pair is
+                                        held in reset on both sides (Rashtel-PXE tile encoder
+                                        design review, SP-6). A budget that it cut is lost.
+                                        The bit and the interval are unchanged, so an interval
+                                        at zero credit that spans the reset sets the bit at
+                                        the next budget event.
+network reset alone                     No event comes from it, after an odd or an even number
+                                        of budgets alike (Rashtel-PXE tile encoder design
+                                        review, RC-3), so it never sets the bit.
 ======================================  ======================================================
 
 Registers

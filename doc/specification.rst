@@ -425,13 +425,13 @@ A pick is made only when the fetch unit can start the next encode pass at once a
 ``CONTROL.enable`` is set. Eligibility therefore holds at the start of every pass, and no
 refinement waits in a queue while the credit falls.
 
-========================  ====================================
-Credit                    Eligible slots (A0)
-========================  ====================================
-at or above high mark     base, text, picture
-from low to high mark     base, text
-below low mark            base
-========================  ====================================
+========================  ======================  ======================
+Credit                    Eligible slots, A0      Eligible slots, A1
+========================  ======================  ======================
+at or above high mark     base, text, picture     base, text, picture
+from low to high mark     base, text              base, text
+below low mark            base                    base, text
+========================  ======================  ======================
 
 The priority is base, then text, then picture. A refinement pass codes the planes from
 ``next_plane`` down through ``CODING.refine_planes`` planes (stopping at plane 0). A base pass
@@ -686,9 +686,9 @@ A1 metal-only respin
   the detour through spare cells still meets timing.
 * Budget-starved status bit (``STATUS.budget_starved``). It is set at a budget event when the
   credit was zero in every cycle since the previous budget event, and cleared by writing 1. The
-  time from reset to the first budget event is no interval. A0 reads this bit as zero, and its
-  write strobe and read multiplexer are per bit. A0's live ``credit_empty`` bit already
-  decodes credit = 0.
+  time from a core reset to the first budget event is no interval, and a network reset neither
+  makes an event nor ends an interval. A0 reads this bit as zero, and its write strobe and read
+  multiplexer are per bit. A0's live ``credit_empty`` bit already decodes credit = 0.
 * Each change uses at most 30 spare gates. No cell is added or moved, so antenna repair on the
   rerouted nets uses the spare diodes or layer changes.
 * Every layer through Cont, and the base-layer fill, matches A0 by layer XOR. A1 is proved

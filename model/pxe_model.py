@@ -17,6 +17,12 @@ KIND_BASE = 0
 KIND_REFINE = 1
 MAX_COLOURS = 8  # CLASS register reset values
 MIN_EDGES = 16
+LOW_WATERMARK = 256  # WATERMARKS register reset values, in bytes
+HIGH_WATERMARK = 1024
+WORD_BYTES = 4
+CREDIT_MAX = 0xFFFF
+REVISIONS = ("A0", "A1")
+SLOTS = ("base", "text", "picture")  # in order of priority
 
 
 class PacketError(Exception):
@@ -439,6 +445,88 @@ def parse_packet(words):
     if not TOP_PLANE >= packet["first_plane"] >= packet["last_plane"]:
         raise PacketError("bad plane range")
     return packet
+
+
+# GOVERNOR
+
+def check_revision(revision):
+    if revision not in REVISIONS:
+        raise ValueError(f"revision {revision!r} is none of {', '.join(REVISIONS)}")
+    return revision
+
+
+def charge(credit, budget=None, word_written=False):
+    """Credit after one core cycle. A budget loads it, and a word written in the same cycle is charged to the
+    new budget. A word takes 4 bytes and the credit saturates at 0."""
+    start = credit if budget is None else budget
+    if not 0 <= start <= CREDIT_MAX:
+        raise ValueError(f"credit {start} out of 16 bits")
+    return max(start - WORD_BYTES, 0) if word_written else start
+
+
+def eligible_slots(credit, low_watermark=LOW_WATERMARK, high_watermark=HIGH_WATERMARK, revision="A0"):
+    """Slots that a pick may take, judged on the credit after the charge of the cycle's word.
+
+    A1 ties the text slot's low-watermark term true (starved-link rule), so text stays eligible below the low
+    watermark. Picture refinements still need the high watermark."""
+    check_revision(revision)
+    text_low = credit >= low_watermark or revision == "A1"
+    at_or_above_high = credit >= high_watermark
+    slots = {"base"}
+    if text_low or at_or_above_high:
+        slots.add("text")
+    if at_or_above_high:
+        slots.add("picture")
+    return slots
+
+
+def pick(valid_slots, credit, low_watermark=LOW_WATERMARK, high_watermark=HIGH_WATERMARK, revision="A0"):
+    """The slot that the governor picks among the valid ones, or None."""
+    allowed = eligible_slots(credit, low_watermark, high_watermark, revision)
+    for slot in SLOTS:
+        if slot in valid_slots and slot in allowed:
+            return slot
+    return None
+
+
+# BUDGET-STARVED STATUS
+
+class StarvedStatus:
+    """STATUS.budget_starved, stepped once a core cycle. A0 has no such bit and reads 0.
+
+    An interval runs from the cycle after one budget event through the cycle of the next, which still holds the
+    old credit. The first event after a core reset only opens an interval. A network reset makes no event and
+    leaves the interval running."""
+
+    def __init__(self, revision="A0"):
+        self.revision = check_revision(revision)
+        self.core_reset()
+
+    def core_reset(self):
+        self.budget_seen = False
+        self.zero_run = False
+        self.value = False
+
+    def step(self, budget_event, credit, clear=False):
+        """One cycle with its budget event, the credit register in that cycle and a write of 1 to bit 3. Returns
+        the bit as read from the next cycle on. A set in the cycle of a clear is kept."""
+        if self.revision == "A0":
+            return self.value
+        empty = credit == 0
+        set_now = budget_event and self.budget_seen and self.zero_run and empty
+        self.value = set_now or (self.value and not clear)
+        self.budget_seen = self.budget_seen or budget_event
+        self.zero_run = budget_event or (self.zero_run and empty)
+        return self.value
+
+
+def starving_events(credits, events, revision="A0"):
+    """Budget events that set the bit, by the rule as the specification states it: the credit was 0 in every
+    cycle since the previous event. credits[c] is the credit register in cycle c after a core reset."""
+    if check_revision(revision) == "A0":
+        return []
+    return [event for previous, event in zip(events, events[1:])
+            if all(credits[cycle] == 0 for cycle in range(previous + 1, event + 1))]
 
 
 # RECEIVER

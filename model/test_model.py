@@ -446,6 +446,158 @@ def test_classifier():
     assert model.classify(eight) == (9, 27, 0)
 
 
+# GOVERNOR
+
+def test_charge():
+    assert model.charge(100) == 100
+    assert model.charge(100, word_written=True) == 96
+    assert model.charge(2, word_written=True) == 0
+    assert model.charge(0, word_written=True) == 0
+    assert model.charge(100, budget=700, word_written=True) == 696
+    assert model.charge(100, budget=4, word_written=True) == 0
+    try:
+        model.charge(0x1_0000)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("a credit of 17 bits was taken")
+
+
+def test_eligible_slots_by_revision():
+    low, high = model.LOW_WATERMARK, model.HIGH_WATERMARK
+    table = {
+        0: ({"base"}, {"base", "text"}),
+        low - 1: ({"base"}, {"base", "text"}),
+        low: ({"base", "text"}, {"base", "text"}),
+        high - 1: ({"base", "text"}, {"base", "text"}),
+        high: ({"base", "text", "picture"}, {"base", "text", "picture"}),
+        model.CREDIT_MAX: ({"base", "text", "picture"}, {"base", "text", "picture"}),
+    }
+    for credit, (a0, a1) in table.items():
+        assert model.eligible_slots(credit, revision="A0") == a0, credit
+        assert model.eligible_slots(credit, revision="A1") == a1, credit
+    assert model.eligible_slots(0, 0, 1, revision="A0") == {"base", "text"}
+    assert model.eligible_slots(0, 1, 0, revision="A0") == {"base", "text", "picture"}
+
+
+def test_pick_priority():
+    every = {"base", "text", "picture"}
+    assert model.pick(every, 0, revision="A0") == "base"
+    assert model.pick({"text", "picture"}, 0, revision="A0") is None
+    assert model.pick({"text", "picture"}, 0, revision="A1") == "text"
+    assert model.pick({"picture"}, 0, revision="A1") is None
+    assert model.pick({"picture"}, 1023, revision="A1") is None
+    assert model.pick({"picture"}, 1024, revision="A1") == "picture"
+    assert model.pick({"text", "picture"}, 1024, revision="A0") == "text"
+    assert model.pick(set(), model.CREDIT_MAX, revision="A1") is None
+
+
+def test_revision_names():
+    for call in (lambda: model.eligible_slots(0, revision="A2"), lambda: model.StarvedStatus("a1"),
+                 lambda: model.starving_events([0], [0], revision="B0")):
+        try:
+            call()
+        except ValueError:
+            pass
+        else:
+            raise AssertionError("an unknown revision was taken")
+
+
+# BUDGET-STARVED STATUS
+
+def run_status(cycles, budgets, words=(), clears=(), revision="A1", credit=0, status=None):
+    """Credit register and STATUS.budget_starved over some core cycles. budgets maps a cycle to the budget of its
+    event, words and clears hold the cycles of a written word and of a write of 1 to bit 3."""
+    status = status or model.StarvedStatus(revision)
+    credits = []
+    bits = []
+    for cycle in range(cycles):
+        credits.append(credit)
+        event = cycle in budgets
+        bits.append(status.step(event, credit, cycle in clears))
+        credit = model.charge(credit, budgets.get(cycle), cycle in words)
+    return credits, bits, status
+
+
+def test_starved_a0_reads_zero():
+    credits, bits, _ = run_status(200, {10: 0, 60: 0, 110: 0, 160: 0}, revision="A0")
+    assert not any(bits)
+    assert model.starving_events(credits, [10, 60, 110, 160], revision="A0") == []
+
+
+def test_starved_set_after_an_interval_at_zero():
+    _, bits, _ = run_status(120, {10: 0, 60: 0})
+    assert not any(bits[:60])
+    assert all(bits[60:])
+
+
+def test_starved_first_event_after_reset_is_no_interval():
+    _, bits, status = run_status(50, {40: 0})
+    assert not any(bits)
+    status.core_reset()
+    _, bits, _ = run_status(80, {30: 0, 70: 5}, status=status)
+    assert not any(bits[:70]) and bits[70]
+
+
+def test_starved_credit_in_the_interval():
+    # the credit stays 16 bytes, or is nonzero in one cycle only after words in the event's cycle and the next
+    _, bits, _ = run_status(120, {10: 16, 60: 0})
+    assert not any(bits)
+    credits, bits, _ = run_status(120, {10: 8, 60: 0}, words={10, 11})
+    assert credits[11] == 4 and credits[12] == 0 and sum(1 for credit in credits[11:61] if credit) == 1
+    assert not any(bits)
+
+    # a word in the event's cycle is charged to the new budget, so a budget of 4 leaves no credit at all
+    credits, bits, _ = run_status(120, {10: 4, 60: 0}, words={10})
+    assert credits[11] == 0
+    assert bits[60]
+
+
+def test_starved_event_cycle_holds_the_old_credit():
+    # the budget of 40 loads after its event's cycle, so it closes an interval at zero and opens one with credit
+    credits, bits, _ = run_status(120, {10: 0, 60: 40, 100: 0}, clears={80})
+    assert credits[60] == 0 and credits[61] == 40
+    assert bits[60] and not any(bits[80:])
+
+
+def test_starved_clear():
+    # a write of 1 clears, a write without bit 3 does not, and a set in the cycle of a clear is kept
+    _, bits, _ = run_status(200, {10: 0, 60: 0, 150: 0}, clears={80, 150})
+    assert bits[60] and all(bits[60:80]) and not any(bits[80:150])
+    assert all(bits[150:])
+    status = model.StarvedStatus("A1")
+    _, bits, _ = run_status(100, {10: 0, 60: 0}, status=status)
+    assert status.step(False, 0, clear=False) and not status.step(False, 0, clear=True)
+
+
+def test_starved_core_reset_and_network_reset():
+    _, bits, status = run_status(100, {10: 0, 60: 0})
+    assert bits[-1]
+    status.core_reset()
+    assert not status.value and not status.step(False, 0)
+
+    # A network reset makes no event and leaves the interval running, so the next budget sets the bit
+    _, bits, status = run_status(100, {10: 0})
+    _, bits, _ = run_status(100, {90: 0}, status=status)
+    assert not any(bits[:90]) and bits[90]
+
+
+def test_starved_matches_the_rule():
+    rng = np.random.default_rng(60)
+    for trial in range(300):
+        cycles = int(rng.integers(40, 400))
+        gaps = rng.integers(3, 60, size=cycles)
+        events = list(np.cumsum(gaps)[np.cumsum(gaps) < cycles])
+        choices = (0, 0, 0, 4, 8, 16, 300)
+        budgets = {int(cycle): int(rng.choice(choices)) for cycle in events}
+        words = {cycle for cycle in range(cycles) if rng.random() < 0.4}
+        # a clear in every cycle leaves the bit high exactly after the cycles that set it
+        credits, bits, _ = run_status(cycles, budgets, words, clears=set(range(cycles)))
+        sets = [cycle for cycle in range(cycles) if bits[cycle]]
+        expected = model.starving_events(credits, sorted(budgets), revision="A1")
+        assert sets == expected, (trial, sets, expected)
+
+
 def main():
     tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
     failed = []

@@ -461,6 +461,9 @@ module pxe_tb;
     start_screen(width, height, width * 128, 1'b0);
     wait_bases(200000, "static screen");
     check_base_crcs("static screen");
+`ifdef PXE_REV_A1
+    text_to_lossless(200000, "static screen");
+`endif
     core_cycles(3000);
   endtask
 
@@ -482,8 +485,13 @@ module pxe_tb;
       $display("FIGURE detect_pixels_per_cycle %0.3f", real'(pixels) / real'(sweep_last - sweep_first + 1));
       $display("sweep of %0d pixels from cycle %0d to %0d", pixels, sweep_first, sweep_last);
     end
+`ifdef PXE_REV_A1
+    if (rx_refine_picture != 0 || rx_base_count != num_tiles())
+      fail($sformatf("static screen sent %0d bases and %0d picture refinements", rx_base_count, rx_refine_picture));
+`else
     if (rx_refine_count != 0 || rx_base_count != num_tiles())
       fail($sformatf("static screen sent %0d bases and %0d refinements", rx_base_count, rx_refine_count));
+`endif
   endtask
 
   task automatic test_decision();
@@ -515,7 +523,11 @@ module pxe_tb;
       fail("PERF_DECISION stays zero after three changed tiles");
     else
       $display("FIGURE decision_cycles %0d", worst);
+`ifdef PXE_REV_A1
+    rank_text_refinements_paused();
+`else
     rank_text_refinements();
+`endif
   endtask
 
   // Returns the text tile that ranks first for refinement, or -1. No budget event comes in the run, so
@@ -749,6 +761,7 @@ module pxe_tb;
     reset_all();
     wait_init();
     net_resets_with_toggle();
+    starved_status_idle();
 
     // crossing alone, nothing coded
     budget_burst('{16'h00FF}, 1, "one budget");
@@ -814,6 +827,9 @@ module pxe_tb;
       fail($sformatf("300 budgets in a core reset: interval %0d, credit 0x%04h, skipped %0d", interval, credit,
                      skipped));
 
+`ifdef PXE_REV_A1
+    starved_link_levels();
+`else
     // watermarks: bases always, no refinement below the low watermark
     rx_clear();
     reset_all();
@@ -862,6 +878,8 @@ module pxe_tb;
       fail($sformatf("%0d refinements started after the credit fell below the low watermark",
                      rx_refine_count - refinements + 2));
     settle(200000, "budget");
+`endif
+    starved_status_under_traffic();
   endtask
 
   task automatic test_axi();
@@ -1394,6 +1412,8 @@ module pxe_tb;
       fail($sformatf("%s: in the net reset interval %0d, credit 0x%04h", what, interval, credit));
     if (status[2] != status_before[2])
       fail($sformatf("%s: STATUS.credit_empty %0d in the net reset, %0d before", what, status[2], status_before[2]));
+    if (status[3] != status_before[3])
+      fail($sformatf("%s: STATUS.budget_starved %0d in the net reset, %0d before", what, status[3], status_before[3]));
     repeat (10) @(posedge clk_net);
     rst_net_n = 1'b1;
     budget_toggles = 0;
@@ -1405,6 +1425,9 @@ module pxe_tb;
     if (status[2] != status_before[2])
       fail($sformatf("%s: STATUS.credit_empty %0d after the net reset, %0d before", what, status[2],
                      status_before[2]));
+    if (status[3] != status_before[3])
+      fail($sformatf("%s: STATUS.budget_starved %0d after the net reset, %0d before", what, status[3],
+                     status_before[3]));
   endtask
 
   task automatic net_resets_with_toggle();
@@ -1488,6 +1511,8 @@ module pxe_tb;
     core_reset_under_stall(1'b0, "word taken after the core reset");
     settle(100000, "after the core resets under a stall");
   endtask
+
+`include "tb/pxe_tb_a1.svh"
 
   task automatic run_test(string name);
     case (name)
