@@ -23,6 +23,10 @@ done
 lib_args=()
 for lib in "${libs[@]}"; do lib_args+=(--lib "$lib"); done
 
+# Macros of the RTL, such as a revision, from DEFINES
+define_args=()
+for define in ${DEFINES:-}; do define_args+=(-D "$define"); done
+
 # INPUTS
 # eqcheck refuses inputs in its working folder and paths through links, so the inputs go one folder below.
 rm -rf "$work"
@@ -44,7 +48,7 @@ if [[ $stitched == stitched ]]; then
 else
   cp "$netlist" "$work/in/net.v"
 fi
-gatesyn ref --top "$top" "${lib_args[@]}" "${remove[@]}" -o "$work/in/ref.v" \
+gatesyn ref --top "$top" "${lib_args[@]}" "${define_args[@]}" "${remove[@]}" -o "$work/in/ref.v" \
   --findings "$work/findings.txt" "${sources[@]}"
 cp -r "$stages" "$work/in/stages"
 
