@@ -282,6 +282,110 @@ ci:
 signoff:
 	THREADS=$(THREADS) BUILD=$(BUILD) scripts/signoff.sh
 
+# A1 METAL-ONLY RESPIN
+# A1 starts from A0's final database and GDS and rewires spare cells only. A0_PNR and A0_SYNTH can name another
+# copy of A0's layout and synthesis folders. The A1 rules are left out where A1's folder is the layout folder
+# itself, as in the nested make of views-a1.
+A0_PNR ?= $(PNR_DIR)
+A0_SYNTH ?= $(SYNTH_DIR)
+A1_BUILD ?= build/a1
+A1_PNR := $(A1_BUILD)/pnr
+A1_SYNTH := $(A1_BUILD)/synth
+A1_DEFINES := PXE_REV_A1
+SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+A1_CHANGES := 'starved_rule=u_governor.u_text_low_term/B' 'budget_starved=u_reg_port.rdata_hold[3]/D'
+
+.PHONY: eco final-a1 synth-a1 equiv-final-a1 eco-count xor views-a1 signoff-a1
+
+ifneq ($(abspath $(A1_PNR)),$(abspath $(PNR_DIR)))
+
+$(A1_PNR) $(A1_SYNTH):
+	mkdir -p $@
+
+# ECO
+$(A1_PNR)/eco_plan.tcl: $(A0_PNR)/12_final.v flow/eco_plan.py flow/netlist.py | $(A1_PNR)
+	$(PYTHON) flow/eco_plan.py --netlist $< --liberty $(SLOW_LIB) --out $@.new > $(A1_PNR)/eco_plan.log 2>&1 \
+	  || (tail -20 $(A1_PNR)/eco_plan.log; exit 1)
+	cat $(A1_PNR)/eco_plan.log
+	mv $@.new $@
+
+$(A1_PNR)/12_final.odb $(A1_PNR)/12_final.def $(A1_PNR)/12_final.v $(A1_PNR)/12_final.spef &: \
+  $(A0_PNR)/12_final.odb $(A0_PNR)/12_final.spef $(A1_PNR)/eco_plan.tcl flow/eco.tcl $(FLOW_COMMON) $(ROUTE_COMMON)
+	BUILD_DIR=$(A1_PNR) ECO_PLAN=$(A1_PNR)/eco_plan.tcl A0_SPEF=$(A0_PNR)/12_final.spef FROM_DB=$(A0_PNR)/12_final.odb \
+	  ECO_ROUTE_OPTIONS='$(ECO_ROUTE_OPTIONS)' $(call LAYOUT,flow/eco.tcl) > $(A1_PNR)/eco.log 2>&1 || (tail -20 $(A1_PNR)/eco.log; exit 1)
+	cat $(A1_PNR)/eco.rpt $(A1_PNR)/12_final.rpt
+
+eco: $(A1_PNR)/12_final.def
+
+# GDS
+# The A1 DEF is streamed as A0's. The kit's filler is not run again: A0's Activ and GatPoly fill is copied from
+# A0's final GDS, so that every base layer stays A0's.
+$(A1_PNR)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt | $(A1_PNR)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ --reference-dir $(A1_PNR) \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEFS) \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(A1_PNR)/12_merged.gds: $(A1_PNR)/12_final.def $(A1_PNR)/klayout.lyt
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz -rd design_name=$(TOP) -rd in_def=$< \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(SRAM_GDS)" -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(A1_PNR)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py \
+	  > $(A1_PNR)/gds_merge.log 2>&1 || (tail -20 $(A1_PNR)/gds_merge.log; exit 1)
+
+$(A1_PNR)/$(TOP).gds: $(A1_PNR)/12_merged.gds $(A0_PNR)/12_merged.gds $(A0_PNR)/$(TOP).gds flow/gds_base_fill.py
+	$(KLAYOUT) -zz -rd top=$(TOP) -rd input=$< -rd reference=$(A0_PNR)/12_merged.gds -rd filled=$(A0_PNR)/$(TOP).gds \
+	  -rd output=$@ -r flow/gds_base_fill.py > $(A1_PNR)/gds_fill.log 2>&1 || (tail -20 $(A1_PNR)/gds_fill.log; exit 1)
+	cat $(A1_PNR)/gds_fill.log
+
+$(A1_PNR)/routed.png: $(A1_PNR)/12_final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE) flow/picture.tcl > $(A1_PNR)/picture_routed.log 2>&1
+
+final-a1: $(A1_PNR)/$(TOP).gds $(A1_PNR)/routed.png
+
+# SYNTHESIS OF THE A1 RTL
+# Sign-off compares the A1 layout with this netlist. The layout itself is not built from it.
+$(A1_SYNTH)/$(TOP).v: $(SYNTH_DIR)/rtl.f $(RTL) $(FUNC_SDC) tools/synth.tcl | $(A1_SYNTH)
+	$(call SYNTHESIZE_DEFINED,$(SYNTH_DIR)/rtl.f,$(FUNC_SDC),$(A1_SYNTH),$(A1_DEFINES)) > $(A1_SYNTH)/synth.log 2>&1 \
+	  || (tail -20 $(A1_SYNTH)/synth.log; exit 1)
+
+synth-a1: $(A1_SYNTH)/$(TOP).v
+
+# CHECKS OF THE RESPIN
+# Spare gates of each change, and no cell added, removed, moved or resized
+eco-count: $(A0_PNR)/12_final.def $(A1_PNR)/12_final.def scripts/eco_count.py
+	$(PYTHON) scripts/eco_count.py --before $(A0_PNR)/12_final.def --after $(A1_PNR)/12_final.def \
+	  --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(addprefix --change ,$(A1_CHANGES)) \
+	  > $(A1_BUILD)/eco_count.new; status=$$?; cat $(A1_BUILD)/eco_count.new; test $$status -eq 0
+	mv $(A1_BUILD)/eco_count.new $(A1_BUILD)/eco_count.rpt
+
+# Every base layer of the two GDS files by XOR, and the metal and via layers that the respin changed
+xor: $(A0_PNR)/$(TOP).gds $(A1_PNR)/$(TOP).gds scripts/base_xor.py
+	$(KLAYOUT_PYTHON) scripts/base_xor.py --before $(A0_PNR)/$(TOP).gds --after $(A1_PNR)/$(TOP).gds --top $(TOP) \
+	  --layers $(KIT_LAYERS) --report $(A1_BUILD)/base_xor.new
+	mv $(A1_BUILD)/base_xor.new $(A1_BUILD)/base_xor.rpt
+
+# A1's routed netlist against the RTL read with the A1 define. A0's synthesis stages serve as hints.
+equiv-final-a1: DEFINES := $(A1_DEFINES)
+equiv-final-a1: $(A1_PNR)/12_final.v $(SYNTH_DIR)/rtl.f tools/equiv.sh
+	$(call EQUIVALENCE,$(A1_BUILD)/equiv_final,$(A1_PNR)/12_final.v,$(A0_SYNTH)/stages,$(SYNTH_DIR)/rtl.f,stitched) \
+	  > $(A1_BUILD)/equiv_final.log 2>&1 || (tail -5 $(A1_BUILD)/equiv_final.log; exit 1)
+	tail -1 $(A1_BUILD)/equiv_final.log
+
+# The hand-off views of A1 are made by the rules of A0's, on A1's folder. Its final files are given as old, so
+# that the nested make never rebuilds them through A0's stages. Because old files no longer date the views, the
+# views are made anew on every call.
+views-a1: $(A1_PNR)/$(TOP).gds $(A1_PNR)/12_final.odb $(A1_PNR)/12_final.v
+	rm -rf $(A1_BUILD)/views
+	$(MAKE) views BUILD=$(A1_BUILD) THREADS=$(THREADS) \
+	  $(foreach file,12_final.odb 12_final.def 12_final.v 12_final.spef $(TOP).gds,-o $(A1_PNR)/$(file))
+
+endif
+
+# A0 to its final database and GDS, the ECO, A1's views and checks, then the sign-off command on A1
+signoff-a1:
+	THREADS=$(THREADS) BUILD=$(BUILD) A1_BUILD=$(A1_BUILD) scripts/signoff_a1.sh
+
 $(SYNTH_DIR) $(PNR_DIR):
 	mkdir -p $@
 
