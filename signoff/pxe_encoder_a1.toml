@@ -1,6 +1,22 @@
-name = "pxe_encoder_a1"
 include = ["signoff/pxe_encoder.limits.toml", "signoff/pxe_encoder.sources.toml"]
+name = "pxe_encoder_a1"
 design = "designs/pxe_encoder_a1.json"
+
+[vars]
+build = "build/a1"
+a0 = "build/flow"
+
+# The synthesized netlist is that of the A1 RTL, which the layout is compared with. The layout itself is A0's,
+# changed in its metal and via layers only.
+[files]
+synth = "$build/synth/pxe_encoder.v"
+def = "$build/pnr/12_final.def"
+gds = "$build/pnr/pxe_encoder.gds"
+
+[frozen]
+start = "$a0/pnr/12_final.def"
+keep = ["ports", "placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+reason = "A1 is a metal-only respin of A0 built from spare cells, so every cell, pin and base layer and the clock tree stay as in A0 (Rashtel-PXE tile encoder specification, section A1 metal-only respin)"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -112,6 +128,10 @@ workload = "test=workload"
 # DECKS
 # The kit's extra rules are left out as at a release, which drops them for a design of over 10,000 cells. They
 # run on a single core.
+# The density rules are not run: they judge a filled chip, and this block carries only Activ and GatPoly fill.
+# Metal fill and TopMetal2 belong to the chip (Rashtel-PXE tile encoder specification, section Clock tree and
+# power grid), so TM2.c and the metal density rules cannot pass on the block. The chip's filler works from the
+# figures in the integration notes, section Metal fill.
 [decks]
 extra_rules = false
-density = true
+density = false
