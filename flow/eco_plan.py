@@ -221,19 +221,17 @@ def main():
     else:
         event_n = plan.gate("budget_event_n", "inv", {"A": ("pin", event_reg, "Q")})
 
-    seen = plan.gate("budget_seen", "flop", {})
     run = plan.gate("credit_zero_run", "flop", {})
     starved = plan.gate("budget_starved", "flop", {})
 
     def flop(name):
         return ("gate", name), ("gate_n", name)
 
-    # Next state of the three status registers
+    # Next state of the two status registers
     zero_item = (source_of(simulator, zero_net), zero_polarity)
     hold_n = plan.conjunction("zero_run_hold_n", [(flop("credit_zero_run"), "both"), zero_item], "-")
     run_d = plan.gate("credit_zero_run_d", "nand2", {"A": event_n, "B": hold_n})
-    seen_d = plan.gate("budget_seen_d", "nand2", {"A": ("gate_n", "budget_seen"), "B": event_n})
-    set_n = plan.conjunction("starved_set_n", [(event_n, "-"), (hold_n, "-"), (flop("budget_seen"), "both")], "-")
+    set_n = plan.conjunction("starved_set_n", [(event_n, "-"), (hold_n, "-")], "-")
 
     # Clear strobe: a write to STATUS with bit 3 set
     clear_target = frozenset([(0, 1), (1, 1), (2, 1)] + [(3 + bit, 1 if bit == 1 else 0) for bit in range(8)]
@@ -250,7 +248,7 @@ def main():
     old_n = plan.gate("rdata_hold3_old_n", "inv", {"A": ("pin", hold_reg, "D")})
     hold_next = plan.gate("rdata_hold3_d", "nand2", {"A": old_n, "B": read_n})
 
-    for name, d in (("budget_seen", seen_d), ("credit_zero_run", run_d), ("budget_starved", starved_d)):
+    for name, d in (("credit_zero_run", run_d), ("budget_starved", starved_d)):
         for change, gate_name, kind, pins in plan.gates:
             if gate_name == name:
                 pins["D"] = d
@@ -286,7 +284,7 @@ def check(plan, simulator, netlist, credit, decode, event, hold_d):
     values = {"1'b0": 0, "1'b1": ones}
     values.update(zip(free, columns))
     known = simulator.run_columns(values, ones)
-    state = {name: generator.getrandbits(rows) for name in ("budget_seen", "credit_zero_run", "budget_starved")}
+    state = {name: generator.getrandbits(rows) for name in ("credit_zero_run", "budget_starved")}
     old_d = generator.getrandbits(rows)
 
     def value(source):
@@ -324,9 +322,8 @@ def check(plan, simulator, netlist, credit, decode, event, hold_d):
     request_now = copy_checked & request
     clear = request_now & write_flag & addr2 & wdata3
     expected = {
-        "budget_seen": state["budget_seen"] | event_value,
         "credit_zero_run": event_value | (state["credit_zero_run"] & zero),
-        "budget_starved": (event_value & state["budget_seen"] & state["credit_zero_run"] & zero)
+        "budget_starved": (event_value & state["credit_zero_run"] & zero)
                           | (state["budget_starved"] & ~clear),
     }
     for name, table in expected.items():

@@ -503,7 +503,6 @@ class StarvedStatus:
         self.core_reset()
 
     def core_reset(self):
-        self.budget_seen = False
         self.zero_run = False
         self.value = False
 
@@ -513,9 +512,8 @@ class StarvedStatus:
         if self.revision == "A0":
             return self.value
         empty = credit == 0
-        set_now = budget_event and self.budget_seen and self.zero_run and empty
+        set_now = budget_event and self.zero_run and empty
         self.value = set_now or (self.value and not clear)
-        self.budget_seen = self.budget_seen or budget_event
         self.zero_run = budget_event or (self.zero_run and empty)
         return self.value
 

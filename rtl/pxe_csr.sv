@@ -145,22 +145,19 @@ module pxe_csr #(
   // event, whose cycle still holds the old credit. The first event after a core reset opens the first interval.
   // A set in the cycle of a clear is kept.
 `ifdef PXE_REV_A1
-  logic budget_seen;
   logic credit_zero_run;
   logic starved_clear;
 
   assign starved_clear = write_status & csr_wdata[3];
 
+  // Only a budget event sets credit_zero_run, so it also marks that an interval has begun
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      budget_seen     <= 1'b0;
       credit_zero_run <= 1'b0;
       budget_starved  <= 1'b0;
     end else begin
-      budget_seen     <= budget_seen | budget_event;
       credit_zero_run <= budget_event | (credit_zero_run & credit_empty);
-      budget_starved  <= (budget_event & budget_seen & credit_zero_run & credit_empty)
-                       | (budget_starved & ~starved_clear);
+      budget_starved  <= (budget_event & credit_zero_run & credit_empty) | (budget_starved & ~starved_clear);
     end
   end
 `else
