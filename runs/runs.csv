@@ -34,3 +34,4 @@ g05,2c6211c,global route,clk_core,0.999,0.000,0.100,1 on 1,,1376872,,45% partial
 g06,2c6211c,global route,clk_core,1.067,0.000,0.100,6 on 6,,1379626,,g05 plus one site of padding on the classifier; 6 edges over reserve; not kept
 r17,2dd34d9,final,clk_core,0.960,0.000,0.052,4 on 4,0,1376894,64173,SRAM Liberty from the kit and macro channel blockages; whole sign-off SIGNOFF PASS; power 102.66 mW; IR 0.073%
 b04,317fc06,rtl bench,,,,,,,,,working tree on 317fc06; bank merge phase in geometry catches mutants 97 and 104; X read data while rvalid is low; bench 28.6 s; lines 99.65% branches 98.84%; mutants 29 of 30 and 19 of 20
+r18,1a8da2c,final,clk_core,0.960,0.000,0.052,4 on 4,0,1376894,64173,make signoff on a clean checkout; SIGNOFF PASS 30 passed; DEF equal to r17
