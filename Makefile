@@ -258,9 +258,10 @@ xcheck: $(RTL) scripts/xcheck.py
 	  $(PYTHON) scripts/xcheck.py check --log $(CHECKS_DIR)/xcheck/sim.log --status $$?
 
 # SIMULATION
-# One run of the top-level bench in four states, for example make sim TEST=workload. The run's plusargs go
-# into the file list.
+# One run of the top-level bench in four states, for example make sim TEST=workload, or REVISION=A1 for the
+# respin. The run's plusargs go into the file list.
 TEST ?= workload
+REVISION ?= A0
 SIM_DIR := build/sim
 BENCH_FILES := tb/pxe_tb_pkg.sv tb/pxe_axi_slave.sv tb/pxe_stream_rx.sv tb/pxe_tb.sv
 BENCH_CELL_MODELS := tb/sg13g2_slgcp_1.sv tb/sg13g2_or2_1.sv
@@ -270,7 +271,7 @@ BENCH_CELL_MODELS := tb/sg13g2_slgcp_1.sv tb/sg13g2_or2_1.sv
 sim: $(RTL) $(BENCH_FILES) $(BENCH_CELL_MODELS)
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' $(abspath $(KIT_SRAM_MODELS) $(BENCH_CELL_MODELS) $(RTL) $(BENCH_FILES)) +test=$(TEST) \
-	  > $(SIM_DIR)/$(TEST).f
+	  $(if $(filter A1,$(REVISION)),+define+PXE_REV_A1) > $(SIM_DIR)/$(TEST).f
 	$(call SIMULATE,.,$(SIM_DIR)/$(TEST).f,pxe_tb) > $(SIM_DIR)/$(TEST).log 2>&1; status=$$?; \
 	  tail -3 $(SIM_DIR)/$(TEST).log; test $$status -eq 0 && tail -1 $(SIM_DIR)/$(TEST).log | grep -qx 'BENCH PASS'
 
@@ -279,8 +280,11 @@ ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
 # The whole sign-off: layout to GDS, views, the project's own checks on the routed layout, then the sign-off command
+# SIGNOFF_ARGS=--release applies the release bars.
+SIGNOFF_ARGS ?=
+
 signoff:
-	THREADS=$(THREADS) BUILD=$(BUILD) scripts/signoff.sh
+	THREADS=$(THREADS) BUILD=$(BUILD) SIGNOFF_ARGS='$(SIGNOFF_ARGS)' scripts/signoff.sh
 
 # A1 METAL-ONLY RESPIN
 # A1 starts from A0's final database and GDS and rewires spare cells only. A0_PNR and A0_SYNTH can name another
@@ -384,7 +388,7 @@ endif
 
 # A0 to its final database and GDS, the ECO, A1's views and checks, then the sign-off command on A1
 signoff-a1:
-	THREADS=$(THREADS) BUILD=$(BUILD) A1_BUILD=$(A1_BUILD) scripts/signoff_a1.sh
+	THREADS=$(THREADS) BUILD=$(BUILD) A1_BUILD=$(A1_BUILD) SIGNOFF_ARGS='$(SIGNOFF_ARGS)' scripts/signoff_a1.sh
 
 $(SYNTH_DIR) $(PNR_DIR):
 	mkdir -p $@

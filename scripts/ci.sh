@@ -30,8 +30,10 @@ step() {
 step model python3 model/test_model.py
 
 # FUNCTION
-# Lock, design, bench, throughput goals and mutants, from the sources alone
-step function signoff run signoff/pxe_encoder.toml --only lock,design,bench,goals,mutants --out "$OUT/function"
+# Lock, design, bench and mutants of both revisions, from the sources alone. The goals wait for the whole run,
+# since the outline's goal needs a layout.
+step function signoff run signoff/pxe_encoder.toml --only lock,design,bench,mutants --out "$OUT/function"
+step function-a1 signoff run signoff/pxe_encoder_a1.toml --only lock,design,bench,mutants --out "$OUT/function_a1"
 
 # FLOW THROUGH PLACEMENT
 # Synthesis, floorplan, placement, scan stitching, placed timing and the floorplan and scan check

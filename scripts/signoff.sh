@@ -7,6 +7,7 @@ cd "$(dirname "$0")/.."
 
 THREADS="${THREADS:-8}"
 BUILD="${BUILD:-build/flow}"
+read -r -a signoff_args <<< "${SIGNOFF_ARGS:-}"
 OUT=build/signoff_steps
 mkdir -p "$OUT"
 passed=0
@@ -40,7 +41,7 @@ step four-state make xcheck BUILD="$BUILD" THREADS="$THREADS"
 
 # SIGN-OFF
 # The verdict line is the run's last; only SIGNOFF PASS signs the block off.
-step signoff signoff run signoff/pxe_encoder.toml -D build="$BUILD"
+step signoff signoff run signoff/pxe_encoder.toml -D build="$BUILD" "${signoff_args[@]}"
 verdict=$(grep -E '^SIGNOFF ' "$OUT/signoff.log" | tail -1)
 
 echo "signoff: ${failures[*]:-no step} failed"

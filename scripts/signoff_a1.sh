@@ -8,6 +8,7 @@ cd "$(dirname "$0")/.."
 THREADS="${THREADS:-8}"
 BUILD="${BUILD:-build/flow}"
 A1_BUILD="${A1_BUILD:-build/a1}"
+read -r -a signoff_args <<< "${SIGNOFF_ARGS:-}"
 OUT=build/signoff_a1_steps
 mkdir -p "$OUT"
 passed=0
@@ -46,7 +47,7 @@ step equivalence make equiv-final-a1 "${settings[@]}"
 
 # SIGN-OFF
 # The verdict line is the run's last; only SIGNOFF PASS signs A1 off.
-step signoff signoff run signoff/pxe_encoder_a1.toml -D build="$A1_BUILD"
+step signoff signoff run signoff/pxe_encoder_a1.toml -D build="$A1_BUILD" -D a0="$BUILD" "${signoff_args[@]}"
 verdict=$(grep -E '^SIGNOFF ' "$OUT/signoff.log" | tail -1)
 
 echo "signoff-a1: ${failures[*]:-no step} failed"
