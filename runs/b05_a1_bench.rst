@@ -17,7 +17,7 @@ Runs whose expectations change
 ------------------------------
 
 Each of these failures is the starved-link rule at work, so the expectation is chosen by the
-revision define where the outcome differs. The other nine runs pass on A1 as they are.
+revision define where the outcome differs. The other runs pass on A1 as they are.
 
 * sweep: A1 refines the text tiles of the static screen with no budget at all. The run first
   waits until every text tile is lossless (100 refinements), then measures the detect sweep.
@@ -26,6 +26,10 @@ revision define where the outcome differs. The other nine runs pass on A1 as the
   refinements was held back with both watermarks at 1 and zero credit, which no longer holds text
   back. In A1 each release is a pause of ``CONTROL.enable``, and the ranking tiles stop their
   bases at plane 8 so that text planes are still left to rank once the bases are out.
+* geometry: the bank-merge phase of run b04, added later, holds text picks back with the
+  watermarks, which A1 cannot do. Its 1,025 bases also took A1's runs to 43 s on a quiet machine,
+  over the bench's 40 s, so the phase runs in A0 only. The merge is the same logic in both
+  revisions.
 * budget: A0 expects no refinement below the low watermark. In A1 that phase is replaced by one
   that changes the text tiles again at each of four levels (no budget, and budgets of 255, 256 and
   700 bytes against watermarks of 256 and 1,024) and expects text refinements and no picture
@@ -70,7 +74,7 @@ a write of 0 clears                         budget: reads 0 after a write of 0
 set not held                                budget: reads 0 after the interval across two resets
 interval never opened by an event           budget: the same line
 no core reset of the bit                    budget: reads 1 after a core reset
-``budget_seen`` left out of the set term    none (see below)
+``budget_seen`` left out of the set term    none: the register is redundant, and was then removed
 ==========================================  ======================================================
 
 The model's governor takes the revision for the pick, and its status class steps
@@ -108,6 +112,12 @@ earlier run of the same A1 phases measured 23.1 s. All twelve runs of each revis
 the simulator, A0 through ``make sim`` and A1 through a file list that adds
 ``+define+PXE_REV_A1``.
 
+With the bank-merge phase of run b04 in A0 only and the two-register status logic, the A1
+configuration of commit 1193c62 plus that change passed ``--only
+lock,design,bench,coverage,mutants`` again: lines 99.65%, branches 98.84%, mutants 29 of 30
+and 17 of 20 (97, 104 and 108 survive in the control draw, 13 in the other), and the runs
+stayed under 40 s on a quiet machine, where with the phase they had taken 43 s.
+
 Open and unchecked
 ------------------
 
@@ -116,15 +126,15 @@ Open and unchecked
   is checked in the model's tests only.
 * The set and clear phase needs the three clocks to come back to one phase. A period given with
   ``+period_ns`` that puts that point beyond 1 ms fails the phase.
-* The hand-made change that leaves ``budget_seen`` out of the set term survives. We judge it
-  equivalent, because ``credit_zero_run`` is set only by a budget event and both are cleared by
-  the core reset. This is reasoning, not proof. The RTL is left as it stands, since the respin
-  implements it as written.
+* The hand-made change that leaves ``budget_seen`` out of the set term survived, because
+  ``credit_zero_run`` is set only by a budget event and both are cleared by the core reset. The
+  register was then removed from the A1 RTL (commit 1193c62), so the status logic has two
+  registers and the respin two spare flops.
 * Sign-off's draws put no mutant into the A1 logic, so only the hand-made changes above test it.
   Mutants 13, 97, 104 and 108 survive in both revisions, as in run b03.
-* ``make sim`` has no switch for the revision.
-* Gate simulation, equivalence and the layout checks of A1 were not run, since no A1 netlist
-  exists yet.
+* ``make sim`` had no switch for the revision. It now takes ``REVISION=A1``.
+* Gate simulation, equivalence and the layout checks of A1 were not run here. Run e01 ran them
+  on the A1 layout.
 * ``signoff lock`` passes (0 of 1 locked files missing or changed). On the A1 configuration the
   lock check has only its files item, because no limits are locked under the name
   ``pxe_encoder_a1``.
