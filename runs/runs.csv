@@ -35,3 +35,5 @@ g06,2c6211c,global route,clk_core,1.067,0.000,0.100,6 on 6,,1379626,,g05 plus on
 r17,2dd34d9,final,clk_core,0.960,0.000,0.052,4 on 4,0,1376894,64173,SRAM Liberty from the kit and macro channel blockages; whole sign-off SIGNOFF PASS; power 102.66 mW; IR 0.073%
 b04,317fc06,rtl bench,,,,,,,,,working tree on 317fc06; bank merge phase in geometry catches mutants 97 and 104; X read data while rvalid is low; bench 28.6 s; lines 99.65% branches 98.84%; mutants 29 of 30 and 19 of 20
 r18,1a8da2c,final,clk_core,0.960,0.000,0.052,4 on 4,0,1376894,64173,make signoff on a clean checkout; SIGNOFF PASS 30 passed; DEF equal to r17
+b05,1193c62,rtl bench,,,,,,,,,A1 bench phases; A1 configuration lines 99.65% branches 98.84%; mutants 29 of 30 and 17 of 20; runs under 40 s once the bank merge runs in A0 only
+e01,1193c62,final,clk_core,0.960,0.000,0.052,,0,1376894,64173,A1 metal-only ECO on r17: 1 and 18 spare cells; 31 nets rerouted; base-layer XOR empty; A1 equivalent to its RTL; whole sign-off SIGNOFF PASS
