@@ -4,7 +4,7 @@ Rashtel-PXE tile encoder integration notes
 
 ``pxe_encoder`` is a hard block with eight SRAM macros, placed twice on the host chip, once per
 display head. The die is a 3:2 rectangle of 2,393.28 x 1,614.06 um, set from the first
-synthesis and unchanged in run r15. The AXI4 port is on the west edge, the budget input and
+synthesis and unchanged in the final run r18. A1 keeps the same outline, pins and cells. The AXI4 port is on the west edge, the budget input and
 coded stream on the east edge, and the register port, resets and scan on the south edge. The
 LEF view gives the exact pin positions.
 
@@ -16,7 +16,8 @@ Clocks
 
 * ``clk_core`` (118 MHz) enters at the southwest corner, beside the DRAM controller, from the
   chip's clock generator. The block's tree takes it from the corner pin to every core-clock sink
-  with at most 2.7 ns of insertion delay and 0.6 ns of skew (1.98 ns and 0.23 ns in run r15).
+  with at most 2.7 ns of insertion delay and 0.6 ns of skew (2.01 ns and 0.25 ns in run r17,
+  SRAM clock pins included).
   The chip balances its own tree to the pin. The block's Liberty view carries the port timing
   with the insertion delay included.
 * ``clk_net`` (125 MHz) enters on the east edge and ``clk_reg`` (50 MHz) on the south edge.
@@ -78,12 +79,12 @@ Power grid
   points assume VDD straps 13.6 um above the core's lower edge and VSS straps half a pitch
   higher, as the kit's stock grid places them. A chip grid at another offset moves them.
 * The block keeps its static IR drop within 3% on each rail, measured from these feed points
-  (0.081% on VDD and 0.062% on VSS in run r15). The chip's drop down to the TopMetal2 straps
-  adds to it and is the chip's to budget.
+  (0.073% on the worst rail in run r17). The chip's drop down to the TopMetal2 straps adds to it
+  and is the chip's to budget.
 * A coarser TopMetal2 pitch, or straps that leave out part of the block, void the block's IR
   figure.
-* Power at the workload is reported by the block's sign-off, 102.8 mW at the typical corner in
-  run r15.
+* Power at the workload is reported by the block's sign-off, 102.7 mW at the typical corner in
+  run r17.
 
 Layers
 ======
@@ -154,13 +155,68 @@ Test
 * In shift mode ``test_mode`` bypasses the reset synchronizers, so the reset pins act at once.
 * In functional mode ``scan_en`` and ``test_mode`` must be held low.
 
+Hand-off views
+==============
+
+``make views`` writes A0's views and ``make views-a1`` A1's, each from its final database:
+
+=====================  ===========================================================================
+View                   Contents
+=====================  ===========================================================================
+GDS                    the filled block, Activ and GatPoly fill only
+LEF                    abstract with pins, TopMetal1 supply pins and obstructions
+netlist                the routed netlist with scan, clock trees and spares
+Liberty                one view a corner (slow 1.08 V 125 C, fast 1.32 V -40 C), functional mode
+SPEF                   one file a corner, from the final layout
+SDC                    one file a mode (``func`` and ``shift``)
+=====================  ===========================================================================
+
+* Each corner's Liberty and SPEF come from a session with only that corner loaded, so the fast
+  view carries the fast clock-to-output.
+* The Liberty views leave out the SDC's exceptions with ``-to``, so they are tighter than the
+  block's own timing at those ports.
+* The kit's extraction rules are nominal only. Both SPEF files carry the nominal RC, and the slow
+  and fast corners differ in the cells alone.
+* The margins that the block leaves are those of the table in section Metal fill. A1's worst
+  slacks are those of A0 within a picosecond, because no changed path is the worst one.
+
 Revisions
 =========
 
 A1 is a metal-only respin of A0. It adds the starved-link rule and the budget-starved status
 bit, and keeps every layer through Cont. A1 reads the same ID as A0, because its netlist must
 equal the A0 RTL with only the two changes. Firmware cannot tell the revisions apart by
-register.
+register, but A0 always reads ``STATUS.budget_starved`` as 0.
+
+The figures below are from the ECO of run e01 on the final A0 layout of run r17.
+
+==========================  ====================================================================
+Item                        A1 against A0
+==========================  ====================================================================
+cells                       none added, removed, moved or resized (181,760 components each)
+starved-link rule           input B of the kept cell ``u_governor.u_text_low_term`` moved from
+                            its tie-low net to a spare tie-high, 1 spare cell
+budget-starved status bit   2 spare flops, 6 inverters, 9 NAND2 and 1 NOR2, 18 spare cells
+nets                        16 new nets, 28 with new pins, 31 rerouted
+changed layers              Metal1 to Metal5 and Via1 to Via4
+unchanged layers            every layer through Cont, the base-layer fill, TopVia1, TopMetal1
+pins, clock tree, outline   unchanged (sign-off's frozen check)
+==========================  ====================================================================
+
+Known limits
+============
+
+* Refinement passes take 105 core cycles a sub-block for one plane and 130 for two when no
+  detect sweep runs, and 272 while one does, because encode bursts queue behind detect bursts
+  (Rashtel-PXE tile encoder design review, SP-11 and SP-15). A full-screen change sends about
+  one base every 1,090 cycles (SP-14).
+* ``STATUS.stream_aborted`` is not implemented and reads 0. An aborted close is seen only on the
+  stream.
+* A tile whose encode passes keep meeting AXI errors keeps its stamp and can take its slot at
+  every sweep while the errors last.
+* In four-state simulation at the chip, read data that is unknown in an accepted beat, such as
+  an error beat from an interconnect model, fires the packer's assertion ``bits_clean``. Silicon
+  codes any value (run b04).
 
 What the chip must give
 =======================
