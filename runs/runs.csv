@@ -37,3 +37,4 @@ b04,317fc06,rtl bench,,,,,,,,,working tree on 317fc06; bank merge phase in geome
 r18,1a8da2c,final,clk_core,0.960,0.000,0.052,4 on 4,0,1376894,64173,make signoff on a clean checkout; SIGNOFF PASS 30 passed; DEF equal to r17
 b05,1193c62,rtl bench,,,,,,,,,A1 bench phases; A1 configuration lines 99.65% branches 98.84%; mutants 29 of 30 and 17 of 20; runs under 40 s once the bank merge runs in A0 only
 e01,1193c62,final,clk_core,0.960,0.000,0.052,,0,1376894,64173,A1 metal-only ECO on r17: 1 and 18 spare cells; 31 nets rerouted; base-layer XOR empty; A1 equivalent to its RTL; whole sign-off SIGNOFF PASS
+r19,353d3a9,final,clk_core,0.960,0.000,0.052,4 on 4,0,1376894,64173,release 1.0: make signoff and make signoff-a1 with --release on a clean checkout; SIGNOFF PASS for both with nothing open
