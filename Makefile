@@ -259,7 +259,7 @@ xcheck: $(RTL) scripts/xcheck.py
 
 # SIMULATION
 # One run of the top-level bench in four states, for example make sim TEST=workload, or REVISION=A1 for the
-# respin. The run's plusargs go into the file list.
+# respin and REVISION=B0 for the full-layer revision. The run's plusargs go into the file list.
 TEST ?= workload
 REVISION ?= A0
 SIM_DIR := build/sim
@@ -268,10 +268,18 @@ BENCH_CELL_MODELS := tb/sg13g2_slgcp_1.sv tb/sg13g2_or2_1.sv
 
 .PHONY: sim
 
+# B0 takes its file list and macros from its design file, since it has files of its own for some units.
+B0_DESIGN := designs/$(TOP)_b0.json
+design_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) $(2))
+B0_RTL = $(call design_list,$(B0_DESIGN),files)
+B0_DEFINES = $(call design_list,$(B0_DESIGN),defines)
+SIM_RTL = $(if $(filter B0,$(REVISION)),$(B0_RTL),$(RTL))
+SIM_DEFINES = $(if $(filter B0,$(REVISION)),$(B0_DEFINES),$(if $(filter A1,$(REVISION)),PXE_REV_A1))
+
 sim: $(RTL) $(BENCH_FILES) $(BENCH_CELL_MODELS)
 	@mkdir -p $(SIM_DIR)
-	@printf '%s\n' $(abspath $(KIT_SRAM_MODELS) $(BENCH_CELL_MODELS) $(RTL) $(BENCH_FILES)) +test=$(TEST) \
-	  $(if $(filter A1,$(REVISION)),+define+PXE_REV_A1) > $(SIM_DIR)/$(TEST).f
+	@printf '%s\n' $(abspath $(KIT_SRAM_MODELS) $(BENCH_CELL_MODELS) $(SIM_RTL) $(BENCH_FILES)) +test=$(TEST) \
+	  $(addprefix +define+,$(SIM_DEFINES)) > $(SIM_DIR)/$(TEST).f
 	$(call SIMULATE,.,$(SIM_DIR)/$(TEST).f,pxe_tb) > $(SIM_DIR)/$(TEST).log 2>&1; status=$$?; \
 	  tail -3 $(SIM_DIR)/$(TEST).log; test $$status -eq 0 && tail -1 $(SIM_DIR)/$(TEST).log | grep -qx 'BENCH PASS'
 

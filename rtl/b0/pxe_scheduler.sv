@@ -1,0 +1,566 @@
+// Refinement scheduler: bank scan, candidate slots and the compare-and-set dispatch of a pass.
+module pxe_scheduler (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          init_busy,
+  input  logic [15:0]   interval,
+  input  logic [5:0]    cfg_width_tiles,
+  input  logic [10:4]   cfg_height_lines,
+  input  logic [3:0]    cfg_base_plane,
+  input  logic [1:0]    cfg_refine_planes,
+
+  output logic          scan_req,
+  output logic [8:0]    scan_addr,
+  input  logic          scan_grant,
+  output logic          dispatch_req,
+  output logic [11:0]   dispatch_tile,
+  input  logic          dispatch_grant,
+
+  input  logic          result_valid,
+  input  logic [1:0]    result_kind,
+  input  logic [2:0]    result_bank,
+  input  logic [8:0]    result_addr,
+  input  logic [31:0]   result_signature,
+  input  logic [119:0]  result_status,
+  output logic          claim_slot,
+  output logic          claim_req,
+  output logic [4:0]    claim_banks,
+  output logic          clamp_slot,
+  output logic [4:0]    clamp_banks,
+  output logic [8:0]    clamp_addr,
+  output logic [15:0]   clamp_stamp,
+  input  logic          update_stamp_valid,
+  input  logic [4:0]    update_banks,
+  input  logic [8:0]    update_addr,
+
+  output logic          slot_base_valid,
+  output logic          slot_text_valid,
+  output logic          slot_picture_valid,
+  input  logic          pick_base,
+  input  logic          pick_text,
+  input  logic          pick_picture,
+  output logic          dispatch_done,
+
+  output logic          pass_valid,
+  input  logic          pass_ready,
+  output logic [55:0]   pass_desc
+);
+
+  localparam int BANKS = 5;
+  localparam logic [1:0] KIND_DISPATCH = 2'd1;
+  localparam logic [1:0] KIND_SCAN     = 2'd2;
+  localparam logic [3:0] LOSSLESS      = 4'hF;
+  localparam logic [3:0] TOP_PLANE     = 4'd10;
+
+  // A candidate ranks by age, then by the lower plane; a tie keeps the earlier one, which has the lower tile.
+  // The key is compared in two halves side by side to shorten the ripple chain of each compare.
+  function automatic logic later_wins(input logic first_valid, input logic [19:0] first_key,
+                                      input logic second_valid, input logic [19:0] second_key);
+    logic upper_greater;
+    logic upper_equal;
+    logic lower_greater;
+    upper_greater = second_key[19:10] > first_key[19:10];
+    upper_equal   = second_key[19:10] == first_key[19:10];
+    lower_greater = second_key[9:0] > first_key[9:0];
+    return second_valid && (!first_valid || upper_greater || (upper_equal && lower_greater));
+  endfunction
+
+  // DISPLAY SIZE
+  // The product is taken in two registered halves to keep each cycle's ripple chain short.
+  logic [6:0]  tiles_high;
+  logic [9:0]  count_lower;
+  logic [8:0]  count_upper;
+  logic [12:0] tile_count;
+  logic [12:0] half_row_start;
+
+  assign tiles_high = 7'((8'(cfg_height_lines) + 8'd1) >> 1);
+
+  always_ff @(posedge clk) begin
+    count_lower    <= 10'(cfg_width_tiles * tiles_high[3:0]);
+    count_upper    <= 9'(cfg_width_tiles * tiles_high[6:4]);
+    tile_count     <= 13'(count_lower) + {count_upper, 4'd0};
+    half_row_start <= tile_count - 13'(cfg_width_tiles);
+  end
+
+  // SCAN
+  // A sweep waits after its last address until the merge of the previous one is done.
+  logic sweep_hold;
+  logic merge_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_addr  <= '0;
+      sweep_hold <= 1'b0;
+    end else if (init_busy) begin
+      scan_addr  <= '0;
+      sweep_hold <= 1'b0;
+    end else begin
+      if (scan_grant) begin
+        scan_addr <= scan_addr + 9'd1;
+      end
+      if (scan_grant && scan_addr == 9'd511) begin
+        sweep_hold <= 1'b1;
+      end else if (merge_last) begin
+        sweep_hold <= 1'b0;
+      end
+    end
+  end
+
+  assign scan_req = !init_busy && !sweep_hold;
+
+  // SCAN RESULTS
+  // Two registered steps follow the result stage, and the age is subtracted a byte in each, because synthesis
+  // builds a subtraction as a ripple chain. The candidates use the second copy, so no compare shares a cycle
+  // with the forwarding or the subtraction.
+  logic        scan_result;
+  logic [4:0]  base_now;
+  logic [4:0]  text_now;
+  logic [4:0]  picture_now;
+  logic [4:0]  range_now;
+  logic        scan_checked;
+  logic [8:0]  checked_addr;
+  logic [4:0]  checked_range;
+  logic [4:0]  checked_base;
+  logic [4:0]  checked_text;
+  logic [4:0]  checked_picture;
+  logic [7:0]  checked_interval;
+  logic [8:0]  checked_lower [BANKS];   // lower byte of the age and its borrow
+  logic [7:0]  checked_stamp [BANKS];   // upper byte of the stamp
+  logic [3:0]  checked_plane [BANKS];
+  logic [15:0] checked_age   [BANKS];
+  logic [4:0]  stamp_changed;
+  logic        scan_aged;
+  logic [8:0]  aged_addr;
+  logic        sweep_first;
+  logic [4:0]  base_ok;
+  logic [4:0]  text_ok;
+  logic [4:0]  picture_ok;
+  logic [15:0] entry_age   [BANKS];
+  logic [3:0]  entry_plane [BANKS];
+
+  assign scan_result = result_valid && (result_kind == KIND_SCAN) && !init_busy;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic in_flight;
+      logic pending;
+      logic sent;
+      logic refinable;
+      in_flight      = result_status[24*b+23];
+      pending        = result_status[24*b+22];
+      sent           = result_status[24*b+21];
+      range_now[b]   = {4'(b), result_addr} < tile_count;
+      refinable      = range_now[b] && sent && !pending && !in_flight && (result_status[24*b+1 +: 4] != LOSSLESS);
+      base_now[b]    = range_now[b] && pending && !in_flight;
+      text_now[b]    = refinable && result_status[24*b];
+      picture_now[b] = refinable && !result_status[24*b];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_checked <= 1'b0;
+      scan_aged    <= 1'b0;
+    end else begin
+      scan_checked <= scan_result;
+      scan_aged    <= scan_checked && !init_busy;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    checked_addr     <= result_addr;
+    checked_range    <= range_now;
+    checked_base     <= base_now;
+    checked_text     <= text_now;
+    checked_picture  <= picture_now;
+    checked_interval <= interval[15:8];
+    for (int b = 0; b < BANKS; b++) begin
+      checked_lower[b] <= {1'b0, interval[7:0]} - {1'b0, result_status[24*b+5 +: 8]};
+      checked_stamp[b] <= result_status[24*b+13 +: 8];
+      checked_plane[b] <= result_status[24*b+1 +: 4];
+    end
+  end
+
+  // Upper byte of the age, with the borrow of the lower byte
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic [7:0] upper;
+      upper            = checked_interval - checked_stamp[b] - {7'd0, checked_lower[b][8]};
+      checked_age[b]   = {upper, checked_lower[b][7:0]};
+      stamp_changed[b] = update_stamp_valid && update_banks[b] && (update_addr == checked_addr);
+    end
+  end
+
+  // Ages of half the stamp range or more count as exactly half the range
+  always_ff @(posedge clk) begin
+    aged_addr  <= checked_addr;
+    base_ok    <= checked_base;
+    text_ok    <= checked_text;
+    picture_ok <= checked_picture;
+    for (int b = 0; b < BANKS; b++) begin
+      entry_age[b]   <= checked_age[b][15] ? 16'h8000 : checked_age[b];
+      entry_plane[b] <= checked_plane[b];
+    end
+  end
+
+  assign sweep_first = (aged_addr == 9'd0);
+
+  // BANK CANDIDATES
+  logic        base_valid    [BANKS];
+  logic [8:0]  base_addr     [BANKS];
+  logic [15:0] base_age      [BANKS];
+  logic        text_valid    [BANKS];
+  logic [8:0]  text_addr     [BANKS];
+  logic [3:0]  text_plane    [BANKS];
+  logic [15:0] text_age      [BANKS];
+  logic        picture_valid [BANKS];
+  logic [8:0]  picture_addr  [BANKS];
+  logic [3:0]  picture_plane [BANKS];
+  logic [15:0] picture_age   [BANKS];
+  logic [4:0]  base_take;
+  logic [4:0]  text_take;
+  logic [4:0]  picture_take;
+
+  // The first address of a sweep replaces the candidate, so a stale one never survives into the next merge
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      base_take[b]    = scan_aged && base_ok[b]
+                        && (sweep_first || later_wins(base_valid[b], {base_age[b], 4'd0},
+                                                      1'b1, {entry_age[b], 4'd0}));
+      text_take[b]    = scan_aged && text_ok[b]
+                        && (sweep_first || later_wins(text_valid[b], {text_age[b], ~text_plane[b]},
+                                                      1'b1, {entry_age[b], ~entry_plane[b]}));
+      picture_take[b] = scan_aged && picture_ok[b]
+                        && (sweep_first || later_wins(picture_valid[b], {picture_age[b], ~picture_plane[b]},
+                                                      1'b1, {entry_age[b], ~entry_plane[b]}));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int b = 0; b < BANKS; b++) begin
+        base_valid[b]    <= 1'b0;
+        text_valid[b]    <= 1'b0;
+        picture_valid[b] <= 1'b0;
+      end
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (scan_aged && sweep_first) begin
+          base_valid[b]    <= base_ok[b];
+          text_valid[b]    <= text_ok[b];
+          picture_valid[b] <= picture_ok[b];
+        end else begin
+          base_valid[b]    <= base_valid[b] | base_take[b];
+          text_valid[b]    <= text_valid[b] | text_take[b];
+          picture_valid[b] <= picture_valid[b] | picture_take[b];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (base_take[b]) begin
+        base_addr[b] <= aged_addr;
+        base_age[b]  <= entry_age[b];
+      end
+      if (text_take[b]) begin
+        text_addr[b]  <= aged_addr;
+        text_plane[b] <= entry_plane[b];
+        text_age[b]   <= entry_age[b];
+      end
+      if (picture_take[b]) begin
+        picture_addr[b]  <= aged_addr;
+        picture_plane[b] <= entry_plane[b];
+        picture_age[b]   <= entry_age[b];
+      end
+    end
+  end
+
+  // MERGE
+  // One bank a cycle after the sweep ends, through a staging register, and the scan holds off until every bank
+  // has been staged so the candidates stay put.
+  logic        merge_busy;
+  logic [2:0]  merge_bank;
+  logic        stage_valid;
+  logic [2:0]  stage_bank;
+  logic        stage_base_valid;
+  logic [15:0] stage_base_age;
+  logic [8:0]  stage_base_addr;
+  logic        stage_text_valid;
+  logic [19:0] stage_text_key;
+  logic [8:0]  stage_text_addr;
+  logic        stage_picture_valid;
+  logic [19:0] stage_picture_key;
+  logic [8:0]  stage_picture_addr;
+  logic        merge_base_valid;
+  logic [15:0] merge_base_age;
+  logic [11:0] merge_base_tile;
+  logic        merge_text_valid;
+  logic [19:0] merge_text_key;
+  logic [11:0] merge_text_tile;
+  logic        merge_picture_valid;
+  logic [19:0] merge_picture_key;
+  logic [11:0] merge_picture_tile;
+  logic        base_second;
+  logic        text_second;
+  logic        picture_second;
+  logic        merge_done;
+
+  assign merge_last = merge_busy && (merge_bank == 3'd4);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_busy  <= 1'b0;
+      merge_bank  <= '0;
+      stage_valid <= 1'b0;
+      merge_done  <= 1'b0;
+    end else if (init_busy) begin
+      merge_busy  <= 1'b0;
+      merge_bank  <= '0;
+      stage_valid <= 1'b0;
+      merge_done  <= 1'b0;
+    end else begin
+      if (scan_aged && (aged_addr == 9'd511)) begin
+        merge_busy <= 1'b1;
+        merge_bank <= '0;
+      end else if (merge_busy) begin
+        merge_busy <= !merge_last;
+        merge_bank <= merge_bank + 3'd1;
+      end
+      stage_valid <= merge_busy;
+      merge_done  <= stage_valid && (stage_bank == 3'd4);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_bank <= merge_bank;
+    for (int b = 0; b < BANKS; b++) begin
+      if (merge_bank == 3'(b)) begin
+        stage_base_valid    <= base_valid[b];
+        stage_base_age      <= base_age[b];
+        stage_base_addr     <= base_addr[b];
+        stage_text_valid    <= text_valid[b];
+        stage_text_key      <= {text_age[b], ~text_plane[b]};
+        stage_text_addr     <= text_addr[b];
+        stage_picture_valid <= picture_valid[b];
+        stage_picture_key   <= {picture_age[b], ~picture_plane[b]};
+        stage_picture_addr  <= picture_addr[b];
+      end
+    end
+  end
+
+  // Bank 0 always loads; a later bank replaces the running best only when strictly better
+  assign base_second    = (stage_bank == 3'd0)
+                          || later_wins(merge_base_valid, {merge_base_age, 4'd0},
+                                        stage_base_valid, {stage_base_age, 4'd0});
+  assign text_second    = (stage_bank == 3'd0)
+                          || later_wins(merge_text_valid, merge_text_key, stage_text_valid, stage_text_key);
+  assign picture_second = (stage_bank == 3'd0)
+                          || later_wins(merge_picture_valid, merge_picture_key, stage_picture_valid, stage_picture_key);
+
+  always_ff @(posedge clk) begin
+    if (stage_valid) begin
+      if (base_second) begin
+        merge_base_valid <= stage_base_valid;
+        merge_base_age   <= stage_base_age;
+        merge_base_tile  <= {stage_bank, stage_base_addr};
+      end
+      if (text_second) begin
+        merge_text_valid <= stage_text_valid;
+        merge_text_key   <= stage_text_key;
+        merge_text_tile  <= {stage_bank, stage_text_addr};
+      end
+      if (picture_second) begin
+        merge_picture_valid <= stage_picture_valid;
+        merge_picture_key   <= stage_picture_key;
+        merge_picture_tile  <= {stage_bank, stage_picture_addr};
+      end
+    end
+  end
+
+  // SLOTS
+  logic        dispatch_idle;
+  logic        take_pick;
+  logic [11:0] slot_base_tile;
+  logic [11:0] slot_text_tile;
+  logic [3:0]  slot_text_plane;
+  logic [11:0] slot_picture_tile;
+  logic [3:0]  slot_picture_plane;
+
+  assign take_pick = dispatch_idle && (pick_base || pick_text || pick_picture);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_base_valid    <= 1'b0;
+      slot_text_valid    <= 1'b0;
+      slot_picture_valid <= 1'b0;
+    end else if (init_busy) begin
+      slot_base_valid    <= 1'b0;
+      slot_text_valid    <= 1'b0;
+      slot_picture_valid <= 1'b0;
+    end else if (merge_done) begin
+      slot_base_valid    <= merge_base_valid;
+      slot_text_valid    <= merge_text_valid;
+      slot_picture_valid <= merge_picture_valid;
+    end else begin
+      slot_base_valid    <= slot_base_valid & !(dispatch_idle && pick_base);
+      slot_text_valid    <= slot_text_valid & !(dispatch_idle && pick_text);
+      slot_picture_valid <= slot_picture_valid & !(dispatch_idle && pick_picture);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (merge_done) begin
+      slot_base_tile     <= merge_base_tile;
+      slot_text_tile     <= merge_text_tile;
+      slot_text_plane    <= ~merge_text_key[3:0];
+      slot_picture_tile  <= merge_picture_tile;
+      slot_picture_plane <= ~merge_picture_key[3:0];
+    end
+  end
+
+  // DISPATCH
+  typedef enum logic [1:0] {
+    DISPATCH_IDLE,
+    DISPATCH_READ,
+    DISPATCH_WAIT,
+    DISPATCH_OFFER
+  } dispatch_state_t;
+
+  dispatch_state_t dispatch_state;
+  logic            dispatch_refine;
+  logic [3:0]      dispatch_plane;
+  logic            dispatch_result;
+  logic            cas_ok;
+  logic [7:0]      dispatch_status;   // in_flight, pending, sent, plane, class
+  logic [3:0]      first_plane;
+  logic [3:0]      last_plane;
+
+  assign dispatch_idle = (dispatch_state == DISPATCH_IDLE);
+  assign dispatch_req  = (dispatch_state == DISPATCH_READ);
+  assign pass_valid    = (dispatch_state == DISPATCH_OFFER);
+
+  always_ff @(posedge clk) begin
+    if (take_pick) begin
+      dispatch_refine <= !pick_base;
+      if (pick_base) begin
+        dispatch_tile <= slot_base_tile;
+      end else if (pick_text) begin
+        dispatch_tile <= slot_text_tile;
+      end else begin
+        dispatch_tile <= slot_picture_tile;
+      end
+      dispatch_plane <= pick_text ? slot_text_plane : slot_picture_plane;
+    end
+  end
+
+  // Compare-and-set on the forwarded entry
+  assign dispatch_result = result_valid && (result_kind == KIND_DISPATCH) && (dispatch_state == DISPATCH_WAIT);
+
+  always_comb begin
+    dispatch_status = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (result_bank == 3'(b)) begin
+        dispatch_status = {result_status[24*b+21 +: 3], result_status[24*b +: 5]};
+      end
+    end
+  end
+
+  assign cas_ok = !init_busy && ({1'b0, dispatch_tile} < tile_count) && !dispatch_status[7]
+                  && (dispatch_refine ? (dispatch_status[5] && !dispatch_status[6]
+                                         && (dispatch_status[4:1] == dispatch_plane)
+                                         && (dispatch_plane != LOSSLESS))
+                                      : dispatch_status[6]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dispatch_state <= DISPATCH_IDLE;
+    end else begin
+      case (dispatch_state)
+        DISPATCH_IDLE: begin
+          if (take_pick) begin
+            dispatch_state <= DISPATCH_READ;
+          end
+        end
+        DISPATCH_READ: begin
+          if (dispatch_grant) begin
+            dispatch_state <= DISPATCH_WAIT;
+          end
+        end
+        DISPATCH_WAIT: begin
+          if (dispatch_result) begin
+            dispatch_state <= cas_ok ? DISPATCH_OFFER : DISPATCH_IDLE;
+          end
+        end
+        default: begin
+          if (pass_ready) begin
+            dispatch_state <= DISPATCH_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign dispatch_done = (dispatch_result && !cas_ok) || (pass_valid && pass_ready);
+
+  // PASS DESCRIPTOR
+  assign first_plane = dispatch_refine ? dispatch_plane : TOP_PLANE;
+  assign last_plane  = !dispatch_refine ? cfg_base_plane
+                     : (cfg_refine_planes == 2'd2 && dispatch_plane != 4'd0) ? dispatch_plane - 4'd1
+                     : dispatch_plane;
+
+  always_ff @(posedge clk) begin
+    if (dispatch_result) begin
+      pass_desc <= {1'b0, result_signature, cfg_height_lines[4] && ({1'b0, dispatch_tile} >= half_row_start),
+                    dispatch_status[0], last_plane, first_plane, dispatch_refine, dispatch_tile};
+    end
+  end
+
+  // CLAIM
+  assign claim_slot  = dispatch_result;
+  assign claim_req   = dispatch_result && cas_ok;
+  assign claim_banks = bank_onehot(dispatch_tile[11:9]);
+
+  // STAMP CLAMP
+  // The clamp is written two cycles after the scan read. Only a commit can change the stamp meanwhile, and it
+  // leaves a young tile, so the clamp is dropped where a write in the grant stage changes the same stamp. A
+  // claim in the same cycle also drops it, and so does the initialization sweep. The next scan clamps the tile
+  // again long before its age can wrap.
+  logic [4:0] clamp_pending;
+  logic [4:0] clamp_live;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clamp_pending <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        clamp_pending[b] <= scan_checked && !init_busy && checked_range[b] && checked_age[b][15] && !stamp_changed[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clamp_addr <= checked_addr;
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      clamp_live[b] = clamp_pending[b] && !(update_stamp_valid && update_banks[b] && (update_addr == clamp_addr));
+    end
+  end
+
+  assign clamp_slot  = (clamp_pending != 5'd0);
+  assign clamp_banks = clamp_live;
+  assign clamp_stamp = {~interval[15], interval[14:0]};
+
+  function automatic logic [4:0] bank_onehot(input logic [2:0] bank);
+    logic [4:0] onehot;
+    onehot = '0;
+    if (bank < 3'd5) begin
+      onehot[bank] = 1'b1;
+    end
+    return onehot;
+  endfunction
+
+endmodule
