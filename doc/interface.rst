@@ -168,11 +168,13 @@ Addr     Name               Access         Reset        Fields
 0x00     ID                 RO             0x5058_1000  [31:16] 0x5058, [15:8] COEFFS_PER_CYCLE,
                                                         [7:0] 0x00
 0x01     CONTROL            RW             0x0000_0000  [0] enable, [1] refresh (write 1 starts
-                                                        the refresh sweep, reads 0)
+                                                        the refresh sweep, reads 0),
+                                                        [2] detect_hold (B0)
 0x02     STATUS             RO, W1C        0x0000_0005  [0] init_busy (RO), [1] axi_error (W1C),
                                                         [2] credit_empty (RO), [3] budget_starved
                                                         (A1, W1C, reads 0 in A0),
-                                                        [4] stream_aborted (reads 0)
+                                                        [4] stream_aborted (A0 and A1,
+                                                        reads 0; not in B0)
 0x03     FRAME_BASE         RW             0x0000_0000  [31:6] frame base address
 0x04     LINE_STRIDE        RW             0x0000_1E00  [15:6] line stride in bytes
 0x05     WIDTH_TILES        RW             0x0000_003C  [5:0] display width in tiles
@@ -230,8 +232,12 @@ Register behaviour
   first budget event after a core reset only opens an interval, so the time from the reset to
   that event never sets the bit. A core reset clears the bit. A network reset makes no budget
   event and leaves the interval running.
-* ``STATUS.stream_aborted`` is not implemented in A0 and reads 0. An aborted close is seen
-  only on the stream.
+* ``STATUS.stream_aborted`` is not implemented in A0 and A1 and reads 0. An aborted close is
+  seen only on the stream. B0 takes the bit out of its map, and bit 4 reads 0 there as an
+  unlisted bit.
+* ``CONTROL.detect_hold`` exists in B0 only. While it is 1 the detect sweep starts no new detect
+  pass, and picks and encode passes go on. A detect pass under way completes, and the sweep
+  resumes with the next tile when the bit is cleared. A0 and A1 read bit 2 as 0 and ignore it.
 * ``WATERMARKS`` sets the credit at which refinements may start. Bases start at any credit.
   In A0 a text refinement needs the low watermark. In A1 it needs none (the starved-link rule),
   so the text tiles of a starved link still reach lossless. Picture refinements need the high

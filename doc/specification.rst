@@ -722,6 +722,130 @@ A1 metal-only respin
   equivalent to the A0 RTL with both changes, and is signed off with the same limits.
 
 
+Revision B0
+===========
+
+B0 is a full-layer revision. It keeps A0's ports, pin placement, macros, clocks, modes,
+constraints and outline, and has A1's function in its RTL (the starved-link rule and
+``STATUS.budget_starved``). Its changes raise the encode rate, so that building a changed
+screen to lossless is set by the link's budget rather than by the encoder. B0 is built from its
+own design file, which reads B0's own versions of the fetch unit, the wavelet, the scheduler and
+the register port. A0 and A1 stay as released.
+
+Rate targets
+------------
+
+Each figure is printed by the testbench inside the existing runs and is a goal of B0's
+sign-off. "No detect sweep" means ``CONTROL.detect_hold`` = 1.
+
+==============================  =========  ========================================================
+Figure                          Bound      Measures
+==============================  =========  ========================================================
+refine1_subblock_cycles         <= 72      one-plane refinement, cycles a sub-block, no detect sweep
+refine2_subblock_cycles         <= 96      two-plane refinement, no detect sweep (48 a plane)
+sweep_refine_subblock_cycles    <= 96      one- or two-plane refinement while a detect sweep runs
+sweep_detect_pixels_per_cycle   >= 1.172   detect rate while encode work waits
+refine1_tile_cycles             <= 320     steady one-plane refinements, pass start to pass start,
+                                           no detect sweep
+==============================  =========  ========================================================
+
+The 1.0 figures stay: 4.0 detect pixels a cycle with no encode work, 48 cycles a plane, a
+change decision in at most 7 cycles and the one-cycle governor loop.
+
+The bounds follow from the port and the wavelet's writes:
+
+* A sub-block is 64 beats, and a one-plane refinement writes 3 x 24 = 72 buffer words (sign,
+  slot 12 and the plane), so 72 cycles is the writer's bound. Two planes write 96 words, and the
+  coder needs 2 x 48 = 96 cycles.
+* The detect floor is a 1920x1200 sweep (2,304,000 pixels) within one 60 Hz frame at 118 MHz
+  (1,966,000 cycles), 1.172 pixels or 0.293 beats a cycle. With the port at one beat a cycle,
+  encode passes can have at most 0.707 beats a cycle while a sweep runs, which is 90.6 cycles
+  for a sub-block's 64 beats.
+* A pass of four one-plane sub-blocks takes 4 x 72 = 288 cycles at the writer's bound. The
+  remaining 32 cycles of refine1_tile_cycles cover the pass's start and the transform's
+  pipeline.
+
+Detect hold
+-----------
+
+``CONTROL.detect_hold`` (bit 2, B0 only) stops the detect sweep from starting a new detect pass.
+A detect pass under way completes with its decision, and the sweep keeps its place, so it resumes
+with the next tile when the bit is cleared. Picks and encode passes go on. Firmware can set it
+to finish building a static screen to lossless at the coder's rate.
+
+Fetch arbitration
+-----------------
+
+In A0 the detect sweep takes every free burst slot while the transform's FIFO has no room, and an
+encode pass gets about one beat in four (SP-15). B0 issues bursts by these rules:
+
+* An encode burst is still issued only when the transform's FIFO has room for all its beats,
+  and it goes ahead of a detect burst when both are ready.
+* While an encode pass has bursts left to issue, at most one detect burst is outstanding, so an
+  encode burst waits behind at most 4 detect beats.
+* Detection keeps a floor of 0.3 beats a cycle. In each cycle in which both kinds want a burst,
+  the sweep earns 0.3 beats. Once it has earned 4, a detect burst is owed, and it goes ahead of a
+  ready encode burst and past the limit above. Encode passes then get at most 0.7 beats a cycle
+  (91.4 cycles a sub-block) and the sweep at least 1.2 pixels a cycle. Because the floor is
+  earned by time and not by issued bursts, it holds at every read latency up to the 64 cycles
+  of section Detection rate.
+* At most 16 bursts are outstanding in all, and ``m_axi_rready`` stays high.
+
+Wavelet collection and intake
+-----------------------------
+
+A0's level-1 collection holds one row pair, and the wavelet takes no beat while that pair waits
+for the writer, so beats and buffer writes take turns (SP-11). B0 has a second level-1
+collection, so one pair is written while the next one fills. The level-2 intake of a sub-block
+and its close overlap the first beats of the next sub-block. The buffer writes are as in A0, so
+a one-plane refinement is bound at 72 cycles a sub-block and two planes at 96.
+
+Slot refill
+-----------
+
+In A0 a pick consumes its slot until the next merge, so each slot starts at most one pass a
+scan sweep (SP-14). B0 keeps every bank's candidate of the last merge for each slot. When a pick
+consumes a slot, the slot is refilled from the best remaining candidate of that slot by the same
+ranking, and each held candidate is given once. The next merge replaces all of them.
+
+A sweep reads only the addresses that the display uses, the first min(tiles, 512) of each bank,
+so a small display is swept again within a few dozen cycles. Every entry inside the display is
+still read once a sweep, so the stamp clamp keeps ages from wrapping.
+
+A refill can offer a tile whose state changed after the sweep read it. The dispatch's
+compare-and-set refuses such a pick as before (section Dispatch and commit), so no tile is
+encoded twice.
+
+Register-port reset
+-------------------
+
+In A0 the register side treats the acknowledge as idle after its own reset until it has seen it
+low. That holds at the specified clocks by timing margin only. B0 makes it hold at any ratio of
+the clocks. The register-port reset also holds the core side of the handshake in
+reset, through a reset synchronizer in the core domain that asserts at once and releases after
+two core edges. The acknowledge is therefore low from the moment the reset starts, and no
+acknowledge of a request that the reset cut can reach the register side after it. A request
+that the core has already carried out stays done. One that it has seen but not yet carried out
+is dropped, which the four-phase protocol allows.
+
+Register map
+------------
+
+* ``CONTROL.detect_hold`` (bit 2) is added.
+* ``STATUS.stream_aborted`` (bit 4) is taken out of B0's map. It read 0 in A0 and A1. An aborted
+  close is seen on the stream, where the receiver needs it. Bit 4 is now an unlisted bit.
+
+Layout
+------
+
+* The floorplan scripts and the outline are A0's.
+* The synchronized core reset is distributed by a balanced buffer tree that the flow builds after
+  placement. Its depth, arrival and recovery and removal slack are given in
+  Rashtel-PXE tile encoder integration notes.
+* A kept cell and spare cells are placed as in A0, so that a later metal-only change is
+  possible (at least 3% of the standard-cell area, every site within 60 um).
+
+
 Sizes and margins
 =================
 
