@@ -1,4 +1,5 @@
 import zlib
+from dataclasses import dataclass
 
 import numpy as np
 
@@ -21,8 +22,25 @@ LOW_WATERMARK = 256  # WATERMARKS register reset values, in bytes
 HIGH_WATERMARK = 1024
 WORD_BYTES = 4
 CREDIT_MAX = 0xFFFF
-REVISIONS = ("A0", "A1")
+REVISIONS = ("A0", "A1", "B0")
 SLOTS = ("base", "text", "picture")  # in order of priority
+BANKS = 5
+BANK_ENTRIES = 512
+AGE_LIMIT = 1 << 15  # the scan clamps older stamps, so an age never reads higher
+
+# Fetch port and its B0 arbitration
+BURST_BEATS = 4
+BURSTS_OUTSTANDING = 16
+TRANSFORM_FIFO_BEATS = 16
+SUBBLOCK_BEATS = 64
+PIXELS_PER_BEAT = 4
+DETECT_SHARE = 3  # detect beats earned in every SHARE_WINDOW cycles while both kinds want
+SHARE_WINDOW = 10
+SHARE_BASIS = "cycles"
+DETECT_CAP = 1  # detect bursts outstanding while an encode pass has bursts to issue, owed ones aside
+MEMORY_LATENCY = 6  # testbench memory, issue to first beat, in core cycles
+FRAME_CYCLES = 1_966_000  # one 60 Hz frame at 118 MHz
+FRAME_PIXELS = 1920 * 1200
 
 
 class PacketError(Exception):
@@ -468,9 +486,9 @@ def eligible_slots(credit, low_watermark=LOW_WATERMARK, high_watermark=HIGH_WATE
     """Slots that a pick may take, judged on the credit after the charge of the cycle's word.
 
     A1 ties the text slot's low-watermark term true (starved-link rule), so text stays eligible below the low
-    watermark. Picture refinements still need the high watermark."""
+    watermark, and B0 keeps that rule. Picture refinements still need the high watermark."""
     check_revision(revision)
-    text_low = credit >= low_watermark or revision == "A1"
+    text_low = credit >= low_watermark or revision != "A0"
     at_or_above_high = credit >= high_watermark
     slots = {"base"}
     if text_low or at_or_above_high:
@@ -525,6 +543,277 @@ def starving_events(credits, events, revision="A0"):
         return []
     return [event for previous, event in zip(events, events[1:])
             if all(credits[cycle] == 0 for cycle in range(previous + 1, event + 1))]
+
+
+# REGISTER FIELDS
+
+CONTROL_FIELDS = {"enable": 0, "refresh": 1, "detect_hold": 2}
+STATUS_FIELDS = {"init_busy": 0, "axi_error": 1, "credit_empty": 2, "budget_starved": 3, "stream_aborted": 4}
+
+
+def register_fields(register, revision="A0"):
+    """Listed fields of CONTROL or STATUS in a revision, as {name: bit}.
+
+    CONTROL.detect_hold exists from B0 on. STATUS.stream_aborted is listed in A0 and A1, where it reads 0, and
+    B0 no longer lists it."""
+    check_revision(revision)
+    if register == "CONTROL":
+        return {name: bit for name, bit in CONTROL_FIELDS.items() if name != "detect_hold" or revision == "B0"}
+    if register == "STATUS":
+        return {name: bit for name, bit in STATUS_FIELDS.items() if name != "stream_aborted" or revision != "B0"}
+    raise ValueError(f"no field view of register {register!r}")
+
+
+def register_read(register, values, revision="A0"):
+    """Value read from CONTROL or STATUS, given the state of each field by name.
+
+    Fields that a revision does not implement read 0: refresh always, budget_starved in A0 and stream_aborted in
+    every revision."""
+    fields = register_fields(register, revision)
+    unknown = set(values) - set(fields)
+    if unknown:
+        raise ValueError(f"{register} of {revision} has no field {', '.join(sorted(unknown))}")
+    silent = {"refresh", "stream_aborted"} | ({"budget_starved"} if revision == "A0" else set())
+    word = 0
+    for name, value in values.items():
+        if value and name not in silent:
+            word |= 1 << fields[name]
+    return word
+
+
+# FETCH ARBITRATION
+
+@dataclass(frozen=True)
+class FetchRule:
+    """Burst issue rule of the fetch unit.
+
+    With basis "issues", detect is owed the evenly spread turns of detect_share in every share_window bursts
+    issued while both kinds want. With basis "cycles", detect earns detect_share / share_window beats a cycle
+    while both kinds want, and is owed a burst once it has earned four beats. A0 and A1 issue an encode burst
+    first whenever the transform has room and let detect bursts take every other free slot, which is
+    FetchRule(0, 1, BURSTS_OUTSTANDING, "issues")."""
+    detect_share: int = DETECT_SHARE
+    share_window: int = SHARE_WINDOW
+    detect_cap: int = DETECT_CAP
+    basis: str = SHARE_BASIS
+
+    def detect_turn(self, position):
+        share, window = self.detect_share, self.share_window
+        return (position + 1) * share // window > position * share // window
+
+
+A0_FETCH = FetchRule(0, 1, BURSTS_OUTSTANDING, "issues")
+B0_FETCH = FetchRule()
+
+
+class FetchArbiter:
+    """Burst issue of the fetch unit against a memory of fixed latency, stepped once a core cycle.
+
+    An issue needs the address register to be empty (so at most one burst every other cycle) and fewer than 16
+    bursts outstanding. The memory returns the beats of each burst in issue order, one a cycle, the first no
+    sooner than latency cycles after the issue. A burst is outstanding up to and including the cycle of its last
+    beat. An owed detect burst goes ahead of an encode burst and past the cap, so the detect floor holds whatever
+    the encode side does. Otherwise an encode burst goes first when the transform has room for its four beats,
+    and a detect burst is held at the cap while an encode pass has bursts to issue."""
+
+    def __init__(self, rule=B0_FETCH, latency=MEMORY_LATENCY):
+        if rule.basis not in ("issues", "cycles"):
+            raise ValueError(f"share basis {rule.basis!r} is neither issues nor cycles")
+        self.rule = rule
+        self.latency = latency
+        self.cycle = 0
+        self.address_busy = False
+        self.position = 0
+        self.earned = 0  # in units of 1 / share_window beat
+        self.port_free = 0
+        self.bursts = []  # (kind, cycle of the last beat) in issue order
+        self.beats = {}  # cycle: kind of the beat on the pins
+
+    def outstanding(self, kind=None):
+        return sum(1 for burst_kind, _ in self.bursts if kind is None or burst_kind == kind)
+
+    def owed(self):
+        if self.rule.basis == "issues":
+            return self.rule.detect_turn(self.position)
+        return self.earned >= BURST_BEATS * self.rule.share_window
+
+    def decide(self, encode_want, detect_want, room):
+        """Kind of the burst issued this cycle, or None, without changing any state."""
+        if self.address_busy or self.outstanding() >= BURSTS_OUTSTANDING:
+            return None
+        both = encode_want and detect_want
+        under_cap = not encode_want or self.outstanding("detect") < self.rule.detect_cap
+        if both and self.owed():
+            return "detect"
+        if encode_want and room >= BURST_BEATS:
+            return "encode"
+        if detect_want and under_cap:
+            return "detect"
+        return None
+
+    def step(self, encode_want, detect_want, room):
+        """One cycle: returns (issued kind or None, kind of the beat on the pins or None)."""
+        kind = self.decide(encode_want, detect_want, room)
+        beat = self.beats.pop(self.cycle, None)
+        self.bursts = [burst for burst in self.bursts if burst[1] >= self.cycle]
+        if kind is not None:
+            first = max(self.cycle + self.latency, self.port_free)
+            for offset in range(BURST_BEATS):
+                self.beats[first + offset] = kind
+            self.port_free = first + BURST_BEATS
+            self.bursts.append((kind, self.port_free - 1))
+
+        # share state
+        if encode_want and detect_want:
+            if kind is not None:
+                self.position = (self.position + 1) % self.rule.share_window
+            limit = 2 * BURST_BEATS * self.rule.share_window
+            self.earned = min(self.earned + self.rule.detect_share, limit)
+            if kind == "detect":
+                self.earned = max(self.earned - BURST_BEATS * self.rule.share_window, 0)
+
+        self.address_busy = kind is not None
+        self.cycle += 1
+        return kind, beat
+
+
+def issue_sequence(wants, rule=B0_FETCH, latency=MEMORY_LATENCY):
+    """Issued kind of each cycle ("encode", "detect" or None) for per-cycle (encode_want, detect_want, room).
+
+    encode_want means that an encode pass has a burst to issue, and room is the number of beats the transform's
+    input FIFO can still take, counting those of encode bursts already issued."""
+    arbiter = FetchArbiter(rule, latency)
+    return [arbiter.step(*want)[0] for want in wants]
+
+
+def simulate_fetch(cycles, rule=B0_FETCH, latency=MEMORY_LATENCY, drain=1.0, encode=True, detect=True, warm=400):
+    """Beats a cycle of each kind with the transform taking encode beats at a mean rate of drain beats a cycle.
+
+    encode and detect say whether an encode pass always has bursts to issue and whether the sweep always wants.
+    The figures count the beats after warm cycles."""
+    arbiter = FetchArbiter(rule, latency)
+    credits = TRANSFORM_FIFO_BEATS
+    held = 0
+    pace = 0.0
+    counts = {"encode": 0, "detect": 0}
+    issues = []
+    for cycle in range(cycles):
+        room = credits
+        kind, beat = arbiter.step(encode, detect, room)
+        if kind == "encode" and room < BURST_BEATS:
+            raise AssertionError(f"encode burst issued with room for {room} beats")
+        if arbiter.outstanding() > BURSTS_OUTSTANDING:
+            raise AssertionError(f"{arbiter.outstanding()} bursts outstanding")
+        issues.append(kind)
+
+        # transform intake
+        if beat == "encode":
+            held += 1
+        pace += drain
+        taken = held > 0 and pace >= 1.0
+        if taken:
+            held -= 1
+            pace -= 1.0
+        pace = min(pace, 1.0)
+        credits += int(taken) - (BURST_BEATS if kind == "encode" else 0)
+        if not 0 <= held <= TRANSFORM_FIFO_BEATS or not 0 <= credits <= TRANSFORM_FIFO_BEATS:
+            raise AssertionError(f"transform FIFO holds {held} beats with {credits} credits")
+        if beat is not None and cycle >= warm:
+            counts[beat] += 1
+    span = cycles - warm
+    return {
+        "encode_beats_per_cycle": counts["encode"] / span,
+        "detect_pixels_per_cycle": PIXELS_PER_BEAT * counts["detect"] / span,
+        "issues": issues,
+    }
+
+
+def shared_rates(rule=B0_FETCH):
+    """Rates when both kinds want every issue and the port carries a beat every cycle: the share rule alone.
+
+    Returns encode beats a cycle, detect pixels a cycle, cycles for a sub-block's 64 beats and the detect rate
+    that one 1920x1200 frame in 60 Hz needs."""
+    detect = rule.detect_share / rule.share_window
+    encode = 1.0 - detect
+    return {
+        "encode_beats_per_cycle": encode,
+        "detect_pixels_per_cycle": PIXELS_PER_BEAT * detect,
+        "subblock_cycles": SUBBLOCK_BEATS / encode if encode else float("inf"),
+        "detect_pixels_needed": FRAME_PIXELS / FRAME_CYCLES,
+    }
+
+
+def credit_bound(latency=MEMORY_LATENCY, queued_beats=0):
+    """Encode beats a cycle that the transform's 16-beat FIFO allows when every encode burst waits behind
+    queued_beats of other bursts: the FIFO's beats over the round trip of a burst."""
+    return TRANSFORM_FIFO_BEATS / (latency + queued_beats + BURST_BEATS)
+
+
+# SLOT REFILL
+
+def age_key(interval, stamp):
+    return min((interval - stamp) % (1 << 16), AGE_LIMIT)
+
+
+def candidate_rank(candidate, slot):
+    """Sort key, best first: oldest, then the lower next_plane for refinements, then the lower tile."""
+    plane = 0 if slot == "base" else candidate["next_plane"]
+    return (-candidate["age"], plane, candidate["tile"])
+
+
+def slot_of(entry):
+    """The slot whose rule an entry meets, or None."""
+    if entry["in_flight"]:
+        return None
+    if entry["pending"]:
+        return "base"
+    if entry["sent"] and entry["next_plane"] != NO_PLANE:
+        return "text" if entry["text"] else "picture"
+    return None
+
+
+def bank_candidates(entries, interval, tile_count):
+    """Best candidate of every bank for each slot at the end of a scan sweep.
+
+    entries maps a tile to its state (pending, sent, in_flight, text, next_plane, stamp). A B0 sweep reads only
+    addresses below the display's tile count, which changes nothing here, because entries of tiles outside the
+    display are ignored. Returns {slot: [candidate or None for each bank]}."""
+    best = {slot: [None] * BANKS for slot in SLOTS}
+    for tile, entry in entries.items():
+        slot = slot_of(entry)
+        if tile >= tile_count or slot is None:
+            continue
+        candidate = {"tile": tile, "next_plane": entry["next_plane"], "age": age_key(interval, entry["stamp"])}
+        bank = tile // BANK_ENTRIES
+        held = best[slot][bank]
+        if held is None or candidate_rank(candidate, slot) < candidate_rank(held, slot):
+            best[slot][bank] = candidate
+    return best
+
+
+def sweep_addresses(tile_count, revision="A0"):
+    """Bank addresses a scan sweep reads. B0 stops at the last address that a tile of the display uses."""
+    if check_revision(revision) != "B0":
+        return BANK_ENTRIES
+    return min(tile_count, BANK_ENTRIES)
+
+
+def refill_picks(candidates, picks, revision="B0"):
+    """Tiles that the slots give to a sequence of picks after one merge, None where the slot is empty.
+
+    candidates is {slot: [candidate or None for each bank]} as a merge takes it. A0 and A1 give each slot once
+    until the next merge. B0 holds every bank's candidate, fills the slot with the best one and refills a
+    consumed slot with the best remaining one, each held candidate once."""
+    check_revision(revision)
+    held = {slot: sorted((candidate for candidate in candidates.get(slot, []) if candidate is not None),
+                         key=lambda candidate, slot=slot: candidate_rank(candidate, slot))
+            for slot in SLOTS}
+    if revision != "B0":
+        held = {slot: ranked[:1] for slot, ranked in held.items()}
+    tiles = []
+    for slot in picks:
+        tiles.append(held[slot].pop(0)["tile"] if held[slot] else None)
+    return tiles
 
 
 # RECEIVER
@@ -723,6 +1012,10 @@ def main():
         print(f"{names[component]}: |c| <= {int(figures['bound'])} ({figures['bound']:.3f} at row {row} col {col}, "
               f"L1 gain {figures['gain']:.4f}), reached {figures['achieved']}")
     print(f"group bits at most {GROUP_BITS_MAX}")
+    rates = shared_rates()
+    print(f"fetch share: encode {rates['encode_beats_per_cycle']:.3f} beats a cycle "
+          f"({rates['subblock_cycles']:.1f} cycles a sub-block), detect {rates['detect_pixels_per_cycle']:.3f} "
+          f"pixels a cycle, {rates['detect_pixels_needed']:.4f} needed")
 
 
 if __name__ == "__main__":

@@ -480,6 +480,14 @@ def test_eligible_slots_by_revision():
     assert model.eligible_slots(0, 1, 0, revision="A0") == {"base", "text", "picture"}
 
 
+def test_b0_keeps_the_a1_governor():
+    for credit in (0, 1, model.LOW_WATERMARK - 1, model.LOW_WATERMARK, model.HIGH_WATERMARK - 1,
+                   model.HIGH_WATERMARK, model.CREDIT_MAX):
+        assert model.eligible_slots(credit, revision="B0") == model.eligible_slots(credit, revision="A1"), credit
+    assert model.pick({"text", "picture"}, 0, revision="B0") == "text"
+    assert model.pick({"picture"}, 1023, revision="B0") is None
+
+
 def test_pick_priority():
     every = {"base", "text", "picture"}
     assert model.pick(every, 0, revision="A0") == "base"
@@ -494,7 +502,8 @@ def test_pick_priority():
 
 def test_revision_names():
     for call in (lambda: model.eligible_slots(0, revision="A2"), lambda: model.StarvedStatus("a1"),
-                 lambda: model.starving_events([0], [0], revision="B0")):
+                 lambda: model.starving_events([0], [0], revision="B1"), lambda: model.sweep_addresses(8, "b0"),
+                 lambda: model.refill_picks({}, [], revision="A2"), lambda: model.register_fields("STATUS", "B1")):
         try:
             call()
         except ValueError:
@@ -582,6 +591,14 @@ def test_starved_core_reset_and_network_reset():
     assert not any(bits[:90]) and bits[90]
 
 
+def test_starved_b0_as_a1():
+    budgets = {10: 0, 60: 0, 110: 40, 160: 0}
+    a1 = run_status(200, budgets, clears={80}, revision="A1")
+    b0 = run_status(200, budgets, clears={80}, revision="B0")
+    assert a1[:2] == b0[:2] and any(b0[1])
+    assert model.starving_events(a1[0], sorted(budgets), revision="B0") == [60, 110]
+
+
 def test_starved_matches_the_rule():
     rng = np.random.default_rng(60)
     for trial in range(300):
@@ -596,6 +613,214 @@ def test_starved_matches_the_rule():
         sets = [cycle for cycle in range(cycles) if bits[cycle]]
         expected = model.starving_events(credits, sorted(budgets), revision="A1")
         assert sets == expected, (trial, sets, expected)
+
+
+# REGISTER FIELDS
+
+def test_register_fields_by_revision():
+    assert model.register_fields("CONTROL", "A1") == {"enable": 0, "refresh": 1}
+    assert model.register_fields("CONTROL", "B0") == {"enable": 0, "refresh": 1, "detect_hold": 2}
+    assert model.register_fields("STATUS", "A0")["stream_aborted"] == 4
+    assert "stream_aborted" not in model.register_fields("STATUS", "B0")
+    assert model.register_fields("STATUS", "B0")["budget_starved"] == 3
+
+
+def test_register_reads():
+    reset = {"init_busy": 1, "credit_empty": 1}
+    for revision in model.REVISIONS:
+        assert model.register_read("STATUS", reset, revision) == 0x5, revision
+        assert model.register_read("CONTROL", {"enable": 1, "refresh": 1}, revision) == 0x1, revision
+    assert model.register_read("CONTROL", {"enable": 1, "detect_hold": 1}, "B0") == 0x5
+    assert model.register_read("CONTROL", {"detect_hold": 1}, "B0") == 0x4
+    assert model.register_read("STATUS", {"budget_starved": 1}, "A0") == 0
+    assert model.register_read("STATUS", {"budget_starved": 1}, "A1") == 0x8
+    assert model.register_read("STATUS", {"budget_starved": 1, "axi_error": 1}, "B0") == 0xA
+    assert model.register_read("STATUS", {"stream_aborted": 1}, "A1") == 0
+    for register, values, revision in (("CONTROL", {"detect_hold": 1}, "A1"),
+                                       ("STATUS", {"stream_aborted": 0}, "B0"), ("CODING", {}, "B0")):
+        try:
+            model.register_read(register, values, revision)
+        except ValueError:
+            pass
+        else:
+            raise AssertionError(f"{register} of {revision} took {values}")
+
+
+# FETCH ARBITRATION
+
+FETCH_CYCLES = 12000
+
+
+def fetch_misses(rule, latencies=(6, 30, 64)):
+    """Targets of the B0 fetch that a rule misses in the port model, as text."""
+    needed = model.FRAME_PIXELS / model.FRAME_CYCLES
+    misses = []
+    for drain in (1.0, 64 / 72, 64 / 96):
+        figures = model.simulate_fetch(FETCH_CYCLES, rule, drain=drain)
+        cycles = model.SUBBLOCK_BEATS / figures["encode_beats_per_cycle"]
+        if cycles > 96.05:
+            misses.append(f"{cycles:.1f} cycles a sub-block with the transform at {64 / drain:.0f}")
+    for latency in latencies:
+        for drain in (1.0, 64 / 105):
+            detect = model.simulate_fetch(FETCH_CYCLES, rule, latency, drain)["detect_pixels_per_cycle"]
+            if detect < needed:
+                misses.append(f"{detect:.3f} pixels a cycle at latency {latency}")
+    alone = model.simulate_fetch(FETCH_CYCLES, rule, encode=False)["detect_pixels_per_cycle"]
+    if alone != 4.0:
+        misses.append(f"{alone:.3f} pixels a cycle with no encode work")
+    return misses
+
+
+def test_shared_rates():
+    rates = model.shared_rates()
+    assert rates["encode_beats_per_cycle"] == 0.7
+    assert abs(rates["detect_pixels_per_cycle"] - 1.2) < 1e-12
+    assert abs(rates["subblock_cycles"] - 64 / 0.7) < 1e-9 and rates["subblock_cycles"] < 96
+    assert 1.1718 < rates["detect_pixels_needed"] < 1.172 < rates["detect_pixels_per_cycle"]
+    assert model.FRAME_CYCLES <= 118_000_000 / 60 and model.FRAME_PIXELS == 2_304_000
+    assert model.shared_rates(model.A0_FETCH)["subblock_cycles"] == 64
+
+
+def test_a0_fetch_gives_encode_one_beat_in_four():
+    figures = model.simulate_fetch(FETCH_CYCLES, model.A0_FETCH)
+    assert abs(figures["encode_beats_per_cycle"] - 0.25) < 0.002
+    assert abs(figures["detect_pixels_per_cycle"] - 3.0) < 0.01
+
+
+def test_b0_fetch_meets_its_targets():
+    assert fetch_misses(model.B0_FETCH) == []
+    figures = model.simulate_fetch(FETCH_CYCLES)
+    assert abs(figures["encode_beats_per_cycle"] - 0.7) < 0.002
+    assert abs(figures["detect_pixels_per_cycle"] - 1.2) < 0.01
+
+
+def test_fetch_check_fails_on_other_rules():
+    assert any("sub-block" in miss for miss in fetch_misses(model.A0_FETCH))
+    assert any("sub-block" in miss for miss in fetch_misses(model.FetchRule(3, 10, 4, "issues"), latencies=()))
+    issues = fetch_misses(model.FetchRule(3, 10, 1, "issues"))
+    assert issues and all("latency" in miss for miss in issues), issues
+    starved = fetch_misses(model.FetchRule(2, 10, 1), latencies=(6,))
+    assert starved and all("pixels" in miss for miss in starved), starved
+
+
+def test_fetch_credit_bound_at_long_latency():
+    for latency in (30, 64):
+        encode = model.simulate_fetch(FETCH_CYCLES, latency=latency)["encode_beats_per_cycle"]
+        assert 0.9 * model.credit_bound(latency) < encode <= model.credit_bound(latency), latency
+
+
+def test_issue_rules():
+    # encode first with room, no encode issue without room for four beats, one issue every other cycle
+    sequence = model.issue_sequence([(True, False, 16)] * 6 + [(True, False, 3)] * 6)
+    assert sequence == ["encode", None] * 3 + [None] * 6
+    sequence = model.issue_sequence([(True, True, 16)] * 4)
+    assert sequence == ["encode", None, "encode", None]
+
+    # while an encode pass waits for room, one detect burst is outstanding
+    sequence = model.issue_sequence([(True, True, 0)] * 40)
+    issued = [cycle for cycle, kind in enumerate(sequence) if kind]
+    assert all(sequence[cycle] == "detect" for cycle in issued)
+    assert all(later - earlier >= model.MEMORY_LATENCY + model.BURST_BEATS for earlier, later in zip(issued, issued[1:]))
+
+    # owed detect bursts go first and past the cap
+    arbiter = model.FetchArbiter()
+    kinds = []
+    most = 0
+    for _ in range(200):
+        kinds.append(arbiter.step(True, True, 16)[0])
+        most = max(most, arbiter.outstanding("detect"))
+    assert kinds.count("detect") in (14, 15) and kinds.count("encode") > 2 * kinds.count("detect")
+    assert most > model.DETECT_CAP
+
+    # the sweep alone fills the 16 burst slots at a long latency and never goes beyond them
+    arbiter = model.FetchArbiter(latency=80)
+    most = 0
+    for _ in range(200):
+        arbiter.step(False, True, 16)
+        most = max(most, arbiter.outstanding())
+    assert most == model.BURSTS_OUTSTANDING
+
+    # the window form gives detect exactly its turns in every ten issues while both want
+    rule = model.FetchRule(3, 10, model.BURSTS_OUTSTANDING, "issues")
+    assert [rule.detect_turn(position) for position in range(10)].count(True) == 3
+    kinds = [kind for kind in model.issue_sequence([(True, True, 16)] * 80, rule) if kind]
+    assert all(kinds[start:start + 10].count("detect") == 3 for start in range(0, len(kinds) - 9))
+    try:
+        model.FetchArbiter(model.FetchRule(basis="beats"))
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("an unknown share basis was taken")
+
+
+# SLOT REFILL
+
+def entry(pending=0, sent=1, in_flight=0, text=1, next_plane=5, stamp=0):
+    return {"pending": pending, "sent": sent, "in_flight": in_flight, "text": text, "next_plane": next_plane,
+            "stamp": stamp}
+
+
+def test_bank_candidates():
+    interval = 100
+    entries = {
+        3: entry(stamp=90),
+        700: entry(stamp=80, next_plane=4),
+        701: entry(stamp=80, next_plane=3),
+        702: entry(stamp=80, next_plane=3),
+        703: entry(stamp=50, in_flight=1),
+        704: entry(stamp=10, next_plane=model.NO_PLANE),
+        1100: entry(stamp=90, text=0),
+        1200: entry(pending=1, sent=0, stamp=0, next_plane=0),
+        1201: entry(pending=1, sent=1, stamp=0, next_plane=9),
+        2300: entry(stamp=0),
+    }
+    best = model.bank_candidates(entries, interval, tile_count=2280)
+    text_tiles = [candidate and candidate["tile"] for candidate in best["text"]]
+    assert text_tiles == [3, 701, None, None, None]
+    assert best["text"][1] == {"tile": 701, "next_plane": 3, "age": 20}
+    assert [candidate and candidate["tile"] for candidate in best["picture"]] == [None, None, 1100, None, None]
+    assert best["base"][2]["tile"] == 1200
+    assert model.bank_candidates(entries, interval, tile_count=1101)["base"] == [None] * model.BANKS
+
+    # every age at or beyond the clamp ranks the same, so the plane and then the tile decide
+    old = {5: entry(stamp=0, next_plane=2), 6: entry(stamp=1000, next_plane=1), 7: entry(stamp=2000)}
+    assert model.bank_candidates(old, 40_000, 8)["text"][0] == {"tile": 6, "next_plane": 1, "age": model.AGE_LIMIT}
+    old[8] = entry(stamp=1000, next_plane=1)
+    assert model.bank_candidates(old, 40_000, 9)["text"][0]["tile"] == 6
+    assert model.age_key(3, 5) == model.AGE_LIMIT and model.age_key(5, 3) == 2
+
+
+def test_refill_picks():
+    candidates = {
+        "base": [{"tile": 4, "next_plane": 9, "age": 7}, None, {"tile": 1030, "next_plane": 0, "age": 7},
+                 {"tile": 1540, "next_plane": 0, "age": 9}, None],
+        "text": [{"tile": 8, "next_plane": 4, "age": 3}, {"tile": 520, "next_plane": 2, "age": 3},
+                 {"tile": 1025, "next_plane": 2, "age": 3}, None, {"tile": 2100, "next_plane": 0, "age": 1}],
+        "picture": [None] * model.BANKS,
+    }
+    picks = ["base", "text", "base", "text", "text", "base", "picture", "text", "base", "text"]
+    assert model.refill_picks(candidates, picks, "B0") == [1540, 520, 4, 1025, 8, 1030, None, 2100, None, None]
+    for revision in ("A0", "A1"):
+        assert model.refill_picks(candidates, picks, revision) == [1540, 520] + [None] * 8, revision
+
+
+def test_refill_follows_the_scan():
+    entries = {tile: entry(stamp=tile % 7, next_plane=tile % 5) for tile in range(0, 2280, 37)}
+    best = model.bank_candidates(entries, 50, 2280)
+    ranked = sorted((tile for tile in entries),
+                    key=lambda tile: (-(50 - entries[tile]["stamp"]), entries[tile]["next_plane"], tile))
+    per_bank = {}
+    for tile in ranked:
+        per_bank.setdefault(tile // model.BANK_ENTRIES, tile)
+    expected = sorted(per_bank.values(), key=ranked.index)
+    assert model.refill_picks(best, ["text"] * 6, "B0") == expected + [None]
+
+
+def test_sweep_addresses():
+    assert model.sweep_addresses(8, "B0") == 8
+    assert model.sweep_addresses(2280, "B0") == 512
+    assert model.sweep_addresses(511, "B0") == 511
+    assert model.sweep_addresses(8, "A1") == 512 and model.sweep_addresses(8, "A0") == 512
 
 
 def main():
