@@ -781,14 +781,19 @@ encode pass gets about one beat in four (SP-15). B0 issues bursts by these rules
 
 * An encode burst is still issued only when the transform's FIFO has room for all its beats,
   and it goes ahead of a detect burst when both are ready.
-* While an encode pass has bursts left to issue, at most one detect burst is outstanding, so an
-  encode burst waits behind at most 4 detect beats.
-* Detection keeps a floor of 0.3 beats a cycle. In each cycle in which both kinds want a burst,
-  the sweep earns 0.3 beats. Once it has earned 4, a detect burst is owed, and it goes ahead of a
-  ready encode burst and past the limit above. Encode passes then get at most 0.7 beats a cycle
-  (91.4 cycles a sub-block) and the sweep at least 1.2 pixels a cycle. Because the floor is
-  earned by time and not by issued bursts, it holds at every read latency up to the 64 cycles
-  of section Detection rate.
+* Detection earns 5 beats of port time in every 16 cycles, whatever the encode side does, and
+  each detect burst spends 4. The account holds at most two bursts and never falls below zero.
+  A detect burst is due once a whole burst is earned, and a due burst goes ahead of a ready
+  encode burst. Encode passes therefore keep at least 11 beats in 16 (93.1 cycles for a
+  sub-block's 64 beats) and the sweep at least 1.25 pixels a cycle, above the floor of 1.172.
+  Because the floor is earned by time, it holds at every read latency up to the 64 cycles of
+  section Detection rate.
+* While encode work is under way, a detect burst that is not due is issued only when the
+  transform's FIFO holds at least 8 beats and fewer than two detect bursts are outstanding.
+  Encode work counts from a waiting pass descriptor until the transform has taken the pass's
+  last beat, so detect bursts cannot fill the queue between two passes. With 8 beats waiting
+  the transform sets the pace, and the spare port goes to detection.
+* With no encode work, detect bursts take every free slot as in A0.
 * At most 16 bursts are outstanding in all, and ``m_axi_rready`` stays high.
 
 Wavelet collection and intake
@@ -821,12 +826,22 @@ Register-port reset
 
 In A0 the register side treats the acknowledge as idle after its own reset until it has seen it
 low. That holds at the specified clocks by timing margin only. B0 makes it hold at any ratio of
-the clocks. The register-port reset also holds the core side of the handshake in
-reset, through a reset synchronizer in the core domain that asserts at once and releases after
-two core edges. The acknowledge is therefore low from the moment the reset starts, and no
-acknowledge of a request that the reset cut can reach the register side after it. A request
-that the core has already carried out stays done. One that it has seen but not yet carried out
-is dropped, which the four-phase protocol allows.
+the clocks.
+
+* The register-port reset also reaches the core domain through a reset synchronizer there,
+  which asserts at once and releases two core edges after the register side leaves reset. It
+  clears one flop, ``idle_seen``, which rises one core edge after that release and is carried
+  back to ``clk_reg`` through a two-flop synchronizer.
+* After its own reset the register side raises no request until it sees ``idle_seen`` high and
+  the acknowledge low. When ``idle_seen`` rises, the request that the reset cut has passed both
+  stages of the core's request synchronizer, so its acknowledge is low and cannot rise again.
+* The access path takes no part in the register-port reset, so the core's request never falls
+  inside a core cycle, and a request that the core sees in the two core cycles after the reset
+  started is still carried out exactly as issued (SP-4). Only ``idle_seen`` is reset across the
+  domains, and it feeds nothing but a synchronizer.
+* The first request after a register-port reset is acknowledged up to about two ``clk_reg``
+  cycles later than in A0. In test mode the core's copy of the reset follows the pin, so the
+  construction holds in the functional mode.
 
 Register map
 ------------

@@ -29,6 +29,9 @@ module pxe_csr #(
   output logic [15:6] cfg_stride,
   output logic [5:0]  cfg_width_tiles,
   output logic [10:4] cfg_height_lines,
+`ifdef PXE_REV_B0
+  output logic        cfg_detect_hold,
+`endif
   output logic [3:0]  cfg_base_plane,
   output logic [1:0]  cfg_refine_planes,
   output logic [15:0] cfg_low_watermark,
@@ -124,6 +127,17 @@ module pxe_csr #(
     end
   end
 
+`ifdef PXE_REV_B0
+  // DETECT HOLD
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_detect_hold <= 1'b0;
+    end else if (write_control) begin
+      cfg_detect_hold <= csr_wdata[2];
+    end
+  end
+
+`endif
   // EVENTS AND STICKY STATUS
   // A new error in the cycle of a clear is kept
   always_ff @(posedge clk or negedge rst_n) begin
@@ -195,7 +209,11 @@ module pxe_csr #(
   always_comb begin
     case (csr_addr)
       ADDR_ID:                csr_rdata = {16'h5058, COEFFS_FIELD, 8'h00};
+`ifdef PXE_REV_B0
+      ADDR_CONTROL:           csr_rdata = {29'd0, cfg_detect_hold, 1'b0, cfg_enable};
+`else
       ADDR_CONTROL:           csr_rdata = {31'd0, cfg_enable};
+`endif
       ADDR_STATUS:            csr_rdata = status_read;
       ADDR_FRAME_BASE:        csr_rdata = {cfg_frame_base, 6'd0};
       ADDR_LINE_STRIDE:       csr_rdata = {16'd0, cfg_stride, 6'd0};

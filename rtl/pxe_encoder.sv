@@ -60,6 +60,9 @@ module pxe_encoder #(
   logic core_side_rst_n;
   logic net_side_rst_n;
   logic reg_ack_rst_n;
+`ifdef PXE_REV_B0
+  logic reg_reset_core_n;     // register-port reset as seen on clk_core
+`endif
 
   // FRONT
   logic              pin_beat_valid;
@@ -227,6 +230,9 @@ module pxe_encoder #(
   logic [15:0]       cfg_high_watermark;
   logic [4:0]        cfg_max_colours;
   logic [9:0]        cfg_min_edges;
+`ifdef PXE_REV_B0
+  logic              cfg_detect_hold;
+`endif
 
   // RESET SYNCHRONIZERS
   pxe_reset_sync u_rst_core_sync (
@@ -273,6 +279,15 @@ module pxe_encoder #(
     .rst_n     (core_reset_reg_n)
   );
 
+`ifdef PXE_REV_B0
+  pxe_reset_sync u_reg_reset_core_sync (
+    .clk       (clk_core),
+    .rst_pin_n (rst_reg_sync_n),
+    .test_mode (test_mode),
+    .rst_n     (reg_reset_core_n)
+  );
+
+`endif
   assign core_side_rst_n = rst_core_sync_n & net_reset_core_n;
   assign net_side_rst_n  = rst_net_sync_n & core_reset_net_n;
   assign reg_ack_rst_n   = rst_reg_sync_n & core_reset_reg_n;
@@ -310,6 +325,9 @@ module pxe_encoder #(
     .cfg_stride       (cfg_stride),
     .cfg_width_tiles  (cfg_width_tiles),
     .cfg_height_lines (cfg_height_lines),
+`ifdef PXE_REV_B0
+    .cfg_detect_hold  (cfg_detect_hold),
+`endif
     .init_busy        (init_busy),
     .pin_beat_valid   (pin_beat_valid),
     .pin_beat_kind    (pin_beat_kind),
@@ -701,6 +719,9 @@ module pxe_encoder #(
     .reg_rdata  (reg_rdata),
     .clk_core   (clk_core),
     .core_rst_n (rst_core_sync_n),
+`ifdef PXE_REV_B0
+    .reg_rst_core_n (reg_reset_core_n),
+`endif
     .csr_req    (csr_req),
     .csr_write  (csr_write),
     .csr_addr   (csr_addr),
@@ -735,6 +756,9 @@ module pxe_encoder #(
     .cfg_stride          (cfg_stride),
     .cfg_width_tiles     (cfg_width_tiles),
     .cfg_height_lines    (cfg_height_lines),
+`ifdef PXE_REV_B0
+    .cfg_detect_hold     (cfg_detect_hold),
+`endif
     .cfg_base_plane      (cfg_base_plane),
     .cfg_refine_planes   (cfg_refine_planes),
     .cfg_low_watermark   (cfg_low_watermark),

@@ -81,8 +81,8 @@ reason = "held budget word, stable from the request toggle until its acknowledge
 # REGISTER PORT
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.request", "u_reg_port.acknowledge"]
-reason = "four-phase request and acknowledge levels between clk_reg and clk_core"
+from = ["u_reg_port.request", "u_reg_port.acknowledge", "u_reg_port.idle_seen"]
+reason = "four-phase request and acknowledge levels between clk_reg and clk_core, and the core's idle flag that releases the register side after a register-port reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -109,7 +109,7 @@ reason = "network reset carried to clk_core as a level for the packer and the re
 
 [[crossing]]
 scheme = "reset"
-from = ["u_rst_core_sync.stage2*", "u_rst_net_sync.stage2*"]
+from = ["u_rst_core_sync.stage2*", "u_rst_net_sync.stage2*", "u_rst_reg_sync.stage2*"]
 modes = ["func"]
 reason = "a domain's synchronized reset carried into another domain through a reset synchronizer there, which asserts at once and releases after two edges"
 

@@ -708,11 +708,66 @@ module pxe_tb;
     if (data != width_tiles)
       fail($sformatf("WIDTH_TILES read in the first cycle after the register reset gave %0d", data));
 
+`ifdef PXE_REV_B0
+    reset_reg_fast_clock(4.0);
+    reset_reg_fast_clock(1.5);
+`endif
+
     traffic(6000, 1500);
     settle(100000, "after the register reset");
     if (rx_aborted != 0)
       fail("a register reset cut a packet");
   endtask
+
+`ifdef PXE_REV_B0
+  // With clk_reg faster than clk_core the register side leaves a short reset while the core still serves
+  // or acknowledges the cut read, so a read raised at once can meet that acknowledge. The reset moves one
+  // cycle later on each try, up to the cycle in which reg_ack is high.
+  task automatic reset_reg_fast_clock(real period);
+    logic [31:0] data;
+    bit          done;
+    bit          at_acknowledge;
+    int          tries;
+    int          stale;
+    real         specified_period;
+    specified_period = reg_period;
+    reg_period       = period;
+    repeat (4) @(posedge clk_reg);
+
+    at_acknowledge = 0;
+    tries          = 0;
+    stale          = 0;
+    for (int delay = 1; !at_acknowledge && delay < 200; delay++) begin
+      fork
+        reg_access(1'b0, REG_ID, '0, data, done);
+        begin
+          for (int cycle = 0; cycle < delay && !reg_ack; cycle++)
+            @(posedge clk_reg);
+          at_acknowledge = reg_ack;
+          rst_reg_n = 1'b0;
+          @(posedge clk_reg);
+          #(period / 4) rst_reg_n = 1'b1;
+        end
+      join
+      repeat (2) @(posedge clk_reg);
+      port_at_once = 1;
+      reg_read_word(REG_WIDTH_TILES, data);
+      tries++;
+      if (data != width_tiles)
+        stale++;
+    end
+    $display("%t: %0d register resets with clk_reg at %0.1f ns, %0d reads at once gave stale data", $realtime,
+             tries, period, stale);
+    if (!at_acknowledge)
+      fail($sformatf("no reg_ack within %0d cycles of a read at clk_reg %0.1f ns", tries, period));
+    if (stale != 0)
+      fail($sformatf("%0d of %0d reads raised at once after a register reset at clk_reg %0.1f ns gave stale data",
+                     stale, tries, period));
+
+    reg_period = specified_period;
+    repeat (4) @(posedge clk_reg);
+  endtask
+`endif
 
   task automatic read_credit(output int credit, output int interval, output int skipped);
     logic [31:0] data;

@@ -25,6 +25,7 @@ module pxe_fetch #(
   input  logic [15:6]       cfg_stride,
   input  logic [5:0]        cfg_width_tiles,
   input  logic [10:4]       cfg_height_lines,
+  input  logic              cfg_detect_hold,
   input  logic              init_busy,
 
   output logic              pin_beat_valid,
@@ -249,7 +250,7 @@ module pxe_fetch #(
   assign det_mid = (det_block != 2'd0) | (det_line != 4'd0);
   assign det_half = det_last_row & cfg_height_lines[4];
   assign det_pass_end = (det_line == 4'd15) & ((det_block == 2'd3) | (det_half & (det_block == 2'd1)));
-  assign det_want = det_mid | (cfg_enable & ~init_busy);
+  assign det_want = det_mid | (cfg_enable & ~init_busy & ~cfg_detect_hold);
   assign det_next_line = det_line_addr + {16'd0, cfg_stride};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -405,6 +406,41 @@ module pxe_fetch #(
     end
   end
 
+  // DETECT SHARE
+
+  logic                enc_busy;
+  logic [CREDIT_W-1:0] enc_buffered;      // beats in the transform's FIFO
+  logic [4:0]          det_outstanding;
+  logic [6:0]          det_tokens;        // 64 buy one detect burst
+  logic [8:0]          det_tokens_sum;    // may fall below zero before saturation
+  logic                det_due;
+  logic                det_spare;
+  logic                det_go;
+
+  // Detection earns 5 beats of the port in every 16 cycles, 1.25 pixels a cycle, and every detect burst spends
+  // four. A due burst goes ahead of an encode burst, so an encode pass is left 11 beats in 16 and detection keeps
+  // its floor. Encode work counts from a waiting descriptor until the transform has taken the pass's last beat, so
+  // detect bursts cannot fill the queue between two passes.
+  assign enc_busy = pass_valid | enc_setup | enc_active | (enc_credits != CREDIT_W'(ENC_FIFO_BEATS));
+  assign det_due = det_tokens[6];
+  assign det_tokens_sum = {2'b0, det_tokens} + 9'd5 - (issue_det ? 9'd64 : 9'd0);
+
+  // Half a FIFO of waiting beats means the transform sets the pace, so two detect bursts may use the spare port
+  assign det_spare = (enc_buffered >= CREDIT_W'(ENC_FIFO_BEATS / 2)) & (det_outstanding < 5'd2);
+  assign det_go = det_want & (~enc_busy | det_due | det_spare);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      det_tokens <= 7'd0;
+      det_outstanding <= 5'd0;
+      enc_buffered <= '0;
+    end else begin
+      det_tokens <= det_tokens_sum[8] ? 7'd0 : det_tokens_sum[7] ? 7'd127 : det_tokens_sum[6:0];
+      det_outstanding <= det_outstanding + {4'd0, issue_det} - {4'd0, burst_end & ~head_kind};
+      enc_buffered <= enc_buffered + {{(CREDIT_W-1){1'b0}}, enc_beat_valid} - {{(CREDIT_W-1){1'b0}}, enc_credit};
+    end
+  end
+
   // BURST ISSUE
 
   logic        enc_go;
@@ -412,8 +448,8 @@ module pxe_fetch #(
   logic [6:0]  issue_offset;
 
   // The AR registers load only while empty, so arready feeds nothing but arvalid
-  assign enc_go = enc_active & enc_room;
-  assign issue = ~m_axi_arvalid & tag_room & (enc_go | det_want);
+  assign enc_go = enc_active & enc_room & ~(det_want & det_due);
+  assign issue = ~m_axi_arvalid & tag_room & (enc_go | det_go);
   assign issue_enc = issue & enc_go;
   assign issue_det = issue & ~enc_go;
 
@@ -512,6 +548,15 @@ module pxe_fetch #(
   // INVARIANTS
 
   beats_have_tags : assert property (@(posedge clk) rvalid_q |-> tag_wr != tag_rd);
+  bursts_at_most_16 : assert property (@(posedge clk) disable iff (!rst_n) 5'(tag_wr - tag_rd) <= 5'd16);
+  detect_bursts_counted : assert property (@(posedge clk) disable iff (!rst_n)
+    det_outstanding <= 5'(tag_wr - tag_rd));
+  encode_issue_has_room : assert property (@(posedge clk) disable iff (!rst_n) issue_enc |-> enc_room);
+  buffered_within_fifo : assert property (@(posedge clk) disable iff (!rst_n)
+    {1'b0, enc_buffered} + {1'b0, enc_credits} <= (CREDIT_W+1)'(ENC_FIFO_BEATS));
+  due_detect_goes_first : assert property (@(posedge clk) disable iff (!rst_n) issue & det_want & det_due |-> issue_det);
+  spare_detect_capped : assert property (@(posedge clk) disable iff (!rst_n)
+    issue_det & enc_busy & ~det_due |-> det_outstanding < 5'd2);
   results_booked : assert property (@(posedge clk) enc_crc_valid |-> res_wr - res_rd < res_booked);
 
 endmodule

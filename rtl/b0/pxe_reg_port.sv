@@ -12,6 +12,7 @@ module pxe_reg_port (
 
   input  logic        clk_core,
   input  logic        core_rst_n,
+  input  logic        reg_rst_core_n, // register-port reset as seen on clk_core
   output logic        csr_req,
   output logic        csr_write,
   output logic [7:0]  csr_addr,
@@ -25,12 +26,14 @@ module pxe_reg_port (
   logic [31:0] wdata_pin;
   logic        request;
   logic        acknowledge_reg;
+  logic        idle_seen_reg;
   logic        request_core;
   logic        request_seen;
   logic        arrived;
   logic        copy_taken;
   logic        copy_checked;
   logic        acknowledge;
+  logic        idle_seen;
   logic [31:0] rdata_hold;
 
   // PIN REGISTERS
@@ -50,13 +53,15 @@ module pxe_reg_port (
   end
 
   // REQUEST LEVEL (clk_reg)
-  // A new request waits until the core has dropped its acknowledge of the last one
+  // A new request waits until the core has dropped its acknowledge of the last one, and after a
+  // register-port reset also until the core reports the handshake idle. The acknowledge of a
+  // request that the reset cut can still be high or rise after this side leaves reset.
   always_ff @(posedge clk_reg or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       request   <= 1'b0;
       reg_rdata <= 32'd0;
     end else begin
-      request <= req_pin & (request | ~acknowledge_reg);
+      request <= req_pin & (request | (~acknowledge_reg & idle_seen_reg));
       if (acknowledge_reg & request & ~reg_ack) begin
         reg_rdata <= rdata_hold;
       end
@@ -76,6 +81,13 @@ module pxe_reg_port (
     .rst_n (reg_rst_n),
     .d     (acknowledge),
     .q     (acknowledge_reg)
+  );
+
+  pxe_sync #(.WIDTH(1)) u_idle_sync (
+    .clk   (clk_reg),
+    .rst_n (reg_rst_n),
+    .d     (idle_seen),
+    .q     (idle_seen_reg)
   );
 
   // ACCESS (clk_core)
@@ -106,6 +118,23 @@ module pxe_reg_port (
     end
   end
 
+  // IDLE REPORT (clk_core)
+  // Only this flag takes the register-port reset on clk_core, so the access path keeps running and
+  // the reset never cuts csr_req inside a cycle. The reset reaches the flag at once and leaves it
+  // two core edges after the register side leaves reset. The flag rises one edge later, when the
+  // cut request has passed both synchronizer stages and its acknowledge is low for good.
+  always_ff @(posedge clk_core or negedge reg_rst_core_n) begin
+    if (!reg_rst_core_n) begin
+      idle_seen <= 1'b0;
+    end else begin
+      idle_seen <= 1'b1;
+    end
+  end
+
+  idle_flushed: assert property (@(posedge clk_core) disable iff (!reg_rst_core_n || !core_rst_n)
+                                 $rose(idle_seen) |-> !request_core && !acknowledge ##1 !request_core);
+
+  // HELD COPIES
   always_ff @(posedge clk_core) begin
     if (arrived) begin
       csr_write <= write_pin;
