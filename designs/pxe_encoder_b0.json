@@ -11,7 +11,7 @@
     "rtl/pxe_budget_sync.sv",
     "rtl/pxe_change_detect.sv",
     "rtl/pxe_classify.sv",
-    "rtl/pxe_coef_buffer.sv",
+    "rtl/b0/pxe_coef_buffer.sv",
     "rtl/pxe_colour_transform.sv",
     "rtl/pxe_crc32.sv",
     "rtl/pxe_csr.sv",

@@ -800,26 +800,56 @@ Wavelet collection and intake
 -----------------------------
 
 A0's level-1 collection holds one row pair, and the wavelet takes no beat while that pair waits
-for the writer, so beats and buffer writes take turns (SP-11). B0 has a second level-1
-collection, so one pair is written while the next one fills. The level-2 intake of a sub-block
-and its close overlap the first beats of the next sub-block. The buffer writes are as in A0, so
-a one-plane refinement is bound at 72 cycles a sub-block and two planes at 96.
+for the writer, so beats and buffer writes take turns (SP-11). B0 works as follows:
+
+* The level-1 collection is doubled. Each group of a row pair goes into fill registers (the
+  finished row 8+k and the right half of row k) and into the low-band store for level 2, and the
+  writer reads a second set of registers. A pair that ends while the writer's set is free goes
+  straight there. Otherwise it waits in the fill registers while the front takes the next two
+  rows, so the front stalls only when both sets are full or the previous low band is still in
+  the level-2 intake.
+* The writer gives a level-2 job the port first unless a level-1 pair is waiting, because a
+  level-2 job left waiting stops the level-2 intake and then the front. The last level-2 job of
+  a sub-block closes it and waits for the last level-1 job.
+* The coefficient buffer gives the writer the other buffer in the cycle that closes a
+  sub-block, and gives the coder the next finished buffer in the cycle in which it releases one.
+
+A one-plane refinement then keeps the write port busy in every cycle, 72 cycles a sub-block.
+The buffer writes are as in A0. Two further limits remain, both outside the wavelet:
+
+* The coder takes 2 x 48 + 4 = 100 cycles for a two-plane sub-block: one start cycle and three
+  reads of row 0 come before the first group.
+* With two coefficient buffers, the first sub-block of a refinement that follows a base pass
+  waits for the coder to finish the base pass's last sub-block (5 x 48 + 4 = 244 cycles).
 
 Slot refill
 -----------
 
 In A0 a pick consumes its slot until the next merge, so each slot starts at most one pass a
-scan sweep (SP-14). B0 keeps every bank's candidate of the last merge for each slot. When a pick
-consumes a slot, the slot is refilled from the best remaining candidate of that slot by the same
-ranking, and each held candidate is given once. The next merge replaces all of them.
+scan sweep (SP-14). B0 refills a consumed slot from candidates kept from the last sweep, and
+gives exactly the tile that a merge of that sweep would give without the tiles picked since.
 
-A sweep reads only the addresses that the display uses, the first min(tiles, 512) of each bank,
-so a small display is swept again within a few dozen cycles. Every entry inside the display is
-still read once a sweep, so the stamp clamp keeps ages from wrapping.
+* A sweep reads all five banks at addresses 0 to L, where L is min(T, 512) - 1 and T is the
+  display's tile count. A small display is therefore swept again within a few dozen cycles
+  (48 on the workload's display of 32 tiles). Every entry inside the display is still read once
+  a sweep, so the stamp clamp keeps ages from wrapping.
+* During a sweep each bank keeps, for each slot, its candidate and its second, the best eligible
+  entry other than the candidate. Both rank by age, then by the lower ``next_plane`` for
+  refinements, then by the lower address.
+* When the last address of a sweep is in, every candidate and second is copied into a held set
+  with a use count of 0, and a merge loads the three slots.
+* A merge looks at the banks in order 0 to 4. A bank offers its candidate while its count is 0
+  and its second while its count is 1. At count 2 it offers a blocker with the second's key,
+  which can win but is never loaded, because the bank may hold further tiles that rank above
+  the other banks' entries. The highest key wins, and on equal keys the lower bank. A slot whose
+  winner is a blocker stays empty until the next sweep.
+* A pick advances the count of its bank for that slot, and a refill merge follows. The slot is
+  valid again 9 cycles after the pick. A refused dispatch still counts as a use.
 
 A refill can offer a tile whose state changed after the sweep read it. The dispatch's
 compare-and-set refuses such a pick as before (section Dispatch and commit), so no tile is
-encoded twice.
+encoded twice. A slot gets at most two picks a sweep from one bank, so a change confined to one
+bank of a large display refines at two tiles a slot a sweep of about 540 cycles.
 
 Register-port reset
 -------------------

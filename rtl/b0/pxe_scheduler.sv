@@ -83,9 +83,25 @@ module pxe_scheduler (
   end
 
   // SCAN
-  // A sweep waits after its last address until the merge of the previous one is done.
-  logic sweep_hold;
-  logic merge_last;
+  // A sweep ends at the highest address that bank 0 uses, because no other bank uses a higher one. The next
+  // sweep starts only after the merge of its candidates has loaded the slots and the pick that follows has been
+  // claimed, and the scan pauses during every dispatch. A read granted between a pick and its claim would make
+  // the picked tile a stale candidate, and a pick right after a merge is often of a low address, which the next
+  // sweep reads first.
+  logic [8:0] sweep_last_addr;
+  logic       scan_at_end;
+  logic       sweep_hold;
+  logic [8:0] sweep_end_addr;
+  logic       sweep_done;   // the candidates hold the whole sweep
+  logic       copy_now;
+  logic       slots_settled;
+  logic       dispatch_idle;
+
+  always_ff @(posedge clk) begin
+    sweep_last_addr <= (tile_count[12:9] != 4'd0) ? 9'd511 : tile_count[8:0] - 9'd1;
+  end
+
+  assign scan_at_end = (scan_addr >= sweep_last_addr);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -94,19 +110,21 @@ module pxe_scheduler (
     end else if (init_busy) begin
       scan_addr  <= '0;
       sweep_hold <= 1'b0;
-    end else begin
-      if (scan_grant) begin
-        scan_addr <= scan_addr + 9'd1;
-      end
-      if (scan_grant && scan_addr == 9'd511) begin
-        sweep_hold <= 1'b1;
-      end else if (merge_last) begin
-        sweep_hold <= 1'b0;
-      end
+    end else if (scan_grant) begin
+      scan_addr  <= scan_at_end ? 9'd0 : scan_addr + 9'd1;
+      sweep_hold <= scan_at_end;
+    end else if (slots_settled) begin
+      sweep_hold <= 1'b0;
     end
   end
 
-  assign scan_req = !init_busy && !sweep_hold;
+  always_ff @(posedge clk) begin
+    if (scan_grant && scan_at_end) begin
+      sweep_end_addr <= scan_addr;
+    end
+  end
+
+  assign scan_req = !init_busy && !sweep_hold && dispatch_idle;
 
   // SCAN RESULTS
   // Two registered steps follow the result stage, and the age is subtracted a byte in each, because synthesis
@@ -132,6 +150,7 @@ module pxe_scheduler (
   logic        scan_aged;
   logic [8:0]  aged_addr;
   logic        sweep_first;
+  logic        sweep_last;
   logic [4:0]  base_ok;
   logic [4:0]  text_ok;
   logic [4:0]  picture_ok;
@@ -203,56 +222,99 @@ module pxe_scheduler (
     end
   end
 
+  // No grant follows the last address of a sweep, so its read is the only one in flight with that address
   assign sweep_first = (aged_addr == 9'd0);
+  assign sweep_last  = sweep_hold && (aged_addr == sweep_end_addr);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_done <= 1'b0;
+    end else if (init_busy) begin
+      sweep_done <= 1'b0;
+    end else if (scan_aged && sweep_last) begin
+      sweep_done <= 1'b1;
+    end else if (copy_now) begin
+      sweep_done <= 1'b0;
+    end
+  end
 
   // BANK CANDIDATES
-  logic        base_valid    [BANKS];
-  logic [8:0]  base_addr     [BANKS];
-  logic [15:0] base_age      [BANKS];
-  logic        text_valid    [BANKS];
-  logic [8:0]  text_addr     [BANKS];
-  logic [3:0]  text_plane    [BANKS];
-  logic [15:0] text_age      [BANKS];
-  logic        picture_valid [BANKS];
-  logic [8:0]  picture_addr  [BANKS];
-  logic [3:0]  picture_plane [BANKS];
-  logic [15:0] picture_age   [BANKS];
+  // Each bank keeps its best entry of the sweep and the best of its other entries (the second), each the earliest
+  // of equal keys. An entry that beats the candidate pushes the candidate down to second.
+  logic        base_valid           [BANKS];
+  logic [8:0]  base_addr            [BANKS];
+  logic [15:0] base_age             [BANKS];
+  logic        base_second_valid    [BANKS];
+  logic [8:0]  base_second_addr     [BANKS];
+  logic [15:0] base_second          [BANKS];
+  logic        text_valid           [BANKS];
+  logic [8:0]  text_addr            [BANKS];
+  logic [19:0] text_key             [BANKS];   // age, then the inverted plane
+  logic        text_second_valid    [BANKS];
+  logic [8:0]  text_second_addr     [BANKS];
+  logic [19:0] text_second          [BANKS];
+  logic        picture_valid        [BANKS];
+  logic [8:0]  picture_addr         [BANKS];
+  logic [19:0] picture_key          [BANKS];
+  logic        picture_second_valid [BANKS];
+  logic [8:0]  picture_second_addr  [BANKS];
+  logic [19:0] picture_second       [BANKS];
+  logic [19:0] entry_key            [BANKS];
   logic [4:0]  base_take;
   logic [4:0]  text_take;
   logic [4:0]  picture_take;
+  logic [4:0]  base_second_take;
+  logic [4:0]  text_second_take;
+  logic [4:0]  picture_second_take;
 
   // The first address of a sweep replaces the candidate, so a stale one never survives into the next merge
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      base_take[b]    = scan_aged && base_ok[b]
-                        && (sweep_first || later_wins(base_valid[b], {base_age[b], 4'd0},
-                                                      1'b1, {entry_age[b], 4'd0}));
-      text_take[b]    = scan_aged && text_ok[b]
-                        && (sweep_first || later_wins(text_valid[b], {text_age[b], ~text_plane[b]},
-                                                      1'b1, {entry_age[b], ~entry_plane[b]}));
-      picture_take[b] = scan_aged && picture_ok[b]
-                        && (sweep_first || later_wins(picture_valid[b], {picture_age[b], ~picture_plane[b]},
-                                                      1'b1, {entry_age[b], ~entry_plane[b]}));
+      entry_key[b]           = {entry_age[b], ~entry_plane[b]};
+      base_take[b]           = scan_aged && base_ok[b]
+                               && (sweep_first || later_wins(base_valid[b], {base_age[b], 4'd0},
+                                                             1'b1, {entry_age[b], 4'd0}));
+      text_take[b]           = scan_aged && text_ok[b]
+                               && (sweep_first || later_wins(text_valid[b], text_key[b], 1'b1, entry_key[b]));
+      picture_take[b]        = scan_aged && picture_ok[b]
+                               && (sweep_first || later_wins(picture_valid[b], picture_key[b], 1'b1, entry_key[b]));
+      base_second_take[b]    = scan_aged && base_ok[b] && !sweep_first
+                               && later_wins(base_second_valid[b], {base_second[b], 4'd0},
+                                             1'b1, {entry_age[b], 4'd0});
+      text_second_take[b]    = scan_aged && text_ok[b] && !sweep_first
+                               && later_wins(text_second_valid[b], text_second[b], 1'b1, entry_key[b]);
+      picture_second_take[b] = scan_aged && picture_ok[b] && !sweep_first
+                               && later_wins(picture_second_valid[b], picture_second[b], 1'b1, entry_key[b]);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int b = 0; b < BANKS; b++) begin
-        base_valid[b]    <= 1'b0;
-        text_valid[b]    <= 1'b0;
-        picture_valid[b] <= 1'b0;
+        base_valid[b]           <= 1'b0;
+        base_second_valid[b]    <= 1'b0;
+        text_valid[b]           <= 1'b0;
+        text_second_valid[b]    <= 1'b0;
+        picture_valid[b]        <= 1'b0;
+        picture_second_valid[b] <= 1'b0;
       end
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         if (scan_aged && sweep_first) begin
-          base_valid[b]    <= base_ok[b];
-          text_valid[b]    <= text_ok[b];
-          picture_valid[b] <= picture_ok[b];
+          base_valid[b]          <= base_ok[b];
+          base_second_valid[b]    <= 1'b0;
+          text_valid[b]          <= text_ok[b];
+          text_second_valid[b]    <= 1'b0;
+          picture_valid[b]       <= picture_ok[b];
+          picture_second_valid[b] <= 1'b0;
         end else begin
-          base_valid[b]    <= base_valid[b] | base_take[b];
-          text_valid[b]    <= text_valid[b] | text_take[b];
-          picture_valid[b] <= picture_valid[b] | picture_take[b];
+          base_valid[b]          <= base_valid[b] | base_take[b];
+          base_second_valid[b]    <= base_take[b] ? base_valid[b] : base_second_valid[b] | base_second_take[b];
+          text_valid[b]          <= text_valid[b] | text_take[b];
+          text_second_valid[b]    <= text_take[b] ? text_valid[b] : text_second_valid[b] | text_second_take[b];
+          picture_valid[b]       <= picture_valid[b] | picture_take[b];
+          picture_second_valid[b] <= picture_take[b] ? picture_valid[b]
+                                                    : picture_second_valid[b] | picture_second_take[b];
         end
       end
     end
@@ -261,75 +323,256 @@ module pxe_scheduler (
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (base_take[b]) begin
-        base_addr[b] <= aged_addr;
-        base_age[b]  <= entry_age[b];
+        base_addr[b]        <= aged_addr;
+        base_age[b]         <= entry_age[b];
+        base_second_addr[b] <= base_addr[b];
+        base_second[b]      <= base_age[b];
+      end else if (base_second_take[b]) begin
+        base_second_addr[b] <= aged_addr;
+        base_second[b]      <= entry_age[b];
       end
       if (text_take[b]) begin
-        text_addr[b]  <= aged_addr;
-        text_plane[b] <= entry_plane[b];
-        text_age[b]   <= entry_age[b];
+        text_addr[b]        <= aged_addr;
+        text_key[b]         <= entry_key[b];
+        text_second_addr[b] <= text_addr[b];
+        text_second[b]      <= text_key[b];
+      end else if (text_second_take[b]) begin
+        text_second_addr[b] <= aged_addr;
+        text_second[b]      <= entry_key[b];
       end
       if (picture_take[b]) begin
-        picture_addr[b]  <= aged_addr;
-        picture_plane[b] <= entry_plane[b];
-        picture_age[b]   <= entry_age[b];
+        picture_addr[b]        <= aged_addr;
+        picture_key[b]         <= entry_key[b];
+        picture_second_addr[b] <= picture_addr[b];
+        picture_second[b]      <= picture_key[b];
+      end else if (picture_second_take[b]) begin
+        picture_second_addr[b] <= aged_addr;
+        picture_second[b]      <= entry_key[b];
+      end
+    end
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : second_checks
+    base_second_below: assert property (@(posedge clk) disable iff (!rst_n)
+      base_second_valid[b] |-> base_valid[b]
+                              && !later_wins(1'b1, {base_age[b], 4'd0}, 1'b1, {base_second[b], 4'd0}));
+    text_second_below: assert property (@(posedge clk) disable iff (!rst_n)
+      text_second_valid[b] |-> text_valid[b] && !later_wins(1'b1, text_key[b], 1'b1, text_second[b]));
+    picture_second_below: assert property (@(posedge clk) disable iff (!rst_n)
+      picture_second_valid[b] |-> picture_valid[b] && !later_wins(1'b1, picture_key[b], 1'b1, picture_second[b]));
+    base_second_apart: assert property (@(posedge clk) disable iff (!rst_n)
+      base_second_valid[b] |-> base_second_addr[b] != base_addr[b]);
+    text_second_apart: assert property (@(posedge clk) disable iff (!rst_n)
+      text_second_valid[b] |-> text_second_addr[b] != text_addr[b]);
+    picture_second_apart: assert property (@(posedge clk) disable iff (!rst_n)
+      picture_second_valid[b] |-> picture_second_addr[b] != picture_addr[b]);
+  end
+
+  // HELD CANDIDATES
+  // The merges between two sweeps work on a copy of every bank's candidate and second. Each pick of a bank's
+  // leading entry advances its use count. After two picks the bank stands for the rest of its sweep by the key of
+  // the second alone, which takes part in the merge but can never be loaded. A refill therefore gives exactly the
+  // tile that a merge of the sweep without the picked tiles would give, or leaves the slot empty when that tile is
+  // one the sweep did not keep.
+  logic        held_base_valid           [BANKS];
+  logic [8:0]  held_base_addr            [BANKS];
+  logic [15:0] held_base_age             [BANKS];
+  logic        held_base_second_valid    [BANKS];
+  logic [8:0]  held_base_second_addr     [BANKS];
+  logic [15:0] held_base_second          [BANKS];
+  logic [1:0]  held_base_used            [BANKS];
+  logic        held_text_valid           [BANKS];
+  logic [8:0]  held_text_addr            [BANKS];
+  logic [19:0] held_text_key             [BANKS];
+  logic        held_text_second_valid    [BANKS];
+  logic [8:0]  held_text_second_addr     [BANKS];
+  logic [19:0] held_text_second          [BANKS];
+  logic [1:0]  held_text_used            [BANKS];
+  logic        held_picture_valid        [BANKS];
+  logic [8:0]  held_picture_addr         [BANKS];
+  logic [19:0] held_picture_key          [BANKS];
+  logic        held_picture_second_valid [BANKS];
+  logic [8:0]  held_picture_second_addr  [BANKS];
+  logic [19:0] held_picture_second       [BANKS];
+  logic [1:0]  held_picture_used         [BANKS];
+  logic [8:0]  lead_base_addr            [BANKS];   // address of the entry that the merge can load
+  logic [8:0]  lead_text_addr            [BANKS];
+  logic [8:0]  lead_picture_addr         [BANKS];
+  logic [2:0]  slot_pick;                           // picture, text, base
+  logic [11:0] slot_base_tile;
+  logic [11:0] slot_text_tile;
+  logic [3:0]  slot_text_plane;
+  logic [11:0] slot_picture_tile;
+  logic [3:0]  slot_picture_plane;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      lead_base_addr[b]    = (held_base_used[b] == 2'd0) ? held_base_addr[b] : held_base_second_addr[b];
+      lead_text_addr[b]    = (held_text_used[b] == 2'd0) ? held_text_addr[b] : held_text_second_addr[b];
+      lead_picture_addr[b] = (held_picture_used[b] == 2'd0) ? held_picture_addr[b] : held_picture_second_addr[b];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int b = 0; b < BANKS; b++) begin
+        held_base_valid[b]           <= 1'b0;
+        held_base_second_valid[b]    <= 1'b0;
+        held_base_used[b]            <= 2'd0;
+        held_text_valid[b]           <= 1'b0;
+        held_text_second_valid[b]    <= 1'b0;
+        held_text_used[b]            <= 2'd0;
+        held_picture_valid[b]        <= 1'b0;
+        held_picture_second_valid[b] <= 1'b0;
+        held_picture_used[b]         <= 2'd0;
+      end
+    end else if (init_busy) begin
+      for (int b = 0; b < BANKS; b++) begin
+        held_base_valid[b]           <= 1'b0;
+        held_base_second_valid[b]    <= 1'b0;
+        held_base_used[b]            <= 2'd0;
+        held_text_valid[b]           <= 1'b0;
+        held_text_second_valid[b]    <= 1'b0;
+        held_text_used[b]            <= 2'd0;
+        held_picture_valid[b]        <= 1'b0;
+        held_picture_second_valid[b] <= 1'b0;
+        held_picture_used[b]         <= 2'd0;
+      end
+    end else if (copy_now) begin
+      for (int b = 0; b < BANKS; b++) begin
+        held_base_valid[b]           <= base_valid[b];
+        held_base_second_valid[b]    <= base_second_valid[b];
+        held_base_used[b]            <= 2'd0;
+        held_text_valid[b]           <= text_valid[b];
+        held_text_second_valid[b]    <= text_second_valid[b];
+        held_text_used[b]            <= 2'd0;
+        held_picture_valid[b]        <= picture_valid[b];
+        held_picture_second_valid[b] <= picture_second_valid[b];
+        held_picture_used[b]         <= 2'd0;
+      end
+    end else begin
+      // A slot loaded before the latest copy may name a tile that the copy does not lead with
+      for (int b = 0; b < BANKS; b++) begin
+        if (slot_pick[0] && slot_base_tile[11:9] == 3'(b) && lead_base_addr[b] == slot_base_tile[8:0]
+            && held_base_used[b] != 2'd2) begin
+          held_base_used[b] <= held_base_used[b] + 2'd1;
+        end
+        if (slot_pick[1] && slot_text_tile[11:9] == 3'(b) && lead_text_addr[b] == slot_text_tile[8:0]
+            && held_text_used[b] != 2'd2) begin
+          held_text_used[b] <= held_text_used[b] + 2'd1;
+        end
+        if (slot_pick[2] && slot_picture_tile[11:9] == 3'(b) && lead_picture_addr[b] == slot_picture_tile[8:0]
+            && held_picture_used[b] != 2'd2) begin
+          held_picture_used[b] <= held_picture_used[b] + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (copy_now) begin
+      for (int b = 0; b < BANKS; b++) begin
+        held_base_addr[b]           <= base_addr[b];
+        held_base_age[b]            <= base_age[b];
+        held_base_second_addr[b]    <= base_second_addr[b];
+        held_base_second[b]         <= base_second[b];
+        held_text_addr[b]           <= text_addr[b];
+        held_text_key[b]            <= text_key[b];
+        held_text_second_addr[b]    <= text_second_addr[b];
+        held_text_second[b]         <= text_second[b];
+        held_picture_addr[b]        <= picture_addr[b];
+        held_picture_key[b]         <= picture_key[b];
+        held_picture_second_addr[b] <= picture_second_addr[b];
+        held_picture_second[b]      <= picture_second[b];
       end
     end
   end
 
   // MERGE
-  // One bank a cycle after the sweep ends, through a staging register, and the scan holds off until every bank
-  // has been staged so the candidates stay put.
+  // One bank a cycle through a staging register, after each copy for all three slots and after each pick for the
+  // picked slot. The copy waits until no merge reads the held candidates. A slot picked while a merge runs is
+  // left out of that merge, because the merge may have staged its bank before the pick, and gets the next one.
   logic        merge_busy;
+  logic        merge_active;
+  logic        merge_start;
+  logic        merge_last;
   logic [2:0]  merge_bank;
+  logic [2:0]  merge_load;    // slots the running merge loads
+  logic [2:0]  refill_want;   // slots picked since their last merge started
+  logic        merge_copied;  // the running merge follows a copy
   logic        stage_valid;
   logic [2:0]  stage_bank;
   logic        stage_base_valid;
+  logic        stage_base_open;
   logic [15:0] stage_base_age;
   logic [8:0]  stage_base_addr;
   logic        stage_text_valid;
+  logic        stage_text_open;
   logic [19:0] stage_text_key;
   logic [8:0]  stage_text_addr;
   logic        stage_picture_valid;
+  logic        stage_picture_open;
   logic [19:0] stage_picture_key;
   logic [8:0]  stage_picture_addr;
   logic        merge_base_valid;
+  logic        merge_base_open;
   logic [15:0] merge_base_age;
   logic [11:0] merge_base_tile;
   logic        merge_text_valid;
+  logic        merge_text_open;
   logic [19:0] merge_text_key;
   logic [11:0] merge_text_tile;
   logic        merge_picture_valid;
+  logic        merge_picture_open;
   logic [19:0] merge_picture_key;
   logic [11:0] merge_picture_tile;
-  logic        base_second;
-  logic        text_second;
-  logic        picture_second;
+  logic        base_replace;
+  logic        text_replace;
+  logic        picture_replace;
   logic        merge_done;
 
-  assign merge_last = merge_busy && (merge_bank == 3'd4);
+  assign merge_last   = merge_busy && (merge_bank == 3'd4);
+  assign merge_active = merge_busy || stage_valid || merge_done;
+  assign copy_now     = sweep_done && !merge_active;
+  assign merge_start  = copy_now || (!merge_active && (refill_want != 3'd0));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      merge_busy  <= 1'b0;
-      merge_bank  <= '0;
-      stage_valid <= 1'b0;
-      merge_done  <= 1'b0;
+      merge_busy    <= 1'b0;
+      merge_bank    <= '0;
+      merge_load    <= '0;
+      refill_want   <= '0;
+      merge_copied  <= 1'b0;
+      stage_valid   <= 1'b0;
+      merge_done    <= 1'b0;
+      slots_settled <= 1'b0;
     end else if (init_busy) begin
-      merge_busy  <= 1'b0;
-      merge_bank  <= '0;
-      stage_valid <= 1'b0;
-      merge_done  <= 1'b0;
+      merge_busy    <= 1'b0;
+      merge_bank    <= '0;
+      merge_load    <= '0;
+      refill_want   <= '0;
+      merge_copied  <= 1'b0;
+      stage_valid   <= 1'b0;
+      merge_done    <= 1'b0;
+      slots_settled <= 1'b0;
     end else begin
-      if (scan_aged && (aged_addr == 9'd511)) begin
-        merge_busy <= 1'b1;
-        merge_bank <= '0;
-      end else if (merge_busy) begin
-        merge_busy <= !merge_last;
-        merge_bank <= merge_bank + 3'd1;
+      if (merge_start) begin
+        merge_busy   <= 1'b1;
+        merge_bank   <= '0;
+        merge_load   <= (copy_now ? 3'b111 : refill_want) & ~slot_pick;
+        merge_copied <= copy_now;
+        refill_want  <= slot_pick;
+      end else begin
+        if (merge_busy) begin
+          merge_busy <= !merge_last;
+          merge_bank <= merge_bank + 3'd1;
+        end
+        merge_load  <= merge_load & ~slot_pick;
+        refill_want <= refill_want | slot_pick;
       end
-      stage_valid <= merge_busy;
-      merge_done  <= stage_valid && (stage_bank == 3'd4);
+      stage_valid   <= merge_busy;
+      merge_done    <= stage_valid && (stage_bank == 3'd4);
+      slots_settled <= merge_done && merge_copied;
     end
   end
 
@@ -337,58 +580,64 @@ module pxe_scheduler (
     stage_bank <= merge_bank;
     for (int b = 0; b < BANKS; b++) begin
       if (merge_bank == 3'(b)) begin
-        stage_base_valid    <= base_valid[b];
-        stage_base_age      <= base_age[b];
-        stage_base_addr     <= base_addr[b];
-        stage_text_valid    <= text_valid[b];
-        stage_text_key      <= {text_age[b], ~text_plane[b]};
-        stage_text_addr     <= text_addr[b];
-        stage_picture_valid <= picture_valid[b];
-        stage_picture_key   <= {picture_age[b], ~picture_plane[b]};
-        stage_picture_addr  <= picture_addr[b];
+        stage_base_valid    <= (held_base_used[b] == 2'd0) ? held_base_valid[b] : held_base_second_valid[b];
+        stage_base_open     <= (held_base_used[b] != 2'd2);
+        stage_base_age      <= (held_base_used[b] == 2'd0) ? held_base_age[b] : held_base_second[b];
+        stage_base_addr     <= lead_base_addr[b];
+        stage_text_valid    <= (held_text_used[b] == 2'd0) ? held_text_valid[b] : held_text_second_valid[b];
+        stage_text_open     <= (held_text_used[b] != 2'd2);
+        stage_text_key      <= (held_text_used[b] == 2'd0) ? held_text_key[b] : held_text_second[b];
+        stage_text_addr     <= lead_text_addr[b];
+        stage_picture_valid <= (held_picture_used[b] == 2'd0) ? held_picture_valid[b]
+                                                              : held_picture_second_valid[b];
+        stage_picture_open  <= (held_picture_used[b] != 2'd2);
+        stage_picture_key   <= (held_picture_used[b] == 2'd0) ? held_picture_key[b] : held_picture_second[b];
+        stage_picture_addr  <= lead_picture_addr[b];
       end
     end
   end
 
   // Bank 0 always loads; a later bank replaces the running best only when strictly better
-  assign base_second    = (stage_bank == 3'd0)
-                          || later_wins(merge_base_valid, {merge_base_age, 4'd0},
-                                        stage_base_valid, {stage_base_age, 4'd0});
-  assign text_second    = (stage_bank == 3'd0)
-                          || later_wins(merge_text_valid, merge_text_key, stage_text_valid, stage_text_key);
-  assign picture_second = (stage_bank == 3'd0)
-                          || later_wins(merge_picture_valid, merge_picture_key, stage_picture_valid, stage_picture_key);
+  assign base_replace    = (stage_bank == 3'd0)
+                           || later_wins(merge_base_valid, {merge_base_age, 4'd0},
+                                         stage_base_valid, {stage_base_age, 4'd0});
+  assign text_replace    = (stage_bank == 3'd0)
+                           || later_wins(merge_text_valid, merge_text_key, stage_text_valid, stage_text_key);
+  assign picture_replace = (stage_bank == 3'd0)
+                           || later_wins(merge_picture_valid, merge_picture_key,
+                                         stage_picture_valid, stage_picture_key);
 
   always_ff @(posedge clk) begin
     if (stage_valid) begin
-      if (base_second) begin
+      if (base_replace) begin
         merge_base_valid <= stage_base_valid;
+        merge_base_open  <= stage_base_open;
         merge_base_age   <= stage_base_age;
         merge_base_tile  <= {stage_bank, stage_base_addr};
       end
-      if (text_second) begin
+      if (text_replace) begin
         merge_text_valid <= stage_text_valid;
+        merge_text_open  <= stage_text_open;
         merge_text_key   <= stage_text_key;
         merge_text_tile  <= {stage_bank, stage_text_addr};
       end
-      if (picture_second) begin
+      if (picture_replace) begin
         merge_picture_valid <= stage_picture_valid;
+        merge_picture_open  <= stage_picture_open;
         merge_picture_key   <= stage_picture_key;
         merge_picture_tile  <= {stage_bank, stage_picture_addr};
       end
     end
   end
 
-  // SLOTS
-  logic        dispatch_idle;
-  logic        take_pick;
-  logic [11:0] slot_base_tile;
-  logic [11:0] slot_text_tile;
-  logic [3:0]  slot_text_plane;
-  logic [11:0] slot_picture_tile;
-  logic [3:0]  slot_picture_plane;
+  copy_between_merges: assert property (@(posedge clk) disable iff (!rst_n) copy_now |-> !merge_active);
 
-  assign take_pick = dispatch_idle && (pick_base || pick_text || pick_picture);
+  // SLOTS
+  // A pick empties its slot at once, ahead of a merge that ends in the same cycle.
+  logic take_pick;
+
+  assign slot_pick = {dispatch_idle && pick_picture, dispatch_idle && pick_text, dispatch_idle && pick_base};
+  assign take_pick = (slot_pick != 3'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -399,22 +648,34 @@ module pxe_scheduler (
       slot_base_valid    <= 1'b0;
       slot_text_valid    <= 1'b0;
       slot_picture_valid <= 1'b0;
-    end else if (merge_done) begin
-      slot_base_valid    <= merge_base_valid;
-      slot_text_valid    <= merge_text_valid;
-      slot_picture_valid <= merge_picture_valid;
     end else begin
-      slot_base_valid    <= slot_base_valid & !(dispatch_idle && pick_base);
-      slot_text_valid    <= slot_text_valid & !(dispatch_idle && pick_text);
-      slot_picture_valid <= slot_picture_valid & !(dispatch_idle && pick_picture);
+      if (slot_pick[0]) begin
+        slot_base_valid <= 1'b0;
+      end else if (merge_done && merge_load[0]) begin
+        slot_base_valid <= merge_base_valid && merge_base_open;
+      end
+      if (slot_pick[1]) begin
+        slot_text_valid <= 1'b0;
+      end else if (merge_done && merge_load[1]) begin
+        slot_text_valid <= merge_text_valid && merge_text_open;
+      end
+      if (slot_pick[2]) begin
+        slot_picture_valid <= 1'b0;
+      end else if (merge_done && merge_load[2]) begin
+        slot_picture_valid <= merge_picture_valid && merge_picture_open;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (merge_done) begin
-      slot_base_tile     <= merge_base_tile;
-      slot_text_tile     <= merge_text_tile;
-      slot_text_plane    <= ~merge_text_key[3:0];
+    if (merge_done && merge_load[0]) begin
+      slot_base_tile <= merge_base_tile;
+    end
+    if (merge_done && merge_load[1]) begin
+      slot_text_tile  <= merge_text_tile;
+      slot_text_plane <= ~merge_text_key[3:0];
+    end
+    if (merge_done && merge_load[2]) begin
       slot_picture_tile  <= merge_picture_tile;
       slot_picture_plane <= ~merge_picture_key[3:0];
     end

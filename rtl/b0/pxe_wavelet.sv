@@ -329,15 +329,29 @@ module pxe_wavelet (
   end
 
   // LEVEL 1 COLUMN LOW BAND AND COLLECTION
-  // l1_high and l1_half hold the finished row 8+k and the right half of row k, and low_store
-  // holds the low quarter of row k for level 2. Each shifts in one group at a time.
+  // Each group of a pair adds to the finished row 8+k and the right half of row k in fill_high
+  // and fill_half, and to the low quarter of row k in low_store for level 2. The writer reads
+  // l1_high and l1_half. A pair that ends while they are free goes straight there, so only
+  // group 3 needs a second source. Otherwise it waits in the fill registers while the next pair
+  // of rows runs through the front.
 
   logic                  store_clk;
+  logic                  l1_clk;
   logic signed [C_W-1:0] column_low [3][4];
+  logic [C_W-1:0]        group_high [3][4];
+  logic [C_W-1:0]        group_half [3][2];
   logic                  d_step;
+  logic                  pair_end;
+  logic                  fill_full;
+  logic [2:0]            fill_pair;
+  logic [C_W-1:0]        fill_high [4][3][4];  // group, comp, lane: sign and magnitude
+  logic [C_W-1:0]        fill_half [4][3][2];
+  logic                  l1_free;
+  logic                  l1_from_fill;
+  logic                  l1_direct;
   logic                  l1_busy;
   logic [2:0]            l1_pair;
-  logic [C_W-1:0]        l1_high [4][3][4];  // group, comp, lane: sign and magnitude
+  logic [C_W-1:0]        l1_high [4][3][4];
   logic [C_W-1:0]        l1_half [4][3][2];
   logic                  low_full;
   logic [2:0]            low_pair;
@@ -350,12 +364,35 @@ module pxe_wavelet (
       for (int lane = 0; lane < 4; lane++) begin
         column_low[comp][lane] = C_W'(lift_low(W'(c_even[comp][lane]), W'(c_high_left[comp][lane]),
                                                W'(c_high[comp][lane])));
+        group_high[comp][lane] = column_sign_magnitude(c_high[comp][lane]);
       end
+      group_half[comp][0] = column_sign_magnitude(column_low[comp][2]);
+      group_half[comp][1] = column_sign_magnitude(column_low[comp][3]);
     end
   end
 
-  assign go     = !(c_valid && (l1_busy || low_full));
-  assign d_step = c_valid && go;
+  assign go           = !(c_valid && (fill_full || low_full));
+  assign d_step       = c_valid && go;
+  assign pair_end     = d_step && (c_group == 2'd3);
+  assign l1_free      = !l1_busy || l1_release;
+  assign l1_from_fill = fill_full && l1_free;
+  assign l1_direct    = pair_end && l1_free;
+
+  for (genvar group = 0; group < 4; group++) begin : g_fill
+    logic fill_clk;
+
+    pxe_clock_gate u_fill_gate (
+      .clk     (clk),
+      .enable  (d_step && (c_group == 2'(group))),
+      .test_en (scan_en),
+      .gclk    (fill_clk)
+    );
+
+    always_ff @(posedge fill_clk) begin
+      fill_high[group] <= group_high;
+      fill_half[group] <= group_half;
+    end
+  end
 
   pxe_clock_gate u_store_gate (
     .clk     (clk),
@@ -366,45 +403,67 @@ module pxe_wavelet (
 
   always_ff @(posedge store_clk) begin
     for (int entry = 0; entry < 3; entry++) begin
-      l1_high[entry]   <= l1_high[entry+1];
-      l1_half[entry]   <= l1_half[entry+1];
       low_store[entry] <= low_store[entry+1];
     end
     for (int comp = 0; comp < 3; comp++) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        l1_high[3][comp][lane] <= column_sign_magnitude(c_high[comp][lane]);
-      end
-    end
-    for (int comp = 0; comp < 3; comp++) begin
-      l1_half[3][comp][0]   <= column_sign_magnitude(column_low[comp][2]);
-      l1_half[3][comp][1]   <= column_sign_magnitude(column_low[comp][3]);
       low_store[3][comp][0] <= column_low[comp][0];
       low_store[3][comp][1] <= column_low[comp][1];
     end
   end
 
+  pxe_clock_gate u_l1_gate (
+    .clk     (clk),
+    .enable  (l1_from_fill || l1_direct),
+    .test_en (scan_en),
+    .gclk    (l1_clk)
+  );
+
+  always_ff @(posedge l1_clk) begin
+    for (int group = 0; group < 3; group++) begin
+      l1_high[group] <= fill_high[group];
+      l1_half[group] <= fill_half[group];
+    end
+    l1_high[3] <= fill_full ? fill_high[3] : group_high;
+    l1_half[3] <= fill_full ? fill_half[3] : group_half;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      l1_busy  <= 1'b0;
-      l1_pair  <= '0;
-      low_full <= 1'b0;
-      low_pair <= '0;
+      fill_full <= 1'b0;
+      fill_pair <= '0;
+      l1_busy   <= 1'b0;
+      l1_pair   <= '0;
+      low_full  <= 1'b0;
+      low_pair  <= '0;
     end else begin
-      if (d_step && (c_group == 2'd3)) begin
-        l1_busy  <= 1'b1;
-        l1_pair  <= c_pair;
+      if (pair_end && !l1_free) begin
+        fill_full <= 1'b1;
+        fill_pair <= c_pair;
+      end else if (l1_from_fill) begin
+        fill_full <= 1'b0;
+      end
+
+      if (l1_from_fill) begin
+        l1_busy <= 1'b1;
+        l1_pair <= fill_pair;
+      end else if (l1_direct) begin
+        l1_busy <= 1'b1;
+        l1_pair <= c_pair;
+      end else if (l1_release) begin
+        l1_busy <= 1'b0;
+      end
+
+      if (pair_end) begin
         low_full <= 1'b1;
         low_pair <= c_pair;
-      end else begin
-        if (l1_release) begin
-          l1_busy <= 1'b0;
-        end
-        if (low_release) begin
-          low_full <= 1'b0;
-        end
+      end else if (low_release) begin
+        low_full <= 1'b0;
       end
     end
   end
+
+  // No group lands on a pair that waits in the fill registers
+  assert property (@(posedge clk) disable iff (!rst_n) d_step |-> !fill_full);
 
   // LEVEL 2 ROW HIGH BAND
   // The level 2 rows take one component a cycle and the columns take half a component a cycle.
@@ -663,9 +722,11 @@ module pxe_wavelet (
 
   // WRITER
   // A job is two rows. Each row is written as the sign slot, the coded planes from first to
-  // last, then the significance slot. A level 1 job takes the port from a level 2 job at any
-  // slot, because the front stalls while its collection waits. Each level keeps its own place.
-  // Level 1 jobs of the next sub-block wait until this sub-block is closed.
+  // last, then the significance slot. A level 2 job goes first unless a level 1 pair also waits
+  // in the fill registers, because a level 2 job left waiting stops the level 2 intake and then
+  // the front. Either level takes the port from the other at any slot and keeps its own place.
+  // The last level 2 job closes the sub-block, so it waits for the last level 1 job, and level 1
+  // jobs of the next sub-block wait for the close.
 
   typedef enum logic [1:0] {
     SLOT_SIGN,
@@ -682,6 +743,7 @@ module pxe_wavelet (
   logic        l1_done_in_subblock;
   logic [1:0]  written_subblocks;
   logic        l1_ready;
+  logic        l2_ready;
   logic        use_level2;
   logic        use_second;
   slot_phase_t use_phase;
@@ -698,11 +760,12 @@ module pxe_wavelet (
   assign first_plane = pass_desc[16:13];
   assign last_plane  = pass_desc[20:17];
   assign l1_ready    = l1_busy && !l1_done_in_subblock;
-  assign use_level2  = !l1_ready;
+  assign l2_ready    = l2_busy && ((l2_pair != 2'd3) || l1_done_in_subblock);
+  assign use_level2  = !l1_ready || (l2_ready && !fill_full);
   assign use_second  = use_level2 ? l2_second : l1_second;
   assign use_phase   = use_level2 ? l2_phase : l1_phase;
   assign use_plane   = use_level2 ? l2_plane : l1_plane;
-  assign write_now   = (l1_ready || l2_busy) && wr_free;
+  assign write_now   = (l1_ready || l2_ready) && wr_free;
   assign row_done    = write_now && (use_phase == SLOT_ABOVE);
   assign job_done    = row_done && use_second;
   assign l1_release  = job_done && !use_level2;
