@@ -782,18 +782,25 @@ encode pass gets about one beat in four (SP-15). B0 issues bursts by these rules
 * An encode burst is still issued only when the transform's FIFO has room for all its beats,
   and it goes ahead of a detect burst when both are ready.
 * Detection earns 5 beats of port time in every 16 cycles, whatever the encode side does, and
-  each detect burst spends 4. The account holds at most two bursts and never falls below zero.
-  A detect burst is due once a whole burst is earned, and a due burst goes ahead of a ready
-  encode burst. Encode passes therefore keep at least 11 beats in 16 (93.1 cycles for a
-  sub-block's 64 beats) and the sweep at least 1.25 pixels a cycle, above the floor of 1.172.
-  Because the floor is earned by time, it holds at every read latency up to the 64 cycles of
-  section Detection rate.
+  each detect burst spends 4. The account saturates just below two bursts and never falls
+  below zero, so after a hold or a pause at most two due bursts go first. A detect burst is due
+  once a whole burst is earned, and a due burst goes ahead of a ready encode burst. Encode passes
+  therefore keep up to 11 beats in 16 (93.1 cycles for a sub-block's 64 beats) and the sweep at
+  least 1.25 pixels a cycle, above the floor of 1.172. Because the floor is earned by time, it
+  holds at every read latency up to the 64 cycles of section Detection rate.
 * While encode work is under way, a detect burst that is not due is issued only when the
   transform's FIFO holds at least 8 beats and fewer than two detect bursts are outstanding.
   Encode work counts from a waiting pass descriptor until the transform has taken the pass's
   last beat, so detect bursts cannot fill the queue between two passes. With 8 beats waiting
   the transform sets the pace, and the spare port goes to detection.
 * With no encode work, detect bursts take every free slot as in A0.
+
+The encode rates also need a short read latency, because an encode burst waits for room in the
+transform's 16-beat FIFO, and so at most 16 beats of a pass are in flight. Counted from the
+issue of a burst to its first beat in that FIFO, the reference model meets 72 cycles a
+sub-block up to 14 cycles of latency, and 96 while a sweep runs up to 16. The fetch adds 3 of
+these cycles to the memory's own latency, which is 6 cycles in the testbench. Detection keeps
+its floor at any latency.
 * At most 16 bursts are outstanding in all, and ``m_axi_rready`` stays high.
 
 Wavelet collection and intake

@@ -34,10 +34,12 @@ BURSTS_OUTSTANDING = 16
 TRANSFORM_FIFO_BEATS = 16
 SUBBLOCK_BEATS = 64
 PIXELS_PER_BEAT = 4
-DETECT_SHARE = 3  # detect beats earned in every SHARE_WINDOW cycles while both kinds want
-SHARE_WINDOW = 10
-SHARE_BASIS = "cycles"
-DETECT_CAP = 1  # detect bursts outstanding while an encode pass has bursts to issue, owed ones aside
+DETECT_SHARE = 5  # detect beats earned in every SHARE_WINDOW cycles
+SHARE_WINDOW = 16
+SHARE_BASIS = "time"
+DETECT_CAP = 2  # spare detect bursts outstanding while encode work is under way
+SPARE_FILL = 8  # beats in the transform's FIFO before a spare detect burst may go
+DETECT_ACCOUNT_LIMIT = 127  # det_tokens is 7 bits, so the account holds just under two bursts
 MEMORY_LATENCY = 6  # testbench memory, issue to first beat, in core cycles
 FRAME_CYCLES = 1_966_000  # one 60 Hz frame at 118 MHz
 FRAME_PIXELS = 1920 * 1200
@@ -587,23 +589,40 @@ def register_read(register, values, revision="A0"):
 class FetchRule:
     """Burst issue rule of the fetch unit.
 
-    With basis "issues", detect is owed the evenly spread turns of detect_share in every share_window bursts
-    issued while both kinds want. With basis "cycles", detect earns detect_share / share_window beats a cycle
-    while both kinds want, and is owed a burst once it has earned four beats. A0 and A1 issue an encode burst
-    first whenever the transform has room and let detect bursts take every other free slot, which is
-    FetchRule(0, 1, BURSTS_OUTSTANDING, "issues")."""
+    The detect account is kept in units of 1 / share_window beat, so a burst costs 4 * share_window units, and it
+    never falls below 0 nor rises above account_limit (two bursts when None). A detect burst is due once the account
+    holds a burst (basis "cycles" and "time") or on the evenly spread turns of detect_share in every share_window
+    bursts issued while both kinds want (basis "issues").
+
+    * "time" is B0's RTL. The account earns detect_share units every cycle whatever either side does, and every
+      detect burst spends a burst's worth. While encode work is under way, a detect burst that is not due needs
+      spare_fill beats in the transform's FIFO and fewer than detect_cap detect bursts outstanding.
+    * "cycles" earns and spends only while both kinds want, and the cap holds while an encode pass has bursts to
+      issue, with no FIFO condition. B0_DRAFT_FETCH, FetchRule(3, 10, 1, "cycles"), is the rule that B0 was first
+      modelled with.
+    * A0 and A1 issue an encode burst first whenever the transform has room and let detect bursts take every other
+      free slot, which is FetchRule(0, 1, BURSTS_OUTSTANDING, "issues")."""
     detect_share: int = DETECT_SHARE
     share_window: int = SHARE_WINDOW
     detect_cap: int = DETECT_CAP
     basis: str = SHARE_BASIS
+    spare_fill: int = SPARE_FILL
+    account_limit: int = DETECT_ACCOUNT_LIMIT
 
     def detect_turn(self, position):
         share, window = self.detect_share, self.share_window
         return (position + 1) * share // window > position * share // window
 
+    def burst_cost(self):
+        return BURST_BEATS * self.share_window
 
-A0_FETCH = FetchRule(0, 1, BURSTS_OUTSTANDING, "issues")
+    def limit(self):
+        return 2 * self.burst_cost() if self.account_limit is None else self.account_limit
+
+
+A0_FETCH = FetchRule(0, 1, BURSTS_OUTSTANDING, "issues", 0, None)
 B0_FETCH = FetchRule()
+B0_DRAFT_FETCH = FetchRule(3, 10, 1, "cycles", 0, None)
 
 
 class FetchArbiter:
@@ -612,13 +631,13 @@ class FetchArbiter:
     An issue needs the address register to be empty (so at most one burst every other cycle) and fewer than 16
     bursts outstanding. The memory returns the beats of each burst in issue order, one a cycle, the first no
     sooner than latency cycles after the issue. A burst is outstanding up to and including the cycle of its last
-    beat. An owed detect burst goes ahead of an encode burst and past the cap, so the detect floor holds whatever
-    the encode side does. Otherwise an encode burst goes first when the transform has room for its four beats,
-    and a detect burst is held at the cap while an encode pass has bursts to issue."""
+    beat. A due detect burst goes ahead of an encode burst and past the cap. Otherwise an encode burst goes first
+    when the transform has room for its four beats, and a detect burst goes only under the rule's cap while encode
+    work is under way."""
 
     def __init__(self, rule=B0_FETCH, latency=MEMORY_LATENCY):
-        if rule.basis not in ("issues", "cycles"):
-            raise ValueError(f"share basis {rule.basis!r} is neither issues nor cycles")
+        if rule.basis not in ("issues", "cycles", "time"):
+            raise ValueError(f"share basis {rule.basis!r} is none of issues, cycles and time")
         self.rule = rule
         self.latency = latency
         self.cycle = 0
@@ -635,27 +654,36 @@ class FetchArbiter:
     def owed(self):
         if self.rule.basis == "issues":
             return self.rule.detect_turn(self.position)
-        return self.earned >= BURST_BEATS * self.rule.share_window
+        return self.earned >= self.rule.burst_cost()
 
-    def decide(self, encode_want, detect_want, room):
+    def encode_busy(self, encode_want, room, waiting=False):
+        """Encode work under way. B0 counts a waiting or starting pass and credits not yet returned, the older
+        rules only an encode pass with bursts to issue."""
+        if self.rule.basis != "time":
+            return encode_want
+        return encode_want or waiting or room < TRANSFORM_FIFO_BEATS
+
+    def decide(self, encode_want, detect_want, room, buffered=0, waiting=False):
         """Kind of the burst issued this cycle, or None, without changing any state."""
         if self.address_busy or self.outstanding() >= BURSTS_OUTSTANDING:
             return None
-        both = encode_want and detect_want
-        under_cap = not encode_want or self.outstanding("detect") < self.rule.detect_cap
-        if both and self.owed():
-            return "detect"
-        if encode_want and room >= BURST_BEATS:
+        due = detect_want and self.owed()
+        spare = buffered >= self.rule.spare_fill and self.outstanding("detect") < self.rule.detect_cap
+        if encode_want and room >= BURST_BEATS and not due:
             return "encode"
-        if detect_want and under_cap:
+        if detect_want and (due or spare or not self.encode_busy(encode_want, room, waiting)):
             return "detect"
         return None
 
-    def step(self, encode_want, detect_want, room):
-        """One cycle: returns (issued kind or None, kind of the beat on the pins or None)."""
-        kind = self.decide(encode_want, detect_want, room)
-        beat = self.beats.pop(self.cycle, None)
+    def step(self, encode_want, detect_want, room, buffered=0, waiting=False):
+        """One cycle: returns (issued kind or None, kind of the beat on the pins or None).
+
+        encode_want means that an encode pass has a burst to issue, room is the encode credit count (beats the
+        transform's FIFO can still take, counting those of encode bursts issued), buffered is the beats that the
+        FIFO holds and waiting marks a pass that is waiting or in its setup."""
         self.bursts = [burst for burst in self.bursts if burst[1] >= self.cycle]
+        kind = self.decide(encode_want, detect_want, room, buffered, waiting)
+        beat = self.beats.pop(self.cycle, None)
         if kind is not None:
             first = max(self.cycle + self.latency, self.port_free)
             for offset in range(BURST_BEATS):
@@ -663,14 +691,15 @@ class FetchArbiter:
             self.port_free = first + BURST_BEATS
             self.bursts.append((kind, self.port_free - 1))
 
-        # share state
-        if encode_want and detect_want:
+        # detect account
+        spent = self.rule.burst_cost() if kind == "detect" else 0
+        if self.rule.basis == "time":
+            self.earned = min(max(self.earned + self.rule.detect_share - spent, 0), self.rule.limit())
+        elif encode_want and detect_want:
             if kind is not None:
                 self.position = (self.position + 1) % self.rule.share_window
-            limit = 2 * BURST_BEATS * self.rule.share_window
-            self.earned = min(self.earned + self.rule.detect_share, limit)
-            if kind == "detect":
-                self.earned = max(self.earned - BURST_BEATS * self.rule.share_window, 0)
+            self.earned = min(self.earned + self.rule.detect_share, self.rule.limit())
+            self.earned = max(self.earned - spent, 0)
 
         self.address_busy = kind is not None
         self.cycle += 1
@@ -678,10 +707,8 @@ class FetchArbiter:
 
 
 def issue_sequence(wants, rule=B0_FETCH, latency=MEMORY_LATENCY):
-    """Issued kind of each cycle ("encode", "detect" or None) for per-cycle (encode_want, detect_want, room).
-
-    encode_want means that an encode pass has a burst to issue, and room is the number of beats the transform's
-    input FIFO can still take, counting those of encode bursts already issued."""
+    """Issued kind of each cycle ("encode", "detect" or None) for per-cycle arguments of FetchArbiter.step,
+    (encode_want, detect_want, room) and optionally buffered and waiting."""
     arbiter = FetchArbiter(rule, latency)
     return [arbiter.step(*want)[0] for want in wants]
 
@@ -699,7 +726,7 @@ def simulate_fetch(cycles, rule=B0_FETCH, latency=MEMORY_LATENCY, drain=1.0, enc
     issues = []
     for cycle in range(cycles):
         room = credits
-        kind, beat = arbiter.step(encode, detect, room)
+        kind, beat = arbiter.step(encode, detect, room, held)
         if kind == "encode" and room < BURST_BEATS:
             raise AssertionError(f"encode burst issued with room for {room} beats")
         if arbiter.outstanding() > BURSTS_OUTSTANDING:
@@ -747,6 +774,28 @@ def credit_bound(latency=MEMORY_LATENCY, queued_beats=0):
     """Encode beats a cycle that the transform's 16-beat FIFO allows when every encode burst waits behind
     queued_beats of other bursts: the FIFO's beats over the round trip of a burst."""
     return TRANSFORM_FIFO_BEATS / (latency + queued_beats + BURST_BEATS)
+
+
+def latency_limit(subblock_cycles, queued_beats=0):
+    """Longest read latency at which the credit bound still lets encode reach subblock_cycles a sub-block.
+
+    With queued_beats = 0 this is a limit that no arbitration can pass. A running sweep puts about one detect
+    burst ahead of each encode burst, so queued_beats = BURST_BEATS gives the limit with the sweep."""
+    return TRANSFORM_FIFO_BEATS * subblock_cycles // SUBBLOCK_BEATS - BURST_BEATS - queued_beats
+
+
+def fetch_figures(latencies=(6, 14, 20, 30, 64), drains=(1.0, 64 / 72, 64 / 96), cycles=12000, rule=B0_FETCH):
+    """Cycles a sub-block and detect pixels a cycle while a sweep runs, and cycles a sub-block with the sweep held,
+    for each latency and transform rate: {(latency, drain): (shared_cycles, detect_pixels, held_cycles)}."""
+    figures = {}
+    for latency in latencies:
+        for drain in drains:
+            shared = simulate_fetch(cycles, rule, latency, drain)
+            held = simulate_fetch(cycles, rule, latency, drain, detect=False)
+            figures[latency, drain] = (SUBBLOCK_BEATS / shared["encode_beats_per_cycle"],
+                                       shared["detect_pixels_per_cycle"],
+                                       SUBBLOCK_BEATS / held["encode_beats_per_cycle"])
+    return figures
 
 
 # SLOT REFILL
@@ -1016,6 +1065,11 @@ def main():
     print(f"fetch share: encode {rates['encode_beats_per_cycle']:.3f} beats a cycle "
           f"({rates['subblock_cycles']:.1f} cycles a sub-block), detect {rates['detect_pixels_per_cycle']:.3f} "
           f"pixels a cycle, {rates['detect_pixels_needed']:.4f} needed")
+    print("latency  transform  shared sub-block  detect px  held sub-block")
+    for (latency, drain), (shared, detect, held) in fetch_figures().items():
+        print(f"{latency:7d}  {64 / drain:9.0f}  {shared:16.1f}  {detect:9.3f}  {held:14.1f}")
+    print(f"credit bound allows 72 cycles up to latency {latency_limit(72)}, 96 up to {latency_limit(96)}, "
+          f"and 96 beside a sweep up to {latency_limit(96, BURST_BEATS)}")
 
 
 if __name__ == "__main__":

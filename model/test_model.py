@@ -673,12 +673,13 @@ def fetch_misses(rule, latencies=(6, 30, 64)):
 
 def test_shared_rates():
     rates = model.shared_rates()
-    assert rates["encode_beats_per_cycle"] == 0.7
-    assert abs(rates["detect_pixels_per_cycle"] - 1.2) < 1e-12
-    assert abs(rates["subblock_cycles"] - 64 / 0.7) < 1e-9 and rates["subblock_cycles"] < 96
+    assert rates["encode_beats_per_cycle"] == 11 / 16
+    assert rates["detect_pixels_per_cycle"] == 1.25
+    assert abs(rates["subblock_cycles"] - 93.09) < 0.01 and rates["subblock_cycles"] < 96
     assert 1.1718 < rates["detect_pixels_needed"] < 1.172 < rates["detect_pixels_per_cycle"]
     assert model.FRAME_CYCLES <= 118_000_000 / 60 and model.FRAME_PIXELS == 2_304_000
     assert model.shared_rates(model.A0_FETCH)["subblock_cycles"] == 64
+    assert abs(model.shared_rates(model.B0_DRAFT_FETCH)["subblock_cycles"] - 64 / 0.7) < 1e-9
 
 
 def test_a0_fetch_gives_encode_one_beat_in_four():
@@ -690,14 +691,22 @@ def test_a0_fetch_gives_encode_one_beat_in_four():
 def test_b0_fetch_meets_its_targets():
     assert fetch_misses(model.B0_FETCH) == []
     figures = model.simulate_fetch(FETCH_CYCLES)
-    assert abs(figures["encode_beats_per_cycle"] - 0.7) < 0.002
-    assert abs(figures["detect_pixels_per_cycle"] - 1.2) < 0.01
+    assert abs(figures["encode_beats_per_cycle"] - 11 / 16) < 0.002
+    assert abs(figures["detect_pixels_per_cycle"] - 1.25) < 0.005
+
+
+def test_b0_detect_floor_at_every_latency():
+    for latency in (6, 30, 64):
+        for drain in (1.0, 64 / 72, 64 / 96, 64 / 105):
+            detect = model.simulate_fetch(FETCH_CYCLES, latency=latency, drain=drain)["detect_pixels_per_cycle"]
+            assert detect >= 1.25 - 0.005, (latency, drain, detect)
 
 
 def test_fetch_check_fails_on_other_rules():
     assert any("sub-block" in miss for miss in fetch_misses(model.A0_FETCH))
-    assert any("sub-block" in miss for miss in fetch_misses(model.FetchRule(3, 10, 4, "issues"), latencies=()))
-    issues = fetch_misses(model.FetchRule(3, 10, 1, "issues"))
+    wide = model.FetchRule(3, 10, 4, "issues", 0, None)
+    assert any("sub-block" in miss for miss in fetch_misses(wide, latencies=()))
+    issues = fetch_misses(model.FetchRule(3, 10, 1, "issues", 0, None))
     assert issues and all("latency" in miss for miss in issues), issues
     starved = fetch_misses(model.FetchRule(2, 10, 1), latencies=(6,))
     assert starved and all("pixels" in miss for miss in starved), starved
@@ -709,6 +718,84 @@ def test_fetch_credit_bound_at_long_latency():
         assert 0.9 * model.credit_bound(latency) < encode <= model.credit_bound(latency), latency
 
 
+def subblock_cycles(latency, detect=True):
+    figures = model.simulate_fetch(FETCH_CYCLES, latency=latency, detect=detect)
+    return model.SUBBLOCK_BEATS / figures["encode_beats_per_cycle"]
+
+
+def test_latency_limits():
+    # the credit bound alone, reached by encode with the sweep held
+    assert model.latency_limit(72) == 14 and model.latency_limit(96) == 20
+    for target in (72, 96):
+        limit = model.latency_limit(target)
+        assert model.credit_bound(limit) == model.SUBBLOCK_BEATS / target
+        assert abs(subblock_cycles(limit, detect=False) - target) < 0.05, target
+        assert subblock_cycles(limit + 1, detect=False) > target + 1, target
+
+    # beside a sweep about one detect burst waits ahead of each encode burst
+    limit = model.latency_limit(96, model.BURST_BEATS)
+    assert limit == 16
+    assert abs(subblock_cycles(limit) - 64 / (11 / 16)) < 0.1
+    assert subblock_cycles(limit + 1) > 96.05
+
+
+def issued(wants, rule=model.B0_FETCH, latency=model.MEMORY_LATENCY):
+    return [(cycle, kind[0]) for cycle, kind in enumerate(model.issue_sequence(wants, rule, latency)) if kind]
+
+
+def rtl_rule_misses(rule):
+    """Issue sequences of B0's DETECT SHARE and BURST ISSUE logic that a rule does not give, by name."""
+    misses = []
+    due = [(cycle, "d") for cycle in (13, 26, 39, 52, 64, 77, 90, 103, 116, 128)]
+
+    # a waiting pass lets only due detect bursts go, 5 beats in 16 cycles from an empty account
+    if issued([(False, True, 16, 0, True)] * 130, rule) != due:
+        misses.append("waiting pass")
+
+    # credits not yet returned count as encode work
+    if issued([(False, True, 12, 0)] * 130, rule) != due:
+        misses.append("credits out")
+
+    # spare detect bursts need 8 beats in the FIFO and go while fewer than two are outstanding
+    if issued([(False, True, 16, 7, True)] * 40, rule) != due[:3]:
+        misses.append("spare below 8 beats")
+    spare = [(cycle, "d") for cycle in (0, 2, 10, 14, 20, 24, 30, 34)]
+    if issued([(False, True, 16, 8, True)] * 40, rule) != spare:
+        misses.append("spare at 8 beats")
+
+    # with no encode work detect takes every free slot
+    if issued([(False, True, 16, 0)] * 12, rule) != [(cycle, "d") for cycle in range(0, 12, 2)]:
+        misses.append("no encode work")
+
+    # a due burst goes ahead of a ready encode burst
+    detect = [cycle for cycle, kind in issued([(True, True, 16)] * 60, rule) if kind == "d"]
+    if detect != [14, 26, 40, 52]:
+        misses.append("due ahead of encode")
+
+    # the account earns during a hold and saturates at 127, just under two bursts
+    arbiter = model.FetchArbiter(rule)
+    for _ in range(40):
+        arbiter.step(False, False, 16, 0, True)
+    held = arbiter.earned
+    after = [arbiter.step(True, True, 16)[0] for _ in range(20)]
+    if held != 127 or [cycle for cycle, kind in enumerate(after) if kind == "detect"] != [0, 2, 14]:
+        misses.append("account limit")
+    return misses
+
+
+def test_b0_fetch_is_the_rtl_rule():
+    assert rtl_rule_misses(model.B0_FETCH) == []
+    assert model.FetchRule() == model.B0_FETCH
+
+
+def test_rtl_rule_check_fails_on_other_rules():
+    assert len(rtl_rule_misses(model.B0_DRAFT_FETCH)) >= 5
+    assert rtl_rule_misses(model.FetchRule(account_limit=None)) == ["account limit"]
+    assert "spare at 8 beats" in rtl_rule_misses(model.FetchRule(detect_cap=1))
+    assert "spare below 8 beats" in rtl_rule_misses(model.FetchRule(spare_fill=7))
+    assert "waiting pass" in rtl_rule_misses(model.FetchRule(detect_share=4))
+
+
 def test_issue_rules():
     # encode first with room, no encode issue without room for four beats, one issue every other cycle
     sequence = model.issue_sequence([(True, False, 16)] * 6 + [(True, False, 3)] * 6)
@@ -716,20 +803,17 @@ def test_issue_rules():
     sequence = model.issue_sequence([(True, True, 16)] * 4)
     assert sequence == ["encode", None, "encode", None]
 
-    # while an encode pass waits for room, one detect burst is outstanding
+    # while an encode pass waits for room with an empty FIFO, only due detect bursts go
     sequence = model.issue_sequence([(True, True, 0)] * 40)
-    issued = [cycle for cycle, kind in enumerate(sequence) if kind]
-    assert all(sequence[cycle] == "detect" for cycle in issued)
-    assert all(later - earlier >= model.MEMORY_LATENCY + model.BURST_BEATS for earlier, later in zip(issued, issued[1:]))
+    assert [cycle for cycle, kind in enumerate(sequence) if kind] == [13, 26, 39]
+    assert all(kind in (None, "detect") for kind in sequence)
 
-    # owed detect bursts go first and past the cap
-    arbiter = model.FetchArbiter()
-    kinds = []
+    # due detect bursts go past the spare cap
+    arbiter = model.FetchArbiter(latency=64)
     most = 0
-    for _ in range(200):
-        kinds.append(arbiter.step(True, True, 16)[0])
+    for _ in range(400):
+        arbiter.step(True, True, 0)
         most = max(most, arbiter.outstanding("detect"))
-    assert kinds.count("detect") in (14, 15) and kinds.count("encode") > 2 * kinds.count("detect")
     assert most > model.DETECT_CAP
 
     # the sweep alone fills the 16 burst slots at a long latency and never goes beyond them
@@ -741,7 +825,7 @@ def test_issue_rules():
     assert most == model.BURSTS_OUTSTANDING
 
     # the window form gives detect exactly its turns in every ten issues while both want
-    rule = model.FetchRule(3, 10, model.BURSTS_OUTSTANDING, "issues")
+    rule = model.FetchRule(3, 10, model.BURSTS_OUTSTANDING, "issues", 0, None)
     assert [rule.detect_turn(position) for position in range(10)].count(True) == 3
     kinds = [kind for kind in model.issue_sequence([(True, True, 16)] * 80, rule) if kind]
     assert all(kinds[start:start + 10].count("detect") == 3 for start in range(0, len(kinds) - 9))
