@@ -150,7 +150,7 @@ VIEWS := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) $(VIEWS_DIR)/liberty_check.rpt
 VIEW_SESSION = VIEWS_DIR=$(VIEWS_DIR) FROM_DB=$(PNR_DIR)/12_final.odb
 
-.PHONY: views final-checks clock-figures final-floorplan
+.PHONY: views final-checks clock-figures final-floorplan timing-summary
 
 $(VIEWS_DIR):
 	mkdir -p $@
@@ -205,6 +205,19 @@ final-floorplan: $(PNR_DIR)/12_final.def
 	  --platform $(PLATFORM_DIR) --kit $(KIT_REFS) --chains $(PNR_DIR)/scan_chains.rpt \
 	  > $(FINAL_CHECKS_DIR)/floorplan.new; status=$$?; cat $(FINAL_CHECKS_DIR)/floorplan.new; test $$status -eq 0
 	mv $(FINAL_CHECKS_DIR)/floorplan.new $(FINAL_CHECKS_DIR)/floorplan.rpt
+
+# Worst path of each path group, setup at the slow corner and hold at the fast one, and each clock's insertion,
+# one corner a session
+TIMING_SUMMARY_DIR ?= $(BUILD)/timing_summary
+
+timing-summary: $(PNR_DIR)/12_final.odb $(PNR_DIR)/12_final.spef flow/timing_summary.tcl $(FLOW_COMMON) $(FUNC_SDC)
+	mkdir -p $(TIMING_SUMMARY_DIR)
+	for corner in slow fast; do \
+	  SUMMARY_CORNER=$$corner SUMMARY_SPEF=$(PNR_DIR)/12_final.spef SUMMARY_REPORT=$(TIMING_SUMMARY_DIR)/$$corner.rpt \
+	    FROM_DB=$< $(call LAYOUT,flow/timing_summary.tcl) > $(TIMING_SUMMARY_DIR)/$$corner.log 2>&1 \
+	    || { tail -20 $(TIMING_SUMMARY_DIR)/$$corner.log; exit 1; }; \
+	  cat $(TIMING_SUMMARY_DIR)/$$corner.rpt; \
+	done
 
 final-checks: clock-figures final-floorplan
 	$(MAKE) scan-sim SCAN_NETLIST=$(PNR_DIR)/12_final.v

@@ -180,6 +180,54 @@ SDC                    one file a mode (``func`` and ``shift``)
 * The margins that the block leaves are those of the table in section Metal fill. A1's worst
   slacks are those of A0 within a picosecond, because no changed path is the worst one.
 
+Timing summary
+==============
+
+The figures below come from the flow's own timing of each final database, one corner a
+session, with the final SPEF and the functional constraints (``make timing-summary``, excerpt in
+run t01). Sign-off's worst slacks of run r17, +0.960 ns for setup and +0.052 ns for hold, lie
+0.03 ns below the worst of these, from its own extraction. A1's figures equal A0's within a
+picosecond, because no path that the ECO changed is the worst of its group.
+
+The block's speed limit is the read of a state bank. The worst ``clk_core`` path starts at bank
+0's read (6.77 ns from ``A_CLK`` to ``A_DOUT`` at the slow corner) and ends at ``read_q[2]``
+under the bank's pins, with +0.99 ns.
+
+==========  =================================================  ==========  ===================
+Path group  Worst setup path, slow corner                      Slack       Worst hold, fast
+==========  =================================================  ==========  ===================
+clk_core    bank 0 ``A_DOUT[2]`` to ``read_q[2]``              +0.993 ns   +0.094 ns
+clk_net     FIFO ``B_DOUT[5]`` to the stream buffer            +1.707 ns   +0.178 ns
+clk_reg     ``request`` to ``reg_rdata[31]``                   +16.564 ns  +0.156 ns
+core reset  synchronizer to bank 1's ``pin_write`` (recovery)  +2.377 ns   +0.287 ns (removal)
+==========  =================================================  ==========  ===================
+
+Each interface's slack is against the budget that the chip is given for the logic outside the
+block (section Clocks), counted from the block's pin:
+
+==============  ========  ===============  ================  ===============
+Interface       Budget    Setup, slow      Hold, fast        Worst setup end
+==============  ========  ===============  ================  ===============
+AXI4 in         3.4 ns    +3.310 ns        +0.086 ns         ``m_axi_rlast``
+AXI4 out        3.4 ns    +2.884 ns        +0.239 ns         ``m_axi_araddr[14]``
+budget in       4.2 ns    +2.496 ns        +0.117 ns         ``budget_bytes[13]``
+stream in       3.6 ns    +1.840 ns        +0.172 ns         ``stream_ready``
+stream out      3.6 ns    +3.336 ns        +0.171 ns         ``stream_data[6]``
+register in     10 ns     +8.711 ns        +0.098 ns         ``reg_wdata[31]``
+register out    10 ns     +8.580 ns        +0.165 ns         ``reg_rdata[18]``
+==============  ========  ===============  ================  ===============
+
+The chip balances its clock trees on each port's insertion delay, the late arrival at the
+register and SRAM clock pins that the port reaches:
+
+=========  =====  ==================  ==================
+Clock      Sinks  Slow, ns            Fast, ns
+=========  =====  ==================  ==================
+clk_core   13324  1.759 to 2.010      0.772 to 0.902
+clk_net    271    0.456 to 0.703      0.204 to 0.311
+clk_reg    82     0.285 to 0.297      0.124 to 0.129
+=========  =====  ==================  ==================
+
 Revisions
 =========
 
