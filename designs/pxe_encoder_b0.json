@@ -18,7 +18,7 @@
     "rtl/b0/pxe_fetch.sv",
     "rtl/pxe_governor.sv",
     "rtl/pxe_out_fifo.sv",
-    "rtl/pxe_plane_coder.sv",
+    "rtl/b0/pxe_plane_coder.sv",
     "rtl/b0/pxe_reg_port.sv",
     "rtl/b0/pxe_scheduler.sv",
     "rtl/pxe_stream_out.sv",

@@ -729,8 +729,8 @@ B0 is a full-layer revision. It keeps A0's ports, pin placement, macros, clocks,
 constraints and outline, and has A1's function in its RTL (the starved-link rule and
 ``STATUS.budget_starved``). Its changes raise the encode rate, so that building a changed
 screen to lossless is set by the link's budget rather than by the encoder. B0 is built from its
-own design file, which reads B0's own versions of the fetch unit, the wavelet, the scheduler and
-the register port. A0 and A1 stay as released.
+own design file, which reads B0's own versions of the fetch unit, the wavelet, the coefficient
+buffer, the plane coder, the scheduler and the register port. A0 and A1 stay as released.
 
 Rate targets
 ------------
@@ -822,12 +822,22 @@ for the writer, so beats and buffer writes take turns (SP-11). B0 works as follo
   sub-block, and gives the coder the next finished buffer in the cycle in which it releases one.
 
 A one-plane refinement then keeps the write port busy in every cycle, 72 cycles a sub-block.
-The buffer writes are as in A0. Two further limits remain, both outside the wavelet:
+The buffer writes are as in A0.
 
-* The coder takes 2 x 48 + 4 = 100 cycles for a two-plane sub-block: one start cycle and three
-  reads of row 0 come before the first group.
-* With two coefficient buffers, the first sub-block of a refinement that follows a base pass
-  waits for the coder to finish the base pass's last sub-block (5 x 48 + 4 = 244 cycles).
+A0's coder takes 2 x 48 + 4 = 100 cycles for a two-plane sub-block, because one start cycle and
+three reads of row 0 come before the first group, and it holds its buffer to the end. B0's coder
+reads slot 12 in the first plane only, since later planes take significance from the map, and
+hands a buffer back as soon as it has read the last word that it needs. In a sub-block of two or
+more planes that is the sign word of row 15 in the last plane, and the coder reads row 0 of the
+next finished buffer while it codes row 15, so a two-plane sub-block takes 96 cycles. A
+one-plane sub-block hands its buffer back after its last slot-12 word, at 51 cycles, below the
+writer's 72. The first group of a packet waits in the coder until the packer has closed the
+packet before, so that ``PERF_PLANE_CYCLES`` stays at 48 a plane.
+
+Each buffer's round trip is then 1 + 95 + 96 = 192 cycles for two two-plane sub-blocks, with no
+cycle to spare. With two coefficient buffers, the first sub-block of a refinement that follows a
+base pass still waits for the coder to finish the base pass's last sub-block (about 240
+cycles). The rate figures are therefore taken over steady runs of refinements.
 
 Slot refill
 -----------

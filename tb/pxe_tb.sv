@@ -1319,6 +1319,30 @@ module pxe_tb;
       core_cycles(100);
     if (!rx_verified[0])
       fail($sformatf("tile 0 not rebuilt lossless after its refinements (next plane %0d)", rx_next[0]));
+
+    // A stream that takes about one word in five holds the coder at most of its steps once the end FIFO
+    // is full, so some stop in the last rows of a sub-block, where the coder may already have handed its
+    // buffer back. Noise bases down to plane 0 must still rebuild with their CRC words.
+    pause();
+    base_plane = 0;
+    reg_write_word(REG_CODING, (refine_planes << 4) | base_plane);
+    reg_write_word(REG_WATERMARKS, 32'hFFFF_FFFF);
+    for (int tile = 4; tile < 12; tile++)
+      touch_tile(tile, 2);
+    u_receiver.stall_pct = 80;
+    resume();
+    start = core_cycle;
+    count = 8;
+    while (count > 0 && core_cycle - start < 60000) begin
+      core_cycles(500);
+      count = 0;
+      for (int tile = 4; tile < 12; tile++)
+        if (!rx_verified[tile])
+          count++;
+    end
+    u_receiver.stall_pct = 0;
+    if (count > 0)
+      fail($sformatf("%0d of 8 noise tiles not rebuilt at lossless behind a slow stream", count));
   endtask
 
   logic [31:0] case_frame [64 * 1200];
