@@ -279,6 +279,75 @@ part of the independent review and have had no such review.
        run has checked either.
      - run b06 (a probe on the workload run). No testbench run checks the figure.
 
+Review of revision B0
+=====================
+
+Revision B0's section of the specification was read once more against the requirements, before
+its RTL, for faults between its parts: ordinary operation, limits, errors and mode changes, and
+the budgets. The reading stopped at five serious cases, given below with the fix that B0 took.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B0-1
+     - Two-plane refinements. Sub-block k uses coefficient buffer k & 1, a single-port macro. The
+       coder reads a buffer only after the writer has closed it, and the writer of sub-block k+2
+       waits until the coder has finished k, so each buffer's cycle is the writer's 96 cycles,
+       the coder's 96 and the hand-over between them. Two buffers then give at least 96 plus
+       half a hand-over a sub-block, above the target of 96.
+     - serious
+     - The coefficient buffer hands a buffer over in the cycle that closes or releases it. The
+       coder reads slot 12 in the first plane only, releases its buffer after the last word it
+       needs and reads row 0 of the next buffer while it codes row 15. A buffer's round trip is
+       then 192 cycles for two sub-blocks, 96 each, with no cycle to spare.
+     - workload (refine2_subblock_cycles, run b07)
+   * - B0-2
+     - An encode burst waits for room in the transform's 16-beat FIFO, so at most 16 beats of a
+       pass are in flight, and encode gets at most 16 / (L + 4) beats a cycle at a latency of L
+       cycles. The rate targets hold only at short latency. A detect floor counted over issued
+       bursts would also fall below 1.172 pixels a cycle at long latency.
+     - serious
+     - The detect floor is earned by time, so it holds at any latency. The specification gives
+       the latency up to which the encode rates hold (14 cycles for 72 a sub-block, 16 for 96
+       with a sweep, from issue to the FIFO), and the integration notes pass it on. The FIFO
+       stays at 16 beats, because 16 more beats of 128 bits would cost 2,048 flip-flops.
+     - model (detect floor at latencies 6, 30 and 64, latency limits); sweep and workload at the
+       testbench's 6 cycles (run b07)
+   * - B0-3
+     - A change confined to one bank of a large display. With one kept candidate a bank, a
+       refill has nothing left to give once that bank's candidate is taken, so the text slot
+       starts one refinement a sweep of about 520 cycles, against 320 for a pass.
+     - serious
+     - Each bank also keeps its second, and a refill gives exactly the tile that a merge of the
+       sweep would give without the tiles already picked. A sweep covers only the display's
+       addresses. A slot then gets two picks a bank a sweep, and a small display is swept again
+       in 48 cycles. Open in part: a change confined to one bank of a display of more than 512
+       tiles refines at two tiles a slot a sweep of about 540 cycles.
+     - workload (refine1_tile_cycles, run b07), geometry (60 x 38 order of bases)
+   * - B0-4
+     - Resetting the core side of the register handshake from the register-port reset lets the
+       core's request fall in the middle of a core cycle, inside the setup window of registers
+       that have no reset. A write can then be half done.
+     - serious
+     - Only one new flop, ``idle_seen``, is reset across the domains, and it feeds nothing but a
+       synchronizer. The access path is untouched, so a seen request is carried out as issued.
+       The register side waits for ``idle_seen`` after its own reset.
+     - reset_reg (register clock at 4.0 and 1.5 ns, 66 cut requests), sign-off crossings
+   * - B0-5
+     - The limit on detect bursts applied only while an encode pass had bursts to issue. Between
+       two passes, and after each refused dispatch, detect bursts took every free slot, and the
+       next pass's first burst again waited behind up to 44 detect beats.
+     - serious
+     - Encode work counts from a waiting pass descriptor until the transform has taken the
+       pass's last beat, and every detect burst spends from the earned account.
+     - sweep and workload (sweep_refine_subblock_cycles, sweep_detect_pixels_per_cycle, run b07)
+
 Cases from a second review of the plan
 ======================================
 
