@@ -322,7 +322,7 @@ KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 A1_CHANGES := 'starved_rule=u_governor.u_text_low_term/B' 'budget_starved=u_reg_port.rdata_hold[3]/D'
 
-.PHONY: eco final-a1 synth-a1 equiv-final-a1 eco-count xor views-a1 signoff-a1
+.PHONY: eco final-a1 synth-a1 equiv-final-a1 eco-count xor views-a1 signoff-a1 netlist-check
 
 ifneq ($(abspath $(A1_PNR)),$(abspath $(PNR_DIR)))
 
@@ -406,6 +406,10 @@ views-a1: $(A1_PNR)/$(TOP).gds $(A1_PNR)/12_final.odb $(A1_PNR)/12_final.v
 	  $(foreach file,12_final.odb 12_final.def 12_final.v 12_final.spef $(TOP).gds,-o $(A1_PNR)/$(file))
 
 endif
+
+# A0's and A1's synthesized netlists from the sources at hand, against the SHA-256 sums of release 1.0's (run r19)
+netlist-check: $(NETLIST) $(A1_SYNTH)/$(TOP).v runs/r19_netlists.sha256
+	sha256sum -c runs/r19_netlists.sha256
 
 # A0 to its final database and GDS, the ECO, A1's views and checks, then the sign-off command on A1
 signoff-a1:

@@ -43,6 +43,10 @@ step scan-shift make scan-sim THREADS="$THREADS"
 step four-state make xcheck THREADS="$THREADS"
 step early signoff run signoff/pxe_encoder.toml --early build/flow/pnr/8_stitch.def --out "$OUT/early"
 
+# RELEASED NETLISTS
+# A0 and A1 must still synthesize to release 1.0's netlists, byte for byte
+step netlists make netlist-check THREADS="$THREADS"
+
 echo "ci: ${failures[*]:-no step} failed"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
