@@ -7,10 +7,27 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 PLATFORM_RC := $(PLATFORM_DIR)/setRC.tcl
 PYTHON ?= python3
 
-RTL ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC := constraints/$(TOP).func.sdc
 SHIFT_SDC := constraints/$(TOP).shift.sdc
 
+# REVISION
+# REVISION=B0 builds the full-layer revision into build/b0 from the file list and defines of its design file,
+# inside A0's outline, with a planned buffer tree on the synchronized core reset. A0 is built without it.
+REVISION ?= A0
+B0_DESIGN := designs/$(TOP)_b0.json
+design_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) $(2))
+
+ifeq ($(REVISION),B0)
+RTL := $(call design_list,$(B0_DESIGN),files)
+SYNTH_DEFINES := $(call design_list,$(B0_DESIGN),defines)
+BUILD ?= build/b0
+CHECKS_DIR := $(BUILD)/checks
+RESET_TREE := 1
+export FROZEN_OUTLINE := 1
+FLOORPLAN_CHECK_OPTIONS := --frozen-outline
+endif
+
+RTL ?= $(sort $(wildcard rtl/*.sv))
 BUILD ?= build/flow
 SYNTH_DIR := $(BUILD)/synth
 PNR_DIR := $(BUILD)/pnr
@@ -26,7 +43,7 @@ export FUNC_SDC SHIFT_SDC
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
 ROUTE_COMMON := $(FUNC_SDC) $(SHIFT_SDC) flow/modes.tcl flow/report.tcl tools/layout_hooks.tcl
 
-.PHONY: FORCE synth floorplan macros pins scan power spares place stitch cts groute droute final gds timing picture check equiv equiv-final ci signoff clean
+.PHONY: FORCE synth floorplan macros pins scan power spares place reset-tree stitch cts groute droute final gds timing picture check equiv equiv-final ci signoff clean
 
 # SYNTHESIS
 # The source list is rewritten only when it changes, so that an added or removed file also rebuilds.
@@ -34,8 +51,11 @@ $(SYNTH_DIR)/rtl.f: FORCE | $(SYNTH_DIR)
 	@printf '%s\n' $(abspath $(RTL)) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
+# B0 reads its RTL under the macros of its design file.
+synthesis = $(if $(SYNTH_DEFINES),$(call SYNTHESIZE_DEFINED,$(1),$(2),$(3),$(SYNTH_DEFINES)),$(call SYNTHESIZE,$(1),$(2),$(3)))
+
 $(NETLIST): $(SYNTH_DIR)/rtl.f $(RTL) $(FUNC_SDC) tools/synth.tcl
-	$(call SYNTHESIZE,$(SYNTH_DIR)/rtl.f,$(FUNC_SDC),$(SYNTH_DIR)) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(call synthesis,$(SYNTH_DIR)/rtl.f,$(FUNC_SDC),$(SYNTH_DIR)) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	$(PYTHON) flow/cell_count.py $(NETLIST) > $(SYNTH_DIR)/cells_by_unit.rpt
 
@@ -57,7 +77,15 @@ $(eval $(call stage,4_scan,$(PNR_DIR)/3_pins.odb,scan_swap))
 $(eval $(call stage,5_power,$(PNR_DIR)/4_scan.odb,power))
 $(eval $(call stage,6_spares,$(PNR_DIR)/5_power.odb,spares))
 $(eval $(call stage,7_place,$(PNR_DIR)/6_spares.odb,place,$(FUNC_SDC)))
-$(eval $(call stage,8_stitch,$(PNR_DIR)/7_place.odb,stitch))
+
+# The reset tree replaces the repair buffers of the synchronized core reset after legalization.
+PLACED_DB := $(PNR_DIR)/7_place.odb
+ifdef RESET_TREE
+$(eval $(call stage,7_reset,$(PNR_DIR)/7_place.odb,reset_tree,$(FUNC_SDC) flow/report.tcl))
+PLACED_DB := $(PNR_DIR)/7_reset.odb
+endif
+
+$(eval $(call stage,8_stitch,$(PLACED_DB),stitch))
 $(eval $(call stage,9_cts,$(PNR_DIR)/8_stitch.odb,cts,$(ROUTE_COMMON)))
 $(eval $(call stage,10_groute,$(PNR_DIR)/9_cts.odb,groute,$(ROUTE_COMMON)))
 $(eval $(call stage,11_droute,$(PNR_DIR)/10_groute.odb,droute,$(ROUTE_COMMON)))
@@ -86,6 +114,7 @@ scan: $(PNR_DIR)/4_scan.odb
 power: $(PNR_DIR)/5_power.odb
 spares: $(PNR_DIR)/6_spares.odb
 place: $(PNR_DIR)/7_place.odb
+reset-tree: $(PNR_DIR)/7_reset.odb
 stitch: $(PNR_DIR)/8_stitch.odb
 cts: $(PNR_DIR)/9_cts.odb
 groute: $(PNR_DIR)/10_groute.odb
@@ -150,7 +179,7 @@ VIEWS := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) $(VIEWS_DIR)/liberty_check.rpt
 VIEW_SESSION = VIEWS_DIR=$(VIEWS_DIR) FROM_DB=$(PNR_DIR)/12_final.odb
 
-.PHONY: views final-checks clock-figures final-floorplan timing-summary
+.PHONY: views final-checks clock-figures final-floorplan timing-summary reset-figures
 
 $(VIEWS_DIR):
 	mkdir -p $@
@@ -202,7 +231,7 @@ clock-figures: $(PNR_DIR)/12_final.odb $(PNR_DIR)/12_final.spef flow/clock_figur
 final-floorplan: $(PNR_DIR)/12_final.def
 	mkdir -p $(FINAL_CHECKS_DIR)
 	$(PYTHON) flow/check_floorplan.py --def $< --settings flow/settings.tcl --netlist $(NETLIST) \
-	  --platform $(PLATFORM_DIR) --kit $(KIT_REFS) --chains $(PNR_DIR)/scan_chains.rpt \
+	  --platform $(PLATFORM_DIR) --kit $(KIT_REFS) --chains $(PNR_DIR)/scan_chains.rpt $(FLOORPLAN_CHECK_OPTIONS) \
 	  > $(FINAL_CHECKS_DIR)/floorplan.new; status=$$?; cat $(FINAL_CHECKS_DIR)/floorplan.new; test $$status -eq 0
 	mv $(FINAL_CHECKS_DIR)/floorplan.new $(FINAL_CHECKS_DIR)/floorplan.rpt
 
@@ -219,7 +248,17 @@ timing-summary: $(PNR_DIR)/12_final.odb $(PNR_DIR)/12_final.spef flow/timing_sum
 	  cat $(TIMING_SUMMARY_DIR)/$$corner.rpt; \
 	done
 
-final-checks: clock-figures final-floorplan
+# Depth, arrival, and recovery and removal slack of the planned reset tree, in both modes at both corners
+reset-figures: $(PNR_DIR)/12_final.odb $(PNR_DIR)/12_final.spef flow/reset_figures.tcl flow/report.tcl $(FLOW_COMMON) \
+  $(FUNC_SDC) $(SHIFT_SDC)
+	mkdir -p $(FINAL_CHECKS_DIR)
+	rm -f $(FINAL_CHECKS_DIR)/reset_tree.rpt
+	RESET_SPEF=$(PNR_DIR)/12_final.spef RESET_REPORT=$(FINAL_CHECKS_DIR)/reset_tree.new FROM_DB=$< \
+	  $(call LAYOUT,flow/reset_figures.tcl) > $(FINAL_CHECKS_DIR)/reset_tree.log 2>&1; status=$$?; \
+	  cat $(FINAL_CHECKS_DIR)/reset_tree.new; test $$status -eq 0 || exit 1
+	mv $(FINAL_CHECKS_DIR)/reset_tree.new $(FINAL_CHECKS_DIR)/reset_tree.rpt
+
+final-checks: clock-figures final-floorplan $(if $(RESET_TREE),reset-figures)
 	$(MAKE) scan-sim SCAN_NETLIST=$(PNR_DIR)/12_final.v
 
 # FEED POINTS
@@ -231,22 +270,25 @@ signoff/$(TOP).sources.toml: $(PNR_DIR)/12_final.def scripts/power_sources.py
 # CHECKS
 check: $(PNR_DIR)/8_stitch.def $(PNR_DIR)/timing_func.rpt $(PNR_DIR)/timing_shift.rpt
 	$(PYTHON) flow/check_floorplan.py --def $(PNR_DIR)/8_stitch.def --settings flow/settings.tcl \
-	  --netlist $(NETLIST) --platform $(PLATFORM_DIR) --kit $(KIT_REFS) --chains $(PNR_DIR)/scan_chains.rpt
+	  --netlist $(NETLIST) --platform $(PLATFORM_DIR) --kit $(KIT_REFS) --chains $(PNR_DIR)/scan_chains.rpt \
+	  $(FLOORPLAN_CHECK_OPTIONS)
 
 # The last netlist of the flow, stitched and repaired, against the RTL.
+equiv: DEFINES := $(SYNTH_DEFINES)
 equiv: $(PNR_DIR)/8_stitch.v $(NETLIST) tools/equiv.sh
 	$(call EQUIVALENCE,$(BUILD)/equiv,$(PNR_DIR)/8_stitch.v,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/rtl.f,stitched) \
 	  > $(BUILD)/equiv.log 2>&1 || (tail -5 $(BUILD)/equiv.log; exit 1)
 	tail -1 $(BUILD)/equiv.log
 
 # The routed netlist, with its tree, repair and port buffers, against the RTL.
+equiv-final: DEFINES := $(SYNTH_DEFINES)
 equiv-final: $(PNR_DIR)/12_final.v $(NETLIST) tools/equiv.sh
 	$(call EQUIVALENCE,$(BUILD)/equiv_final,$(PNR_DIR)/12_final.v,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/rtl.f,stitched) \
 	  > $(BUILD)/equiv_final.log 2>&1 || (tail -5 $(BUILD)/equiv_final.log; exit 1)
 	tail -1 $(BUILD)/equiv_final.log
 
 # Scan shift through every chain of the stitched netlist, and a four-state run of the RTL with unknown SRAM contents
-CHECKS_DIR := build/checks
+CHECKS_DIR ?= build/checks
 KIT_CELL_MODELS := $(addprefix $(KIT_REFS)/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v)
 KIT_SRAM_MODELS := $(addprefix $(KIT_REFS)/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v RM_IHPSG13_1P_512x64_c2_bm_bist.v \
@@ -266,7 +308,7 @@ scan-sim: $(SCAN_NETLIST) scripts/scan_sim.py
 
 xcheck: $(RTL) scripts/xcheck.py
 	$(PYTHON) scripts/xcheck.py prepare --top rtl/$(TOP).sv --rtl $(RTL) --models $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) \
-	  --out $(CHECKS_DIR)/xcheck
+	  --out $(CHECKS_DIR)/xcheck $(if $(SYNTH_DEFINES),--defines $(SYNTH_DEFINES))
 	$(call SIMULATE,$(CHECKS_DIR)/xcheck,$(CHECKS_DIR)/xcheck/files.f,pxe_xcheck_tb) > $(CHECKS_DIR)/xcheck/sim.log 2>&1; \
 	  $(PYTHON) scripts/xcheck.py check --log $(CHECKS_DIR)/xcheck/sim.log --status $$?
 
@@ -274,7 +316,6 @@ xcheck: $(RTL) scripts/xcheck.py
 # One run of the top-level bench in four states, for example make sim TEST=workload, or REVISION=A1 for the
 # respin and REVISION=B0 for the full-layer revision. The run's plusargs go into the file list.
 TEST ?= workload
-REVISION ?= A0
 SIM_DIR := build/sim
 BENCH_FILES := tb/pxe_tb_pkg.sv tb/pxe_axi_slave.sv tb/pxe_stream_rx.sv tb/pxe_tb.sv
 BENCH_CELL_MODELS := tb/sg13g2_slgcp_1.sv tb/sg13g2_or2_1.sv
@@ -282,8 +323,6 @@ BENCH_CELL_MODELS := tb/sg13g2_slgcp_1.sv tb/sg13g2_or2_1.sv
 .PHONY: sim
 
 # B0 takes its file list and macros from its design file, since it has files of its own for some units.
-B0_DESIGN := designs/$(TOP)_b0.json
-design_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) $(2))
 B0_RTL = $(call design_list,$(B0_DESIGN),files)
 B0_DEFINES = $(call design_list,$(B0_DESIGN),defines)
 SIM_RTL = $(if $(filter B0,$(REVISION)),$(B0_RTL),$(RTL))
@@ -414,6 +453,20 @@ netlist-check: $(NETLIST) $(A1_SYNTH)/$(TOP).v runs/r19_netlists.sha256
 # A0 to its final database and GDS, the ECO, A1's views and checks, then the sign-off command on A1
 signoff-a1:
 	THREADS=$(THREADS) BUILD=$(BUILD) A1_BUILD=$(A1_BUILD) SIGNOFF_ARGS='$(SIGNOFF_ARGS)' scripts/signoff_a1.sh
+
+# B0 FULL-LAYER REVISION
+# Each target runs A0's rule of the same name with REVISION=B0, in B0's own folder.
+B0_BUILD ?= build/b0
+B0_TARGETS := synth-b0 final-b0 views-b0 equiv-final-b0 final-checks-b0 xcheck-b0
+
+.PHONY: $(B0_TARGETS) signoff-b0
+
+$(B0_TARGETS):
+	$(MAKE) $(@:-b0=) REVISION=B0 BUILD=$(B0_BUILD) THREADS=$(THREADS)
+
+# B0 to its final database and GDS, its views and own checks, then the sign-off command on B0
+signoff-b0:
+	THREADS=$(THREADS) B0_BUILD=$(B0_BUILD) SIGNOFF_ARGS='$(SIGNOFF_ARGS)' scripts/signoff_b0.sh
 
 $(SYNTH_DIR) $(PNR_DIR):
 	mkdir -p $@

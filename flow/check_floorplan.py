@@ -117,6 +117,8 @@ def main():
     parser.add_argument("--platform", required=True, help="the flow platform's folder")
     parser.add_argument("--kit", required=True, help="the kit's libs.ref folder")
     parser.add_argument("--chains", help="stitch report, compared with the traced chains")
+    parser.add_argument("--frozen-outline", action="store_true",
+                        help="the core is the settings' frozen_core instead of one sized from the netlist")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -158,8 +160,16 @@ def main():
     macro_area = sum(sizes[part["master"]][0] * sizes[part["master"]][1] for part in macros.values())
     utilization = (cell_area + macro_area) / (core_width * core_height)
     target = float(settings["start_utilization"])
-    check.expect(cell_area > 0 and abs(utilization - target) <= 0.005,
-                 f"starting utilization {100 * utilization:.2f}% (target {100 * target:.0f}%)")
+    if args.frozen_outline:
+        frozen_width, frozen_height = map(float, settings["frozen_core"])
+        check.expect(cell_area > 0 and abs(core_width - frozen_width) < 1e-3 and abs(core_height - frozen_height) < 1e-3,
+                     f"core {core_width:.2f} x {core_height:.2f} um is the frozen outline "
+                     f"{frozen_width:.2f} x {frozen_height:.2f} um")
+        print(f"note  starting utilization {100 * utilization:.2f}% ({cell_area:.0f} um2 of cells, "
+              f"{macro_area:.0f} um2 of macros), die {(die[2] - die[0]) * (die[3] - die[1]) / unit ** 2:.0f} um2")
+    else:
+        check.expect(cell_area > 0 and abs(utilization - target) <= 0.005,
+                     f"starting utilization {100 * utilization:.2f}% (target {100 * target:.0f}%)")
 
     # MACROS
     boxes = {}

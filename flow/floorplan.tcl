@@ -16,9 +16,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
-set core_width [expr {$site_width * round($core_height * $core_aspect / $site_width)}]
+# A later revision keeps the released outline, so its core is not sized from its own cells.
+if {[info exists ::env(FROZEN_OUTLINE)]} {
+  lassign $frozen_core core_width core_height
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
+  set core_height [expr {$row_height * round(sqrt($core_area / $core_aspect) / $row_height)}]
+  set core_width [expr {$site_width * round($core_height * $core_aspect / $site_width)}]
+}
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

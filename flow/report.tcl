@@ -134,3 +134,110 @@ proc report_clock_figures {file_name} {
   close $report
   list $insertion $skew $largest
 }
+
+# The synchronized reset of a reset synchronizer: the net behind the test-mode mux that its second stage feeds.
+# Returns {mux net}.
+proc reset_root {sync_name} {
+  set block [ord::get_db_block]
+  set stages [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] "${sync_name}.stage2*"]
+  if {[llength $stages] != 1} {
+    error "reset tree: [llength $stages] second stages of $sync_name"
+  }
+  set selects {}
+  foreach term [[[[$block findInst [lindex $stages 0]] findITerm Q] getNet] getITerms] {
+    set inst [$term getInst]
+    if {[$term isInputSignal] && [$inst findITerm CLK] eq "NULL"} {
+      lappend selects $inst
+    }
+  }
+  if {[llength $selects] != 1} {
+    error "reset tree: $sync_name feeds [llength $selects] cells, one mux expected"
+  }
+  set select [lindex $selects 0]
+  foreach term [$select getITerms] {
+    if {[$term isOutputSignal]} { return [list $select [$term getNet]] }
+  }
+  error "reset tree: [$select getName] drives no net"
+}
+
+# Buffers below a net and the loads behind them, as {buffers {load depth ...}}, where depth counts the buffers
+# between the net and the load.
+proc reset_tree_loads {root} {
+  set buffers 0
+  set loads {}
+  set front [list $root 0]
+  while {[llength $front]} {
+    set next {}
+    foreach {net depth} $front {
+      foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        if {[regexp {^sg13g2_(buf|dlygate\w+)_} [[$inst getMaster] getName]]} {
+          incr buffers
+          lappend next [[$inst findITerm X] getNet] [expr {$depth + 1}]
+        } else {
+          lappend loads $term $depth
+        }
+      }
+    }
+    set front $next
+  }
+  list $buffers $loads
+}
+
+# {shallowest deepest} load of a net, in buffers
+proc reset_tree_depths {root} {
+  set depths [lsort -integer [dict values [lindex [reset_tree_loads $root] 1]]]
+  list [lindex $depths 0] [lindex $depths end]
+}
+
+# Depth, loads and timing of a reset net: the latest arrival at its loads and the worst recovery and removal
+# slack in each scene given. Returns the figures as a dict, with the slack under CHECK_SCENE and the number of
+# timed loads under timed_CHECK_SCENE.
+proc report_reset_tree {root file_name scenes} {
+  lassign [reset_tree_loads $root] buffers loads
+  set depths [lsort -integer [dict values $loads]]
+  set figures [dict create loads [dict size $loads] buffers $buffers depth_min [lindex $depths 0] \
+                 depth_max [lindex $depths end]]
+  set report [open $file_name w]
+  puts $report "root_net [$root getName]"
+  dict for {name value} $figures {
+    puts $report "$name $value"
+  }
+
+  # Load pins by the nets that hold them, since the tree's nets have plain names
+  set pins {}
+  foreach net [lsort -unique [lmap term [dict keys $loads] { [$term getNet] getName }]] {
+    foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+      if {![regexp {^sg13g2_(buf|dlygate\w+)_} [get_property [get_cells -of_objects $pin] ref_name]]} { lappend pins $pin }
+    }
+  }
+  if {[llength $pins] != [dict size $loads]} {
+    close $report
+    error "reset tree: [llength $pins] load pins found by the timer, [dict size $loads] in the database"
+  }
+  foreach scene $scenes {
+    foreach {check delay} {recovery max removal min} {
+      set worst 1e30
+      set latest -1e30
+      set endpoint ""
+      set timed 0
+      foreach path [find_timing_paths -to $pins -path_delay $delay -scenes $scene -group_path_count 100000 \
+                      -endpoint_path_count 1] {
+        incr timed
+        set slack [get_property $path slack]
+        set latest [expr {max($latest, [get_property $path arrival])}]
+        if {$slack < $worst} {
+          set worst $slack
+          set endpoint [get_full_name [get_property $path endpoint]]
+        }
+      }
+      puts $report [format "%s_%s timed %d slack_ns %.3f arrival_ns %.3f at %s" $check $scene $timed $worst $latest \
+                      $endpoint]
+      dict set figures ${check}_$scene $worst
+      dict set figures timed_${check}_$scene $timed
+    }
+  }
+  close $report
+  return $figures
+}

@@ -34,6 +34,7 @@ set keep_cells {u_governor.u_text_low_term}
 set core_aspect 1.5                  ;# width over height
 set start_utilization 0.53           ;# synthesized cell area plus macro area over the core
 set core_margin 20.0
+set frozen_core {2352.96 1568.70}    ;# A0's core, width and height, kept by B0
 set site CoreSite
 set site_width 0.48
 set row_height 3.78
@@ -98,6 +99,11 @@ set place_density 0.62
 # their mouths (run g05). Cells in a channel narrower than channel_max_gap are held to channel_density percent.
 set channel_max_gap 100.0
 set channel_density 45
+
+# RESET TREE
+set reset_sync u_rst_core_sync       ;# synchronizer whose reset gets a planned buffer tree
+set reset_fanout 8                   ;# the kit's Liberty limit
+set reset_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}  ;# by level from the loads, the last for all above
 
 # CLOCK TREE
 set trunk_buffer sg13g2_buf_16

@@ -67,12 +67,19 @@ report_checks -path_delay max -group_path_count 1 -format full_clock_expanded > 
 
 # A1 ELIGIBILITY PATH
 # The metal-only change detours the text slot's low-watermark term through spare cells, so A0 keeps
-# at least 0.4 ns of setup slack through the kept cell.
+# at least 0.4 ns of setup slack through the kept cell. RTL read with the A1 define ties the cell's output
+# high, and no path is timed through it.
 if {$mode eq "func"} {
   set a1_paths [find_timing_paths -through [get_pins {u_governor.u_text_low_term/X}] -path_delay max]
-  set a1_slack [get_property [lindex $a1_paths 0] slack]
-  puts $report [format "a1_path slack %.3f" $a1_slack]
-  if {$a1_slack < 0.4} { incr failures }
+  if {[llength $a1_paths]} {
+    set a1_slack [get_property [lindex $a1_paths 0] slack]
+    puts $report [format "a1_path slack %.3f" $a1_slack]
+    if {$a1_slack < 0.4} { incr failures }
+  } else {
+    set a1_value [sta::pin_sim_logic_value [get_pins {u_governor.u_text_low_term/X}]]
+    puts $report "a1_path constant $a1_value"
+    if {$a1_value ni {0 1}} { incr failures }
+  }
   report_checks -through [get_pins {u_governor.u_text_low_term/X}] -path_delay max -format full_clock_expanded \
     > $build_dir/timing_a1_path.rpt
 }

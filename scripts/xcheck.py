@@ -337,7 +337,8 @@ def prepare(args):
     outputs = write_bench(out / "pxe_xcheck_tb.sv", ports, args.limit_us)
     files = [Path(file).absolute() for file in args.models + args.rtl]
     files.append((out / "pxe_xcheck_tb.sv").absolute())
-    (out / "files.f").write_text("".join(f"{file}\n" for file in files))
+    lines = [f"{file}\n" for file in files] + [f"+define+{define}\n" for define in args.defines]
+    (out / "files.f").write_text("".join(lines))
     qualified = [name for name in outputs if name in QUALIFIED]
     print(f"xcheck: {len(outputs) - len(qualified)} control outputs always, {len(qualified)} buses when valid")
 
@@ -377,6 +378,7 @@ def main():
     parser.add_argument("--top", default="rtl/pxe_encoder.sv")
     parser.add_argument("--rtl", nargs="*", default=[])
     parser.add_argument("--models", nargs="*", default=[])
+    parser.add_argument("--defines", nargs="*", default=[], help="macros that the RTL is read with")
     parser.add_argument("--out", default="build/checks/xcheck")
     parser.add_argument("--log")
     parser.add_argument("--limit-us", type=int, default=200, help="longest wait for the packets of one phase")
