@@ -1,33 +1,39 @@
   // STARVED-LINK RULE
 
-  function automatic int text_tiles_open();
+  function automatic int text_tiles_open(int text_tiles [$]);
     int count;
     count = 0;
-    for (int tile = 0; tile < num_tiles(); tile++)
-      if (rx_have_base[tile] && rx_text[tile] && !rx_verified[tile])
+    foreach (text_tiles[n])
+      if (rx_have_base[text_tiles[n]] && !rx_verified[text_tiles[n]])
         count++;
     return count;
   endfunction
 
   // In A1 a text tile below lossless stays eligible at any credit, so a screen without budget goes quiet only
   // once its text tiles are lossless. Picture tiles keep their base. The wait's bound is added to the watchdog.
+  // The text tiles are the classifier's. A base that leaves before the tile's first decision carries the class
+  // of the initialization sweep, and the decision that follows stores the classifier's.
   task automatic text_to_lossless(int max_cycles, string what);
+    int     text_tiles [$];
     int     pictures;
     int     texts;
     longint start;
     watchdog_ms += max_cycles * core_period * 1.0e-6;
+    for (int tile = 0; tile < num_tiles(); tile++)
+      if (tile_is_text(tile, 8, 16))
+        text_tiles.push_back(tile);
     pictures = rx_refine_picture;
     texts    = rx_refine_text;
     start    = core_cycle;
-    while (text_tiles_open() != 0 && core_cycle - start < max_cycles)
+    while (text_tiles_open(text_tiles) != 0 && core_cycle - start < max_cycles)
       core_cycles(500);
-    if (text_tiles_open() != 0)
-      fail($sformatf("%s: %0d text tiles not lossless after %0d cycles without budget", what, text_tiles_open(),
-                     max_cycles));
+    if (text_tiles_open(text_tiles) != 0)
+      fail($sformatf("%s: %0d text tiles not lossless after %0d cycles without budget", what,
+                     text_tiles_open(text_tiles), max_cycles));
     if (rx_refine_picture != pictures)
       fail($sformatf("%s: %0d picture refinements without budget", what, rx_refine_picture - pictures));
-    $display("%t: %s: text tiles lossless without budget after %0d refinements and %0d cycles", $realtime, what,
-             rx_refine_text - texts, core_cycle - start);
+    $display("%t: %s: %0d text tiles lossless without budget after %0d refinements and %0d cycles", $realtime, what,
+             text_tiles.size(), rx_refine_text - texts, core_cycle - start);
   endtask
 
   // The watermarks cannot hold text back in A1, so each release is a pause of CONTROL.enable. Bases stop at plane 8,
@@ -37,6 +43,10 @@
     int     count;
     int     rounds;
     longint start;
+`ifdef PXE_REV_B0
+    // a text tile still open when it changes would go back to base with its old class
+    text_to_lossless(40000, "ranking");
+`endif
     pause();
     base_plane    = 8;
     refine_planes = 2;
@@ -47,7 +57,11 @@
         fail($sformatf("ranking tile %0d painted with the wrong class", tiles[n]));
     end
     count = rx_base_count;
+`ifdef PXE_REV_B0
+    hold_stream_for_decisions(tiles);
+`else
     resume();
+`endif
     start = core_cycle;
     while (rx_base_count < count + 6 && core_cycle - start < 40000)
       core_cycles(200);
@@ -76,6 +90,37 @@
       fail($sformatf("text tiles ranked in %0d rounds, expected at least 2", rounds));
   endtask
 
+`ifdef PXE_REV_B0
+  // B0 refines a text tile as soon as its base is in, while changes that detection has not reached yet wait, so
+  // the text tiles would reach lossless among the bases. The stream is therefore held until a detect pass has
+  // ended on every changed tile. The bases are then pending together and go ahead of most refinements, because
+  // a base is picked before text.
+  task automatic hold_stream_for_decisions(int tiles [6]);
+    int     reads [6];
+    int     waiting;
+    longint start;
+    foreach (tiles[n])
+      reads[n] = tile_reads[tiles[n]];
+    u_receiver.stall_pct = 100;
+    resume();
+    start   = core_cycle;
+    waiting = 6;
+    while (waiting > 0 && core_cycle - start < 40000) begin
+      core_cycles(100);
+      waiting = 0;
+      foreach (tiles[n])
+        if (tile_reads[tiles[n]] == reads[n])
+          waiting++;
+    end
+    if (waiting > 0)
+      fail($sformatf("%0d ranking tiles not read by detection behind a held stream", waiting));
+
+    // the decision is written 7 cycles after the last beat
+    core_cycles(10);
+    u_receiver.stall_pct = 0;
+  endtask
+`endif
+
   // Watermark phase of the budget run for A1. Text refinements go on at every credit, picture refinements only
   // from the high watermark up. The text tiles are changed again at each level, so that each has planes left.
   task automatic starved_link_levels();
@@ -91,10 +136,21 @@
     wait_bases(100000, "watermarks");
 
     // text on even tiles and picture on odd ones
+    // A refinement that reads a tile after its change sends the tile back to base from its commit, which keeps the
+    // stored class, and B0 picks that base before a detect pass has seen the new pixels. In B0 the tiles are
+    // therefore changed only once no refinement is eligible, and while detection is paused.
+`ifdef PXE_REV_B0
+    text_to_lossless(100000, "watermarks");
+    pause();
+`endif
     previous = rx_base_count;
     for (int tile = 0; tile < num_tiles(); tile++)
       touch_tile(tile, tile % 2 == 0 ? 0 : 2);
     reading = beat_tile;
+`ifdef PXE_REV_B0
+    reading = -1;
+    resume();
+`endif
     start = core_cycle;
     while (rx_base_count < previous + num_tiles() && core_cycle - start < 40000)
       core_cycles(500);

@@ -132,7 +132,9 @@ module pxe_reg_port (
   end
 
   idle_flushed: assert property (@(posedge clk_core) disable iff (!reg_rst_core_n || !core_rst_n)
-                                 $rose(idle_seen) |-> !request_core && !acknowledge ##1 !request_core);
+                                 $rose(idle_seen) |-> !request_core && !acknowledge);
+  idle_stays_flushed: assert property (@(posedge clk_core) disable iff (!reg_rst_core_n || !core_rst_n)
+                                       $rose(idle_seen) |=> !request_core);
 
   // HELD COPIES
   always_ff @(posedge clk_core) begin
