@@ -388,10 +388,18 @@ module pxe_wavelet (
       .gclk    (fill_clk)
     );
 
+    logic [C_W-1:0] high_q [3][4];
+    logic [C_W-1:0] half_q [3][2];
+
+    // Each group is its own register rather than a word of one array, because writes on four gated clocks
+    // would otherwise read as a memory with four write ports.
     always_ff @(posedge fill_clk) begin
-      fill_high[group] <= group_high;
-      fill_half[group] <= group_half;
+      high_q <= group_high;
+      half_q <= group_half;
     end
+
+    assign fill_high[group] = high_q;
+    assign fill_half[group] = half_q;
   end
 
   pxe_clock_gate u_store_gate (
