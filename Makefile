@@ -23,6 +23,7 @@ SYNTH_DEFINES := $(call design_list,$(B0_DESIGN),defines)
 BUILD ?= build/b0
 CHECKS_DIR := $(BUILD)/checks
 RESET_TREE := 1
+ROUTED_REPAIR := 1
 export FROZEN_OUTLINE := 1
 FLOORPLAN_CHECK_OPTIONS := --frozen-outline
 endif
@@ -43,7 +44,7 @@ export FUNC_SDC SHIFT_SDC
 FLOW_COMMON := flow/settings.tcl flow/load.tcl
 ROUTE_COMMON := $(FUNC_SDC) $(SHIFT_SDC) flow/modes.tcl flow/report.tcl tools/layout_hooks.tcl
 
-.PHONY: FORCE synth floorplan macros pins scan power spares place reset-tree stitch cts groute droute final gds timing picture check equiv equiv-final ci signoff clean
+.PHONY: FORCE synth floorplan macros pins scan power spares place reset-tree stitch cts groute droute repair final gds timing picture check equiv equiv-final ci signoff clean
 
 # SYNTHESIS
 # The source list is rewritten only when it changes, so that an added or removed file also rebuilds.
@@ -90,9 +91,17 @@ $(eval $(call stage,9_cts,$(PNR_DIR)/8_stitch.odb,cts,$(ROUTE_COMMON)))
 $(eval $(call stage,10_groute,$(PNR_DIR)/9_cts.odb,groute,$(ROUTE_COMMON)))
 $(eval $(call stage,11_droute,$(PNR_DIR)/10_groute.odb,droute,$(ROUTE_COMMON)))
 
+# B0's detailed routes detour round the crowded north band, past the wire lengths that repair on global routes
+# sized for. Its routed database gets a repair of slew and load limits on extracted parasitics.
+ROUTED_DB := $(PNR_DIR)/11_droute.odb
+ifdef ROUTED_REPAIR
+$(eval $(call stage,11_repair,$(PNR_DIR)/11_droute.odb,repair,$(ROUTE_COMMON)))
+ROUTED_DB := $(PNR_DIR)/11_repair.odb
+endif
+
 # FINAL VIEWS
 $(PNR_DIR)/12_final.odb $(PNR_DIR)/12_final.def $(PNR_DIR)/12_final.v $(PNR_DIR)/12_final.spef &: \
-  $(PNR_DIR)/11_droute.odb flow/final.tcl $(FLOW_COMMON) $(ROUTE_COMMON)
+  $(ROUTED_DB) flow/final.tcl $(FLOW_COMMON) $(ROUTE_COMMON)
 	FROM_DB=$< $(call LAYOUT,flow/final.tcl) > $(PNR_DIR)/final.log 2>&1 || (tail -20 $(PNR_DIR)/final.log; exit 1)
 	cat $(PNR_DIR)/12_final.rpt
 
@@ -119,6 +128,7 @@ stitch: $(PNR_DIR)/8_stitch.odb
 cts: $(PNR_DIR)/9_cts.odb
 groute: $(PNR_DIR)/10_groute.odb
 droute: $(PNR_DIR)/11_droute.odb
+repair: $(PNR_DIR)/11_repair.odb
 final: $(PNR_DIR)/$(TOP).gds $(PNR_DIR)/routed.png
 timing: $(PNR_DIR)/timing_func.rpt $(PNR_DIR)/timing_shift.rpt
 

@@ -1,0 +1,221 @@
+set timing_corners {slow fast}
+source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] report.tcl]
+
+source [file join [file dirname [info script]] modes.tcl]
+source $::env(PLATFORM_RC)
+set_routing_layers -signal $routing_layers -clock $trunk_layers
+foreach {layer share} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+set block [ord::get_db_block]
+set started [clock seconds]
+
+# TIE NETS
+# The timer propagates no slew behind a tie cell, so the buffer trees that repair built on constant nets are
+# never checked by it, while sign-off times them. Each tie is taken off its net while limits are checked and
+# repaired, and put back before the database is written. The spares' own ties are dont_touch and stay, as they
+# tie only the inputs of their group.
+set ties {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo} || [$inst isDoNotTouch]} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend ties $iterm [$iterm getNet]
+    }
+  }
+}
+
+proc detach_ties {} {
+  foreach {iterm net} $::ties {
+    odb::dbITerm_disconnect $iterm
+  }
+}
+
+proc attach_ties {} {
+  foreach {iterm net} $::ties {
+    odb::dbITerm_connect $iterm $net
+  }
+}
+
+# LIMIT CHECKS
+# Violators in each mode at each corner, against the limits themselves. Returns the number of failing pins.
+proc report_limits {file_name} {
+  set count 0
+  set report [open $file_name w]
+  foreach {mode scene} {func slow func fast shift shift_slow shift shift_fast} {
+    set_mode $mode
+    report_check_types -scenes $scene -max_slew -max_capacitance -max_fanout -violators -digits 3 > $file_name.$scene
+    set part [open $file_name.$scene]
+    set lines [read $part]
+    close $part
+    file delete $file_name.$scene
+    puts $report "scene $scene\n$lines"
+    foreach line [split $lines "\n"] {
+      if {[string match "*(VIOLATED)*" $line]} { incr count }
+    }
+  }
+  set_mode func
+  puts $report "violators $count"
+  close $report
+  return $count
+}
+
+# EXTRACTED PARASITICS
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/11_repair_before.spef
+read_spef $build_dir/11_repair_before.spef
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+
+# STATE BEFORE THE EDITS
+remove_fillers
+set masters [dict create]
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [$inst getLocation]
+}
+
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+}
+
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+# REPAIR
+# The margins allow for sign-off's extraction, which read up to 0.3 ns more slew and 30 fF more load than the
+# flow's on the detoured nets of the scheduler. Timing is repaired with the ties in place, because without them
+# logic that is constant in both modes would be timed, and only where the limit repair broke it.
+global_route -start_incremental
+if {[llength $routed_repair_setup]} {
+  {*}$routed_repair_setup
+}
+detach_ties
+set violators_before [report_limits $build_dir/repair_limits_before.rpt]
+repair_design -slew_margin 20 -cap_margin 20
+attach_ties
+
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin $setup_margin
+}
+if {[sta::worst_slack -min] < 0} {
+  set sram_clock_pins [sram_clock_pins]
+  set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] $sram_clock_pins
+  repair_timing -hold -hold_margin $hold_margin
+  set_clock_uncertainty -hold 0.05 $sram_clock_pins
+}
+
+# LEGALIZATION
+# Only new and resized cells may move, so every other placed cell is locked around the placer.
+set added 0
+set resized 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set removed [expr {[dict size $masters] + $added - [llength [$block getInsts]]}]
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The reset tree, the clock trunk and the spares are dont_touch and must stand as they were
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch]} continue
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+      || [dict get $places $name] ne [$inst getLocation]} {
+    error "repair: dont_touch cell $name was changed"
+  }
+}
+
+# REROUTE
+# A net loses its wires if its pins changed, or if one of its cells was added, resized or moved.
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+      && [dict get $places $name] eq [$inst getLocation]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set changed $name $net
+  }
+}
+set clock_nets 0
+dict for {name net} $changed {
+  if {[$net getSigType] eq "CLOCK"} { incr clock_nets }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "repair: $added cells added, $resized resized, $removed removed, [dict size $changed] nets rerouted"
+puts "repair: $clock_nets clock nets among them"
+
+global_route -end_incremental
+detailed_route -output_drc $build_dir/repair_drc.rpt -verbose 1
+
+# FILL
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+drt::check_drc -output_file $build_dir/repair_drc_filled.rpt
+set violations [count_violations $build_dir/repair_drc_filled.rpt]
+
+# CHECKS AFTER THE REPAIR
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/11_repair_after.spef
+read_spef $build_dir/11_repair_after.spef
+detach_ties
+set violators_after [report_limits $build_dir/repair_limits_after.rpt]
+attach_ties
+
+report_stage 11_repair
+set report [open $build_dir/11_repair.rpt a]
+puts $report "limit_violators_before $violators_before"
+puts $report "limit_violators_after $violators_after"
+puts $report [format "setup_wns_before %.3f" $setup_before]
+puts $report [format "hold_wns_before %.3f" $hold_before]
+puts $report "cells_added $added"
+puts $report "cells_resized $resized"
+puts $report "cells_removed $removed"
+puts $report "nets_rerouted [dict size $changed]"
+puts $report "clock_nets_rerouted $clock_nets"
+puts $report "router_violations $violations"
+puts $report "stage_seconds [expr {[clock seconds] - $started}]"
+close $report
+
+write_db $build_dir/11_repair.odb
+
+set misses {}
+if {$violators_after} { lappend misses "$violators_after limit violators" }
+if {$violations} { lappend misses "$violations router violations" }
+if {[sta::worst_slack -max] < 0} { lappend misses "setup slack" }
+if {[sta::worst_slack -min] < 0} { lappend misses "hold slack" }
+if {[llength $misses]} {
+  error "repair: [join $misses {, }], see $build_dir/11_repair.rpt and repair_limits_after.rpt"
+}
