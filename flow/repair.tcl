@@ -63,121 +63,141 @@ proc report_limits {file_name} {
 }
 
 # EXTRACTED PARASITICS
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/11_repair_before.spef
-read_spef $build_dir/11_repair_before.spef
+proc extract {spef} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+}
+
+extract $build_dir/11_repair_before.spef
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
-
-# STATE BEFORE THE EDITS
+detach_ties
+set violators_before [report_limits $build_dir/repair_limits_before.rpt]
+attach_ties
 remove_fillers
-set masters [dict create]
-set places [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  dict set places [$inst getName] [$inst getLocation]
-}
 
 proc net_pins {net} {
   lsort [lmap iterm [$net getITerms] { list [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 }
 
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  dict set pins_before [$net getName] [net_pins $net]
+proc snapshot {} {
+  set ::masters [dict create]
+  set ::places [dict create]
+  foreach inst [$::block getInsts] {
+    dict set ::masters [$inst getName] [[$inst getMaster] getName]
+    dict set ::places [$inst getName] [$inst getLocation]
+  }
+  set ::pins_before [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set ::pins_before [$net getName] [net_pins $net]
+  }
 }
 
-# REPAIR
+snapshot
+set first_masters $masters
+
+# REPAIR ROUNDS
 # The margins allow for sign-off's extraction, which read up to 0.3 ns more slew and 30 fF more load than the
 # flow's on the detoured nets of the scheduler. Timing is repaired with the ties in place, because without them
-# logic that is constant in both modes would be timed, and only where the limit repair broke it.
-global_route -start_incremental
-if {[llength $routed_repair_setup]} {
-  {*}$routed_repair_setup
-}
-detach_ties
-set violators_before [report_limits $build_dir/repair_limits_before.rpt]
-repair_design -slew_margin 20 -cap_margin 20
-attach_ties
-
-if {[sta::worst_slack -max] < 0} {
-  repair_timing -setup -setup_margin $setup_margin
-}
-if {[sta::worst_slack -min] < 0} {
-  set sram_clock_pins [sram_clock_pins]
-  set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] $sram_clock_pins
-  repair_timing -hold -hold_margin $hold_margin
-  set_clock_uncertainty -hold 0.05 $sram_clock_pins
-}
-
-# LEGALIZATION
-# Only new and resized cells may move, so every other placed cell is locked around the placer.
-set added 0
-set resized 0
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    incr added
-  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    incr resized
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# logic that is constant in both modes would be timed. A round's new buffers and resized drivers get their own
+# routes, which can leave a new limit or hold miss (an upsized driver at an SRAM input), so the rounds repeat on
+# fresh extraction until none is left, with a wider margin each time.
+set rounds 0
+set changed_nets [dict create]
+set clock_nets 0
+set violators_after $violators_before
+while {$rounds < 3} {
+  incr rounds
+  set margin [expr {10 + 10 * $rounds}]
+  global_route -start_incremental
+  if {[llength $routed_repair_setup]} {
+    {*}$routed_repair_setup
   }
-}
-set removed [expr {[dict size $masters] + $added - [llength [$block getInsts]]}]
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+  detach_ties
+  repair_design -slew_margin $margin -cap_margin $margin
+  attach_ties
 
-# The reset tree, the clock trunk and the spares are dont_touch and must stand as they were
-foreach inst [$block getInsts] {
-  if {![$inst isDoNotTouch]} continue
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
-      || [dict get $places $name] ne [$inst getLocation]} {
-    error "repair: dont_touch cell $name was changed"
+  if {[sta::worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin $setup_margin
   }
-}
+  if {[sta::worst_slack -min] < 0} {
+    set sram_clock_pins [sram_clock_pins]
+    set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] $sram_clock_pins
+    repair_timing -hold -hold_margin $routed_hold_margin
+    set_clock_uncertainty -hold 0.05 $sram_clock_pins
+  }
 
-# REROUTE
-# A net loses its wires if its pins changed, or if one of its cells was added, resized or moved.
-set changed [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-      && [dict get $places $name] eq [$inst getLocation]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set changed [$net getName] $net
+  # LEGALIZATION
+  # Only new and resized cells may move, so every other placed cell is locked around the placer.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set changed $name $net
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-set clock_nets 0
-dict for {name net} $changed {
-  if {[$net getSigType] eq "CLOCK"} { incr clock_nets }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "repair: $added cells added, $resized resized, $removed removed, [dict size $changed] nets rerouted"
-puts "repair: $clock_nets clock nets among them"
+  check_placement -verbose
 
-global_route -end_incremental
-detailed_route -output_drc $build_dir/repair_drc.rpt -verbose 1
+  # The reset tree, the clock trunk and the spares are dont_touch and must stand as they were
+  foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} continue
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]
+        || [dict get $places $name] ne [$inst getLocation]} {
+      error "repair: dont_touch cell $name was changed"
+    }
+  }
+
+  # REROUTE
+  # A net loses its wires if its pins changed, or if one of its cells was added, resized or moved.
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
+        && [dict get $places $name] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+      dict set changed $name $net
+    }
+  }
+  dict for {name net} $changed {
+    if {[$net getSigType] eq "CLOCK"} { incr clock_nets }
+    dict set changed_nets $name 1
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "repair: round $rounds at a margin of $margin%, [dict size $changed] nets rerouted"
+
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/repair_drc.rpt -verbose 1
+
+  # CHECKS AFTER THE ROUND
+  extract $build_dir/11_repair_after.spef
+  detach_ties
+  set violators_after [report_limits $build_dir/repair_limits_after.rpt]
+  attach_ties
+  if {!$violators_after && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} break
+  snapshot
+}
 
 # FILL
 filler_placement $fill_masters
@@ -186,13 +206,22 @@ check_placement -verbose
 drt::check_drc -output_file $build_dir/repair_drc_filled.rpt
 set violations [count_violations $build_dir/repair_drc_filled.rpt]
 
-# CHECKS AFTER THE REPAIR
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/11_repair_after.spef
-read_spef $build_dir/11_repair_after.spef
-detach_ties
-set violators_after [report_limits $build_dir/repair_limits_after.rpt]
-attach_ties
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] in $fill_masters} continue
+  if {![dict exists $first_masters $name]} {
+    incr added
+  } elseif {[dict get $first_masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+set removed 0
+dict for {name master} $first_masters {
+  if {[$block findInst $name] eq "NULL"} { incr removed }
+}
+puts "repair: $added cells added, $resized resized, $removed removed, [dict size $changed_nets] nets rerouted in $rounds rounds"
 
 report_stage 11_repair
 set report [open $build_dir/11_repair.rpt a]
@@ -203,7 +232,8 @@ puts $report [format "hold_wns_before %.3f" $hold_before]
 puts $report "cells_added $added"
 puts $report "cells_resized $resized"
 puts $report "cells_removed $removed"
-puts $report "nets_rerouted [dict size $changed]"
+puts $report "nets_rerouted [dict size $changed_nets]"
+puts $report "rounds $rounds"
 puts $report "clock_nets_rerouted $clock_nets"
 puts $report "router_violations $violations"
 puts $report "stage_seconds [expr {[clock seconds] - $started}]"

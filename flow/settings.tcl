@@ -128,6 +128,7 @@ set hold_margin 0.10
 set sram_hold_margin 0.10            ;# extra hold margin at the SRAM pins only
 set setup_margin 0.05
 set routed_repair_setup {}           ;# command run ahead of repair on the routed database, from the tool layer
+set routed_hold_margin 0.03          ;# on the routed database, where the stage margin would buffer every thin path
 set port_buffer sg13g2_buf_1
 set unbuffered_ports {clk_core clk_net clk_reg scan_en test_mode}  ;# clocks and ports constant in both modes
 
