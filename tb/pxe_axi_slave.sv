@@ -24,6 +24,9 @@ module pxe_axi_slave
   int latency       = 6;       // cycles from the address handshake to the first beat
   int ar_stall_pct  = 0;
   int r_stall_pct   = 0;
+  int accept_limit  = 16;      // bursts the model takes before it holds arready low
+  bit ar_hold       = 0;       // arready held low
+  bit r_hold        = 0;       // no beat offered
   bit checking      = 0;       // protocol checks, once reset has acted
   int error_tile    = -1;      // tile whose burst at error_subblock, error_row answers with SLVERR
   int error_subblock = 1;
@@ -40,6 +43,7 @@ module pxe_axi_slave
     logic [31:0] address;
     longint      due;
     bit          error;
+    int          kind;             // as matched by the bench: 0 detect, 1 encode, -1 unknown
   } burst_t;
 
   burst_t queue [$];
@@ -104,11 +108,12 @@ module pxe_axi_slave
         entry.address = araddr;
         entry.due     = core_cycle + latency;
         entry.error   = error_burst(araddr);
+        entry.kind    = note_burst(araddr);
         queue.push_back(entry);
       end
       ar_pending <= arvalid && !arready;
       ar_held    <= araddr;
-      arready    <= ($urandom_range(99, 0) >= ar_stall_pct);
+      arready    <= ($urandom_range(99, 0) >= ar_stall_pct) && !ar_hold && queue.size() < accept_limit;
 
       // READ DATA CHANNEL
       if (checking && rvalid && !rready)
@@ -123,7 +128,7 @@ module pxe_axi_slave
         end
       end
       if (!(rvalid && !rready)) begin
-        if (queue.size() > 0 && queue[0].due <= core_cycle && $urandom_range(99, 0) >= r_stall_pct
+        if (queue.size() > 0 && queue[0].due <= core_cycle && $urandom_range(99, 0) >= r_stall_pct && !r_hold
             && address_ok(queue[0].address)) begin
           rvalid <= 1'b1;
           // A failed beat carries garbage, so that a decision taken from it shows up

@@ -492,6 +492,9 @@ module pxe_tb;
     if (rx_refine_count != 0 || rx_base_count != num_tiles())
       fail($sformatf("static screen sent %0d bases and %0d refinements", rx_base_count, rx_refine_count));
 `endif
+`ifdef PXE_REV_B0
+    rate_figures();
+`endif
   endtask
 
   task automatic test_decision();
@@ -1008,6 +1011,7 @@ module pxe_tb;
     reg_expect(REG_STATUS, 32'h2, 32'h2);
     u_memory.error_tile = -1;
     error_in_subblock_2();
+    port_limits();
   endtask
 
   task automatic test_geometry();
@@ -1058,11 +1062,7 @@ module pxe_tb;
     for (int tile = 0; tile < num_tiles(); tile++)
       if (rx_have_base[tile] && tile >= paint_limit)
         fail($sformatf("60 x 38 tiles: base of tile %0d sent before tiles of lower index", tile));
-`ifndef PXE_REV_A1
-    // The merge is the same logic in both revisions. A1 refines text below the low watermark, so the watermarks
-    // cannot hold its picks back, and the phase's 1,025 bases would take A1's runs past the bench's 40 s.
     bank_merge();
-`endif
   endtask
 
   // BANK MERGE
@@ -1095,16 +1095,24 @@ module pxe_tb;
   endtask
 
   // A screen of 1,025 tiles reaches bank 2 with its last tile, whose base goes out only when the merge takes it
-  // from bank 2 after banks 0 and 1 have run out of pending tiles. Five text tiles lie in banks 0, 1 and 2 among
-  // flat picture tiles. Budgets of zero bytes then age them so that the first text pick of each release is
+  // from bank 2 after banks 0 and 1 have run out of pending tiles. The memory takes at most four bursts at a time
+  // during the bases, so encode bursts wait behind fewer detect bursts and a base leaves once a merge, about every
+  // 530 cycles instead of 1,088.
+  //
+  // Five text tiles lie in banks 0, 1 and 2 among flat picture tiles. In A0 the watermarks hold them back until
+  // the bases are done. Budgets of zero bytes then age them so that the first text pick of each release is
   // decided between banks: by the lower bank on equal keys, and by a later bank whose tile is older by one
   // interval in the low bits of the age and then across a multiple of 64.
   task automatic bank_merge();
+`ifdef PXE_REV_A1
+    int text_tiles [2] = '{3, 1023};
+`else
     int text_tiles [5] = '{200, 300, 600, 700, 1024};
+`endif
     int credit;
     int interval;
     int skipped;
-    watchdog_ms    = $realtime / 1.0e6 + 12.0;
+    watchdog_ms    = $realtime / 1.0e6 + 7.5;
     fb_base        = 32'h0440_0C00;
     base_plane     = 10;
     refine_planes  = 1;
@@ -1113,20 +1121,32 @@ module pxe_tb;
     sweep_on_start = 0;
     sweep_lenient  = 0;
     pace(0, 0);
+    u_memory.accept_limit = 4;
     start_screen(41, 800, 5248, 1'b0);
     reg_write_word(REG_WATERMARKS, 32'h0001_0001);
-    foreach (text_tiles[n]) begin
-      repeat (5)
-        if (!tile_is_text(text_tiles[n], 8, 16))
-          change_tile(text_tiles[n], 0);
-      if (!tile_is_text(text_tiles[n], 8, 16))
-        fail($sformatf("bank merge: tile %0d not painted as text", text_tiles[n]));
-    end
-    wait_bases(1300000, "bank merge");
+`ifdef PXE_REV_A1
+    bank_merge_text_a1();
+`else
+    foreach (text_tiles[n])
+      paint_text(text_tiles[n]);
+    wait_bases(700000, "bank merge");
+`endif
+    u_memory.accept_limit = 16;
     check_base_crcs("bank merge");
+`ifdef PXE_REV_B0
+    // B0 sends bases ahead of the detect sweep, so a painted tile's base may still carry the initialization's class.
+    // Its text class is checked by the first text pick instead.
+    for (int tile = 0; tile < num_tiles(); tile++)
+      if (rx_text[tile] && !(tile inside {text_tiles}))
+        fail($sformatf("bank merge: tile %0d sent with class %0d", tile, rx_text[tile]));
+`else
     for (int tile = 0; tile < num_tiles(); tile++)
       if (rx_text[tile] != (tile inside {text_tiles}))
         fail($sformatf("bank merge: tile %0d sent with class %0d", tile, rx_text[tile]));
+`endif
+`ifndef PXE_REV_A1
+    if (rx_refine_count != 0)
+      fail($sformatf("bank merge: %0d refinements below the low watermark", rx_refine_count));
 
     // Every stamp is 0, so the interval is the age of every tile
     send_budgets(1);
@@ -1139,6 +1159,54 @@ module pxe_tb;
       fail($sformatf("bank merge: interval count %0d after 64 budgets", interval));
     release_text(700, "bank 1 older across 64 intervals");
     $display("%t: bank merge: bases of all %0d tiles and four ranked text picks", $realtime, num_tiles());
+`endif
+  endtask
+
+  task automatic paint_text(int tile);
+    repeat (5)
+      if (!tile_is_text(tile, 8, 16))
+        change_tile(tile, 0);
+    if (!tile_is_text(tile, 8, 16))
+      fail($sformatf("bank merge: tile %0d not painted as text", tile));
+    rx_verified[tile] = 0;
+  endtask
+
+  // A1 refines text at any credit once a pick finds the base slot empty, which happens whenever a base takes only
+  // one merge. Tile 1023 in bank 1 is text from the start. Tiles 3 and 4 go out first at interval 1 as flat
+  // picture tiles and are then changed, tile 3 to text, while picks pause and the sweep starts again at tile 0.
+  // Younger than every tile not yet sent, they are sent again after tile 1024. The last bases take the memory's
+  // full depth, so each takes two merges and finds the base slot filled, and the first text pick comes after
+  // them. It is decided between tile 3 in bank 0 and tile 1023 in bank 1 on equal keys.
+  task automatic bank_merge_text_a1();
+    longint start;
+    pulse_queue.push_back(0);
+    paint_text(1023);
+    start = core_cycle;
+    while (rx_bases[4] == 0 && core_cycle - start < 20000)
+      core_cycles(100);
+    pause();
+    paint_text(3);
+    touch_tile(4, 3);
+    resume();
+    expect_refine_tile  = 3;
+    expect_refine_plane = 9;
+
+    start = core_cycle;
+    while (tiles_with_base() < 980 && core_cycle - start < 600000)
+      core_cycles(500);
+    u_memory.accept_limit = 16;
+    while ((tiles_with_base() < num_tiles() || rx_bases[3] < 2 || rx_bases[4] < 2) && core_cycle - start < 700000)
+      core_cycles(500);
+    if (tiles_with_base() < num_tiles() || rx_bases[3] < 2 || rx_bases[4] < 2)
+      fail($sformatf("bank merge: %0d of %0d tiles sent at base, tiles 3 and 4 sent %0d and %0d times",
+                     tiles_with_base(), num_tiles(), rx_bases[3], rx_bases[4]));
+    while (expect_refine_tile >= 0 && core_cycle - start < 720000)
+      core_cycles(100);
+    if (expect_refine_tile >= 0 || rx_refine_text == 0)
+      fail("bank merge: no text refinement after the bases");
+    expect_refine_tile = -1;
+    $display("%t: bank merge: bases of all %0d tiles, first text pick tile 3 in bank 0 over tile 1023 in bank 1",
+             $realtime, num_tiles());
   endtask
 
   task automatic test_changes();
@@ -1535,6 +1603,131 @@ module pxe_tb;
     settle(100000, "after an error in sub-block 2");
   endtask
 
+  // PORT SHARED AT ITS LIMITS
+  // The memory takes every burst and holds its data back, so that detect and encode bursts fill the queue of
+  // the fetch unit together. One queued burst of each kind then fails, and in a second round the core is reset
+  // with the queue still owed.
+  function automatic int queued(int kind);
+    int count;
+    count = 0;
+    foreach (u_memory.queue[n])
+      if (u_memory.queue[n].kind == kind)
+        count++;
+    return count;
+  endfunction
+
+  // Changes the given tiles while picks pause, restarts the sweep at tile 0 and holds the read data once an
+  // encode pass has begun. B0 may keep fewer detect bursts beside an encode pass, so only A0 and A1 are held to
+  // all 16 places.
+  task automatic fill_queue(int tiles [2], string what);
+    longint start;
+    pause();
+    foreach (tiles[n])
+      touch_tile(tiles[n], 2);
+    track_start(1);
+    resume();
+    start = core_cycle;
+    while (track_starts == 0 && core_cycle - start < 20000)
+      @(posedge clk_core);
+    repeat (4)
+      @(posedge clk_core);
+    u_memory.ar_hold = 1;
+    core_cycles(60);
+    if (!m_axi_arvalid)
+      fail($sformatf("%s: no burst waits at the held address channel", what));
+    u_memory.ar_hold = 0;
+    u_memory.r_hold  = 1;
+    core_cycles(200);
+    $display("%t: %s: %0d bursts owed, %0d detect and %0d encode", $realtime, what, u_memory.queue.size(), queued(0),
+             queued(1));
+`ifndef PXE_REV_B0
+    if (u_memory.queue.size() != 16)
+      fail($sformatf("%s: %0d bursts outstanding with the read data held", what, u_memory.queue.size()));
+`endif
+    if (queued(0) == 0 || queued(1) == 0 || queued(-1) != 0)
+      fail($sformatf("%s: %0d detect, %0d encode and %0d unmatched bursts queued", what, queued(0), queued(1),
+                     queued(-1)));
+  endtask
+
+  task automatic port_limits();
+    int errors_before;
+    int sent_before;
+    int detect_bases;
+    int detect_tile;
+    int encode_tile;
+    int aborted;
+    bit expect_abort;
+    watchdog_ms += 1.5;
+    u_memory.latency      = 6;
+    u_memory.ar_stall_pct = 0;
+    u_memory.r_stall_pct  = 0;
+    u_receiver.stall_pct  = 0;
+    settle(100000, "before the shared queue");
+
+    // an error in a queued burst of each kind
+    fill_queue('{1, 6}, "errors in a shared queue");
+    detect_tile = -1;
+    encode_tile = -1;
+    foreach (u_memory.queue[n]) begin
+      int tile;
+      int index;
+      void'(burst_place(u_memory.queue[n].address, tile, index));
+      if (u_memory.queue[n].kind == 0 && detect_tile < 0 && !(tile inside {1, 6})) begin
+        detect_tile = tile;
+        u_memory.queue[n].error = 1;
+      end
+      if (u_memory.queue[n].kind == 1 && encode_tile < 0) begin
+        encode_tile = tile;
+        u_memory.queue[n].error = 1;
+      end
+    end
+    detect_bases  = rx_bases[detect_tile < 0 ? 0 : detect_tile];
+    errors_before = rx_error_packets;
+    sent_before   = u_memory.errors_sent;
+    u_memory.r_hold = 0;
+    track_on = 0;
+    settle(100000, "after errors in a shared queue");
+    if (detect_tile < 0 || encode_tile < 0)
+      fail("errors in a shared queue: no detect burst of an unchanged tile or no encode burst queued");
+    else begin
+      if (u_memory.errors_sent != sent_before + 2)
+        fail($sformatf("errors in a shared queue: %0d error responses sent", u_memory.errors_sent - sent_before));
+      if (rx_error_packets != errors_before + 1 || rx_error_tile != encode_tile)
+        fail($sformatf("errors in a shared queue: %0d flagged packets, the latest of tile %0d, not %0d",
+                       rx_error_packets - errors_before, rx_error_tile, encode_tile));
+      if (rx_bases[detect_tile] != detect_bases)
+        fail($sformatf("errors in a shared queue: unchanged tile %0d sent at base after its failed detect burst",
+                       detect_tile));
+      $display("%t: errors in a shared queue: detect pass of tile %0d, encode pass of tile %0d", $realtime,
+               detect_tile, encode_tile);
+    end
+    reg_expect(REG_STATUS, 32'h2, 32'h2);
+    reg_write_word(REG_STATUS, 32'h2);
+
+    // core reset with the queue owed
+    fill_queue('{2, 5}, "core reset with a shared queue");
+    aborted = rx_aborted;
+    @(posedge clk_core);
+    rst_core_n = 1'b0;
+    epoch++;
+    repeat (10)
+      @(posedge clk_net);
+    expect_abort = rx_length > 0 || rx_aborted > aborted;
+    rx_clear();
+    if (u_memory.queue.size() != 0)
+      fail("core reset with a shared queue: the memory still owes bursts");
+    u_memory.r_hold = 0;
+    track_on = 0;
+    core_cycles(40);
+    @(posedge clk_core);
+    rst_core_n = 1'b1;
+    configure(1'b1);
+    wait_bases(40000, "after a core reset with a shared queue");
+    check_base_crcs("after a core reset with a shared queue");
+    if (expect_abort && rx_aborted == aborted)
+      fail("core reset with a shared queue: no aborted close after a cut packet");
+  endtask
+
   // Budgets that cross one by one, then a net reset alone. The credit, the interval count and
   // STATUS.credit_empty must stay as they were, during the reset and after it.
   int budget_toggles;              // events since the toggle pair was last reset
@@ -1673,6 +1866,9 @@ module pxe_tb;
   endtask
 
 `include "tb/pxe_tb_a1.svh"
+`ifdef PXE_REV_B0
+`include "tb/pxe_tb_b0.svh"
+`endif
 
   task automatic run_test(string name);
     case (name)

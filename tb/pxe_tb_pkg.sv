@@ -774,4 +774,144 @@ package pxe_tb_pkg;
     endcase
   endfunction
 
+  // BURSTS AT THE ADDRESS CHANNEL
+  // Detect bursts follow the sweep from a known place and encode bursts follow one tile from its first burst, so
+  // each accepted address is matched against both streams. When both expect the same address the detect stream
+  // takes it, and the other copy then matches whichever stream still expects it, so the count of each kind stays
+  // right even where the two swap for a stretch of one tile.
+  bit     track_on;
+  bit     track_sweep;             // the sweep runs, from track_sweep_tile and track_sweep_index
+  int     track_sweep_tile;
+  int     track_sweep_index;
+  bit     track_pass_open;
+  int     track_pass_tile;
+  int     track_pass_index;
+  bit     track_pass_counted;      // the open pass started inside the window
+  int     track_starts;
+  longint track_marks [4];         // first burst of each sub-block of the open pass
+
+  bit     meter_on;
+  longint meter_start;
+  longint meter_stop;
+  int     meter_detect;            // detect bursts in the window
+  int     meter_encode;
+  int     meter_foreign;           // bursts that fit neither stream
+  int     meter_passes;            // whole passes that started in the window
+  int     meter_gaps;              // sub-block intervals of those passes
+  longint meter_gap_cycles;
+  int     meter_starts;
+  longint meter_first_start;
+  longint meter_last_start;
+
+  function automatic int pass_bursts(int tile);
+    return side * subblocks(tile);
+  endfunction
+
+  // Tile and burst index of a burst address, or 0 when it is no burst of a tile in the display
+  function automatic bit burst_place(logic [31:0] address, output int tile, output int index);
+    int offset;
+    int x;
+    int y;
+    int sb;
+    offset = int'(address - fb_base);
+    tile   = -1;
+    index  = -1;
+    if (address < fb_base || offset >= tiles_high() * 32 * stride_bytes)
+      return 0;
+    y = offset / stride_bytes;
+    x = (offset % stride_bytes) / 4;
+    if (x % 16 != 0 || x >= width_tiles * 32)
+      return 0;
+    tile  = (y / 32) * width_tiles + x / 32;
+    sb    = 2 * ((y % 32) / 16) + (x % 32) / 16;
+    index = side * sb + y % 16;
+    return sb < subblocks(tile);
+  endfunction
+
+  // Starts matching from a sweep that begins at tile 0, or from no sweep at all
+  function automatic void track_start(bit sweep);
+    track_on          = 1;
+    track_sweep       = sweep;
+    track_sweep_tile  = 0;
+    track_sweep_index = 0;
+    track_pass_open   = 0;
+    track_starts      = 0;
+  endfunction
+
+  function automatic void meter_begin();
+    meter_on          = 1;
+    meter_start       = core_cycle;
+    meter_detect      = 0;
+    meter_encode      = 0;
+    meter_foreign     = 0;
+    meter_passes      = 0;
+    meter_gaps        = 0;
+    meter_gap_cycles  = 0;
+    meter_starts      = 0;
+  endfunction
+
+  function automatic void meter_end();
+    meter_on   = 0;
+    meter_stop = core_cycle;
+  endfunction
+
+  function automatic void encode_burst(int tile, int index);
+    if (index % side == 0)
+      track_marks[index / side] = core_cycle;
+    if (index == 0) begin
+      track_starts++;
+      track_pass_counted = meter_on;
+      if (meter_on) begin
+        if (meter_starts == 0)
+          meter_first_start = core_cycle;
+        meter_last_start = core_cycle;
+        meter_starts++;
+      end
+    end
+    if (meter_on)
+      meter_encode++;
+    track_pass_index = index + 1;
+    if (track_pass_index == pass_bursts(tile)) begin
+      track_pass_open = 0;
+      if (track_pass_counted && meter_on) begin
+        meter_passes++;
+        meter_gaps       += subblocks(tile) - 1;
+        meter_gap_cycles += track_marks[subblocks(tile) - 1] - track_marks[0];
+      end
+    end
+  endfunction
+
+  // Returns the kind of the burst: 0 detect, 1 encode, -1 unmatched or not tracked
+  function automatic int note_burst(logic [31:0] address);
+    int tile;
+    int index;
+    bit placed;
+    if (!track_on)
+      return -1;
+    placed = burst_place(address, tile, index);
+    if (placed && track_sweep && tile == track_sweep_tile && index == track_sweep_index) begin
+      if (meter_on)
+        meter_detect++;
+      track_sweep_index++;
+      if (track_sweep_index == pass_bursts(tile)) begin
+        track_sweep_index = 0;
+        track_sweep_tile  = (tile + 1) % num_tiles();
+      end
+      return 0;
+    end
+    if (placed && track_pass_open && tile == track_pass_tile && index == track_pass_index) begin
+      encode_burst(tile, index);
+      return 1;
+    end
+    if (placed && index == 0 && !track_pass_open) begin
+      track_pass_open  = 1;
+      track_pass_tile  = tile;
+      encode_burst(tile, index);
+      return 1;
+    end
+    if (meter_on)
+      meter_foreign++;
+    return -1;
+  endfunction
+
 endpackage

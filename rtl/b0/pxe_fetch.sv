@@ -425,8 +425,9 @@ module pxe_fetch #(
   assign det_due = det_tokens[6];
   assign det_tokens_sum = {2'b0, det_tokens} + 9'd5 - (issue_det ? 9'd64 : 9'd0);
 
-  // Half a FIFO of waiting beats means the transform sets the pace, so two detect bursts may use the spare port
-  assign det_spare = (enc_buffered >= CREDIT_W'(ENC_FIFO_BEATS / 2)) & (det_outstanding < 5'd2);
+  // Three quarters of a FIFO of waiting beats means the transform sets the pace, so one detect burst may use the
+  // spare port. A second one, or one at half a FIFO, made the next encode burst wait long enough to starve it.
+  assign det_spare = (enc_buffered >= CREDIT_W'(ENC_FIFO_BEATS * 3 / 4)) & (det_outstanding == 5'd0);
   assign det_go = det_want & (~enc_busy | det_due | det_spare);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -556,7 +557,7 @@ module pxe_fetch #(
     {1'b0, enc_buffered} + {1'b0, enc_credits} <= (CREDIT_W+1)'(ENC_FIFO_BEATS));
   due_detect_goes_first : assert property (@(posedge clk) disable iff (!rst_n) issue & det_want & det_due |-> issue_det);
   spare_detect_capped : assert property (@(posedge clk) disable iff (!rst_n)
-    issue_det & enc_busy & ~det_due |-> det_outstanding < 5'd2);
+    issue_det & enc_busy & ~det_due |-> det_outstanding == 5'd0);
   results_booked : assert property (@(posedge clk) enc_crc_valid |-> res_wr - res_rd < res_booked);
 
 endmodule
