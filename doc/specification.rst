@@ -789,10 +789,12 @@ encode pass gets about one beat in four (SP-15). B0 issues bursts by these rules
   least 1.25 pixels a cycle, above the floor of 1.172. Because the floor is earned by time, it
   holds at every read latency up to the 64 cycles of section Detection rate.
 * While encode work is under way, a detect burst that is not due is issued only when the
-  transform's FIFO holds at least 8 beats and fewer than two detect bursts are outstanding.
-  Encode work counts from a waiting pass descriptor until the transform has taken the pass's
-  last beat, so detect bursts cannot fill the queue between two passes. With 8 beats waiting
-  the transform sets the pace, and the spare port goes to detection.
+  transform's FIFO holds at least 12 beats and no detect burst is outstanding. Encode work
+  counts from a waiting pass descriptor until the transform has taken the pass's last beat, so
+  detect bursts cannot fill the queue between two passes. With 12 beats waiting the transform
+  sets the pace, and the spare port goes to detection. A spare rule of 8 beats and two bursts
+  made the next encode burst wait long enough to starve two-plane refinements under the sweep
+  (117.4 cycles a sub-block against 100.0, sweep run of run b07).
 * With no encode work, detect bursts take every free slot as in A0.
 
 The encode rates also need a short read latency, because an encode burst waits for room in the

@@ -756,12 +756,12 @@ def rtl_rule_misses(rule):
     if issued([(False, True, 12, 0)] * 130, rule) != due:
         misses.append("credits out")
 
-    # spare detect bursts need 8 beats in the FIFO and go while fewer than two are outstanding
-    if issued([(False, True, 16, 7, True)] * 40, rule) != due[:3]:
-        misses.append("spare below 8 beats")
-    spare = [(cycle, "d") for cycle in (0, 2, 10, 14, 20, 24, 30, 34)]
-    if issued([(False, True, 16, 8, True)] * 40, rule) != spare:
-        misses.append("spare at 8 beats")
+    # spare detect bursts need 12 beats in the FIFO and go only while no detect burst is outstanding
+    if issued([(False, True, 16, 11, True)] * 40, rule) != due[:3]:
+        misses.append("spare below 12 beats")
+    spare = [(cycle, "d") for cycle in (0, 10, 20, 30)]
+    if issued([(False, True, 16, 12, True)] * 40, rule) != spare:
+        misses.append("spare at 12 beats")
 
     # with no encode work detect takes every free slot
     if issued([(False, True, 16, 0)] * 12, rule) != [(cycle, "d") for cycle in range(0, 12, 2)]:
@@ -791,8 +791,8 @@ def test_b0_fetch_is_the_rtl_rule():
 def test_rtl_rule_check_fails_on_other_rules():
     assert len(rtl_rule_misses(model.B0_DRAFT_FETCH)) >= 5
     assert rtl_rule_misses(model.FetchRule(account_limit=None)) == ["account limit"]
-    assert "spare at 8 beats" in rtl_rule_misses(model.FetchRule(detect_cap=1))
-    assert "spare below 8 beats" in rtl_rule_misses(model.FetchRule(spare_fill=7))
+    assert "spare at 12 beats" in rtl_rule_misses(model.FetchRule(detect_cap=2))
+    assert "spare below 12 beats" in rtl_rule_misses(model.FetchRule(spare_fill=11))
     assert "waiting pass" in rtl_rule_misses(model.FetchRule(detect_share=4))
 
 
