@@ -58,7 +58,7 @@
     reg_read_word(REG_CONTROL, control);
     rate_hold_works = control[2];
     if (!rate_hold_works)
-      $display("CONTROL.detect_hold reads 0, so the hold phases run with the sweep");
+      fail("CONTROL.detect_hold reads back 0 after a write of 1");
     rate_window(1'b1, "one-plane refinements, detect hold");
     $display("FIGURE refine1_subblock_cycles %0.1f", subblock_cycles());
     $display("FIGURE refine1_tile_cycles %0.1f",
