@@ -1063,6 +1063,9 @@ module pxe_tb;
       if (rx_have_base[tile] && tile >= paint_limit)
         fail($sformatf("60 x 38 tiles: base of tile %0d sent before tiles of lower index", tile));
     bank_merge();
+`ifdef PXE_REV_B0
+    refill_ranking();
+`endif
   endtask
 
   // BANK MERGE
@@ -1922,5 +1925,22 @@ module pxe_tb;
     fail($sformatf("watchdog: test %s still running after %0.1f ms", test_name, watchdog_ms));
     verdict();
   end
+
+`ifdef PXE_REV_B0
+  // Header log of B0's refill phase, declared after the test's own processes so that their random sequences stay
+  // those of the other revisions' benches
+  always @(posedge clk_net) begin
+    if (!rst_net_n) begin
+      order_words = 0;
+    end else if (stream_valid && stream_ready) begin
+      if (order_words == 0) begin
+        order_tile.push_back(int'(stream_data[11:0]));
+        order_refine.push_back(stream_data[24]);
+        order_cycle.push_back(core_cycle);
+      end
+      order_words = stream_last ? 0 : order_words + 1;
+    end
+  end
+`endif
 
 endmodule

@@ -77,3 +77,134 @@
              real'(side * meter_detect) / real'(meter_stop - meter_start));
     resume();
   endtask
+
+  // PACKET ORDER
+  int     order_tile [$];
+  bit     order_refine [$];
+  longint order_cycle [$];
+  int     order_words;
+
+
+  // SLOT REFILL
+  localparam int REFILL_WIDTH = 60;
+  localparam int REFILL_TILES = 1560;
+  localparam int QUICK_BASE   = 400;   // cycles from one base header to the next when the slot refills at once
+
+  task automatic wait_for_base(int tile, int max_cycles, string what);
+    longint start;
+    start = core_cycle;
+    while (!rx_have_base[tile] && core_cycle - start < max_cycles)
+      core_cycles(100);
+    if (!rx_have_base[tile])
+      fail($sformatf("%s: no base of tile %0d after %0d cycles", what, tile, max_cycles));
+  endtask
+
+  // Bases of a static screen go out in tile order, two a bank a sweep, and the second of a sweep follows the first as
+  // soon as the fetch can take it. Tiles after 1,533 are sent at base plane 9, so that they lead the picture
+  // refinements at equal age, and tiles after 1,537 one interval later.
+  task automatic refill_bases();
+    int  quick [4];
+    int  count [4];
+    int  expected;
+    int  first;
+    bit  skip_gap;
+    first = order_tile.size();
+    wait_for_base(1533, 700000, "refill");
+    pause();
+    base_plane = 9;
+    reg_write_word(REG_CODING, (refine_planes << 4) | base_plane);
+    reg_write_word(REG_CONTROL, 32'h5);
+    wait_for_base(1537, 20000, "refill");
+    pause();
+    pulse_queue.push_back(0);
+    repeat (40) @(posedge clk_net);
+    reg_write_word(REG_CONTROL, 32'h5);
+    wait_bases(100000, "refill");
+
+    expected = 0;
+    skip_gap = 1;
+    for (int n = first; n < order_tile.size(); n++) begin
+      if (order_refine[n])
+        continue;
+      if (order_tile[n] != expected) begin
+        fail($sformatf("refill: base of tile %0d sent where tile %0d ranks first", order_tile[n], expected));
+        return;
+      end
+      if (!skip_gap && !(expected inside {1534, 1538})) begin
+        count[expected / 512]++;
+        if (order_cycle[n] - order_cycle[n - 1] <= QUICK_BASE)
+          quick[expected / 512]++;
+      end
+      skip_gap = 0;
+      expected++;
+    end
+    foreach (count[b]) begin
+      $display("%t: refill: bank %0d, %0d of %0d bases within %0d cycles of the one before", $realtime, b, quick[b],
+               count[b], QUICK_BASE);
+      if (quick[b] * 4 < count[b])
+        fail($sformatf("refill: bank %0d gives %0d of %0d bases within %0d cycles of the one before", b, quick[b],
+                       count[b], QUICK_BASE));
+    end
+  endtask
+
+  // Every stamp is 0 or 1 and the interval is 64. Plane 8 leads plane 9, so the picture refinements start with the
+  // tiles sent at plane 9 and stamp 0 in tile order, the two of bank 3 from one sweep. Bank 3's later tiles are one
+  // interval younger, across a multiple of 64, so tile 0 comes next. Tile 1,536's refinement meets an AXI error,
+  // which leaves its entry as it was, but bank 3 has had its two picks of the sweep.
+  task automatic refill_pictures();
+    int     expected [$];
+    int     seen [$];
+    int     first;
+    int     interval;
+    int     credit;
+    int     skipped;
+    longint start;
+    send_budgets(63);
+    read_credit(credit, interval, skipped);
+    if (interval != 64)
+      fail($sformatf("refill: interval count %0d after 64 budgets", interval));
+    for (int tile = 1534; tile < 1538; tile++)
+      if (rx_next[tile] == 4'd8)
+        expected.push_back(tile);
+    expected.push_back(0);
+    rx_error_tile              = -1;
+    u_memory.error_tile        = 1536;
+    u_memory.error_visit       = 1;
+    u_memory.error_reads       = 1;
+    u_memory.error_visits_seen = 0;
+    first = order_tile.size();
+    reg_write_word(REG_WATERMARKS, 32'h0000_0000);
+    start = core_cycle;
+    while (rx_next[0] != 4'd8 && core_cycle - start < 8000)
+      core_cycles(100);
+    reg_write_word(REG_WATERMARKS, (high_watermark << 16) | low_watermark);
+    u_memory.error_tile = -1;
+    if (rx_error_tile != 1536)
+      fail("refill: no AXI error in the refinement of tile 1536");
+    for (int n = first; n < order_tile.size() && seen.size() < expected.size(); n++)
+      if (order_refine[n])
+        seen.push_back(order_tile[n]);
+    if (seen != expected)
+      fail($sformatf("refill: picture refinements of tiles %p, expected %p", seen, expected));
+    else
+      $display("%t: refill: picture refinements of tiles %p", $realtime, seen);
+    core_cycles(3000);
+  endtask
+
+  task automatic refill_ranking();
+    watchdog_ms    = $realtime / 1.0e6 + 9.0;
+    fb_base        = 32'h0440_0C00;
+    base_plane     = 10;
+    refine_planes  = 1;
+    screen_style   = 3;
+    paint_limit    = MAX_TILES;
+    sweep_on_start = 0;
+    sweep_lenient  = 0;
+    pace(0, 0);
+    start_screen(REFILL_WIDTH, 816, 7680, 1'b0);
+    if (num_tiles() != REFILL_TILES)
+      fail($sformatf("refill: %0d tiles", num_tiles()));
+    reg_write_word(REG_CONTROL, 32'h5);
+    refill_bases();
+    refill_pictures();
+  endtask

@@ -909,6 +909,15 @@ package pxe_tb_pkg;
       encode_burst(tile, index);
       return 1;
     end
+    // After a tie the two streams can have swapped, so the open pass is the sweep and the sweep the pass that has
+    // ended. A new pass then finds its pass still open, and the two are swapped back.
+    if (placed && index == 0 && track_pass_open && track_sweep) begin
+      track_sweep_tile  = track_pass_tile;
+      track_sweep_index = track_pass_index;
+      track_pass_tile   = tile;
+      encode_burst(tile, index);
+      return 1;
+    end
     if (meter_on)
       meter_foreign++;
     return -1;
