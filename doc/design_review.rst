@@ -236,20 +236,23 @@ part of the independent review and have had no such review.
        the writer, so beats and writes take turns. With the detect sweep's bursts held off,
        run b06 measured 105 cycles a sub-block for one-plane refinements and 130 for two.
      - moderate
-     - Open in A0. The coder still takes 48 cycles within a plane (48.00 in run r15). For a
-       later revision, a second level-1 collection (about 800 flip-flops) would let a pair be
-       written while the next one fills. In run b06 a one-plane pass of 434 cycles spends 105
-       waiting for the collection, 35 for the level-2 intake and 9 for the close of a sub-block
-       (175, 55 and 15 of 536 with two planes). The fix alone would therefore not reach 72 and
-       96, and no run has checked it.
-     - workload, and run b06 for the sub-block time
+     - Open in A0 and A1. The coder still takes 48 cycles within a plane (48.00 in run r15). In
+       run b06 a one-plane pass of 434 cycles spends 105 waiting for the collection, 35 for the
+       level-2 intake and 9 for the close of a sub-block (175, 55 and 15 of 536 with two
+       planes). B0 adds a second level-1 collection (796 flip-flops), serves level-2 jobs first,
+       hands the coefficient buffers over in one cycle and lets the coder read the next buffer's
+       row 0 during row 15. Steady intervals are then 72.0 and 96.0 (run b07). The sweep run's
+       figures over noise tiles, 75.3 and 97.3, stay open.
+     - workload, and runs b06 and b07 (sweep run figures refine1_subblock_cycles and
+       refine2_subblock_cycles)
    * - SP-12
      - A tile whose base pass commits before its first detect pass keeps the class that the
        initialization sweep wrote (picture), because the decision wrote the class only with a
        changed signature. A text tile is then refined as a picture tile until it changes.
      - moderate
      - Every clean decision writes the class; only a changed signature also sets pending.
-     - budget (class against the testbench's classifier)
+     - budget (class against the testbench's classifier); in B0, whose bases can go out before a
+       tile's first decision, sweep and decision
    * - SP-13
      - The packer took an item only with at most 32 bits held, so dense planes stalled the coder
        one cycle in three and the workload measured 62 cycles a plane.
@@ -262,10 +265,11 @@ part of the independent review and have had no such review.
        1,090 cycles, about 21 ms for a whole 1920x1200 screen, and refinements are limited by
        the scan rather than by the coder.
      - moderate
-     - None yet. Reloading a slot from the bank candidates in the middle of a sweep would raise
-       the rate. No target of the specification is missed.
-     - geometry (60 x 38, and a screen of 1,025 tiles whose bank 2 base and four text picks the
-       merge between banks decides, run b04), changes
+     - None in A0 and A1. B0 sweeps only the display's addresses and refills a consumed slot at
+       once from each bank's kept candidate and second, so refinement passes start every 310
+       cycles in the sweep run, against 1,088 in A0 (run b07).
+     - geometry (60 x 38, the bank merge of 1,025 tiles, run b04, and in B0 the refill order on
+       1,560 tiles), changes, sweep (refine1_tile_cycles, run b07)
    * - SP-15
      - The fetch unit issues an encode burst only when the transform's 16-beat FIFO has room for
        it, and a detect burst whenever a burst slot is free. While a detect sweep runs, every
@@ -273,11 +277,13 @@ part of the independent review and have had no such review.
        beat in four. Run b06 measured 272 cycles a sub-block for base and refinement passes
        alike, and tile passes starting every 1,088 to 1,108 cycles, in the workload run.
      - moderate
-     - Open in A0. This sets the rate of bases during a full-screen change as well as the rate
-       of refinements. Keeping a few burst slots free for encode bursts, or pausing detect issue
-       while an encode pass is short of beats, would let the pass run at the wavelet's rate. No
-       run has checked either.
-     - run b06 (a probe on the workload run). No testbench run checks the figure.
+     - Open in A0 and A1. B0 gives detection a floor of 5 beats in 16, earned by time, and
+       lets spare detect bursts out only while the transform has 12 beats waiting and no other
+       detect burst is outstanding. Two-plane refinements beside the sweep take 100.0 cycles a
+       sub-block in the sweep run, against 272, with detection at 1.249 pixels a cycle. The
+       target of 96 stays open (run b07).
+     - run b06, and in B0 the sweep run (sweep_refine_subblock_cycles,
+       sweep_detect_pixels_per_cycle, run b07)
 
 Review of revision B0
 =====================
