@@ -25,6 +25,7 @@ CHECKS_DIR := $(BUILD)/checks
 RESET_TREE := 1
 ROUTED_REPAIR := 1
 export FROZEN_OUTLINE := 1
+export READ_REGISTERS_AT_PINS := 1
 FLOORPLAN_CHECK_OPTIONS := --frozen-outline
 endif
 
@@ -73,7 +74,7 @@ $(PNR_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(FLOW_COMMON) | $(PNR
 	$(call LAYOUT,flow/floorplan.tcl) > $(PNR_DIR)/floorplan.log 2>&1 || (tail -20 $(PNR_DIR)/floorplan.log; exit 1)
 
 $(eval $(call stage,2_macros,$(PNR_DIR)/1_floorplan.odb,macros))
-$(eval $(call stage,3_pins,$(PNR_DIR)/2_macros.odb,pins))
+$(eval $(call stage,3_pins,$(PNR_DIR)/2_macros.odb,pins,$(if $(FROZEN_OUTLINE),flow/pins_a0.tcl)))
 $(eval $(call stage,4_scan,$(PNR_DIR)/3_pins.odb,scan_swap))
 $(eval $(call stage,5_power,$(PNR_DIR)/4_scan.odb,power))
 $(eval $(call stage,6_spares,$(PNR_DIR)/5_power.odb,spares))
@@ -189,7 +190,7 @@ VIEWS := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP)_$(mode).sdc) $(VIEWS_DIR)/liberty_check.rpt
 VIEW_SESSION = VIEWS_DIR=$(VIEWS_DIR) FROM_DB=$(PNR_DIR)/12_final.odb
 
-.PHONY: views final-checks clock-figures final-floorplan timing-summary reset-figures
+.PHONY: views final-checks clock-figures final-floorplan timing-summary reset-figures pin-list abstract-check
 
 $(VIEWS_DIR):
 	mkdir -p $@
@@ -270,6 +271,19 @@ reset-figures: $(PNR_DIR)/12_final.odb $(PNR_DIR)/12_final.spef flow/reset_figur
 
 final-checks: clock-figures final-floorplan $(if $(RESET_TREE),reset-figures)
 	$(MAKE) scan-sim SCAN_NETLIST=$(PNR_DIR)/12_final.v
+
+# A0'S PINS
+# B0 places every pin as A0's final layout has it. The committed list is this target's output, from A0's DEF.
+A0_FINAL_DEF ?= build/flow/pnr/12_final.def
+
+pin-list: scripts/pin_list.py
+	$(PYTHON) scripts/pin_list.py --def $(A0_FINAL_DEF) --out flow/pins_a0.tcl
+
+# The abstract's pins and size against A0's pin list and die
+A0_DIE := 2393.28 BY 1614.06
+
+abstract-check: $(VIEWS_DIR)/$(TOP).lef flow/pins_a0.tcl scripts/compare_lef.py
+	$(PYTHON) scripts/compare_lef.py --pins flow/pins_a0.tcl --size "$(A0_DIE)" --candidate $<
 
 # FEED POINTS
 # Sign-off's IR drop is fed at the crossings of the chip's TopMetal2 straps with the block's TopMetal1 straps.
@@ -467,7 +481,7 @@ signoff-a1:
 # B0 FULL-LAYER REVISION
 # Each target runs A0's rule of the same name with REVISION=B0, in B0's own folder.
 B0_BUILD ?= build/b0
-B0_TARGETS := synth-b0 final-b0 views-b0 equiv-final-b0 final-checks-b0 xcheck-b0
+B0_TARGETS := synth-b0 final-b0 views-b0 equiv-final-b0 final-checks-b0 xcheck-b0 abstract-check-b0 timing-summary-b0
 
 .PHONY: $(B0_TARGETS) signoff-b0
 

@@ -53,6 +53,37 @@ foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage
 }
 
+# READ REGISTERS
+# In B0 the placer left some SRAM read registers far from their pins, and a load buffer on the read path then cost
+# up to 0.8 ns of the 1.2 ns that the read leaves. Each register that alone loads a macro output is moved beside
+# its pin, on the macro's pin side, before legalization.
+if {[info exists ::env(READ_REGISTERS_AT_PINS)]} {
+  set moved 0
+  foreach macro [[ord::get_db_block] getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set macro_box [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+      set loads [lmap load [$net getITerms] { if {$load eq $iterm} continue; set load }]
+      if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isSequential]} continue
+      set register [[lindex $loads 0] getInst]
+      if {[$register isFixed]} continue
+      set pin_box [$iterm getBBox]
+      set height [[$register getMaster] getHeight]
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$register getMaster] getWidth] / 2}]
+      if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+        set y [expr {[$macro_box yMin] - 2 * $height}]
+      } else {
+        set y [expr {[$macro_box yMax] + $height}]
+      }
+      $register setLocation $x $y
+      incr moved
+    }
+  }
+  puts "read registers: $moved moved beside their macro pins"
+}
+
 # ELECTRICAL REPAIR
 # Slew, capacitance and the kit's fanout limit of 8 are repaired before legalization, because the high-fanout
 # register outputs otherwise dominate the placed timing.

@@ -39,6 +39,74 @@ proc attach_ties {} {
   }
 }
 
+# An SRAM's read data goes straight into a register under its pins, with little room for a buffer on the read path
+# (Rashtel-PXE tile encoder specification, section Read path of the state banks). Its nets are repaired only in a
+# round after the extracted layout showed them over a limit.
+proc macro_output_nets {} {
+  set nets {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && ![$net isDoNotTouch]
+          && [$net getName] ni $::macro_nets_to_repair} {
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+# A macro output net that broke a limit after routing has its register moved under the macro's pin, where the
+# placement flow meant it to be, ahead of the next round's repair
+proc move_under_pin {net_name} {
+  set net [$::block findNet $net_name]
+  set pin_box ""
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getMaster] isBlock} {
+      if {[$iterm isOutputSignal]} { set pin_box [$iterm getBBox] }
+    } elseif {[$iterm isInputSignal]} {
+      lappend registers [$iterm getInst]
+    }
+  }
+  if {$pin_box eq "" || [llength $registers] != 1} return
+  set macro_box [[[lindex [$net getITerms] 0] getInst] getBBox]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getMaster] isBlock} { set macro_box [[$iterm getInst] getBBox] }
+  }
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {[$macro_box yMin] - 2 * [[[lindex $registers 0] getMaster] getHeight]}]
+  if {[$pin_box yMin] > [$macro_box yMin] + 1000} {
+    set y [expr {[$macro_box yMax] + [[[lindex $registers 0] getMaster] getHeight]}]
+  }
+  [lindex $registers 0] setLocation $x $y
+  [lindex $registers 0] setPlacementStatus PLACED
+  puts "repair: [[lindex $registers 0] getName] moved under its macro pin on $net_name"
+}
+
+# Macro output nets that broke a limit after routing, from the report of a round
+set macro_nets_to_repair {}
+proc note_macro_violators {file_name} {
+  set report [open $file_name]
+  foreach line [split [read $report] "\n"] {
+    if {![string match "*(VIOLATED)*" $line]} continue
+    set pin [lindex $line 0]
+    set slash [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$::block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getName] ni $::macro_nets_to_repair} {
+      lappend ::macro_nets_to_repair [$net getName]
+    }
+  }
+  close $report
+}
+
 # LIMIT CHECKS
 # Violators in each mode at each corner, against the limits themselves. Returns the number of failing pins.
 proc report_limits {file_name} {
@@ -103,20 +171,30 @@ set first_masters $masters
 # flow's on the detoured nets of the scheduler. Timing is repaired with the ties in place, because without them
 # logic that is constant in both modes would be timed. A round's new buffers and resized drivers get their own
 # routes, which can leave a new limit or hold miss (an upsized driver at an SRAM input), so the rounds repeat on
-# fresh extraction until none is left, with a wider margin each time.
+# fresh extraction until none is left. A wider margin in later rounds moved more cells and made new detours.
 set rounds 0
 set changed_nets [dict create]
 set clock_nets 0
 set violators_after $violators_before
-while {$rounds < 3} {
+while {$rounds < 4} {
   incr rounds
-  set margin [expr {10 + 10 * $rounds}]
+  set margin 20
   global_route -start_incremental
   if {[llength $routed_repair_setup]} {
     {*}$routed_repair_setup
   }
+  foreach name $macro_nets_to_repair {
+    move_under_pin $name
+  }
   detach_ties
+  set macro_nets [macro_output_nets]
+  foreach net $macro_nets {
+    $net setDoNotTouch 1
+  }
   repair_design -slew_margin $margin -cap_margin $margin
+  foreach net $macro_nets {
+    $net setDoNotTouch 0
+  }
   attach_ties
 
   if {[sta::worst_slack -max] < 0} {
@@ -194,6 +272,7 @@ while {$rounds < 3} {
   extract $build_dir/11_repair_after.spef
   detach_ties
   set violators_after [report_limits $build_dir/repair_limits_after.rpt]
+  note_macro_violators $build_dir/repair_limits_after.rpt
   attach_ties
   if {!$violators_after && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} break
   snapshot

@@ -35,6 +35,7 @@ settings=(B0_BUILD="$B0_BUILD" THREADS="$THREADS")
 # LAYOUT AND VIEWS
 step layout make final-b0 "${settings[@]}"
 step views make views-b0 "${settings[@]}"
+step abstract make abstract-check-b0 "${settings[@]}"
 
 # OWN CHECKS ON THE ROUTED LAYOUT
 step final-checks make final-checks-b0 "${settings[@]}"
