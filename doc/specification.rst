@@ -12,7 +12,8 @@ macros. The requirements estimate about 31,000 standard cells, the corrected pla
 47,000 (section Units), and the frozen RTL synthesizes to 47,352 cells (run r15). We keep it
 flat because a design of this size places, routes and times in minutes (synthesis to the final
 views took 5 minutes in run r14), so flat timing is the sign-off timing and no budget is split
-between levels. A0 is the first tape-out and A1 is a metal-only respin of A0.
+between levels. A0 is the first tape-out and A1 is a metal-only respin of A0. B0 is a full-layer
+revision with A1's function and a faster encoder (section Revision B0).
 
 The ports and registers are specified in Rashtel-PXE tile encoder interface. The findings of
 the design review and their fixes are listed in Rashtel-PXE tile encoder design review.
@@ -902,10 +903,20 @@ Register map
 Layout
 ------
 
-* The floorplan scripts and the outline are A0's.
+* The floorplan scripts, the macro placement and the outline are A0's. Every pin is placed where
+  A0's final layout has it, from a list generated from A0's DEF, and the abstract is checked
+  against that list.
+* B0 has about 8,400 more cells than A0 (55,725 against 47,363 synthesized), which raises the
+  starting utilization at 53%'s counting from 52.9% to 57.4% in the same core.
+* Each SRAM read register that alone loads a macro output is moved beside its pin after global
+  placement, as section Read path of the state banks requires.
 * The synchronized core reset is distributed by a balanced buffer tree that the flow builds after
-  placement. Its depth, arrival and recovery and removal slack are given in
-  Rashtel-PXE tile encoder integration notes.
+  placement: at most 8 loads a buffer and every load at the same depth, in place of the repair
+  chain of A0 (up to 26 buffers in series). Its depth, arrival and recovery and removal slack are
+  given in Rashtel-PXE tile encoder integration notes.
+* The routed database gets a repair of slew and load limits on the flow's own extraction,
+  because detailed routes detour round the crowded north band. The stage repeats on fresh
+  extraction until no limit or slack miss is left.
 * A kept cell and spare cells are placed as in A0, so that a later metal-only change is
   possible (at least 3% of the standard-cell area, every site within 60 um).
 
