@@ -30,10 +30,11 @@ step() {
 step model python3 model/test_model.py
 
 # FUNCTION
-# Lock, design, bench and mutants of both revisions, from the sources alone. The goals wait for the whole run,
+# Lock, design, bench and mutants of each revision, from the sources alone. The goals wait for the whole run,
 # since the outline's goal needs a layout.
 step function signoff run signoff/pxe_encoder.toml --only lock,design,bench,mutants --out "$OUT/function"
 step function-a1 signoff run signoff/pxe_encoder_a1.toml --only lock,design,bench,mutants --out "$OUT/function_a1"
+step function-b0 signoff run signoff/pxe_encoder_b0.toml --only lock,design,bench,mutants --out "$OUT/function_b0"
 
 # FLOW THROUGH PLACEMENT
 # Synthesis, floorplan, placement, scan stitching, placed timing and the floorplan and scan check
