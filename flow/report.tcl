@@ -146,12 +146,12 @@ proc reset_root {sync_name} {
   set selects {}
   foreach term [[[[$block findInst [lindex $stages 0]] findITerm Q] getNet] getITerms] {
     set inst [$term getInst]
-    if {[$term isInputSignal] && [$inst findITerm CLK] eq "NULL"} {
+    if {[$term isInputSignal] && [string match *mux* [[$inst getMaster] getName]]} {
       lappend selects $inst
     }
   }
   if {[llength $selects] != 1} {
-    error "reset tree: $sync_name feeds [llength $selects] cells, one mux expected"
+    error "reset tree: $sync_name feeds [llength $selects] multiplexers, one expected"
   }
   set select [lindex $selects 0]
   foreach term [$select getITerms] {
