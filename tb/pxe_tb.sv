@@ -503,8 +503,16 @@ module pxe_tb;
     int          tiles [3] = '{5, 10, 3};
     watchdog_ms = 1.0;
     quiet_screen(4, 128);
+`ifdef PXE_REV_B0
+    // B0's sweep of this small screen decides a tile every few hundred cycles, so it is held around the clear
+    reg_write_word(REG_CONTROL, 32'h5);
+    core_cycles(600);
+`endif
     reg_write_word(REG_PERF_DECISION, 32'h0);
     reg_expect(REG_PERF_DECISION, 32'hFF, 32'h0);
+`ifdef PXE_REV_B0
+    reg_write_word(REG_CONTROL, 32'h1);
+`endif
     worst = 0;
     foreach (tiles[n]) begin
       int     bases;
@@ -1585,9 +1593,16 @@ module pxe_tb;
     $display("%t: flagged packet of tile %0d closed after %0d words, error beat sent with %0d words of 0x%08h out",
              $realtime, tile, rx_error_length, u_memory.error_stream_words, u_memory.error_stream_header);
     $display("sub-block 0 code ends in payload word %0d", rx_error_sb0_words);
+`ifdef PXE_REV_B0
+    // B0 fetches sub-block 2 while sub-block 0 may still be in the coder, so only the packet's start is required
+    if (u_memory.error_stream_header[11:0] != tile || u_memory.error_stream_header[31:28] != 4'hA
+        || u_memory.error_stream_words < 1)
+      fail("the error beat of sub-block 2 came before the packet had started on the port");
+`else
     if (u_memory.error_stream_header[11:0] != tile || u_memory.error_stream_header[31:28] != 4'hA
         || rx_error_sb0_words < 0 || u_memory.error_stream_words < 1 + rx_error_sb0_words)
       fail("the error beat of sub-block 2 came before sub-block 0 was coded");
+`endif
     reg_expect(REG_STATUS, 32'h2, 32'h2);
 
     start = core_cycle;
