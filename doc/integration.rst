@@ -158,7 +158,8 @@ Test
 Hand-off views
 ==============
 
-``make views`` writes A0's views and ``make views-a1`` A1's, each from its final database:
+``make views`` writes A0's views, ``make views-a1`` A1's and ``make views-b0`` B0's, each from its
+final database:
 
 =====================  ===========================================================================
 View                   Contents
@@ -228,6 +229,30 @@ clk_net    271    0.456 to 0.703      0.204 to 0.311
 clk_reg    82     0.285 to 0.297      0.124 to 0.129
 =========  =====  ==================  ==================
 
+B0's figures come from its layout of run r20, by the same command. Its speed limit is again a
+state bank's read: bank 1's ``A_DOUT[3]`` (6.77 ns) into ``read_q[3]``, with +1.053 ns, because
+each read register is placed beside its pin.
+
+=============  ==================================================  ==========  ===========
+Path group     Worst setup path, slow corner, B0                   Slack       Worst hold
+=============  ==================================================  ==========  ===========
+clk_core       bank 1 ``A_DOUT[3]`` to ``read_q[3]``               +1.053 ns   +0.093 ns
+clk_net        FIFO ``B_DOUT[3]`` to the stream buffer             +1.714 ns   +0.156 ns
+clk_reg        ``request`` to ``reg_rdata[31]``                    +16.270 ns  +0.146 ns
+resets         network reset synchronizer to the stream counter    +3.288 ns   +0.288 ns
+AXI4 in/out    ``m_axi_rdata[37]`` in, ``m_axi_araddr[12]`` out    +3.444 ns,  +0.152 ns,
+                                                                   +2.718 ns   +0.106 ns
+budget in      ``budget_bytes[3]``                                 +2.619 ns   +0.145 ns
+stream in/out  ``stream_ready`` in, ``stream_data[7]`` out         +1.799 ns,  +0.210 ns,
+                                                                   +3.322 ns   +0.164 ns
+register       ``reg_wdata[21]`` in, ``reg_rdata[13]`` out         +8.746 ns,  +0.097 ns,
+                                                                   +8.552 ns   +0.187 ns
+=============  ==================================================  ==========  ===========
+
+B0's clock insertion is 1.760 to 2.269 ns on ``clk_core`` at the slow corner (0.770 to 1.065
+fast), 0.355 to 0.588 ns on ``clk_net`` (0.146 to 0.259) and 0.285 to 0.295 ns on ``clk_reg``
+(0.123 to 0.129), over 15,498, 271 and 84 sinks.
+
 Revisions
 =========
 
@@ -251,15 +276,53 @@ unchanged layers            every layer through Cont, the base-layer fill, TopVi
 pins, clock tree, outline   unchanged (sign-off's frozen check)
 ==========================  ====================================================================
 
+B0 is a full-layer revision with A1's function. For the chip it is a drop-in for A1:
+
+* Ports, pin positions, die, supply pins and clocks are A0's. Every pin of B0's abstract matches
+  A0's pin list and die (``make abstract-check``), and its views come from ``make views-b0``.
+* The encode rates need a read latency from the issue of a burst to its first beat in the
+  transform's FIFO of at most 14 core cycles for the one-plane rate and 16 beside the detect
+  sweep. The block adds 3 of these cycles to the memory's own latency. Detection keeps its floor
+  of 1.25 pixels a cycle at any latency up to 64 cycles.
+* While encode work is under way, detection takes at least 5 beats in 16 and encode passes the
+  rest, so a memory system must still give the block one beat a cycle for the figures of
+  Rashtel-PXE tile encoder specification, section Revision B0.
+* The core reset reaches its 1,108 loads through a balanced tree of 4 buffers. The table after
+  the firmware notes gives the flow's reset figures of run r20 in the functional mode.
+
+For firmware:
+
+* ``CONTROL.detect_hold`` (bit 2) holds the detect sweep while encode passes go on. Every CONTROL
+  write sets it, so a write of 1 to enable the block clears it.
+* ``STATUS.stream_aborted`` (bit 4) is not in B0's map. It read 0 in A0 and A1 as well.
+* After a register-port reset, the first request is acknowledged up to two ``clk_reg`` cycles
+  later than in A1, and a request cut by the reset can no longer be acknowledged to the next
+  one at any clock ratio.
+* The ID register reads as in A0 and A1. Firmware tells B0 from A1 by writing
+  ``CONTROL.detect_hold`` with ``enable`` at 0 and reading it back.
+
+=====================  ===========================================  ================================
+Core reset tree (B0)   Slow corner                                  Fast corner
+=====================  ===========================================  ================================
+depth, loads           4 buffers to every load, 1,108 loads         the same
+latest arrival         3.878 ns (A0: 7.52 ns through 26 buffers)        1.770 ns
+recovery slack         +5.784 ns (A0: +2.377 ns)                    +7.108 ns
+removal slack          +1.176 ns                                    +0.457 ns
+=====================  ===========================================  ================================
+
 Known limits
 ============
 
-* Refinement passes take 105 core cycles a sub-block for one plane and 130 for two when no
-  detect sweep runs, and 272 while one does, because encode bursts queue behind detect bursts
-  (Rashtel-PXE tile encoder design review, SP-11 and SP-15). A full-screen change sends about
-  one base every 1,090 cycles (SP-14).
-* ``STATUS.stream_aborted`` is not implemented and reads 0. An aborted close is seen only on the
-  stream.
+* In A0 and A1, refinement passes take 105 core cycles a sub-block for one plane and 130 for two
+  when no detect sweep runs, and 272 while one does, because encode bursts queue behind detect
+  bursts (Rashtel-PXE tile encoder design review, SP-11 and SP-15). A full-screen change sends
+  about one base every 1,090 cycles (SP-14).
+* In B0, steady refinements take 72 cycles a sub-block for one plane and 96 for two, and 96
+  beside the detect sweep. The testbench's windows over noise tiles read 75.3, 97.3 and 100.0,
+  above the targets of 72, 96 and 96 (run b07). A change confined to one bank of a display over
+  512 tiles refines at two tiles a slot a sweep.
+* ``STATUS.stream_aborted`` is not implemented in A0 and A1 and reads 0, and B0 leaves it out. An
+  aborted close is seen only on the stream.
 * A tile whose encode passes keep meeting AXI errors keeps its stamp and can take its slot at
   every sweep while the errors last.
 * In four-state simulation at the chip, read data that is unknown in an accepted beat, such as

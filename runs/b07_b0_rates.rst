@@ -27,6 +27,11 @@ plane_cycles                    48         48.00   48.00
 decision_cycles                 <= 7       6       6
 ==============================  =========  ======  ======
 
+The B0 column is ``make sim TEST=sweep REVISION=B0``. Sign-off's own bench run of the same sources
+(run r20) reads 75.3, 97.3, 104.7, 1.448 and 310.0: its simulator draws other random numbers, so
+the sweep run paints other noise tiles, and the window beside the sweep moves with them. The goals
+are judged on sign-off's figures.
+
 The column Before is these bench phases, before they required ``CONTROL.detect_hold``, on B0's
 design file while its units were still A1's (commit fc88118), where ``CONTROL.detect_hold`` reads 0 and the sweep runs in all three windows. Its last
 three rows are A0's figures of run r19.
