@@ -38,3 +38,7 @@ r18,1a8da2c,final,clk_core,0.960,0.000,0.052,4 on 4,0,1376894,64173,make signoff
 b05,1193c62,rtl bench,,,,,,,,,A1 bench phases; A1 configuration lines 99.65% branches 98.84%; mutants 29 of 30 and 17 of 20; runs under 40 s once the bank merge runs in A0 only
 e01,1193c62,final,clk_core,0.960,0.000,0.052,,0,1376894,64173,A1 metal-only ECO on r17: 1 and 18 spare cells; 31 nets rerouted; base-layer XOR empty; A1 equivalent to its RTL; whole sign-off SIGNOFF PASS
 r19,353d3a9,final,clk_core,0.960,0.000,0.052,4 on 4,0,1376894,64173,release 1.0: make signoff and make signoff-a1 with --release on a clean checkout; SIGNOFF PASS for both with nothing open
+t01,c9a6502,final timing summary,clk_core,0.993,0.000,0.094,,,1376894,64173,make timing-summary on the final A0 and A1 layouts of r17 and e01; speed limit bank 0 read into read_q[2]
+b07,99eb5c8,rtl bench,,,,,,,,,B0 rate figures in the sweep run: 75.3 against 72; 97.3 against 96; 100.0 against 96 (104.7 in sign-off run); 1.249 pixels a cycle; 310 cycles pass to pass; probe steady 72.0 and 96.0
+r20,c5a1c12,final,clk_core,1.053,0.000,0.093,402 edges over the reserve,0,1593602,75209,B0 layout with A0 pins and read registers at their pins; sign-off setup +0.908 hold +0.063; SIGNOFF FAIL on the RTL match (row added after the run started) with three rate goals open
+r21,431e783,final,clk_core,0.960,0.000,0.052,4 on 4,0,1376894,64173,A0 and A1 on a clean checkout with B0 in the tree; SIGNOFF PASS for both; DEFs and netlists equal to release 1.0's
