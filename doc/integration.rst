@@ -229,9 +229,9 @@ clk_net    271    0.456 to 0.703      0.204 to 0.311
 clk_reg    82     0.285 to 0.297      0.124 to 0.129
 =========  =====  ==================  ==================
 
-B0's figures come from its layout of run r20, by the same command (excerpt in run r20). Its speed limit is again a
-state bank's read: bank 1's ``A_DOUT[3]`` (6.77 ns) into ``read_q[3]``, with +1.053 ns, because
-each read register is placed beside its pin.
+B0's figures come from its layout of run r20, by the same command (excerpt in run r20). Its
+speed limit is again a state bank's read: bank 1's ``A_DOUT[3]`` (6.77 ns) into ``read_q[3]``,
+with +1.053 ns, because each read register is placed beside its pin.
 
 =============  ==================================================  ==========  ===========
 Path group     Worst setup path, slow corner, B0                   Slack       Worst hold
