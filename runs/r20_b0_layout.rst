@@ -68,7 +68,9 @@ Sign-off
     SIGNOFF FAIL pxe_encoder_b0 (not signed off): 27 passed; failed: rtl; open: goals; not applicable: frozen, rebuilt, levels, faults, record
 
 The RTL match failed because its row was added to ``signoff/pending`` only after this run had
-started. The goals stood open by their rows.
+started. The goals stood open by their rows. A later run of the RTL match alone on the same
+netlist (``--only rtl,goals``) reads it as open by its row, so the whole run now reads
+``SIGNOFF OPEN``, which was not run again in full.
 
 * Every layout, timing and deck check passes: setup +0.908 ns and hold +0.063 ns over both modes
   and corners, IR drop 0.110%, power 115.13 mW on the workload, LVS and the kit's main DRC rules
