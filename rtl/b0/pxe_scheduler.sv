@@ -241,22 +241,22 @@ module pxe_scheduler (
   // BANK CANDIDATES
   // Each bank keeps its best entry of the sweep and the best of its other entries (the second), each the earliest
   // of equal keys. An entry that beats the candidate pushes the candidate down to second.
-  logic        base_valid           [BANKS];
+  logic [BANKS-1:0] base_valid;  // bit b is bank b
   logic [8:0]  base_addr            [BANKS];
   logic [15:0] base_age             [BANKS];
-  logic        base_second_valid    [BANKS];
+  logic [BANKS-1:0] base_second_valid;  // bit b is bank b
   logic [8:0]  base_second_addr     [BANKS];
   logic [15:0] base_second          [BANKS];
-  logic        text_valid           [BANKS];
+  logic [BANKS-1:0] text_valid;  // bit b is bank b
   logic [8:0]  text_addr            [BANKS];
   logic [19:0] text_key             [BANKS];   // age, then the inverted plane
-  logic        text_second_valid    [BANKS];
+  logic [BANKS-1:0] text_second_valid;  // bit b is bank b
   logic [8:0]  text_second_addr     [BANKS];
   logic [19:0] text_second          [BANKS];
-  logic        picture_valid        [BANKS];
+  logic [BANKS-1:0] picture_valid;  // bit b is bank b
   logic [8:0]  picture_addr         [BANKS];
   logic [19:0] picture_key          [BANKS];
-  logic        picture_second_valid [BANKS];
+  logic [BANKS-1:0] picture_second_valid;  // bit b is bank b
   logic [8:0]  picture_second_addr  [BANKS];
   logic [19:0] picture_second       [BANKS];
   logic [19:0] entry_key            [BANKS];
@@ -374,24 +374,24 @@ module pxe_scheduler (
   // the second alone, which takes part in the merge but can never be loaded. A refill therefore gives exactly the
   // tile that a merge of the sweep without the picked tiles would give, or leaves the slot empty when that tile is
   // one the sweep did not keep.
-  logic        held_base_valid           [BANKS];
+  logic [BANKS-1:0] held_base_valid;  // bit b is bank b
   logic [8:0]  held_base_addr            [BANKS];
   logic [15:0] held_base_age             [BANKS];
-  logic        held_base_second_valid    [BANKS];
+  logic [BANKS-1:0] held_base_second_valid;  // bit b is bank b
   logic [8:0]  held_base_second_addr     [BANKS];
   logic [15:0] held_base_second          [BANKS];
   logic [1:0]  held_base_used            [BANKS];
-  logic        held_text_valid           [BANKS];
+  logic [BANKS-1:0] held_text_valid;  // bit b is bank b
   logic [8:0]  held_text_addr            [BANKS];
   logic [19:0] held_text_key             [BANKS];
-  logic        held_text_second_valid    [BANKS];
+  logic [BANKS-1:0] held_text_second_valid;  // bit b is bank b
   logic [8:0]  held_text_second_addr     [BANKS];
   logic [19:0] held_text_second          [BANKS];
   logic [1:0]  held_text_used            [BANKS];
-  logic        held_picture_valid        [BANKS];
+  logic [BANKS-1:0] held_picture_valid;  // bit b is bank b
   logic [8:0]  held_picture_addr         [BANKS];
   logic [19:0] held_picture_key          [BANKS];
-  logic        held_picture_second_valid [BANKS];
+  logic [BANKS-1:0] held_picture_second_valid;  // bit b is bank b
   logic [8:0]  held_picture_second_addr  [BANKS];
   logic [19:0] held_picture_second       [BANKS];
   logic [1:0]  held_picture_used         [BANKS];
