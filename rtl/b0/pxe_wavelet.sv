@@ -59,40 +59,61 @@ module pxe_wavelet (
   endfunction
 
   // PASS CONTROL
+  // The front takes the next pass's beats as soon as the last beat of a pass is in, while the writer still
+  // finishes that pass. The front reads its own copy of the descriptor, and the writer reads a second copy that
+  // it takes over when it closes a pass's last sub-block. A third pass waits until the writer has taken over.
 
   logic        go;
-  logic        pass_busy;
   logic        in_pass;
-  logic [55:0] pass_desc;
+  logic        next_waiting;   // the front's pass waits for the writer to close the one before it
+  logic        writer_busy;    // the writer has a pass
+  logic [55:0] pass_desc;      // the front's pass
+  logic [55:0] writer_desc;    // the writer's pass
   logic [1:0]  beat_index;
   logic [3:0]  row_index;
   logic [1:0]  subblock_index;
   logic        beat_take;
   logic        last_beat;
   logic [1:0]  last_subblock;
+  logic [1:0]  writer_last_subblock;
   logic        final_done;
 
-  assign last_subblock = pass_desc[22] ? 2'd1 : 2'd3;
-  assign px_ready      = go && (in_pass || (!pass_busy && px_first && desc_valid));
-  assign beat_take     = px_valid && px_ready;
-  assign desc_ready    = beat_take && !in_pass;
-  assign last_beat     = (beat_index == 2'd3) && (row_index == 4'd15) && (subblock_index == last_subblock);
+  assign last_subblock        = pass_desc[22] ? 2'd1 : 2'd3;
+  assign writer_last_subblock = writer_desc[22] ? 2'd1 : 2'd3;
+  assign px_ready             = go && (in_pass || (!next_waiting && px_first && desc_valid));
+  assign beat_take            = px_valid && px_ready;
+  assign desc_ready           = beat_take && !in_pass;
+  assign last_beat            = (beat_index == 2'd3) && (row_index == 4'd15) && (subblock_index == last_subblock);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pass_busy      <= 1'b0;
       in_pass        <= 1'b0;
+      next_waiting   <= 1'b0;
+      writer_busy    <= 1'b0;
       pass_desc      <= '0;
+      writer_desc    <= '0;
       beat_index     <= '0;
       row_index      <= '0;
       subblock_index <= '0;
     end else begin
       if (desc_ready) begin
-        pass_busy <= 1'b1;
         in_pass   <= 1'b1;
         pass_desc <= desc;
+      end
+
+      // The writer's copy: straight from the descriptor when the writer has no pass, otherwise from the
+      // front's copy when the writer closes its pass
+      if (desc_ready && (!writer_busy || final_done)) begin
+        writer_busy <= 1'b1;
+        writer_desc <= desc;
+      end else if (desc_ready) begin
+        next_waiting <= 1'b1;
       end else if (final_done) begin
-        pass_busy <= 1'b0;
+        writer_busy  <= next_waiting;
+        next_waiting <= 1'b0;
+        if (next_waiting) begin
+          writer_desc <= pass_desc;
+        end
       end
 
       if (beat_take) begin
@@ -113,6 +134,10 @@ module pxe_wavelet (
       end
     end
   end
+
+  // The writer's pass is the front's pass or the one before it
+  assert property (@(posedge clk) disable iff (!rst_n) next_waiting |-> writer_busy);
+  assert property (@(posedge clk) disable iff (!rst_n) in_pass |-> writer_busy);
 
   // BEAT SAMPLES
 
@@ -765,8 +790,8 @@ module pxe_wavelet (
   logic [3:0]  first_plane;
   logic [3:0]  last_plane;
 
-  assign first_plane = pass_desc[16:13];
-  assign last_plane  = pass_desc[20:17];
+  assign first_plane = writer_desc[16:13];
+  assign last_plane  = writer_desc[20:17];
   assign l1_ready    = l1_busy && !l1_done_in_subblock;
   assign l2_ready    = l2_busy && ((l2_pair != 2'd3) || l1_done_in_subblock);
   assign use_level2  = !l1_ready || (l2_ready && !fill_full);
@@ -778,7 +803,7 @@ module pxe_wavelet (
   assign job_done    = row_done && use_second;
   assign l1_release  = job_done && !use_level2;
   assign l2_release  = job_done && use_level2;
-  assign final_done  = l2_release && (l2_pair == 2'd3) && (written_subblocks == last_subblock);
+  assign final_done  = l2_release && (l2_pair == 2'd3) && (written_subblocks == writer_last_subblock);
 
   always_comb begin
     next_second = use_second ^ (use_phase == SLOT_ABOVE);
@@ -830,7 +855,7 @@ module pxe_wavelet (
         l1_done_in_subblock <= 1'b0;
       end
 
-      if (desc_ready) begin
+      if (final_done) begin
         written_subblocks <= '0;
       end else if (l2_release && (l2_pair == 2'd3)) begin
         written_subblocks <= written_subblocks + 1'b1;
@@ -935,11 +960,16 @@ module pxe_wavelet (
       wr_req   <= write_now;
       wr_done  <= l2_release && (l2_pair == 2'd3);
       wr_first <= (written_subblocks == 2'd0);
-      wr_last  <= (written_subblocks == last_subblock);
+      wr_last  <= (written_subblocks == writer_last_subblock);
     end
   end
 
-  assign wr_desc = pass_desc;
+  // The descriptor goes with each finished sub-block, since the writer may take over the next pass in the same edge
+  always_ff @(posedge clk) begin
+    if (l2_release && (l2_pair == 2'd3)) begin
+      wr_desc <= writer_desc;
+    end
+  end
 
   // Level 1 of a sub-block is written out before its last level 2 job
   assert property (@(posedge clk) disable iff (!rst_n) (l2_release && (l2_pair == 2'd3)) |-> l1_done_in_subblock);
