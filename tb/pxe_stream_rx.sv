@@ -75,6 +75,7 @@ module pxe_stream_rx
         rx_length++;
         if (last) begin
           rx_packet();
+          track_packet(int'(rx_words[0][11:0]));
           rx_length = 0;
         end
       end

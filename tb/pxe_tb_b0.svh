@@ -2,7 +2,8 @@
   // Each figure is taken at the AXI address channel from the bursts that the bench matches to encode passes and to
   // the detect sweep. The screen is 16 noise tiles sent at base down to plane 10 without budget, so that every pass
   // in a window is a refinement. The three windows take about 130 of its 160 planes.
-  localparam int RATE_PASSES = 24;
+  localparam int RATE_PASSES       = 24;
+  localparam int RATE_FLOOR_PASSES = 8;    // passes of the one-plane window beside the sweep, for the detect floor
 
   bit rate_hold_works;             // CONTROL.detect_hold reads back
 
@@ -21,7 +22,7 @@
 
   // Starts refinements from a stopped sweep and measures RATE_PASSES passes after the first two. Without
   // detect_hold in the design the sweep runs in every phase, and its bursts are matched as such.
-  task automatic rate_window(bit hold, string what);
+  task automatic rate_window(bit hold, string what, int passes = RATE_PASSES);
     longint start;
     track_start(!(hold && rate_hold_works));
     reg_write_word(REG_CONTROL, hold ? 32'h5 : 32'h1);
@@ -30,26 +31,43 @@
     while (track_starts < 2 && core_cycle - start < 20000)
       core_cycles(10);
     meter_begin();
-    while (meter_passes < RATE_PASSES && core_cycle - start < 80000)
+    while (meter_passes < passes && core_cycle - start < 80000)
       core_cycles(10);
     meter_end();
     track_on = 0;
     pace(0, 0);
     pause();
-    $display("%t: %s: %0d passes, %0d encode and %0d detect bursts in %0d cycles, %0d unmatched", $realtime, what,
-             meter_passes, meter_encode, meter_detect, meter_stop - meter_start, meter_foreign);
-    if (meter_passes < 20 || meter_starts < 2)
-      fail($sformatf("%s: %0d whole passes measured, at least 20 needed", what, meter_passes));
+    $display("%t: %s: %0d passes, %0d encode and %0d detect bursts in %0d cycles, %0d unmatched, %0d passes beside the sweep on their tile left out, %0d swaps undone",
+             $realtime, what, meter_passes, meter_encode, meter_detect, meter_stop - meter_start, meter_foreign,
+             meter_shared, meter_swaps);
+    if (meter_passes < passes - passes / 6 || meter_starts < 2)
+      fail($sformatf("%s: %0d whole passes measured, at least %0d needed", what, meter_passes, passes - passes / 6));
     if (meter_foreign != 0)
       fail($sformatf("%s: %0d bursts fit neither the sweep nor an encode pass", what, meter_foreign));
   endtask
+
+  // Detection earns 5 beats of port time in every 16 cycles whatever the encode side does, and a burst takes 4,
+  // so a window holds at least that many detect bursts, less the two that the account can hold at its start.
+  function automatic void detect_floor(string what);
+    if (meter_detect < (meter_stop - meter_start) * 5 / 64 - 2)
+      fail($sformatf("%s: %0d detect bursts in %0d cycles, below the floor of 5 beats in 16", what, meter_detect,
+                     meter_stop - meter_start));
+  endfunction
 
   function automatic real subblock_cycles();
     return real'(meter_gap_cycles) / real'(meter_gaps > 0 ? meter_gaps : 1);
   endfunction
 
+  // A figure past its bound of section Rate targets fails the run as well as the goal
+  function automatic void rate_bound(string figure, real value, real bound, bit at_most);
+    if (at_most ? value > bound : value < bound)
+      fail($sformatf("%s %0.3f, %s the target of %0.3f", figure, value, at_most ? "above" : "below", bound));
+  endfunction
+
   task automatic rate_figures();
     logic [31:0] control;
+    real         sweep_one_plane;
+    real         figure;
     watchdog_ms += 2.0;
 
     // one-plane refinements, no detect sweep
@@ -61,20 +79,36 @@
       fail("CONTROL.detect_hold reads back 0 after a write of 1");
     rate_window(1'b1, "one-plane refinements, detect hold");
     $display("FIGURE refine1_subblock_cycles %0.1f", subblock_cycles());
-    $display("FIGURE refine1_tile_cycles %0.1f",
-             real'(meter_last_start - meter_first_start) / real'(meter_starts > 1 ? meter_starts - 1 : 1));
+    rate_bound("refine1_subblock_cycles", subblock_cycles(), 72.0, 1'b1);
+    figure = real'(meter_last_start - meter_first_start) / real'(meter_starts > 1 ? meter_starts - 1 : 1);
+    $display("FIGURE refine1_tile_cycles %0.1f", figure);
+    rate_bound("refine1_tile_cycles", figure, 320.0, 1'b1);
+
+    // one-plane refinements beside the sweep, whose transform could take the port in every cycle, for the floor
+    rate_window(1'b0, "one-plane refinements, sweep running", RATE_FLOOR_PASSES);
+    detect_floor("one-plane refinements, sweep running");
+    sweep_one_plane = subblock_cycles();
+    $display("one-plane refinements, sweep running: %0.1f cycles a sub-block, %0.3f detect pixels a cycle",
+             sweep_one_plane, real'(side * meter_detect) / real'(meter_stop - meter_start));
 
     // two-plane refinements, no detect sweep
     refine_planes = 2;
     reg_write_word(REG_CODING, (refine_planes << 4) | base_plane);
     rate_window(1'b1, "two-plane refinements, detect hold");
     $display("FIGURE refine2_subblock_cycles %0.1f", subblock_cycles());
+    rate_bound("refine2_subblock_cycles", subblock_cycles(), 96.0, 1'b1);
 
     // two-plane refinements beside the sweep
+    // The target holds for one- and two-plane refinements, so the figure is the slower of the two windows
     rate_window(1'b0, "two-plane refinements, sweep running");
-    $display("FIGURE sweep_refine_subblock_cycles %0.1f", subblock_cycles());
-    $display("FIGURE sweep_detect_pixels_per_cycle %0.3f",
-             real'(side * meter_detect) / real'(meter_stop - meter_start));
+    $display("two-plane refinements, sweep running: %0.1f cycles a sub-block", subblock_cycles());
+    figure = (sweep_one_plane > subblock_cycles()) ? sweep_one_plane : subblock_cycles();
+    $display("FIGURE sweep_refine_subblock_cycles %0.1f", figure);
+    rate_bound("sweep_refine_subblock_cycles", figure, 96.0, 1'b1);
+    figure = real'(side * meter_detect) / real'(meter_stop - meter_start);
+    $display("FIGURE sweep_detect_pixels_per_cycle %0.3f", figure);
+    rate_bound("sweep_detect_pixels_per_cycle", figure, 1.172, 1'b0);
+    detect_floor("two-plane refinements, sweep running");
     resume();
   endtask
 

@@ -778,7 +778,13 @@ package pxe_tb_pkg;
   // Detect bursts follow the sweep from a known place and encode bursts follow one tile from its first burst, so
   // each accepted address is matched against both streams. When both expect the same address the detect stream
   // takes it, and the other copy then matches whichever stream still expects it, so the count of each kind stays
-  // right even where the two swap for a stretch of one tile.
+  // right even where the two swap for a stretch of one tile. The times do not: after a swap the pass's marks are
+  // the sweep's bursts, and a swap lasts as long as the passes take the tiles in the sweep's order. So the
+  // sub-block figures leave out, and count on their own, each pass that shares its tile with the sweep at one of
+  // its bursts. Inside a window the packets also undo a swap: a tile is dispatched again only after its pass has
+  // committed, so each packet of a tile follows the end of that tile's last pass. A packet of a tile whose pass
+  // the pass tracker has not ended since the tile's last packet shows that the tracker has been following the
+  // sweep, and the two trackers trade places.
   bit     track_on;
   bit     track_sweep;             // the sweep runs, from track_sweep_tile and track_sweep_index
   int     track_sweep_tile;
@@ -787,6 +793,10 @@ package pxe_tb_pkg;
   int     track_pass_tile;
   int     track_pass_index;
   bit     track_pass_counted;      // the open pass started inside the window
+  bit     track_pass_shared;       // the sweep was on the open pass's tile at one of its bursts
+  int     track_last_tile;         // tile of the last pass that the pass tracker ended
+  bit     track_ended [MAX_TILES];        // the pass tracker ended a pass of the tile since its last packet
+  bit     track_sweep_ended [MAX_TILES];  // the sweep tracker ended the tile since the tile's last packet
   int     track_starts;
   longint track_marks [4];         // first burst of each sub-block of the open pass
 
@@ -797,6 +807,8 @@ package pxe_tb_pkg;
   int     meter_encode;
   int     meter_foreign;           // bursts that fit neither stream
   int     meter_passes;            // whole passes that started in the window
+  int     meter_shared;            // whole passes left out because the sweep read their tile beside them
+  int     meter_swaps;             // swaps of the two trackers undone by a packet
   int     meter_gaps;              // sub-block intervals of those passes
   longint meter_gap_cycles;
   int     meter_starts;
@@ -835,7 +847,14 @@ package pxe_tb_pkg;
     track_sweep_tile  = 0;
     track_sweep_index = 0;
     track_pass_open   = 0;
+    track_pass_shared = 0;
+    track_last_tile   = -1;
     track_starts      = 0;
+    // Every caller starts from a pause, which waits until each pass has sent its packet
+    foreach (track_ended[t]) begin
+      track_ended[t]       = 0;
+      track_sweep_ended[t] = 0;
+    end
   endfunction
 
   function automatic void meter_begin();
@@ -845,6 +864,8 @@ package pxe_tb_pkg;
     meter_encode      = 0;
     meter_foreign     = 0;
     meter_passes      = 0;
+    meter_shared      = 0;
+    meter_swaps       = 0;
     meter_gaps        = 0;
     meter_gap_cycles  = 0;
     meter_starts      = 0;
@@ -870,10 +891,16 @@ package pxe_tb_pkg;
     end
     if (meter_on)
       meter_encode++;
+    if (track_sweep && tile == track_sweep_tile)
+      track_pass_shared = 1;
     track_pass_index = index + 1;
     if (track_pass_index == pass_bursts(tile)) begin
-      track_pass_open = 0;
-      if (track_pass_counted && meter_on) begin
+      track_pass_open   = 0;
+      track_last_tile   = tile;
+      track_ended[tile] = 1;
+      if (track_pass_counted && meter_on && track_pass_shared) begin
+        meter_shared++;
+      end else if (track_pass_counted && meter_on) begin
         meter_passes++;
         meter_gaps       += subblocks(tile) - 1;
         meter_gap_cycles += track_marks[subblocks(tile) - 1] - track_marks[0];
@@ -892,8 +919,11 @@ package pxe_tb_pkg;
     if (placed && track_sweep && tile == track_sweep_tile && index == track_sweep_index) begin
       if (meter_on)
         meter_detect++;
+      if (track_pass_open && tile == track_pass_tile)
+        track_pass_shared = 1;
       track_sweep_index++;
       if (track_sweep_index == pass_bursts(tile)) begin
+        track_sweep_ended[tile] = 1;
         track_sweep_index = 0;
         track_sweep_tile  = (tile + 1) % num_tiles();
       end
@@ -904,8 +934,9 @@ package pxe_tb_pkg;
       return 1;
     end
     if (placed && index == 0 && !track_pass_open) begin
-      track_pass_open  = 1;
-      track_pass_tile  = tile;
+      track_pass_open   = 1;
+      track_pass_tile   = tile;
+      track_pass_shared = 0;
       encode_burst(tile, index);
       return 1;
     end
@@ -915,12 +946,44 @@ package pxe_tb_pkg;
       track_sweep_tile  = track_pass_tile;
       track_sweep_index = track_pass_index;
       track_pass_tile   = tile;
+      track_pass_shared = 0;
       encode_burst(tile, index);
       return 1;
     end
     if (meter_on)
       meter_foreign++;
     return -1;
+  endfunction
+
+  // Called with the tile of each whole packet at the receiver. The pass that the tracker follows after a trade
+  // of places started before it, so it is left out of the figures.
+  function automatic void track_packet(int tile);
+    int pass_tile;
+    int pass_index;
+    bit pass_open;
+    if (!track_on || !meter_on || !track_sweep || tile < 0 || tile >= MAX_TILES)
+      return;
+    if (!track_ended[tile]) begin
+      meter_swaps++;
+      pass_open  = track_sweep_index != 0;
+      pass_tile  = track_sweep_tile;
+      pass_index = track_sweep_index;
+      if (track_pass_open) begin
+        track_sweep_tile  = track_pass_tile;
+        track_sweep_index = track_pass_index;
+      end else begin
+        track_sweep_tile  = (track_last_tile + 1) % num_tiles();
+        track_sweep_index = 0;
+      end
+      track_pass_open    = pass_open;
+      track_pass_tile    = pass_tile;
+      track_pass_index   = pass_index;
+      track_pass_counted = 0;
+      foreach (track_ended[t])
+        track_ended[t] |= track_sweep_ended[t];
+    end
+    track_ended[tile]       = 0;
+    track_sweep_ended[tile] = 0;
   endfunction
 
 endpackage
