@@ -241,9 +241,10 @@ part of the independent review and have had no such review.
        level-2 intake and 9 for the close of a sub-block (175, 55 and 15 of 536 with two
        planes). B0 adds a second level-1 collection (796 flip-flops), serves level-2 jobs first,
        hands the coefficient buffers over in one cycle and lets the coder read the next buffer's
-       row 0 during row 15. Steady intervals are then 72.0 and 96.0 (run b07). The sweep run's
-       figures over noise tiles, 75.3 and 97.3, stay open.
-     - workload, and runs b06 and b07 (sweep run figures refine1_subblock_cycles and
+       row 0 during row 15. Steady intervals are then 72.0 and 96.0 (run b07). B0's transform
+       also takes the next pass's beats while the writer finishes a pass, and the sweep run
+       reads 69.3 and 93.5 cycles a sub-block against 72 and 96 (runs b08 and r22).
+     - workload, and runs b06, b07 and b08 (sweep run figures refine1_subblock_cycles and
        refine2_subblock_cycles)
    * - SP-12
      - A tile whose base pass commits before its first detect pass keeps the class that the
@@ -267,9 +268,10 @@ part of the independent review and have had no such review.
      - moderate
      - None in A0 and A1. B0 sweeps only the display's addresses and refills a consumed slot at
        once from each bank's kept candidate and second, so refinement passes start every 310
-       cycles in the sweep run, against 1,088 in A0 (run b07).
+       cycles in the sweep run, against 1,088 in A0 (run b07), and every 292 once passes overlap
+       in the transform (runs b08 and r22).
      - geometry (60 x 38, the bank merge of 1,025 tiles, run b04, and in B0 the refill order on
-       1,560 tiles), changes, sweep (refine1_tile_cycles, run b07)
+       1,560 tiles), changes, sweep (refine1_tile_cycles, runs b07 and b08)
    * - SP-15
      - The fetch unit issues an encode burst only when the transform's 16-beat FIFO has room for
        it, and a detect burst whenever a burst slot is free. While a detect sweep runs, every
@@ -279,11 +281,12 @@ part of the independent review and have had no such review.
      - moderate
      - Open in A0 and A1. B0 gives detection a floor of 5 beats in 16, earned by time, and
        lets spare detect bursts out only while the transform has 12 beats waiting and no other
-       detect burst is outstanding. Two-plane refinements beside the sweep take 100.0 cycles a
-       sub-block in the sweep run, against 272, with detection at 1.249 pixels a cycle. The
-       target of 96 stays open (run b07).
+       detect burst is outstanding. With the transform's passes overlapped, refinements beside
+       the sweep take 92.9 cycles a sub-block in the slower of the one- and two-plane windows,
+       against 272, with detection at 1.327 pixels a cycle (runs b08 and r22). The sweep run
+       checks detection against its floor in both windows.
      - run b06, and in B0 the sweep run (sweep_refine_subblock_cycles,
-       sweep_detect_pixels_per_cycle, run b07)
+       sweep_detect_pixels_per_cycle, runs b07 and b08)
 
 Review of revision B0
 =====================

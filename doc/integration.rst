@@ -229,29 +229,31 @@ clk_net    271    0.456 to 0.703      0.204 to 0.311
 clk_reg    82     0.285 to 0.297      0.124 to 0.129
 =========  =====  ==================  ==================
 
-B0's figures come from its layout of run r20, by the same command (excerpt in run r20). Its
-speed limit is again a state bank's read: bank 1's ``A_DOUT[3]`` (6.77 ns) into ``read_q[3]``,
-with +1.053 ns, because each read register is placed beside its pin.
+B0's figures come from its layout of run r22, by the same command (excerpt in run r22). Its
+speed limit is no longer a state bank's read, since each read register is placed beside its
+pin, but the plane coder's count of packed bits: from ``u_plane_coder.phase[1]`` through a
+chain of exclusive-ORs to ``pk_bits[33]``, with +0.821 ns.
 
 =============  ==================================================  ==========  ===========
 Path group     Worst setup path, slow corner, B0                   Slack       Worst hold
 =============  ==================================================  ==========  ===========
-clk_core       bank 1 ``A_DOUT[3]`` to ``read_q[3]``               +1.053 ns   +0.093 ns
-clk_net        FIFO ``B_DOUT[3]`` to the stream buffer             +1.714 ns   +0.156 ns
-clk_reg        ``request`` to ``reg_rdata[31]``                    +16.270 ns  +0.146 ns
-resets         network reset synchronizer to the stream counter    +3.288 ns   +0.288 ns
-AXI4 in/out    ``m_axi_rdata[37]`` in, ``m_axi_araddr[12]`` out    +3.444 ns,  +0.152 ns,
-                                                                   +2.718 ns   +0.106 ns
-budget in      ``budget_bytes[3]``                                 +2.619 ns   +0.145 ns
-stream in/out  ``stream_ready`` in, ``stream_data[7]`` out         +1.799 ns,  +0.210 ns,
-                                                                   +3.322 ns   +0.164 ns
-register       ``reg_wdata[21]`` in, ``reg_rdata[13]`` out         +8.746 ns,  +0.097 ns,
-                                                                   +8.552 ns   +0.187 ns
+clk_core       coder ``phase[1]`` to ``pk_bits[33]``               +0.821 ns   +0.092 ns
+clk_net        FIFO ``B_DOUT[3]`` to the stream buffer             +1.681 ns   +0.164 ns
+clk_reg        ``request`` to ``reg_rdata[6]``                     +16.990 ns  +0.127 ns
+resets         core reset synchronizer to a FIFO pointer           +3.927 ns   +0.264 ns
+               synchronizer (recovery)                                         (removal)
+AXI4 in/out    ``m_axi_rlast`` in, ``m_axi_araddr[11]`` out        +3.462 ns,  +0.159 ns,
+                                                                   +2.989 ns   +0.077 ns
+budget in      ``budget_bytes[5]``                                 +2.554 ns   +0.140 ns
+stream in/out  ``stream_ready`` in, ``stream_data[4]`` out         +1.997 ns,  +0.187 ns,
+                                                                   +3.352 ns   +0.164 ns
+register       ``reg_wdata[13]`` in, ``reg_rdata[3]`` out          +8.603 ns,  +0.095 ns,
+                                                                   +8.613 ns   +0.164 ns
 =============  ==================================================  ==========  ===========
 
-B0's clock insertion is 1.760 to 2.269 ns on ``clk_core`` at the slow corner (0.770 to 1.065
-fast), 0.355 to 0.588 ns on ``clk_net`` (0.146 to 0.259) and 0.285 to 0.295 ns on ``clk_reg``
-(0.123 to 0.129), over 15,498, 271 and 84 sinks.
+B0's clock insertion is 1.759 to 1.972 ns on ``clk_core`` at the slow corner (0.772 to 0.890
+fast), 0.359 to 0.564 ns on ``clk_net`` (0.162 to 0.254) and 0.290 to 0.297 ns on ``clk_reg``
+(0.132 to 0.135), over 15,609, 271 and 84 sinks.
 
 Revisions
 =========
@@ -287,8 +289,8 @@ B0 is a full-layer revision with A1's function. For the chip it is a drop-in for
 * While encode work is under way, detection takes at least 5 beats in 16 and encode passes the
   rest, so a memory system must still give the block one beat a cycle for the figures of
   Rashtel-PXE tile encoder specification, section Revision B0.
-* The core reset reaches its 1,108 loads through a balanced tree of 4 buffers. The table after
-  the firmware notes gives the flow's reset figures of run r20 in the functional mode.
+* The core reset reaches its 1,164 loads through a balanced tree of 4 buffers. The table after
+  the firmware notes gives the flow's reset figures of run r22 in the functional mode.
 
 For firmware:
 
@@ -304,10 +306,10 @@ For firmware:
 =====================  ===========================================  ================================
 Core reset tree (B0)   Slow corner                                  Fast corner
 =====================  ===========================================  ================================
-depth, loads           4 buffers to every load, 1,108 loads         the same
-latest arrival         3.878 ns (A0: 7.52 ns through 26 buffers)        1.770 ns
-recovery slack         +5.784 ns (A0: +2.377 ns)                    +7.108 ns
-removal slack          +1.176 ns                                    +0.457 ns
+depth, loads           4 buffers to every load, 1,164 loads         the same
+latest arrival         4.210 ns (A0: 7.52 ns through 26 buffers)    1.996 ns
+recovery slack         +5.336 ns (A0: +2.377 ns)                    +6.822 ns
+removal slack          +1.147 ns                                    +0.424 ns
 =====================  ===========================================  ================================
 
 Known limits
@@ -317,10 +319,11 @@ Known limits
   when no detect sweep runs, and 272 while one does, because encode bursts queue behind detect
   bursts (Rashtel-PXE tile encoder design review, SP-11 and SP-15). A full-screen change sends
   about one base every 1,090 cycles (SP-14).
-* In B0, steady refinements take 72 cycles a sub-block for one plane and 96 for two, and 96
-  beside the detect sweep. The testbench's windows over noise tiles read 75.3, 97.3 and 100.0,
-  above the targets of 72, 96 and 96 (run b07). A change confined to one bank of a display over
-  512 tiles refines at two tiles a slot a sweep.
+* In B0, refinements take 69.3 cycles a sub-block for one plane and 93.5 for two in the
+  testbench's windows over noise tiles, and 92.9 beside the detect sweep, against targets of
+  72, 96 and 96 (runs b08 and r22). Two-plane refinements run at the coder's 96 cycles a
+  sub-block in steady state, with no cycle to spare in a coefficient buffer's round trip. A
+  change confined to one bank of a display over 512 tiles refines at two tiles a slot a sweep.
 * ``STATUS.stream_aborted`` is not implemented in A0 and A1 and reads 0, and B0 leaves it out. An
   aborted close is seen only on the stream.
 * A tile whose encode passes keep meeting AXI errors keeps its stamp and can take its slot at

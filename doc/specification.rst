@@ -766,6 +766,22 @@ The bounds follow from the port and the wavelet's writes:
   remaining 32 cycles of refine1_tile_cycles cover the pass's start and the transform's
   pipeline.
 
+The testbench takes the sub-block figures at the AXI address channel, from the first burst of
+one sub-block to the first burst of the next inside a pass, over 24 whole passes of noise tiles.
+sweep_refine_subblock_cycles is the slower of a window of eight one-plane passes and one of 24
+two-plane passes beside the sweep, and in both the testbench checks that detection got its
+floor of 5 beats in 16. A figure past its bound fails the run as well as the goal.
+It tells encode bursts from detect bursts by their addresses only. Where a pass reads the tile
+that the sweep is reading, one address can belong to either, and the two streams can trade
+places for the rest of the tile, and for further tiles while the passes take the tiles in the
+sweep's order. The counts of each kind stay right, but the times do not. So the figures leave
+out each pass that shares its tile with the sweep at one of its bursts, and a packet undoes a
+trade: a tile is dispatched again only after its pass has committed, so a packet of a tile whose
+pass the testbench has not seen end shows that the streams have traded places. Run b08 found
+this: the sweep run's window read 102.6 cycles a sub-block under the simulator of ``make sim``
+with the transform's passes overlapped, because two passes were timed on the sweep's bursts
+(204 to 206 cycles a sub-block) while the writer closed their sub-blocks every 96 to 101 cycles.
+
 Detect hold
 -----------
 
@@ -823,6 +839,13 @@ for the writer, so beats and buffer writes take turns (SP-11). B0 works as follo
   a sub-block closes it and waits for the last level-1 job.
 * The coefficient buffer gives the writer the other buffer in the cycle that closes a
   sub-block, and gives the coder the next finished buffer in the cycle in which it releases one.
+* Passes overlap in the transform. The front takes the first beat of the next pass as soon as
+  the last beat of a pass is in, while the writer finishes the earlier pass. The front and the
+  writer each hold a copy of the pass descriptor: the writer's copy goes with each finished
+  sub-block to the coefficient buffer, and the writer takes the next pass's copy in the cycle
+  that closes the last sub-block of its pass. A third pass waits until then. In A0 the
+  transform took no beat of a new pass until the writer had closed the last sub-block, so its
+  pipeline emptied between passes, about 23 cycles a pass of one-plane refinements (run b08).
 
 A one-plane refinement then keeps the write port busy in every cycle, 72 cycles a sub-block.
 The buffer writes are as in A0.

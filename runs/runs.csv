@@ -42,3 +42,5 @@ t01,c9a6502,final timing summary,clk_core,0.993,0.000,0.094,,,1376894,64173,make
 b07,99eb5c8,rtl bench,,,,,,,,,B0 rate figures in the sweep run: 75.3 against 72; 97.3 against 96; 100.0 against 96 (104.7 in sign-off run); 1.249 pixels a cycle; 310 cycles pass to pass; probe steady 72.0 and 96.0
 r20,c5a1c12,final,clk_core,1.053,0.000,0.093,402 edges over the reserve,0,1593602,75209,B0 layout with A0 pins and read registers at their pins; sign-off setup +0.908 hold +0.063; SIGNOFF FAIL on the RTL match (row added after the run started) with three rate goals open
 r21,431e783,final,clk_core,0.960,0.000,0.052,4 on 4,0,1376894,64173,A0 and A1 on a clean checkout with B0 in the tree; SIGNOFF PASS for both; DEFs and netlists equal to release 1.0's
+b08,5f2a2eb,rtl bench,,,,,,,,,B0 rate windows: passes overlapped in the transform and the bench's stream tracking fixed; 69.3; 292; 93.5; 93.2 (92.9 in sign-off run); 1.250 (1.327); RTL match of the packed scheduler passes
+r22,5f2a2eb,final,clk_core,0.821,0.000,0.092,358 edges over the reserve,0,1599907,74747,B0 working build; SIGNOFF PASS with --record; sign-off setup +0.689 hold +0.057; mutants 27/30 and 17/20
