@@ -929,8 +929,8 @@ Layout
 * The floorplan scripts, the macro placement and the outline are A0's. Every pin is placed where
   A0's final layout has it, from a list generated from A0's DEF, and the abstract is checked
   against that list.
-* B0 has about 8,300 more cells than A0 (55,688 against 47,363 synthesized), which raises the
-  starting utilization at 53%'s counting from 52.9% to 57.4% in the same core.
+* B0 has about 9,100 more cells than A0 (56,442 against 47,363 synthesized, run r22), which
+  raises the starting utilization at 53%'s counting from 52.9% to 57.7% in the same core.
 * Each SRAM read register that alone loads a macro output is moved beside its pin after global
   placement, as section Read path of the state banks requires.
 * The synchronized core reset is distributed by a balanced buffer tree that the flow builds after

@@ -114,7 +114,8 @@ Checks seen to fail
   89.8.
 * Mutant 95 of run r20 (a due detect burst no longer goes ahead of a ready encode burst), put by
   hand into a copy of the RTL, still passes the sweep run (89.9 and 93.4 cycles a sub-block,
-  detection at 1.381 and 1.329 pixels a cycle). The transform's FIFO keeps encode bursts from
+  detection at 1.381 and 1.329 pixels a cycle), and also with the memory's latency cut to one
+  cycle for the one-plane window beside the sweep (89.5 cycles, 1.381 pixels a cycle). The transform's FIFO keeps encode bursts from
   taking nearly every burst slot at the bench memory's latency, so detection keeps its floor
   without the priority. It stays a survivor; no test of the port shows the priority itself.
 

@@ -44,3 +44,4 @@ r20,c5a1c12,final,clk_core,1.053,0.000,0.093,402 edges over the reserve,0,159360
 r21,431e783,final,clk_core,0.960,0.000,0.052,4 on 4,0,1376894,64173,A0 and A1 on a clean checkout with B0 in the tree; SIGNOFF PASS for both; DEFs and netlists equal to release 1.0's
 b08,5f2a2eb,rtl bench,,,,,,,,,B0 rate windows: passes overlapped in the transform and the bench's stream tracking fixed; 69.3; 292; 93.5; 93.2 (92.9 in sign-off run); 1.250 (1.327); RTL match of the packed scheduler passes
 r22,5f2a2eb,final,clk_core,0.821,0.000,0.092,358 edges over the reserve,0,1599907,74747,B0 working build; SIGNOFF PASS with --record; sign-off setup +0.689 hold +0.057; mutants 27/30 and 17/20
+r23,298d21e,final,clk_core,0.821,0.000,0.092,358 edges over the reserve,0,1599907,74747,release 1.1 (flow figures are B0's): make signoff; signoff-a1 and signoff-b0 with --release on fresh clones; SIGNOFF PASS for all three with nothing open; A0 and A1 layouts equal release 1.0; B0 equal to r22
