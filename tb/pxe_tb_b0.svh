@@ -91,6 +91,15 @@
     $display("one-plane refinements, sweep running: %0.1f cycles a sub-block, %0.3f detect pixels a cycle",
              sweep_one_plane, real'(side * meter_detect) / real'(meter_stop - meter_start));
 
+    // The floor is earned by time, so it holds while the memory takes a burst address in one cycle of three on
+    // average and an encode burst is ready in nearly every cycle that it does
+    u_memory.ar_stall_pct = 67;
+    rate_window(1'b0, "one-plane refinements, sweep running, address channel stalled", RATE_FLOOR_PASSES);
+    u_memory.ar_stall_pct = 0;
+    detect_floor("one-plane refinements, sweep running, address channel stalled");
+    $display("one-plane refinements, sweep running, address channel stalled: %0.1f cycles a sub-block, %0.3f detect pixels a cycle",
+             subblock_cycles(), real'(side * meter_detect) / real'(meter_stop - meter_start));
+
     // two-plane refinements, no detect sweep
     refine_planes = 2;
     reg_write_word(REG_CODING, (refine_planes << 4) | base_plane);
@@ -225,6 +234,149 @@
     core_cycles(3000);
   endtask
 
+  // RANKING ACROSS BANKS
+  function automatic int order_index(int first, int tile, bit refine);
+    for (int n = first; n < order_tile.size(); n++)
+      if (order_tile[n] == tile && order_refine[n] == refine)
+        return n;
+    return -1;
+  endfunction
+
+  task automatic wait_for_read(int tile, int max_cycles, string what);
+    int     reads;
+    longint start;
+    reads = tile_reads[tile];
+    start = core_cycle;
+    while (tile_reads[tile] == reads && core_cycle - start < max_cycles)
+      core_cycles(200);
+    if (tile_reads[tile] == reads)
+      fail($sformatf("%s: detection has not read tile %0d after %0d cycles", what, tile, max_cycles));
+  endtask
+
+  // The two tiles on each side of the next bank boundary ahead of detection are painted as text: the last of one
+  // bank and the first of the next. Once both are sent at base, rounds of a pause, which lets every pass end and the
+  // scan merge all candidates, and a resume check that the first text refinement is of the tile that ranks first:
+  // the lower plane, then the lower tile, since no budget event comes and every stamp is the interval count. The
+  // first round sees both at plane 9 or the earlier one lower, so the merge of the text slot across the two banks
+  // decides it. The phase runs last on the refill screen, so that it leaves the timing of the phases before it as
+  // it was.
+  task automatic bank_text_ranking();
+    int     pair [2];
+    int     reads [2];
+    int     rounds;
+    int     count;
+    longint start;
+    watchdog_ms += 2.0;
+    reads[0] = tile_reads[500];
+    reads[1] = tile_reads[1012];
+    start    = core_cycle;
+    while (tile_reads[500] == reads[0] && tile_reads[1012] == reads[1] && core_cycle - start < 300000)
+      core_cycles(200);
+    if (tile_reads[500] != reads[0])
+      pair = '{511, 512};
+    else if (tile_reads[1012] != reads[1])
+      pair = '{1023, 1024};
+    else begin
+      fail("bank text ranking: detection has read neither tile 500 nor tile 1,012 after 300,000 cycles");
+      return;
+    end
+    foreach (pair[n]) begin
+      touch_tile(pair[n], 0);
+      if (!tile_is_text(pair[n], 8, 16))
+        fail($sformatf("bank text ranking: tile %0d not painted as text", pair[n]));
+    end
+    start = core_cycle;
+    while (!(rx_have_base[pair[1]] && rx_crc[pair[1]] == tile_crc(pair[1])) && core_cycle - start < 40000)
+      core_cycles(100);
+    pause();
+    foreach (pair[n])
+      if (!rx_have_base[pair[n]] || rx_crc[pair[n]] != tile_crc(pair[n]) || !rx_text[pair[n]]
+          || rx_next[pair[n]] == 4'hF) begin
+        fail($sformatf("bank text ranking: text tile %0d not open for refinement after its base", pair[n]));
+        return;
+      end
+    rounds = 0;
+    for (int round = 0; round < 3; round++) begin
+      int best;
+      if (round > 0)
+        pause();
+      best = best_text_tile();
+      if (best < 0)
+        break;
+      expect_refine_tile  = best;
+      expect_refine_plane = rx_next[best];
+      count = rx_refine_count;
+      resume();
+      start = core_cycle;
+      while (rx_refine_count == count && core_cycle - start < 20000)
+        core_cycles(100);
+      if (rx_refine_count == count)
+        fail($sformatf("bank text ranking: no refinement after the resume of round %0d", round));
+      rounds++;
+    end
+    $display("%t: bank text ranking: text tiles %0d and %0d across a bank boundary ranked in %0d rounds", $realtime,
+             pair[0], pair[1], rounds);
+  endtask
+
+  // Detection runs once more over the refill screen, from tile 0, with no budget event. Tiles 1,533 and 1,534 of
+  // bank 2 and tile 1,538 of bank 3 are repainted flat ahead of it, so that they go back to base with the stamps of
+  // their last commits: 0, 64 (the picture refinement above) and 1. At the interval of 64 their ages are 64, 0 and
+  // 63, so their bases go out in the order 1,533, 1,538, 1,534, while bank 2 holds two of them. The stream is held
+  // from just before two text tiles at 1,510 and 1,511, whose passes fill the output FIFO and the pipeline behind
+  // it, until detection has decided all three, so that one merge sees them together.
+  localparam int CROSS_FILLERS [2] = '{1510, 1511};
+  localparam int CROSS_RANKED [3]  = '{1533, 1538, 1534};
+
+  task automatic cross_bank_ranking();
+    int     first;
+    int     bases [3];
+    longint start;
+    watchdog_ms += 4.0;
+    pause();
+    foreach (CROSS_FILLERS[n]) begin
+      touch_tile(CROSS_FILLERS[n], 0);
+      if (!tile_is_text(CROSS_FILLERS[n], 8, 16))
+        fail($sformatf("across banks: tile %0d not painted as text", CROSS_FILLERS[n]));
+    end
+    foreach (CROSS_RANKED[n]) begin
+      touch_tile(CROSS_RANKED[n], 3);
+      if (tile_is_text(CROSS_RANKED[n], 8, 16))
+        fail($sformatf("across banks: tile %0d painted as text", CROSS_RANKED[n]));
+      bases[n] = rx_bases[CROSS_RANKED[n]];
+    end
+    first = order_tile.size();
+    resume();
+    wait_for_read(CROSS_FILLERS[0] - 4, 600000, "across banks");
+    u_receiver.stall_pct = 100;
+    wait_for_read(CROSS_RANKED[1], 60000, "across banks");
+    core_cycles(2000);
+    u_receiver.stall_pct = 0;
+    start = core_cycle;
+    while (core_cycle - start < 40000 && (rx_bases[CROSS_RANKED[0]] == bases[0] || rx_bases[CROSS_RANKED[1]] == bases[1]
+                                          || rx_bases[CROSS_RANKED[2]] == bases[2]))
+      core_cycles(200);
+    foreach (CROSS_RANKED[n])
+      if (rx_bases[CROSS_RANKED[n]] == bases[n]) begin
+        fail($sformatf("across banks: tile %0d not sent at base", CROSS_RANKED[n]));
+        return;
+      end
+    for (int n = 1; n < 3; n++)
+      if (order_index(first, CROSS_RANKED[n], 1'b0) < order_index(first, CROSS_RANKED[n - 1], 1'b0)) begin
+        fail($sformatf("across banks: base of tile %0d sent before tile %0d, which is older", CROSS_RANKED[n],
+                       CROSS_RANKED[n - 1]));
+        return;
+      end
+    $display("%t: across banks: bases of tiles %p in the order of their ages", $realtime, CROSS_RANKED);
+
+    // the text tiles that held the stream are refined to lossless before the next phase ranks text
+    start = core_cycle;
+    while (core_cycle - start < 40000 && (rx_next[CROSS_FILLERS[0]] != 4'hF || rx_next[CROSS_FILLERS[1]] != 4'hF))
+      core_cycles(200);
+    foreach (CROSS_FILLERS[n])
+      if (rx_next[CROSS_FILLERS[n]] != 4'hF)
+        fail($sformatf("across banks: text tile %0d not lossless", CROSS_FILLERS[n]));
+  endtask
+
   task automatic refill_ranking();
     watchdog_ms    = $realtime / 1.0e6 + 9.0;
     fb_base        = 32'h0440_0C00;
@@ -241,4 +393,6 @@
     reg_write_word(REG_CONTROL, 32'h5);
     refill_bases();
     refill_pictures();
+    cross_bank_ranking();
+    bank_text_ranking();
   endtask
