@@ -235,6 +235,25 @@
   endtask
 
   // RANKING ACROSS BANKS
+  // Detection runs once more over the refill screen, from tile 0, with no budget event, and finds changes that the
+  // bench made ahead of it.
+  //
+  // Tiles 1,533 and 1,534 of bank 2 and tile 1,538 of bank 3 are repainted flat, so that they go back to base with
+  // the stamps of their last commits: 0, 64 (the picture refinement above) and 1. At the interval of 64 their ages
+  // are 64, 0 and 63, so their bases go out in the order 1,533, 1,538, 1,534, while bank 2 holds two of them. The
+  // stream is held from just before two text tiles at 1,510 and 1,511, whose passes fill the output FIFO and the
+  // pipeline behind it, until detection has decided all three, so that one merge sees them together.
+  //
+  // Tiles 1,535 and 1,536, the last of bank 2 and the first of bank 3, are painted as text and go back to base in the
+  // same merges; where they fall among the three bases above does not change those three's order. Once all are sent,
+  // rounds of a pause, which lets every pass end and the scan merge all candidates, and a resume check that the first
+  // text refinement is of the text tile that ranks first: the lower plane, then the lower tile, since every stamp of
+  // a text tile is now the interval count. Text tiles of banks 2 and 3 are open in every round, so each round checks
+  // the merge of the text slot across the banks.
+  localparam int CROSS_FILLERS [2] = '{1510, 1511};
+  localparam int CROSS_RANKED [3]  = '{1533, 1538, 1534};
+  localparam int CROSS_TEXT [2]    = '{1535, 1536};
+
   function automatic int order_index(int first, int tile, bit refine);
     for (int n = first; n < order_tile.size(); n++)
       if (order_tile[n] == tile && order_refine[n] == refine)
@@ -253,46 +272,21 @@
       fail($sformatf("%s: detection has not read tile %0d after %0d cycles", what, tile, max_cycles));
   endtask
 
-  // The two tiles on each side of the next bank boundary ahead of detection are painted as text: the last of one
-  // bank and the first of the next. Once both are sent at base, rounds of a pause, which lets every pass end and the
-  // scan merge all candidates, and a resume check that the first text refinement is of the tile that ranks first:
-  // the lower plane, then the lower tile, since no budget event comes and every stamp is the interval count. The
-  // first round sees both at plane 9 or the earlier one lower, so the merge of the text slot across the two banks
-  // decides it. The phase runs last on the refill screen, so that it leaves the timing of the phases before it as
-  // it was.
-  task automatic bank_text_ranking();
-    int     pair [2];
-    int     reads [2];
+  function automatic bit sent_as_painted(int tile);
+    return rx_have_base[tile] && rx_crc[tile] == tile_crc(tile);
+  endfunction
+
+  task automatic cross_bank_text();
     int     rounds;
     int     count;
     longint start;
-    watchdog_ms += 2.0;
-    reads[0] = tile_reads[500];
-    reads[1] = tile_reads[1012];
-    start    = core_cycle;
-    while (tile_reads[500] == reads[0] && tile_reads[1012] == reads[1] && core_cycle - start < 300000)
-      core_cycles(200);
-    if (tile_reads[500] != reads[0])
-      pair = '{511, 512};
-    else if (tile_reads[1012] != reads[1])
-      pair = '{1023, 1024};
-    else begin
-      fail("bank text ranking: detection has read neither tile 500 nor tile 1,012 after 300,000 cycles");
-      return;
-    end
-    foreach (pair[n]) begin
-      touch_tile(pair[n], 0);
-      if (!tile_is_text(pair[n], 8, 16))
-        fail($sformatf("bank text ranking: tile %0d not painted as text", pair[n]));
-    end
     start = core_cycle;
-    while (!(rx_have_base[pair[1]] && rx_crc[pair[1]] == tile_crc(pair[1])) && core_cycle - start < 40000)
+    while (!(sent_as_painted(CROSS_TEXT[0]) && sent_as_painted(CROSS_TEXT[1])) && core_cycle - start < 40000)
       core_cycles(100);
     pause();
-    foreach (pair[n])
-      if (!rx_have_base[pair[n]] || rx_crc[pair[n]] != tile_crc(pair[n]) || !rx_text[pair[n]]
-          || rx_next[pair[n]] == 4'hF) begin
-        fail($sformatf("bank text ranking: text tile %0d not open for refinement after its base", pair[n]));
+    foreach (CROSS_TEXT[n])
+      if (!sent_as_painted(CROSS_TEXT[n]) || !rx_text[CROSS_TEXT[n]] || rx_next[CROSS_TEXT[n]] == 4'hF) begin
+        fail($sformatf("across banks: text tile %0d not open for refinement after its base", CROSS_TEXT[n]));
         return;
       end
     rounds = 0;
@@ -311,21 +305,12 @@
       while (rx_refine_count == count && core_cycle - start < 20000)
         core_cycles(100);
       if (rx_refine_count == count)
-        fail($sformatf("bank text ranking: no refinement after the resume of round %0d", round));
+        fail($sformatf("across banks: no refinement after the resume of round %0d", round));
       rounds++;
     end
-    $display("%t: bank text ranking: text tiles %0d and %0d across a bank boundary ranked in %0d rounds", $realtime,
-             pair[0], pair[1], rounds);
+    $display("%t: across banks: text tiles ranked in %0d rounds, tiles %0d and %0d on each side of banks 2 and 3",
+             $realtime, rounds, CROSS_TEXT[0], CROSS_TEXT[1]);
   endtask
-
-  // Detection runs once more over the refill screen, from tile 0, with no budget event. Tiles 1,533 and 1,534 of
-  // bank 2 and tile 1,538 of bank 3 are repainted flat ahead of it, so that they go back to base with the stamps of
-  // their last commits: 0, 64 (the picture refinement above) and 1. At the interval of 64 their ages are 64, 0 and
-  // 63, so their bases go out in the order 1,533, 1,538, 1,534, while bank 2 holds two of them. The stream is held
-  // from just before two text tiles at 1,510 and 1,511, whose passes fill the output FIFO and the pipeline behind
-  // it, until detection has decided all three, so that one merge sees them together.
-  localparam int CROSS_FILLERS [2] = '{1510, 1511};
-  localparam int CROSS_RANKED [3]  = '{1533, 1538, 1534};
 
   task automatic cross_bank_ranking();
     int     first;
@@ -343,6 +328,11 @@
       if (tile_is_text(CROSS_RANKED[n], 8, 16))
         fail($sformatf("across banks: tile %0d painted as text", CROSS_RANKED[n]));
       bases[n] = rx_bases[CROSS_RANKED[n]];
+    end
+    foreach (CROSS_TEXT[n]) begin
+      touch_tile(CROSS_TEXT[n], 0);
+      if (!tile_is_text(CROSS_TEXT[n], 8, 16))
+        fail($sformatf("across banks: tile %0d not painted as text", CROSS_TEXT[n]));
     end
     first = order_tile.size();
     resume();
@@ -367,14 +357,7 @@
         return;
       end
     $display("%t: across banks: bases of tiles %p in the order of their ages", $realtime, CROSS_RANKED);
-
-    // the text tiles that held the stream are refined to lossless before the next phase ranks text
-    start = core_cycle;
-    while (core_cycle - start < 40000 && (rx_next[CROSS_FILLERS[0]] != 4'hF || rx_next[CROSS_FILLERS[1]] != 4'hF))
-      core_cycles(200);
-    foreach (CROSS_FILLERS[n])
-      if (rx_next[CROSS_FILLERS[n]] != 4'hF)
-        fail($sformatf("across banks: text tile %0d not lossless", CROSS_FILLERS[n]));
+    cross_bank_text();
   endtask
 
   task automatic refill_ranking();
@@ -394,5 +377,4 @@
     refill_bases();
     refill_pictures();
     cross_bank_ranking();
-    bank_text_ranking();
   endtask
