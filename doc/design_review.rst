@@ -271,7 +271,8 @@ part of the independent review and have had no such review.
        cycles in the sweep run, against 1,088 in A0 (run b07), and every 292 once passes overlap
        in the transform (runs b08 and r22).
      - geometry (60 x 38, the bank merge of 1,025 tiles, run b04, and in B0 the refill order on
-       1,560 tiles), changes, sweep (refine1_tile_cycles, runs b07 and b08)
+       1,560 tiles, bases ranked by age across banks 2 and 3 and text across a bank boundary,
+       run b09), changes, sweep (refine1_tile_cycles, runs b07 and b08)
    * - SP-15
      - The fetch unit issues an encode burst only when the transform's 16-beat FIFO has room for
        it, and a detect burst whenever a burst slot is free. While a detect sweep runs, every
@@ -284,9 +285,11 @@ part of the independent review and have had no such review.
        detect burst is outstanding. With the transform's passes overlapped, refinements beside
        the sweep take 92.9 cycles a sub-block in the slower of the one- and two-plane windows,
        against 272, with detection at 1.327 pixels a cycle (runs b08 and r22). The sweep run
-       checks detection against its floor in both windows.
+       checks detection against its floor in both windows, and in a third while the memory
+       takes a burst address in about one cycle of three (run b09).
      - run b06, and in B0 the sweep run (sweep_refine_subblock_cycles,
-       sweep_detect_pixels_per_cycle, runs b07 and b08)
+       sweep_detect_pixels_per_cycle, runs b07 and b08; floor with a stalled address channel,
+       run b09)
 
 Review of revision B0
 =====================
@@ -338,7 +341,8 @@ the budgets. The reading stopped at five serious cases, given below with the fix
        addresses. A slot then gets two picks a bank a sweep, and a small display is swept again
        in 48 cycles. Open in part: a change confined to one bank of a display of more than 512
        tiles refines at two tiles a slot a sweep of about 540 cycles.
-     - workload (refine1_tile_cycles, run b07), geometry (60 x 38 order of bases)
+     - workload (refine1_tile_cycles, run b07), geometry (60 x 38 order of bases; bases and text
+       ranked across banks, run b09)
    * - B0-4
      - Resetting the core side of the register handshake from the register-port reset lets the
        core's request fall in the middle of a core cycle, inside the setup window of registers

@@ -770,7 +770,11 @@ The testbench takes the sub-block figures at the AXI address channel, from the f
 one sub-block to the first burst of the next inside a pass, over 24 whole passes of noise tiles.
 sweep_refine_subblock_cycles is the slower of a window of eight one-plane passes and one of 24
 two-plane passes beside the sweep, and in both the testbench checks that detection got its
-floor of 5 beats in 16. A figure past its bound fails the run as well as the goal.
+floor of 5 beats in 16. A third window of eight one-plane passes beside the sweep, not part of
+any figure, checks the floor while the memory takes a burst address in about one cycle of three,
+where an encode burst is ready in nearly every cycle that the address channel frees, so that
+the floor rests on a due detect burst going first. A figure past its bound fails the run as well
+as the goal.
 It tells encode bursts from detect bursts by their addresses only. Where a pass reads the tile
 that the sweep is reading, one address can belong to either, and the two streams can trade
 places for the rest of the tile, and for further tiles while the passes take the tiles in the

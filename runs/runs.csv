@@ -45,3 +45,5 @@ r21,431e783,final,clk_core,0.960,0.000,0.052,4 on 4,0,1376894,64173,A0 and A1 on
 b08,5f2a2eb,rtl bench,,,,,,,,,B0 rate windows: passes overlapped in the transform and the bench's stream tracking fixed; 69.3; 292; 93.5; 93.2 (92.9 in sign-off run); 1.250 (1.327); RTL match of the packed scheduler passes
 r22,5f2a2eb,final,clk_core,0.821,0.000,0.092,358 edges over the reserve,0,1599907,74747,B0 working build; SIGNOFF PASS with --record; sign-off setup +0.689 hold +0.057; mutants 27/30 and 17/20
 r23,298d21e,final,clk_core,0.821,0.000,0.092,358 edges over the reserve,0,1599907,74747,release 1.1 (flow figures are B0's): make signoff; signoff-a1 and signoff-b0 with --release on fresh clones; SIGNOFF PASS for all three with nothing open; A0 and A1 layouts equal release 1.0; B0 equal to r22
+b09,af1b28f,rtl bench,,,,,,,,,B0 bench for surviving mutants: floor with a stalled address channel; bases and text ranked across banks 2 and 3; mutants 3; 94 and 95 caught in both simulators; 29 and 110 survive (time only)
+r24,af1b28f,final,clk_core,0.821,0.000,0.092,358 edges over the reserve,0,1599907,74747,B0 working build with the bench of b09 (layout of r22); SIGNOFF PASS with --record; mutants 28/30 and 19/20; bench runs 43.5 s in the whole run and 29.8 s alone

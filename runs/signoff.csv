@@ -36,9 +36,9 @@ pxe_encoder_b0,bench_detect_pixels_per_cycle,4
 pxe_encoder_b0,bench_plane_cycles,48
 pxe_encoder_b0,bench_refine1_subblock_cycles,69.3
 pxe_encoder_b0,bench_refine1_tile_cycles,292
-pxe_encoder_b0,bench_refine2_subblock_cycles,93.5
-pxe_encoder_b0,bench_sweep_detect_pixels_per_cycle,1.327
-pxe_encoder_b0,bench_sweep_refine_subblock_cycles,92.9
+pxe_encoder_b0,bench_refine2_subblock_cycles,93.6
+pxe_encoder_b0,bench_sweep_detect_pixels_per_cycle,1.328
+pxe_encoder_b0,bench_sweep_refine_subblock_cycles,92.4
 pxe_encoder_b0,cell_area_um2,1.59991e+06
 pxe_encoder_b0,core_area_um2,3.69109e+06
 pxe_encoder_b0,die_area_um2,3.8629e+06
