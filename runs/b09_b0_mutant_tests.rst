@@ -3,8 +3,8 @@ b09: tests for B0's surviving mutants
 
 Run r22 left six of B0's drawn mutants alive: 3, 13 and 29 of the full draw (27 of 30) and 94,
 95 and 110 of the control draw (17 of 20), where release 1.0 catches 29 of 30 and 19 of 20.
-Each survivor was rebuilt by hand as a copy of its RTL file and run under the simulator of
-``make sim``, and the mutant bench that sign-off's mutant check builds from run r22's draw
+Each survivor was rebuilt by hand as a copy of its RTL file and run under the project's simulator
+with the options of ``make sim``, and the mutant bench that sign-off's mutant check builds from run r22's draw
 (its mutated netlist, selected by ``+signoff_mutant``) was built again with each version of the
 bench and run with the same arguments as the check. The bench changes are in commit 87f9e61
 and the commit that follows it, and only ``tb/pxe_tb_b0.svh`` changed, which A0's and A1's
@@ -73,17 +73,20 @@ against the 40 s that all runs together may take.
 Results
 -------
 
-==============================  ===============  ==============================
-Mutant                          make sim         sign-off's mutant bench
-==============================  ===============  ==============================
-none                            pass             pass
-3                               caught           caught (bases across banks)
-95                              caught           caught (text across banks)
-94                              caught           caught (stalled address channel)
-29                              survives         survives
-110                             survives         survives
-13                              --               survives
-==============================  ===============  ==============================
+=======  =======================================  ==============================
+Mutant   project's simulator, hand copy           sign-off's mutant bench
+=======  =======================================  ==============================
+none     pass                                     pass
+3        caught (bases across banks)              caught (bases across banks)
+95       caught (text across banks)               caught (text across banks)
+94       caught (stalled address channel); the    caught (stalled address channel)
+         fetch's assertion
+         ``due_detect_goes_first`` also fails
+29       survives                                 survives
+110      the bench passes; the scheduler's        survives
+         assertions fail, which fails the run
+13       not built                                survives
+=======  =======================================  ==============================
 
 The geometry run grew from 9.0 to 12.1 ms of simulated time. All twelve runs pass under ``make
 sim REVISION=B0``. Sign-off's bench run alone took 29.8 s for the twelve runs (geometry 16.3 s),
@@ -124,6 +127,6 @@ The refill phase's check that bank 3's tiles are followed by tile 0 (``[1534, 15
 starts after tile 1,536 is claimed and reads it in flight. With the text phase placed before
 the refill screen, which moved the phase's start against the register port's clock, the correct
 design refined tile 1,536 again before tile 0 in sign-off's mutant bench, and passed under the
-simulator of ``make sim``. The phase was moved to the end of the run, which restores the
-refill phase's timing; the check itself was left as it is and stays sensitive to the timing of
+simulator of ``make sim``. The text check was moved after the refill phase, which restores that
+phase's timing; the refill check itself was left as it is and stays sensitive to the timing of
 the phases before it.
