@@ -143,26 +143,26 @@
   endtask
 
   // Bases of a static screen go out in tile order, two a bank a sweep, and the second of a sweep follows the first as
-  // soon as the fetch can take it. Tiles after 1,533 are sent at base plane 9, so that they lead the picture
-  // refinements at equal age, and tiles after 1,537 one interval later.
-  task automatic refill_bases();
+  // soon as the fetch can take it. From tile lead_first on, tiles are sent at base plane 9, so that they lead the
+  // picture refinements at equal age, and tiles after lead_last one interval later.
+  task automatic refill_bases(int lead_first, int lead_last, string what);
     int  quick [4];
     int  count [4];
     int  expected;
     int  first;
     bit  skip_gap;
     first = order_tile.size();
-    wait_for_base(1533, 700000, "refill");
+    wait_for_base(lead_first - 1, 700000, what);
     pause();
     base_plane = 9;
     reg_write_word(REG_CODING, (refine_planes << 4) | base_plane);
     reg_write_word(REG_CONTROL, 32'h5);
-    wait_for_base(1537, 20000, "refill");
+    wait_for_base(lead_last, 20000, what);
     pause();
     pulse_queue.push_back(0);
     repeat (40) @(posedge clk_net);
     reg_write_word(REG_CONTROL, 32'h5);
-    wait_bases(100000, "refill");
+    wait_bases(100000, what);
 
     expected = 0;
     skip_gap = 1;
@@ -170,10 +170,10 @@
       if (order_refine[n])
         continue;
       if (order_tile[n] != expected) begin
-        fail($sformatf("refill: base of tile %0d sent where tile %0d ranks first", order_tile[n], expected));
+        fail($sformatf("%s: base of tile %0d sent where tile %0d ranks first", what, order_tile[n], expected));
         return;
       end
-      if (!skip_gap && !(expected inside {1534, 1538})) begin
+      if (!skip_gap && expected != lead_first && expected != lead_last + 1) begin
         count[expected / 512]++;
         if (order_cycle[n] - order_cycle[n - 1] <= QUICK_BASE)
           quick[expected / 512]++;
@@ -182,20 +182,27 @@
       expected++;
     end
     foreach (count[b]) begin
-      $display("%t: refill: bank %0d, %0d of %0d bases within %0d cycles of the one before", $realtime, b, quick[b],
+      if (count[b] == 0)
+        continue;
+      $display("%t: %s: bank %0d, %0d of %0d bases within %0d cycles of the one before", $realtime, what, b, quick[b],
                count[b], QUICK_BASE);
       if (quick[b] * 4 < count[b])
-        fail($sformatf("refill: bank %0d gives %0d of %0d bases within %0d cycles of the one before", b, quick[b],
+        fail($sformatf("%s: bank %0d gives %0d of %0d bases within %0d cycles of the one before", what, b, quick[b],
                        count[b], QUICK_BASE));
     end
   endtask
 
   // Every stamp is 0 or 1 and the interval is 64. Plane 8 leads plane 9, so the picture refinements start with the
-  // tiles sent at plane 9 and stamp 0 in tile order, the two of bank 3 from one sweep. Bank 3's later tiles are one
-  // interval younger, across a multiple of 64, so tile 0 comes next. Tile 1,536's refinement meets an AXI error,
-  // which leaves its entry as it was, but bank 3 has had its two picks of the sweep.
-  task automatic refill_pictures();
+  // tiles from lead_first to lead_last, sent at plane 9 and stamp 0, in tile order and two a bank a sweep. The
+  // later tiles of the last lead bank are one interval younger, across a multiple of 64, so tile 0 comes next. The
+  // refinement of error_tile, the first of the last bank's pair, meets an AXI error, which leaves its entry as it
+  // was, but its bank has had its two picks of the sweep, so it waits for a sweep that reads it again. Where
+  // hold_cycles is not 0, the memory holds the read data for that many cycles after the failed beat, so that the
+  // pass stays open longer than a sweep; release_delay places the release of the picks (see the half-row screen).
+  task automatic refill_pictures(int lead_first, int lead_last, int error_tile, int hold_cycles, int release_delay,
+                                 string what);
     int     expected [$];
+    int     errors;
     int     seen [$];
     int     first;
     int     interval;
@@ -205,32 +212,41 @@
     send_budgets(63);
     read_credit(credit, interval, skipped);
     if (interval != 64)
-      fail($sformatf("refill: interval count %0d after 64 budgets", interval));
-    for (int tile = 1534; tile < 1538; tile++)
+      fail($sformatf("%s: interval count %0d after 64 budgets", what, interval));
+    for (int tile = lead_first; tile <= lead_last; tile++)
       if (rx_next[tile] == 4'd8)
         expected.push_back(tile);
     expected.push_back(0);
     rx_error_tile              = -1;
-    u_memory.error_tile        = 1536;
+    u_memory.error_tile        = error_tile;
     u_memory.error_visit       = 1;
     u_memory.error_reads       = 1;
     u_memory.error_visits_seen = 0;
     first = order_tile.size();
+    core_cycles(release_delay);
+    errors = u_memory.errors_sent;
     reg_write_word(REG_WATERMARKS, 32'h0000_0000);
     start = core_cycle;
+    if (hold_cycles > 0) begin
+      while (u_memory.errors_sent == errors && core_cycle - start < 8000)
+        core_cycles(1);
+      u_memory.r_hold = 1'b1;
+      core_cycles(hold_cycles);
+      u_memory.r_hold = 1'b0;
+    end
     while (rx_next[0] != 4'd8 && core_cycle - start < 8000)
       core_cycles(100);
     reg_write_word(REG_WATERMARKS, (high_watermark << 16) | low_watermark);
     u_memory.error_tile = -1;
-    if (rx_error_tile != 1536)
-      fail("refill: no AXI error in the refinement of tile 1536");
+    if (rx_error_tile != error_tile)
+      fail($sformatf("%s: no AXI error in the refinement of tile %0d", what, error_tile));
     for (int n = first; n < order_tile.size() && seen.size() < expected.size(); n++)
       if (order_refine[n])
         seen.push_back(order_tile[n]);
     if (seen != expected)
-      fail($sformatf("refill: picture refinements of tiles %p, expected %p", seen, expected));
+      fail($sformatf("%s: picture refinements of tiles %p, expected %p", what, seen, expected));
     else
-      $display("%t: refill: picture refinements of tiles %p", $realtime, seen);
+      $display("%t: %s: picture refinements of tiles %p", $realtime, what, seen);
     core_cycles(3000);
   endtask
 
@@ -374,7 +390,47 @@
     if (num_tiles() != REFILL_TILES)
       fail($sformatf("refill: %0d tiles", num_tiles()));
     reg_write_word(REG_CONTROL, 32'h5);
-    refill_bases();
-    refill_pictures();
+    refill_bases(1534, 1537, "refill");
+    refill_pictures(1534, 1537, 1536, 0, 0, "refill");
     cross_bank_ranking();
+    half_row_refill();
+  endtask
+
+  // HALF ROW OF BANK 1
+  // A screen of 60 x 8.5 tile rows, 540 tiles, whose row of half tiles, 480 to 539, holds all of bank 1's tiles, so
+  // that bank 1's passes take half as long as on the refill screen, as bank 3's do there. Tiles 512 and 513 lead the
+  // picture refinements and go out first, as bank 1's candidate and second; tile 512 meets the AXI error, and tile 0
+  // must come third.
+  //
+  // Sweeps go on while the passes run, and a sweep that started before tile 512 was claimed still holds it as the
+  // candidate. The memory therefore holds tile 512's read data for HALF_ROW_HOLD cycles, so that its fetch ends
+  // after every such sweep has ended and been merged (a sweep takes 528 to about 555 cycles): each of them offers
+  // tile 512 while its pass is open, and the dispatch refuses it. Tile 513 is claimed once the fetch is free, and
+  // tile 512's entry is put back about 90 cycles later. From then on a bank that offered its candidate again after
+  // its two picks would have tile 512 accepted, and refined again, ahead of tile 0, unless a sweep ends before tile
+  // 513's fetch has ended, about 150 cycles after its claim, or ends twice during tile 512's fetch. Whether it does
+  // depends on where the release falls against the sweeps, which the bench cannot see. In run b10, values of
+  // HALF_ROW_DELAY from 0 to 270 and from 510 to 540 cycles showed such a bank, 300 to 480 did not, and every value
+  // gave 512, 513, 0 with the correct refill. 120 lies in the middle of the range that shows it, which wraps round
+  // from 510 to 270 since a sweep takes about 540 cycles here.
+  localparam int HALF_ROW_TILES = 540;
+  localparam int HALF_ROW_HOLD  = 460;   // cycles of held read data after the failed beat of tile 512
+  localparam int HALF_ROW_DELAY = 120;   // cycles from the budgets' settling to the release of the picks
+
+  task automatic half_row_refill();
+    watchdog_ms    = $realtime / 1.0e6 + 4.0;
+    fb_base        = 32'h0440_0C00;
+    base_plane     = 10;
+    refine_planes  = 1;
+    screen_style   = 3;
+    paint_limit    = MAX_TILES;
+    sweep_on_start = 0;
+    sweep_lenient  = 0;
+    pace(0, 0);
+    start_screen(60, 272, 7680, 1'b0);
+    if (num_tiles() != HALF_ROW_TILES)
+      fail($sformatf("half row: %0d tiles", num_tiles()));
+    reg_write_word(REG_CONTROL, 32'h5);
+    refill_bases(512, 513, "half row");
+    refill_pictures(512, 513, 512, HALF_ROW_HOLD, HALF_ROW_DELAY, "half row");
   endtask
