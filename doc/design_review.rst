@@ -272,7 +272,8 @@ part of the independent review and have had no such review.
        in the transform (runs b08 and r22).
      - geometry (60 x 38, the bank merge of 1,025 tiles, run b04, and in B0 the refill order on
        1,560 tiles, bases ranked by age across banks 2 and 3 and text across a bank boundary,
-       run b09), changes, sweep (refine1_tile_cycles, runs b07 and b08)
+       run b09, and bank 1 waiting for the next sweep after its two picks, on 540 tiles, run
+       b10), changes, sweep (refine1_tile_cycles, runs b07 and b08)
    * - SP-15
      - The fetch unit issues an encode burst only when the transform's 16-beat FIFO has room for
        it, and a detect burst whenever a burst slot is free. While a detect sweep runs, every
@@ -342,7 +343,7 @@ the budgets. The reading stopped at five serious cases, given below with the fix
        in 48 cycles. Open in part: a change confined to one bank of a display of more than 512
        tiles refines at two tiles a slot a sweep of about 540 cycles.
      - workload (refine1_tile_cycles, run b07), geometry (60 x 38 order of bases; bases and text
-       ranked across banks, run b09)
+       ranked across banks, run b09; bank 1's two picks a sweep, run b10)
    * - B0-4
      - Resetting the core side of the register handshake from the register-port reset lets the
        core's request fall in the middle of a core cycle, inside the setup window of registers

@@ -21,7 +21,7 @@ refine1_tile_cycles             292               292
 refine2_subblock_cycles         93.6              93.6
 sweep_refine_subblock_cycles    92.4              92.4
 sweep_detect_pixels_per_cycle   1.328             1.328
-bench runs, whole run           43.5 s            42.5 s
+bench runs, whole run           43.5 s            41.8 s
 bench runs, alone               29.8 s            34.1 s
 geometry run, alone             16.3 s            18.7 s
 setup, hold (sign-off)          +0.689, +0.057    +0.689, +0.057
@@ -31,8 +31,9 @@ B0 now catches as many drawn mutants as release 1.0 does in A0 (29 of 30 and 19 
 survivors are mutant 13, as in A0 (run b04), and scheduler mutant 110, which changes only when
 a base goes out (run b09).
 
-The bench times are the sums of the twelve runs' wall times in their logs: inside this run,
-where the other checks share the machine and sign-off noted that runs over 40 s in all make its
-gate-level and mutant checks slow, and in ``signoff run signoff/pxe_encoder_b0.toml -D
-build=build/b0 --only bench`` run alone afterwards on the same build, with an output folder of
-its own. The tests are described in run b10.
+The bench times are the sums of the processor times that the twelve runs' logs give, which is
+what sign-off counts: inside this run, where the other checks share the machine and sign-off
+noted that the runs took 42 s in all and that over 40 s makes its gate-level and mutant checks
+slow, and in ``signoff run signoff/pxe_encoder_b0.toml -D build=build/b0 --only bench`` run
+alone afterwards on the same build, with an output folder of its own. The tests are described
+in run b10.
