@@ -13,14 +13,17 @@ SHIFT_SDC := constraints/$(TOP).shift.sdc
 # REVISION
 # REVISION=B0 builds the full-layer revision into build/b0 from the file list and defines of its design file,
 # inside A0's outline, with a planned buffer tree on the synchronized core reset. A0 is built without it.
+# REVISION=C0 builds the power revision the same way into build/c0, from its own design file.
 REVISION ?= A0
 B0_DESIGN := designs/$(TOP)_b0.json
+C0_DESIGN := designs/$(TOP)_c0.json
 design_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) $(2))
+REVISION_DESIGN := $(if $(filter B0,$(REVISION)),$(B0_DESIGN),$(if $(filter C0,$(REVISION)),$(C0_DESIGN)))
 
-ifeq ($(REVISION),B0)
-RTL := $(call design_list,$(B0_DESIGN),files)
-SYNTH_DEFINES := $(call design_list,$(B0_DESIGN),defines)
-BUILD ?= build/b0
+ifneq ($(REVISION_DESIGN),)
+RTL := $(call design_list,$(REVISION_DESIGN),files)
+SYNTH_DEFINES := $(call design_list,$(REVISION_DESIGN),defines)
+BUILD ?= build/$(if $(filter B0,$(REVISION)),b0,c0)
 CHECKS_DIR := $(BUILD)/checks
 RESET_TREE := 1
 ROUTED_REPAIR := 1
@@ -349,11 +352,11 @@ BENCH_CELL_MODELS := tb/sg13g2_slgcp_1.sv tb/sg13g2_or2_1.sv
 
 .PHONY: sim
 
-# B0 takes its file list and macros from its design file, since it has files of its own for some units.
-B0_RTL = $(call design_list,$(B0_DESIGN),files)
-B0_DEFINES = $(call design_list,$(B0_DESIGN),defines)
-SIM_RTL = $(if $(filter B0,$(REVISION)),$(B0_RTL),$(RTL))
-SIM_DEFINES = $(if $(filter B0,$(REVISION)),$(B0_DEFINES),$(if $(filter A1,$(REVISION)),PXE_REV_A1))
+# B0 and C0 take their file lists and macros from their design files, since they have files of their own for
+# some units.
+SIM_DESIGN = $(if $(filter B0,$(REVISION)),$(B0_DESIGN),$(if $(filter C0,$(REVISION)),$(C0_DESIGN)))
+SIM_RTL = $(if $(SIM_DESIGN),$(call design_list,$(SIM_DESIGN),files),$(RTL))
+SIM_DEFINES = $(if $(SIM_DESIGN),$(call design_list,$(SIM_DESIGN),defines),$(if $(filter A1,$(REVISION)),PXE_REV_A1))
 
 sim: $(RTL) $(BENCH_FILES) $(BENCH_CELL_MODELS)
 	@mkdir -p $(SIM_DIR)
@@ -473,9 +476,12 @@ views-a1: $(A1_PNR)/$(TOP).gds $(A1_PNR)/12_final.odb $(A1_PNR)/12_final.v
 
 endif
 
-# A0's and A1's synthesized netlists from the sources at hand, against the SHA-256 sums of release 1.0's (run r19)
-netlist-check: $(NETLIST) $(A1_SYNTH)/$(TOP).v runs/r19_netlists.sha256
+# A0's and A1's synthesized netlists from the sources at hand, against the SHA-256 sums of release 1.0's (run r19),
+# and B0's against release 1.1's (run r26)
+netlist-check: $(NETLIST) $(A1_SYNTH)/$(TOP).v runs/r19_netlists.sha256 runs/r26_netlists.sha256
+	$(MAKE) synth-b0 THREADS=$(THREADS)
 	sha256sum -c runs/r19_netlists.sha256
+	sha256sum -c runs/r26_netlists.sha256
 
 # A0 to its final database and GDS, the ECO, A1's views and checks, then the sign-off command on A1
 signoff-a1:
@@ -493,7 +499,22 @@ $(B0_TARGETS):
 
 # B0 to its final database and GDS, its views and own checks, then the sign-off command on B0
 signoff-b0:
-	THREADS=$(THREADS) B0_BUILD=$(B0_BUILD) SIGNOFF_ARGS='$(SIGNOFF_ARGS)' scripts/signoff_b0.sh
+	THREADS=$(THREADS) REVISION_BUILD=$(B0_BUILD) SIGNOFF_ARGS='$(SIGNOFF_ARGS)' scripts/signoff_revision.sh b0
+
+# C0 POWER REVISION
+# Each target runs A0's rule of the same name with REVISION=C0, in C0's own folder.
+C0_BUILD ?= build/c0
+C0_TARGETS := synth-c0 final-c0 views-c0 equiv-final-c0 final-checks-c0 xcheck-c0 abstract-check-c0 timing-summary-c0 \
+  place-c0 groute-c0
+
+.PHONY: $(C0_TARGETS) signoff-c0
+
+$(C0_TARGETS):
+	$(MAKE) $(@:-c0=) REVISION=C0 BUILD=$(C0_BUILD) THREADS=$(THREADS)
+
+# C0 to its final database and GDS, its views and own checks, then the sign-off command on C0
+signoff-c0:
+	THREADS=$(THREADS) REVISION_BUILD=$(C0_BUILD) SIGNOFF_ARGS='$(SIGNOFF_ARGS)' scripts/signoff_revision.sh c0
 
 $(SYNTH_DIR) $(PNR_DIR):
 	mkdir -p $@

@@ -13,7 +13,8 @@ macros. The requirements estimate about 31,000 standard cells, the corrected pla
 flat because a design of this size places, routes and times in minutes (synthesis to the final
 views took 5 minutes in run r14), so flat timing is the sign-off timing and no budget is split
 between levels. A0 is the first tape-out and A1 is a metal-only respin of A0. B0 is a full-layer
-revision with A1's function and a faster encoder (section Revision B0).
+revision with A1's function and a faster encoder (section Revision B0), and C0 is a full-layer
+revision with B0's function at lower power (section Revision C0).
 
 The ports and registers are specified in Rashtel-PXE tile encoder interface. The findings of
 the design review and their fixes are listed in Rashtel-PXE tile encoder design review.
@@ -946,6 +947,114 @@ Layout
   extraction until no limit or slack miss is left.
 * A kept cell and spare cells are placed as in A0, so that a later metal-only change is
   possible (at least 3% of the standard-cell area, every site within 60 um).
+
+
+Revision C0
+===========
+
+C0 is a full-layer revision that takes power out of B0. It keeps B0's function, ports, pin
+placement, outline, register map, packets and rate figures, and is built from its own design
+file with B0's files, C0's own versions of the units that change most, and the macro
+``PXE_REV_C0`` for the smaller changes. What may move is the cycle timing of internal events:
+when a scan sweep runs, in which cycle a bank is read, and when a change decision's write
+reaches a bank. The goal is at most 90 mW on the workload run at the typical corner, against
+B0's 116.43 mW (run r22), with B0's rate goals held.
+
+Where B0's power goes
+---------------------
+
+Sign-off's power report of B0's release layout on the workload run (32 tiles, one bank of
+the five in use) gives each instance's power. The figures below are grouped by unit and by
+kind (run p02 gives the full breakdown).
+
+=====================================  ==========  ==============================================
+Group                                  mW          Cause
+=====================================  ==========  ==============================================
+state banks, five 512x64 macros        26.93       scan reads of all five banks at one address in
+                                                   about two cycles of three (``A_MEN`` duty 0.66)
+flip-flops, 15,466 in all              49.34       5,878 of them on the free-running clock, about
+                                                   5 uW each
+spare flip-flops, 489                  2.54        on the free-running clock
+clock buffers and gates                22.63       about 1,300 leaf buffers, most driving free-
+                                                   running flip-flops
+coefficient buffers and output FIFO    7.77        reads and writes of the encode work
+combinational logic                    7.19
+leakage                                0.02
+total                                  116.43
+=====================================  ==========  ==============================================
+
+A read of a 512x64 bank costs 68.9 pJ (the kit's typical Liberty), 8.1 mW at full duty. A
+clock edge with ``A_MEN`` low costs nothing, and a change of an address pin about 0.01 pJ.
+Of the flip-flops, 62% sit behind B0's 47 clock gates (A0: 67%). Those that do not are in the
+scheduler (2,431), the tile state (950), the fetch unit (877) and the small units, and spare
+flip-flops. An ungated flip-flop draws 4 to 5.5 uW with its data still, a gated one 0.1 to
+3.6 uW by how often its gate opens.
+
+Changes
+-------
+
+Each change below is given with its estimated saving on the workload. Run p02 gives the
+estimates and C0's runs give the measured figures.
+
+* **Scan reads only banks that hold display tiles.** A scan read at address a enables bank b
+  only if 512b + a is below the display's tile count T. The other banks keep ``A_MEN`` low and
+  their address and data pins still. Every tile of the display is still read once a sweep.
+  On the workload (T = 32) banks 1 to 4 are never read by the scan. Estimate: 21 mW.
+* **Sweeps on demand.** A sweep starts only when its result can differ from the last one's,
+  that is when any of these has happened since the last sweep started:
+
+  - a write that changes a field of an entry: a claim, a commit, a change decision or the
+    initialization sweep,
+  - a change of the display's tile count,
+  - 4,096 budget intervals, so that the stamp clamp still reaches every entry long before
+    an age can wrap (2^16).
+
+  A sweep is still held back, as in B0, until the merge of the last one has loaded the slots
+  and the pick that follows has been claimed. A held candidate keeps the age that its sweep
+  read, so between sweeps every candidate ages alike and the ranking stands. Only ages at the
+  clamp can tie later than in B0, because a fresh sweep would read them all as 2^15.
+  Estimate on the workload: 3 mW of bank 0's 5.4 mW. On a static screen all scan reads stop.
+* **A change decision writes only what changes.** B0 writes the class at every decision. C0
+  writes only when the decision sets ``pending`` on an entry that is not pending or changes
+  the class, and the held lookup entry has both fields. A static screen then makes no state
+  writes, and so no sweeps.
+* **Scheduler registers behind clock gates.** The scan pipeline loads only while scan results
+  arrive, each bank's candidates only while its sweep runs, the held set only at the copy, and
+  the merge stage only during a merge. Estimate: 8 of the scheduler's 12 mW.
+* **Tile-state registers behind clock gates.** A bank's address pins load only when that bank
+  is accessed, its read register only in the cycle after its macro read, and the write history
+  and transport registers only when they carry a valid access. Estimate: 3 of 5 mW.
+* **Spare flip-flops behind one clock gate.** The spare flip-flops hang on a clock gate whose
+  enable is tied low and whose test enable is ``scan_en``, so they still shift on their scan
+  chains. A later metal change that uses a spare flip-flop ties that enable high. Estimate:
+  3 mW with their leaf buffers.
+* **Clock gates placed by their loads.** Each clock gate is placed at the centre of its
+  registers before the tree is built, so that the gated branches are short and the free trunk
+  does not run to every leaf.
+
+Together the estimates come to about 41 mW, so C0 should draw about 77 mW on the workload,
+with 13 mW of margin for estimates that do not hold.
+
+What stays equal to B0
+----------------------
+
+* Ports, pins, abstract, clocks, modes, constraints, outline and register map.
+* Packets, bit for bit, for the same tile, pass kind and planes.
+* The rate figures of section Revision B0 and the 1.0 figures (4 detect pixels a cycle, 48
+  cycles a plane, the 7-cycle decision and the one-cycle governor loop).
+* Which tile a merge loads from a given sweep, and the refill rules. The order of packets
+  follows from the times of sweeps and picks as in B0, and the interface leaves it free.
+
+What may move
+-------------
+
+* When sweeps run, and therefore which sweep a candidate comes from. A tile that changes while
+  the scan is idle is found by the sweep that its decision's write starts.
+* The cycles of scan reads and of change-decision writes in the state pipeline.
+* ``STATUS`` and the performance counters read as in B0.
+
+For firmware nothing changes. For the chip, C0's abstract and pins equal A0's and B0's, and
+only its power and timing views differ.
 
 
 Sizes and margins
