@@ -346,7 +346,7 @@ xcheck: $(RTL) scripts/xcheck.py
 # One run of the top-level bench in four states, for example make sim TEST=workload, or REVISION=A1 for the
 # respin and REVISION=B0 for the full-layer revision. The run's plusargs go into the file list.
 TEST ?= workload
-SIM_DIR := build/sim
+SIM_DIR ?= build/sim
 BENCH_FILES := tb/pxe_tb_pkg.sv tb/pxe_axi_slave.sv tb/pxe_stream_rx.sv tb/pxe_tb.sv
 BENCH_CELL_MODELS := tb/sg13g2_slgcp_1.sv tb/sg13g2_or2_1.sv
 

@@ -22,7 +22,8 @@ LOW_WATERMARK = 256  # WATERMARKS register reset values, in bytes
 HIGH_WATERMARK = 1024
 WORD_BYTES = 4
 CREDIT_MAX = 0xFFFF
-REVISIONS = ("A0", "A1", "B0")
+REVISIONS = ("A0", "A1", "B0", "C0")
+FULL_LAYER = ("B0", "C0")  # revisions with B0's function
 SLOTS = ("base", "text", "picture")  # in order of priority
 BANKS = 5
 BANK_ENTRIES = 512
@@ -560,9 +561,9 @@ def register_fields(register, revision="A0"):
     B0 no longer lists it."""
     check_revision(revision)
     if register == "CONTROL":
-        return {name: bit for name, bit in CONTROL_FIELDS.items() if name != "detect_hold" or revision == "B0"}
+        return {name: bit for name, bit in CONTROL_FIELDS.items() if name != "detect_hold" or revision in FULL_LAYER}
     if register == "STATUS":
-        return {name: bit for name, bit in STATUS_FIELDS.items() if name != "stream_aborted" or revision != "B0"}
+        return {name: bit for name, bit in STATUS_FIELDS.items() if name != "stream_aborted" or revision not in FULL_LAYER}
     raise ValueError(f"no field view of register {register!r}")
 
 
@@ -842,7 +843,7 @@ def bank_candidates(entries, interval, tile_count):
 
 def sweep_addresses(tile_count, revision="A0"):
     """Bank addresses a scan sweep reads. B0 stops at the last address that a tile of the display uses."""
-    if check_revision(revision) != "B0":
+    if check_revision(revision) not in FULL_LAYER:
         return BANK_ENTRIES
     return min(tile_count, BANK_ENTRIES)
 
@@ -857,12 +858,57 @@ def refill_picks(candidates, picks, revision="B0"):
     held = {slot: sorted((candidate for candidate in candidates.get(slot, []) if candidate is not None),
                          key=lambda candidate, slot=slot: candidate_rank(candidate, slot))
             for slot in SLOTS}
-    if revision != "B0":
+    if revision not in FULL_LAYER:
         held = {slot: ranked[:1] for slot, ranked in held.items()}
     tiles = []
     for slot in picks:
         tiles.append(held[slot].pop(0)["tile"] if held[slot] else None)
     return tiles
+
+
+# SWEEPS OF C0
+
+SWEEP_INTERVALS = 4096  # budget intervals after which C0 sweeps for the stamp clamp alone
+
+
+def scan_banks(address, tile_count, revision="C0"):
+    """Banks that a scan read at one address enables. C0 reads only the banks whose tile at that address lies
+    inside the display; earlier revisions read all five."""
+    if check_revision(revision) != "C0":
+        return list(range(BANKS))
+    return [bank for bank in range(BANKS) if bank * BANK_ENTRIES + address < tile_count]
+
+
+def decision_writes(entry, changed, text, revision="C0"):
+    """Whether a change decision writes the entry. Earlier revisions write the class at every decision. C0 writes
+    only when the decision sets pending on an entry that is not pending, or changes the class."""
+    if check_revision(revision) != "C0":
+        return True
+    return (changed and not entry["pending"]) or text != entry["text"]
+
+
+class SweepDemand:
+    """C0's rule for starting a sweep: something that can change its result has happened since the last sweep
+    started. A write in the cycle that a sweep starts counts for the next one."""
+
+    def __init__(self, tile_count):
+        self.tile_count = tile_count
+        self.wanted = True  # the initialization sweep has written every entry
+        self.intervals = 0
+
+    def step(self, entry_written=False, tile_count=None, interval_advanced=False, sweep_started=False):
+        """One cycle. Returns whether a sweep is wanted after it."""
+        if sweep_started:
+            self.wanted = False
+            self.intervals = 0
+        if interval_advanced:
+            self.intervals += 1
+        if tile_count is not None and tile_count != self.tile_count:
+            self.tile_count = tile_count
+            self.wanted = True
+        if entry_written or self.intervals >= SWEEP_INTERVALS:
+            self.wanted = True
+        return self.wanted
 
 
 # RECEIVER

@@ -907,6 +907,44 @@ def test_sweep_addresses():
     assert model.sweep_addresses(8, "A1") == 512 and model.sweep_addresses(8, "A0") == 512
 
 
+def test_scan_banks():
+    assert model.scan_banks(0, 32) == [0] and model.scan_banks(31, 32) == [0] and model.scan_banks(32, 32) == []
+    assert model.scan_banks(0, 2280) == [0, 1, 2, 3, 4]
+    assert model.scan_banks(231, 2280) == [0, 1, 2, 3, 4] and model.scan_banks(232, 2280) == [0, 1, 2, 3]
+    assert model.scan_banks(511, 2280) == [0, 1, 2, 3]
+    assert model.scan_banks(40, 32, "B0") == [0, 1, 2, 3, 4]
+    swept = {(bank, address) for address in range(model.sweep_addresses(600, "C0"))
+             for bank in model.scan_banks(address, 600)}
+    assert swept == {(tile // model.BANK_ENTRIES, tile % model.BANK_ENTRIES) for tile in range(600)}
+
+
+def test_decision_writes():
+    sent = entry(stamp=0)
+    pending = dict(sent, pending=True)
+    assert not model.decision_writes(sent, changed=False, text=sent["text"])
+    assert model.decision_writes(sent, changed=True, text=sent["text"])
+    assert not model.decision_writes(pending, changed=True, text=pending["text"])
+    assert model.decision_writes(pending, changed=True, text=not pending["text"])
+    assert model.decision_writes(sent, changed=False, text=not sent["text"])
+    assert model.decision_writes(sent, changed=False, text=sent["text"], revision="B0")
+
+
+def test_sweep_demand():
+    demand = model.SweepDemand(32)
+    assert demand.step(sweep_started=True) is False
+    assert demand.step() is False
+    assert demand.step(entry_written=True) is True
+    assert demand.step(sweep_started=True, entry_written=True) is True
+    assert demand.step(sweep_started=True) is False
+    assert demand.step(tile_count=32) is False and demand.step(tile_count=64) is True
+    demand.step(sweep_started=True)
+    for _ in range(model.SWEEP_INTERVALS - 1):
+        assert demand.step(interval_advanced=True) is False
+    assert demand.step(interval_advanced=True) is True
+    # the clamp keeps every age below the wrap: a stamp is read at least once in 4,096 intervals plus a sweep
+    assert model.AGE_LIMIT + model.SWEEP_INTERVALS < 1 << 16
+
+
 def main():
     tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
     failed = []

@@ -26,15 +26,45 @@ step() {
   fi
 }
 
+# FUNCTION
+# Lock, design, bench and mutants of each revision, from the sources alone. The four runs go side by side in the
+# background while the steps below run. The goals wait for the whole run, since the outline's goal needs a layout.
+started() {
+  local name=$1
+  shift
+  echo "=== $name (in the background): $*"
+  (
+    start=$SECONDS
+    "$@" > "$OUT/$name.log" 2>&1
+    echo "$? $((SECONDS - start))" > "$OUT/$name.status"
+  ) &
+}
+
+finished() {
+  local name=$1 status seconds
+  read -r status seconds < "$OUT/$name.status" || { status=1; seconds=0; }
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "pass $name ($seconds s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($seconds s), last lines of $OUT/$name.log:"
+    tail -25 "$OUT/$name.log"
+  fi
+}
+
+functions=(function function-a1 function-b0 function-c0)
+for name in "${functions[@]}"; do
+  rm -f "$OUT/$name.status"
+done
+started function signoff run signoff/pxe_encoder.toml --only lock,design,bench,mutants --out "$OUT/function"
+started function-a1 signoff run signoff/pxe_encoder_a1.toml --only lock,design,bench,mutants --out "$OUT/function_a1"
+started function-b0 signoff run signoff/pxe_encoder_b0.toml --only lock,design,bench,mutants --out "$OUT/function_b0"
+started function-c0 signoff run signoff/pxe_encoder_c0.toml --only lock,design,bench,mutants --out "$OUT/function_c0"
+
 # MODEL
 step model python3 model/test_model.py
-
-# FUNCTION
-# Lock, design, bench and mutants of each revision, from the sources alone. The goals wait for the whole run,
-# since the outline's goal needs a layout.
-step function signoff run signoff/pxe_encoder.toml --only lock,design,bench,mutants --out "$OUT/function"
-step function-a1 signoff run signoff/pxe_encoder_a1.toml --only lock,design,bench,mutants --out "$OUT/function_a1"
-step function-b0 signoff run signoff/pxe_encoder_b0.toml --only lock,design,bench,mutants --out "$OUT/function_b0"
 
 # FLOW THROUGH PLACEMENT
 # Synthesis, floorplan, placement, scan stitching, placed timing and the floorplan and scan check
@@ -45,8 +75,14 @@ step four-state make xcheck THREADS="$THREADS"
 step early signoff run signoff/pxe_encoder.toml --early build/flow/pnr/8_stitch.def --out "$OUT/early"
 
 # RELEASED NETLISTS
-# A0 and A1 must still synthesize to release 1.0's netlists, byte for byte
+# A0 and A1 must still synthesize to release 1.0's netlists, and B0 to release 1.1's, byte for byte
 step netlists make netlist-check THREADS="$THREADS"
+
+# FUNCTION RESULTS
+wait
+for name in "${functions[@]}"; do
+  finished "$name"
+done
 
 echo "ci: ${failures[*]:-no step} failed"
 echo "$passed passed, $failed failed"
