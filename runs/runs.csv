@@ -50,3 +50,4 @@ r24,af1b28f,final,clk_core,0.821,0.000,0.092,358 edges over the reserve,0,159990
 b10,991d6f9,rtl bench,,,,,,,,,B0 bench: half-row screen with bank 1's pair at half-tile pace and a held AXI error; mutant 29 caught in both simulators; correct design passes at 19 of 19 release delays and the mutant shows at 12 of 19
 r25,991d6f9,final,clk_core,0.821,0.000,0.092,358 edges over the reserve,0,1599907,74747,B0 working build with the bench of b10 (layout of r22); SIGNOFF PASS with --record; mutants 29/30 and 19/20; bench runs 41.8 s in the whole run and 34.1 s alone
 r26,155ac04,final,clk_core,0.821,0.000,0.092,358 edges over the reserve,0,1599907,74747,release 1.1 cut again (flow figures are B0's): make signoff; signoff-a1 and signoff-b0 with --release on fresh clones; SIGNOFF PASS for all three with nothing open; A0 and A1 layouts equal release 1.0; B0 equal to r22; B0 mutants 29/30 and 19/20
+p02,991d6f9,power breakdown,,,,,,,,,B0 workload power of sign-off run r25 (layout of r22) by kind and unit: banks 26.93 mW of which banks 1 to 4 21.48 on scan reads at MEN duty 0.66; flip-flops 49.34 with 5878 free-running at 29.07; clock 22.63 with free trees 14.04; spares 2.54; 62.0% of flip-flops gated
