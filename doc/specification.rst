@@ -972,11 +972,11 @@ Group                                  mW          Cause
 =====================================  ==========  ==============================================
 state banks, five 512x64 macros        26.93       scan reads of all five banks at one address in
                                                    about two cycles of three (``A_MEN`` duty 0.66)
-flip-flops, 15,466 in all              49.34       5,878 of them on the free-running clock, about
+flip-flops, 15,466 in all              49.34       5,878 of them on free-running clocks, about
                                                    5 uW each
-spare flip-flops, 489                  2.54        on the free-running clock
-clock buffers and gates                22.63       about 1,300 leaf buffers, most driving free-
-                                                   running flip-flops
+spare flip-flops, 489                  2.54        on the free-running core clock
+clock buffers and gates                22.63       2,278 leaf buffers, of which 915 on the free
+                                                   clocks draw 14.04 mW
 coefficient buffers and output FIFO    7.77        reads and writes of the encode work
 combinational logic                    7.19
 leakage                                0.02
@@ -984,11 +984,12 @@ total                                  116.43
 =====================================  ==========  ==============================================
 
 A read of a 512x64 bank costs 68.9 pJ (the kit's typical Liberty), 8.1 mW at full duty. A
-clock edge with ``A_MEN`` low costs nothing, and a change of an address pin about 0.01 pJ.
-Of the flip-flops, 62% sit behind B0's 47 clock gates (A0: 67%). Those that do not are in the
-scheduler (2,431), the tile state (950), the fetch unit (877) and the small units, and spare
-flip-flops. An ungated flip-flop draws 4 to 5.5 uW with its data still, a gated one 0.1 to
-3.6 uW by how often its gate opens.
+clock edge with ``A_MEN`` low costs 0.35 pJ, and a change of an address pin about 0.01 pJ.
+Banks 1 to 4 hold none of the workload's tiles, yet draw 21.48 mW. Of the flip-flops, 62% sit
+behind B0's 47 clock gates (A0: 67%). Those that do not are in the scheduler (2,431), the tile
+state (950), the fetch unit (877) and the small units. A free-running flip-flop draws 3.6 to
+5.6 uW with its data still, a gated one 0.1 to 4.6 uW by how often its gate opens. The spares
+cost about 3.6 mW with the 322 leaf buffers that drive them.
 
 Changes
 -------
