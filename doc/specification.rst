@@ -1000,41 +1000,78 @@ estimates and C0's runs give the measured figures.
 * **Scan reads only banks that hold display tiles.** A scan read at address a enables bank b
   only if 512b + a is below the display's tile count T. The other banks keep ``A_MEN`` low and
   their address and data pins still. Every tile of the display is still read once a sweep.
-  On the workload (T = 32) banks 1 to 4 are never read by the scan. Estimate: 21 mW.
+  The tile state passes the mask of banks actually read with the result, and the scheduler
+  takes a bank that was not read as outside the display, even where T changed meanwhile. At
+  the first address of every sweep each bank's candidate and second are replaced, by the entry
+  read or by none where the bank was not read, so a bank that holds no display tile offers
+  nothing after the display shrinks. On the workload (T = 32) banks 1 to 4 are never read by
+  the scan. Estimate: 21.5 mW.
 * **Sweeps on demand.** A sweep starts only when its result can differ from the last one's,
   that is when any of these has happened since the last sweep started:
 
-  - a write that changes a field of an entry: a claim, a commit, a change decision or the
-    initialization sweep,
+  - a write that changes an entry inside the display: a claim, a commit, the initialization
+    sweep, or a change decision that sets ``pending`` on an entry that is not pending or
+    changes its class,
   - a change of the display's tile count,
-  - 4,096 budget intervals, so that the stamp clamp still reaches every entry long before
-    an age can wrap (2^16).
+  - 4,096 budget intervals, so that the stamp clamp reaches every entry long before an age can
+    wrap. The largest age read is then 2^15 + 4,095, below 2^16.
 
-  A sweep is still held back, as in B0, until the merge of the last one has loaded the slots
-  and the pick that follows has been claimed. A held candidate keeps the age that its sweep
-  read, so between sweeps every candidate ages alike and the ranking stands. Only ages at the
-  clamp can tie later than in B0, because a fresh sweep would read them all as 2^15.
-  Estimate on the workload: 3 mW of bank 0's 5.4 mW. On a static screen all scan reads stop.
-* **A change decision writes only what changes.** B0 writes the class at every decision. C0
-  writes only when the decision sets ``pending`` on an entry that is not pending or changes
-  the class, and the held lookup entry has both fields. A static screen then makes no state
-  writes, and so no sweeps.
+  The scan's own clamp write does not count, because it changes only ages, which the ranking
+  already reads alike. As in B0, a sweep also waits until the merge of the last one has loaded
+  the slots, and the scan pauses while a dispatch reads and claims its entry. No pick is waited
+  for, so a merge that loads nothing or a refused pick holds nothing back. A held candidate
+  keeps the age that its sweep read, so between sweeps every candidate ages alike and the
+  ranking stands. Only ages at the clamp can tie later than in B0, because a fresh sweep would
+  read them all as 2^15. Estimate on the workload: 3 mW of bank 0's 5.4 mW. On a static screen
+  all scan reads stop.
+* **Change decisions write as in B0.** Every decision still writes the class, so
+  ``PERF_DECISION`` and the decision's edges stay B0's (a write that changes nothing costs about
+  0.03 mW). Only the sweep trigger tells a decision that changes a field from one that does not,
+  from the held lookup entry, one cycle after the write is granted. A later trigger only adds a
+  sweep, because a write granted before a sweep's first read reaches the bank first.
 * **Scheduler registers behind clock gates.** The scan pipeline loads only while scan results
   arrive, each bank's candidates only while its sweep runs, the held set only at the copy, and
   the merge stage only during a merge. Estimate: 8 of the scheduler's 12 mW.
 * **Tile-state registers behind clock gates.** A bank's address pins load only when that bank
   is accessed, its read register only in the cycle after its macro read, and the write history
   and transport registers only when they carry a valid access. Estimate: 3 of 5 mW.
-* **Spare flip-flops behind one clock gate.** The spare flip-flops hang on a clock gate whose
-  enable is tied low and whose test enable is ``scan_en``, so they still shift on their scan
-  chains. A later metal change that uses a spare flip-flop ties that enable high. Estimate:
-  3 mW with their leaf buffers.
+* **Spare flip-flops behind clock gates.** The spare flip-flops of each region of the die hang
+  on a clock gate whose enable is tied low and whose test enable is ``scan_en``, so they still
+  shift on their scan chains. A later metal change that uses a spare flip-flop ties the enable
+  of its region's gate high, which clocks only the spares of that region again. Estimate:
+  3.6 mW with their leaf buffers.
 * **Clock gates placed by their loads.** Each clock gate is placed at the centre of its
-  registers before the tree is built, so that the gated branches are short and the free trunk
-  does not run to every leaf.
+  registers before the tree is built, so that the gated branches are short.
 
-Together the estimates come to about 41 mW, so C0 should draw about 77 mW on the workload,
-with 13 mW of margin for estimates that do not hold.
+The rules for every new gate: valid bits and registers that hold a request until it is granted
+stay on the free-running clock, or load on valid in or valid out, so that a bubble never leaves
+a stage valid. A gate's enable comes from registered signals and reaches the gate within the
+cycle, ahead of its registers' data by the gate's setup and the depth of its branch. The credit
+and slot registers of the one-cycle governor loop stay on the free clock.
+
+The estimates add up to 39 mW, so C0 should draw about 77 mW on the workload, 13 mW below the
+goal. On a busy 1920x1200 display the bank change saves only bank 4 above address 231, about
+2.9 mW, so there C0 draws about 97 mW. On a static 1920x1200 screen the scan stops and its
+reads go (run p03 gives B0's and C0's figures).
+
+Requested items and where they stand
+------------------------------------
+
+=====================================  ====================  ===================================================
+Item                                   B0 (run p02)          C0
+=====================================  ====================  ===================================================
+sweeps only when candidates can        26.93 mW of scan      sweeps on demand, and only display banks read
+change or the clamp is due             reads
+registers with an enable behind        62% of flip-flops     scheduler, tile state and spares gated; the fetch
+clock gates                            gated                 unit and the small units as measured by C0's runs
+whole idle units gated high in the     gated trees 8.40 mW   none: each unit's registers already sit behind
+clock tree                                                   their own gates, whose branches draw nothing while
+                                                             they are shut, and only the branch above a gate
+                                                             would stop, a few buffers each
+operands that no one consumes held     combinational logic   the address and data pins of banks that are not
+still                                  7.19 mW in all        accessed; other operands (the transform's input on
+                                                             detect beats) move a small share of 7.19 mW
+=====================================  ====================  ===================================================
 
 What stays equal to B0
 ----------------------
