@@ -20,9 +20,9 @@
     "rtl/pxe_out_fifo.sv",
     "rtl/b0/pxe_plane_coder.sv",
     "rtl/b0/pxe_reg_port.sv",
-    "rtl/b0/pxe_scheduler.sv",
+    "rtl/c0/pxe_scheduler.sv",
     "rtl/pxe_stream_out.sv",
-    "rtl/pxe_tile_state.sv",
+    "rtl/c0/pxe_tile_state.sv",
     "rtl/b0/pxe_wavelet.sv",
     "rtl/pxe_encoder.sv"
   ],

@@ -18,11 +18,21 @@ module pxe_change_detect (
   input  logic         result_valid,
   input  logic [1:0]   result_kind,
   input  logic [31:0]  result_signature,
+`ifdef PXE_REV_C0
+  input  logic         result_pending,
+  input  logic         result_class,
+`endif
 
   input  logic         update_signature_valid,
   input  logic [4:0]   update_banks,
   input  logic [8:0]   update_addr,
   input  logic [31:0]  update_signature,
+`ifdef PXE_REV_C0
+  input  logic         update_pending_valid,
+  input  logic         update_class_valid,
+  input  logic         update_pending,
+  input  logic         update_class,
+`endif
 
   output logic         decide_ready,
   output logic         decide_req,
@@ -58,6 +68,13 @@ module pxe_change_detect (
   logic        held_hit;
   logic [31:0] held_signature_now;
   logic        lookup_return;
+`ifdef PXE_REV_C0
+  logic        held_pending;
+  logic        held_class;
+  logic        entry_hit;
+  logic        held_pending_now;
+  logic        held_class_now;
+`endif
 
   // DECISION
   logic        crc_taken;
@@ -73,6 +90,10 @@ module pxe_change_detect (
   logic        differ_update;
   logic        decision_write;
   logic        decision_done;
+`ifdef PXE_REV_C0
+  logic        class_differs;
+  logic        sets_pending;
+`endif
   logic [7:0]  latency;
   logic        written;
   logic [7:0]  written_latency;
@@ -135,6 +156,23 @@ module pxe_change_detect (
     end
   end
 
+`ifdef PXE_REV_C0
+  // Pending and class of the held entry take later writes in the same way
+  assign entry_hit        = |(update_banks & bank_select(held_tile[11:9])) && (update_addr == held_tile[8:0]);
+  assign held_pending_now = (entry_hit && update_pending_valid) ? update_pending : held_pending;
+  assign held_class_now   = (entry_hit && update_class_valid) ? update_class : held_class;
+
+  always_ff @(posedge clk) begin
+    if (lookup_return) begin
+      held_pending <= result_pending;
+      held_class   <= result_class;
+    end else begin
+      held_pending <= held_pending_now;
+      held_class   <= held_class_now;
+    end
+  end
+`endif
+
   // DECISION CAPTURE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -188,7 +226,16 @@ module pxe_change_detect (
   assign decision_done  = decision_ready && decide_grant;
 
   assign decide_ready = decision_ready;
+`ifdef PXE_REV_C0
+  // Only a decision that sets pending on an entry not pending, or changes the class, writes. Both terms come from
+  // registers and the grant stage beside the signature compare, so a single gate follows that compare on its way
+  // to the arbiter.
+  assign class_differs  = (class_now != held_class_now);
+  assign sets_pending   = !held_pending_now && decide_changed;
+  assign decide_req     = decision_write && (class_differs || sets_pending);
+`else
   assign decide_req     = decision_write;
+`endif
   assign decide_changed = held_hit ? differ_update : differ_held;
   assign decide_tile  = held_tile;
   assign decide_class = class_now;
@@ -212,7 +259,11 @@ module pxe_change_detect (
     if (!rst_n) begin
       written <= 1'b0;
     end else begin
+`ifdef PXE_REV_C0
+      written <= decide_grant && decide_req;
+`else
       written <= decide_grant && decision_write;
+`endif
     end
   end
 

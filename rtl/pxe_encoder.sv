@@ -136,6 +136,17 @@ module pxe_encoder #(
   logic [4:0]        update_banks;
   logic [8:0]        update_addr;
   logic [31:0]       update_signature;
+`ifdef PXE_REV_C0
+  logic [4:0]        scan_banks;
+  logic              state_written;
+  logic [4:0]        result_banks;
+  logic              result_pending;
+  logic              result_class;
+  logic              update_pending_valid;
+  logic              update_class_valid;
+  logic              update_pending;
+  logic              update_class;
+`endif
 
   // SCHEDULING
   logic              slot_base_valid;
@@ -407,10 +418,20 @@ module pxe_encoder #(
     .result_valid           (result_valid),
     .result_kind            (result_kind),
     .result_signature       (result_signature),
+`ifdef PXE_REV_C0
+    .result_pending         (result_pending),
+    .result_class           (result_class),
+`endif
     .update_signature_valid (update_signature_valid),
     .update_banks           (update_banks),
     .update_addr            (update_addr),
     .update_signature       (update_signature),
+`ifdef PXE_REV_C0
+    .update_pending_valid   (update_pending_valid),
+    .update_class_valid     (update_class_valid),
+    .update_pending         (update_pending),
+    .update_class           (update_class),
+`endif
     .decide_ready           (decide_ready),
     .decide_req             (decide_req),
     .decide_changed         (decide_changed),
@@ -450,7 +471,13 @@ module pxe_encoder #(
     .dispatch_grant         (dispatch_grant),
     .scan_req               (scan_req),
     .scan_addr              (scan_addr),
+`ifdef PXE_REV_C0
+    .scan_banks             (scan_banks),
+`endif
     .scan_grant             (scan_grant),
+`ifdef PXE_REV_C0
+    .state_written          (state_written),
+`endif
     .claim_slot             (claim_slot),
     .claim_req              (claim_req),
     .claim_banks            (claim_banks),
@@ -461,9 +488,20 @@ module pxe_encoder #(
     .result_valid           (result_valid),
     .result_kind            (result_kind),
     .result_bank            (result_bank),
+`ifdef PXE_REV_C0
+    .result_banks           (result_banks),
+`endif
     .result_addr            (result_addr),
     .result_signature       (result_signature),
     .result_status          (result_status),
+`ifdef PXE_REV_C0
+    .result_pending         (result_pending),
+    .result_class           (result_class),
+    .update_pending_valid   (update_pending_valid),
+    .update_class_valid     (update_class_valid),
+    .update_pending         (update_pending),
+    .update_class           (update_class),
+`endif
     .update_signature_valid (update_signature_valid),
     .update_stamp_valid     (update_stamp_valid),
     .update_banks           (update_banks),
@@ -474,6 +512,9 @@ module pxe_encoder #(
   pxe_scheduler u_scheduler (
     .clk                (clk_core),
     .rst_n              (rst_core_sync_n),
+`ifdef PXE_REV_C0
+    .scan_en            (scan_en),
+`endif
     .init_busy          (init_busy),
     .interval           (interval),
     .cfg_width_tiles    (cfg_width_tiles),
@@ -482,13 +523,22 @@ module pxe_encoder #(
     .cfg_refine_planes  (cfg_refine_planes),
     .scan_req           (scan_req),
     .scan_addr          (scan_addr),
+`ifdef PXE_REV_C0
+    .scan_banks         (scan_banks),
+`endif
     .scan_grant         (scan_grant),
     .dispatch_req       (dispatch_req),
     .dispatch_tile      (dispatch_tile),
     .dispatch_grant     (dispatch_grant),
+`ifdef PXE_REV_C0
+    .state_written      (state_written),
+`endif
     .result_valid       (result_valid),
     .result_kind        (result_kind),
     .result_bank        (result_bank),
+`ifdef PXE_REV_C0
+    .result_banks       (result_banks),
+`endif
     .result_addr        (result_addr),
     .result_signature   (result_signature),
     .result_status      (result_status),
