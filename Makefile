@@ -521,3 +521,30 @@ $(SYNTH_DIR) $(PNR_DIR):
 
 clean:
 	rm -rf $(BUILD)
+
+# POWER BREAKDOWN
+# Sign-off's per-instance power of a revision by kind and unit, its SRAM duties and its flip-flops behind clock
+# gates. The netlist must be the one that the sign-off run read, so C0's is the default beside C0's folder.
+SIGNOFF_OUT ?= build/signoff/$(TOP)_c0
+POWER_NETLIST ?= $(C0_BUILD)/synth/$(TOP).v
+
+.PHONY: power-breakdown
+
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py --instances $(SIGNOFF_OUT)/power/instances.tsv \
+	  --activity $(SIGNOFF_OUT)/activity/activity.tcl --netlist $(POWER_NETLIST) --report $(SIGNOFF_OUT)/report.json
+
+# C0 EXTRA BENCH
+# One run of C0's own bench on C0's design files, for example make sim-c0-extra TEST=idle_change.
+C0_BENCH_FILES := tb/pxe_tb_pkg.sv tb/pxe_axi_slave.sv tb/pxe_stream_rx.sv tests/bench/pxe_tb_c0.sv
+
+.PHONY: sim-c0-extra
+
+sim-c0-extra: TEST = idle_change
+sim-c0-extra: $(C0_BENCH_FILES) $(BENCH_CELL_MODELS)
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(abspath $(KIT_SRAM_MODELS) $(BENCH_CELL_MODELS) $(call design_list,$(C0_DESIGN),files) \
+	  $(C0_BENCH_FILES)) +test=$(TEST) $(addprefix +define+,$(call design_list,$(C0_DESIGN),defines)) \
+	  > $(SIM_DIR)/c0_$(TEST).f
+	$(call SIMULATE,.,$(SIM_DIR)/c0_$(TEST).f,pxe_tb_c0) > $(SIM_DIR)/c0_$(TEST).log 2>&1; status=$$?; \
+	  tail -3 $(SIM_DIR)/c0_$(TEST).log; test $$status -eq 0 && tail -1 $(SIM_DIR)/c0_$(TEST).log | grep -qx 'BENCH PASS'
