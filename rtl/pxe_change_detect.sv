@@ -40,6 +40,11 @@ module pxe_change_detect (
   output logic [11:0]  decide_tile,
   output logic         decide_class,
   input  logic         decide_grant,
+`ifdef PXE_REV_C0
+  output logic         decide_altered,   // the write granted last cycle changed the entry's pending or class
+  output logic         lookup_held,      // an entry is looked up or held until its decision
+  output logic [11:0]  lookup_held_tile,
+`endif
 
   input  logic         perf_decision_clear,
   output logic [7:0]   perf_decision
@@ -93,6 +98,7 @@ module pxe_change_detect (
 `ifdef PXE_REV_C0
   logic        class_differs;
   logic        sets_pending;
+  logic        alters;
 `endif
   logic [7:0]  latency;
   logic        written;
@@ -226,15 +232,25 @@ module pxe_change_detect (
   assign decision_done  = decision_ready && decide_grant;
 
   assign decide_ready = decision_ready;
-`ifdef PXE_REV_C0
-  // Only a decision that sets pending on an entry not pending, or changes the class, writes. Both terms come from
-  // registers and the grant stage beside the signature compare, so a single gate follows that compare on its way
-  // to the arbiter.
-  assign class_differs  = (class_now != held_class_now);
-  assign sets_pending   = !held_pending_now && decide_changed;
-  assign decide_req     = decision_write && (class_differs || sets_pending);
-`else
   assign decide_req     = decision_write;
+`ifdef PXE_REV_C0
+  // ALTERED ENTRY
+  // The write is B0's, and only the sweep demand asks whether it sets pending on an entry not pending or changes
+  // the class. The answer is taken a cycle after the grant, off the path of the signature compare.
+  assign class_differs = (class_now != held_class_now);
+  assign sets_pending  = !held_pending_now && decide_changed;
+  assign alters        = decide_grant && decision_write && (class_differs || sets_pending);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decide_altered <= 1'b0;
+    end else begin
+      decide_altered <= alters;
+    end
+  end
+
+  assign lookup_held      = held_valid || held_flight;
+  assign lookup_held_tile = held_tile;
 `endif
   assign decide_changed = held_hit ? differ_update : differ_held;
   assign decide_tile  = held_tile;
@@ -259,11 +275,7 @@ module pxe_change_detect (
     if (!rst_n) begin
       written <= 1'b0;
     end else begin
-`ifdef PXE_REV_C0
-      written <= decide_grant && decide_req;
-`else
       written <= decide_grant && decision_write;
-`endif
     end
   end
 

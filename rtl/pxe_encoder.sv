@@ -146,6 +146,9 @@ module pxe_encoder #(
   logic              update_class_valid;
   logic              update_pending;
   logic              update_class;
+  logic              decide_altered;
+  logic              lookup_held;
+  logic [11:0]       lookup_held_tile;
 `endif
 
   // SCHEDULING
@@ -438,6 +441,11 @@ module pxe_encoder #(
     .decide_tile            (decide_tile),
     .decide_class           (decide_class),
     .decide_grant           (decide_grant),
+`ifdef PXE_REV_C0
+    .decide_altered         (decide_altered),
+    .lookup_held            (lookup_held),
+    .lookup_held_tile       (lookup_held_tile),
+`endif
     .perf_decision_clear    (perf_decision_clear),
     .perf_decision          (perf_decision)
   );
@@ -532,6 +540,10 @@ module pxe_encoder #(
     .dispatch_grant     (dispatch_grant),
 `ifdef PXE_REV_C0
     .state_written      (state_written),
+    .decide_altered     (decide_altered),
+    .lookup_held        (lookup_held),
+    .lookup_held_tile   (lookup_held_tile),
+    .commit_valid       (commit_valid),
 `endif
     .result_valid       (result_valid),
     .result_kind        (result_kind),

@@ -12,12 +12,16 @@ module pxe_scheduler (
 
   output logic          scan_req,
   output logic [8:0]    scan_addr,
-  output logic [4:0]    scan_banks,       // banks that hold a display tile at scan_addr
+  output logic [4:0]    scan_banks,       // banks that the scan read at scan_addr enables
   input  logic          scan_grant,
   output logic          dispatch_req,
   output logic [11:0]   dispatch_tile,
   input  logic          dispatch_grant,
-  input  logic          state_written,    // a write other than a clamp is in the grant stage
+  input  logic          state_written,    // a claim, a commit or an initialization write is in the grant stage
+  input  logic          decide_altered,   // the decision granted last cycle changed its entry
+  input  logic          lookup_held,      // change detection holds lookup_held_tile until its decision
+  input  logic [11:0]   lookup_held_tile,
+  input  logic          commit_valid,
 
   input  logic          result_valid,
   input  logic [1:0]    result_kind,
@@ -118,18 +122,18 @@ module pxe_scheduler (
   // sweep starts only after the merge of its candidates has loaded the slots and the pick that follows has been
   // claimed, and the scan pauses during every dispatch. A read granted between a pick and its claim would make
   // the picked tile a stale candidate, and a pick right after a merge is often of a low address, which the next
-  // sweep reads first. A new sweep also waits until one is wanted.
+  // sweep reads first. The scan requests and advances exactly as in B0.
   logic       scan_at_end;
   logic       sweep_hold;
   logic       sweep_open;    // a sweep has started and not yet read its last address
   logic       sweep_start;
-  logic       sweep_wanted;
   logic [8:0] sweep_end_addr;
   logic       sweep_end_clk;
   logic       sweep_done;   // the candidates hold the whole sweep
   logic       copy_now;
   logic       slots_settled;
   logic       dispatch_idle;
+  logic [4:0] scan_range;    // banks that hold a display tile at scan_addr
 
   // Bank b holds a display tile at address a when 512 b + a is below the tile count
   function automatic logic [4:0] banks_below(input logic [8:0] addr, input logic [12:0] count);
@@ -164,11 +168,11 @@ module pxe_scheduler (
   // The bank mask follows scan_addr, and a change of the tile count one cycle later
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      scan_banks <= '0;
+      scan_range <= '0;
     end else if (scan_grant) begin
-      scan_banks <= banks_below(scan_at_end ? 9'd0 : scan_addr + 9'd1, tile_count);
+      scan_range <= banks_below(scan_at_end ? 9'd0 : scan_addr + 9'd1, tile_count);
     end else begin
-      scan_banks <= banks_below(scan_addr, tile_count);
+      scan_range <= banks_below(scan_addr, tile_count);
     end
   end
 
@@ -183,33 +187,119 @@ module pxe_scheduler (
     sweep_end_addr <= scan_addr;
   end
 
-  assign scan_req = !init_busy && !sweep_hold && dispatch_idle && (sweep_open || sweep_wanted);
+  assign scan_req = !init_busy && !sweep_hold && dispatch_idle;
 
-  scan_in_display: assert property (@(posedge clk) disable iff (!rst_n)
-    scan_grant |-> scan_banks == banks_below(scan_addr, $past(tile_count)));
+  scan_req_as_b0: assert property (@(posedge clk) disable iff (!rst_n)
+    scan_req == (!init_busy && !sweep_hold && dispatch_idle));
   sweep_from_zero: assert property (@(posedge clk) disable iff (!rst_n) sweep_start |-> scan_addr == 9'd0);
 
-  // SWEEP DEMAND
-  // A sweep is wanted once its result can differ from the last one's: after a write that changes an entry (the
-  // initialization sweep, a claim, a commit or a decision), a change of the display size, or 4,096 budget
-  // intervals, so that the stamp clamp still reaches every entry long before an age can wrap. A demand in the
-  // cycle of a sweep's first grant wins, because that write may miss the sweep.
+  // LIVE AND PHANTOM SWEEPS
+  // A live sweep reads the display banks at each address. A phantom sweep takes the same grants and enables no
+  // bank, so its results carry no bank and it ends with no candidate, which is what B0 reads there: it follows a
+  // sweep that found no candidate, with no write that changed an entry since that sweep started. A sweep starts
+  // live when one is wanted or the last copy held a candidate, and turns live at the first grant after a demand.
   //
-  // A budget interval that ends while a sweep reads gives its entries ages taken at two interval counts, and the
-  // held candidates keep those ages until the next sweep. Such a sweep is therefore followed by another one, so that
-  // candidates of different addresses are ranked on ages of one count, as a continuous scan would rank them.
+  // A write is also forwarded into the reads granted in the four cycles before it, which a demand cannot reach.
+  // A phantom read therefore still enables the bank of every tile that such a write can hit: the tile of each
+  // open pass, whose commit may come at any time, and the tile that change detection holds for its decision.
+  localparam int PASSES = 4;
+
+  logic                sweep_wanted;
+  logic                sweep_demand;
+  logic                sweep_live;     // the running sweep started live or has turned live
+  logic                sweep_found;    // the last copy held a candidate
+  logic                sweep_phantom;  // no grant of the running sweep was live and no demand came
+  logic                live_now;
+  logic [4:0]          guard_banks;
+  logic [PASSES-1:0]   open_valid;     // passes claimed and not yet committed, oldest at open_head
+  logic [11:0]         open_tile [PASSES];
+  logic [1:0]          open_head;
+  logic [1:0]          open_tail;
+  logic                open_clk;
+
+  assign live_now   = sweep_wanted || sweep_demand || (sweep_open ? sweep_live : sweep_found);
+  assign scan_banks = live_now ? scan_range : (scan_range & guard_banks);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_live    <= 1'b0;
+      sweep_phantom <= 1'b0;
+    end else if (scan_grant) begin
+      sweep_live    <= live_now;
+      sweep_phantom <= !live_now && (sweep_start || sweep_phantom);
+    end else if (sweep_demand) begin
+      sweep_phantom <= 1'b0;
+    end
+  end
+
+  // Open passes, in the order of their claims, which is the order of their commits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_valid <= '0;
+      open_head  <= '0;
+      open_tail  <= '0;
+    end else begin
+      if (claim_req) begin
+        open_valid[open_tail] <= 1'b1;
+        open_tail             <= open_tail + 2'd1;
+      end
+      if (commit_valid) begin
+        open_valid[open_head] <= 1'b0;
+        open_head             <= open_head + 2'd1;
+      end
+    end
+  end
+
+  pxe_clock_gate u_open_gate (
+    .clk     (clk),
+    .enable  (claim_req),
+    .test_en (scan_en),
+    .gclk    (open_clk)
+  );
+
+  always_ff @(posedge open_clk) begin
+    open_tile[open_tail] <= dispatch_tile;
+  end
+
+  always_comb begin
+    guard_banks = '0;
+    if (lookup_held && lookup_held_tile[8:0] == scan_addr) begin
+      guard_banks = bank_onehot(lookup_held_tile[11:9]);
+    end
+    for (int i = 0; i < PASSES; i++) begin
+      if (open_valid[i] && open_tile[i][8:0] == scan_addr) begin
+        guard_banks = guard_banks | bank_onehot(open_tile[i][11:9]);
+      end
+    end
+  end
+
+  open_room: assert property (@(posedge clk) disable iff (!rst_n) claim_req |-> !open_valid[open_tail]);
+  open_commit: assert property (@(posedge clk) disable iff (!rst_n) commit_valid |-> open_valid[open_head]);
+  live_mask: assert property (@(posedge clk) disable iff (!rst_n)
+    scan_grant && live_now |-> scan_banks == banks_below(scan_addr, $past(tile_count)));
+  phantom_mask: assert property (@(posedge clk) disable iff (!rst_n)
+    scan_grant && !live_now |-> (scan_banks & ~guard_banks) == 5'd0);
+  demand_reaches_grant: assert property (@(posedge clk) disable iff (!rst_n)
+    scan_grant && (state_written || decide_altered) |-> live_now);
+
+  // SWEEP DEMAND
+  // A sweep is wanted after a write that changes an entry (the initialization sweep, a claim, a commit or a
+  // decision that sets pending or changes the class), a change of the display size, or 4,096 budget intervals
+  // since the last sweep that started live, so that the stamp clamp still reaches every entry long before an age
+  // can wrap. The scan's own clamp is no demand. A demand in the cycle of a sweep's first grant stays wanted,
+  // because that sweep may have been live only from that grant on.
   logic        interval_parity;
   logic        interval_step;
   logic        interval_clk;
-  logic [11:0] intervals_seen;   // budget intervals since the last sweep started
+  logic [11:0] intervals_seen;   // budget intervals since the last live sweep started
   logic        intervals_due;
-  logic        sweep_demand;
+  logic        live_start;
 
   // The interval count advances by one at each budget event, so its low bit toggles at every advance
   assign interval_step = interval[0] ^ interval_parity;
   assign intervals_due = interval_step && (intervals_seen == 12'hFFF);
-  assign sweep_demand  = init_busy || state_written || size_load || intervals_due
-                         || (interval_step && (sweep_open || sweep_hold));
+  assign sweep_demand  = init_busy || state_written || decide_altered || size_load || intervals_due;
+  assign live_start    = sweep_start && live_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -223,7 +313,7 @@ module pxe_scheduler (
 
   pxe_clock_gate u_interval_gate (
     .clk     (clk),
-    .enable  (sweep_start || interval_step),
+    .enable  (live_start || interval_step),
     .test_en (scan_en),
     .gclk    (interval_clk)
   );
@@ -231,7 +321,7 @@ module pxe_scheduler (
   always_ff @(posedge interval_clk or negedge rst_n) begin
     if (!rst_n) begin
       intervals_seen <= '0;
-    end else if (sweep_start) begin
+    end else if (live_start) begin
       intervals_seen <= {11'd0, interval_step};
     end else begin
       intervals_seen <= intervals_seen + 12'd1;
@@ -240,8 +330,9 @@ module pxe_scheduler (
 
   interval_by_one: assert property (@(posedge clk) disable iff (!rst_n)
     interval != $past(interval) |-> interval == $past(interval) + 16'd1);
-  sweep_only_wanted: assert property (@(posedge clk) disable iff (!rst_n) sweep_start |-> sweep_wanted);
-  wanted_after_write: assert property (@(posedge clk) disable iff (!rst_n) state_written |=> sweep_wanted);
+  wanted_first_live: assert property (@(posedge clk) disable iff (!rst_n) sweep_start && sweep_wanted |-> live_now);
+  wanted_after_write: assert property (@(posedge clk) disable iff (!rst_n)
+    state_written || decide_altered |=> sweep_wanted);
   wanted_until_sweep: assert property (@(posedge clk) disable iff (!rst_n)
     sweep_wanted && !sweep_start |=> sweep_wanted);
 
@@ -591,6 +682,20 @@ module pxe_scheduler (
     picture_second_apart: assert property (@(posedge clk) disable iff (!rst_n)
       picture_second_valid[b] |-> picture_second_addr[b] != picture_addr[b]);
   end
+
+  // SWEEP RESULT
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_found <= 1'b0;
+    end else if (init_busy) begin
+      sweep_found <= 1'b0;
+    end else if (copy_now) begin
+      sweep_found <= (base_valid != '0) || (text_valid != '0) || (picture_valid != '0);
+    end
+  end
+
+  phantom_copy_empty: assert property (@(posedge clk) disable iff (!rst_n)
+    copy_now && sweep_phantom |-> base_valid == '0 && text_valid == '0 && picture_valid == '0);
 
   // HELD CANDIDATES
   // The merges between two sweeps work on a copy of every bank's candidate and second. Each pick of a bank's

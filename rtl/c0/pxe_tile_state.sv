@@ -31,9 +31,9 @@ module pxe_tile_state (
   output logic          dispatch_grant,
   input  logic          scan_req,
   input  logic [8:0]    scan_addr,
-  input  logic [4:0]    scan_banks,       // banks that hold a display tile at scan_addr
+  input  logic [4:0]    scan_banks,       // banks that the scan read enables
   output logic          scan_grant,
-  output logic          state_written,    // a write other than a clamp is in the grant stage
+  output logic          state_written,    // a claim, a commit or an initialization write is in the grant stage
 
   input  logic          claim_slot,       // a dispatch is in the result stage; claim_req then says if it writes
   input  logic          claim_req,
@@ -250,6 +250,7 @@ module pxe_tile_state (
   logic        grant_valid;
   logic        grant_write;
   logic        grant_clamp;
+  logic        grant_decide;
   logic [4:0]  grant_banks;
   logic [2:0]  grant_bank;
   logic [8:0]  grant_addr;
@@ -354,11 +355,12 @@ module pxe_tile_state (
   );
 
   always_ff @(posedge access_clk) begin
-    grant_banks <= next_banks;
-    grant_bank  <= next_bank;
-    grant_addr  <= next_addr;
-    grant_kind  <= next_kind;
-    grant_clamp <= !init_busy && !claim_slot && clamp_slot;
+    grant_banks  <= next_banks;
+    grant_bank   <= next_bank;
+    grant_addr   <= next_addr;
+    grant_kind   <= next_kind;
+    grant_clamp  <= !init_busy && !claim_slot && clamp_slot;
+    grant_decide <= decide_grant;
   end
 
   pxe_clock_gate u_write_gate (
@@ -376,7 +378,8 @@ module pxe_tile_state (
   grant_requested: assert property (@(posedge clk) disable iff (!rst_n)
     next_valid |-> access_wanted && (!next_write || write_wanted));
 
-  assign state_written          = grant_write & ~grant_clamp;
+  // A decision tells by itself whether its write changes the entry
+  assign state_written          = grant_write & ~grant_clamp & ~grant_decide;
   assign update_signature_valid = grant_write & grant_mask[F_SIGNATURE];
   assign update_stamp_valid     = grant_write & grant_mask[F_STAMP];
   assign update_pending_valid   = grant_write & grant_mask[F_PENDING];
@@ -751,5 +754,26 @@ module pxe_tile_state (
       result_signature = grant_data[31:0];
     end
   end
+
+  // A scan read that left a bank unread takes no forwarded write to that bank other than a clamp, which changes
+  // the stamp alone. Phantom sweeps rely on this.
+  localparam logic [6:0] CLAMP_MASK = 7'(1 << F_STAMP);
+
+  logic [4:0] scan_hits_unread;
+
+  always_comb begin
+    scan_hits_unread = '0;
+    if (grant_mask[6:0] != CLAMP_MASK) begin
+      scan_hits_unread = hit_banks[0];
+    end
+    for (int j = 1; j <= 3; j++) begin
+      if (history_mask[j] != CLAMP_MASK) begin
+        scan_hits_unread = scan_hits_unread | hit_banks[j];
+      end
+    end
+  end
+
+  scan_forward_read: assert property (@(posedge clk) disable iff (!rst_n)
+    result_valid && result_kind == KIND_SCAN && !init_busy |-> (scan_hits_unread & ~result_banks) == 5'd0);
 
 endmodule
