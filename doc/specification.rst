@@ -1006,29 +1006,40 @@ estimates and C0's runs give the measured figures.
   read or by none where the bank was not read, so a bank that holds no display tile offers
   nothing after the display shrinks. On the workload (T = 32) banks 1 to 4 are never read by
   the scan. Estimate: 21.5 mW.
-* **Sweeps on demand.** A sweep starts only when its result can differ from the last one's,
-  that is when any of these has happened since the last sweep started:
+* **Sweeps read only when they can matter.** The scan keeps B0's timing exactly: every sweep
+  starts, takes its arbitration slots and ends with the copy and merge in the cycles that B0's
+  would. A sweep is live, and reads the display's banks, when a sweep is wanted at its first
+  address or the last sweep ended with any candidate. A sweep turns live from the next grant
+  on when one becomes wanted while it runs. Otherwise it is a phantom sweep: its grants enable
+  no bank, its results carry no bank, and its copy holds no candidate. A sweep is wanted after
 
   - a write that changes an entry inside the display: a claim, a commit, the initialization
     sweep, or a change decision that sets ``pending`` on an entry that is not pending or
     changes its class,
   - a change of the display's tile count,
-  - 4,096 budget intervals, so that the stamp clamp reaches every entry long before an age can
-    wrap. The largest age read is then 2^15 + 4,095, below 2^16.
+  - 4,096 budget intervals since the last live sweep started, so that the stamp clamp reaches
+    every entry long before an age can wrap. The largest age read is then 2^15 + 4,095, below
+    2^16.
 
   The scan's own clamp write does not count, because it changes only ages, which the ranking
-  already reads alike. As in B0, a sweep also waits until the merge of the last one has loaded
-  the slots, and the scan pauses while a dispatch reads and claims its entry. No pick is waited
-  for, so a merge that loads nothing or a refused pick holds nothing back. A held candidate
-  keeps the age that its sweep read, so between sweeps every candidate ages alike and the
-  ranking stands. Only ages at the clamp can tie later than in B0, because a fresh sweep would
-  read them all as 2^15. Estimate on the workload: 3 mW of bank 0's 5.4 mW. On a static screen
-  all scan reads stop.
+  already reads alike. A phantom sweep follows a sweep that found no candidate with no altering
+  write since that sweep began, so every entry that it would read is still not eligible, and
+  from the grant after an altering write the rest of the sweep reads as B0's does. One hazard
+  remains: a write is forwarded into reads granted up to four cycles before it, which no demand
+  can reach in time. A phantom read therefore still enables the bank of an open pass's tile (a
+  list of up to four, in claim order) and of the tile that change detection holds for its
+  decision, so a commit or a decision that lands on a read just granted finds it. With these
+  rules C0's output stream and AXI address channel equal B0's cycle for cycle (run c02), so
+  every candidate, refill, pick and packet is B0's. Once entries reach age 2^15, B0 clamps them
+  at every sweep and C0 only at live sweeps. The ranking reads every such age as 2^15, so no
+  pick differs, but the clamp's writes take other cycles than in B0. On the workload sweeps
+  keep finding candidates, so nearly all of the saving comes from reading only the display's
+  banks. On a static screen every sweep is a phantom sweep.
 * **Change decisions write as in B0.** Every decision still writes the class, so
   ``PERF_DECISION`` and the decision's edges stay B0's (a write that changes nothing costs about
-  0.03 mW). Only the sweep trigger tells a decision that changes a field from one that does not,
-  from the held lookup entry, one cycle after the write is granted. A later trigger only adds a
-  sweep, because a write granted before a sweep's first read reaches the bank first.
+  0.03 mW). Only the sweep demand tells a decision that changes a field from one that does not,
+  from the held lookup entry, one cycle after the write is granted, which still reaches the next
+  scan grant.
 * **Scheduler registers behind clock gates.** The scan pipeline loads only while scan results
   arrive, each bank's candidates only while its sweep runs, the held set only at the copy, and
   the merge stage only during a merge. Estimate: 8 of the scheduler's 12 mW.
@@ -1049,10 +1060,11 @@ a stage valid. A gate's enable comes from registered signals and reaches the gat
 cycle, ahead of its registers' data by the gate's setup and the depth of its branch. The credit
 and slot registers of the one-cycle governor loop stay on the free clock.
 
-The estimates add up to 39 mW, so C0 should draw about 77 mW on the workload, 13 mW below the
-goal. On a busy 1920x1200 display the bank change saves only bank 4 above address 231, about
-2.9 mW, so there C0 draws about 97 mW. On a static 1920x1200 screen the scan stops and its
-reads go (run p03 gives B0's and C0's figures).
+The estimates add up to 36 mW, so C0 should draw about 80 mW on the workload, 10 mW below the
+goal (the sweep change saves little there, see above). On a busy 1920x1200 display the bank
+change saves only bank 4 above address 231, about 2.9 mW, so there C0 draws about 97 mW. On a
+static 1920x1200 screen the scan stops and its reads go. B0 draws 93.13 mW there, 39.14 mW of
+it in its banks (run p03).
 
 Requested items and where they stand
 ------------------------------------
@@ -1060,7 +1072,7 @@ Requested items and where they stand
 =====================================  ====================  ===================================================
 Item                                   B0 (run p02)          C0
 =====================================  ====================  ===================================================
-sweeps only when candidates can        26.93 mW of scan      sweeps on demand, and only display banks read
+sweeps only when candidates can        26.93 mW of scan      phantom sweeps, and only display banks read
 change or the clamp is due             reads
 registers with an enable behind        62% of flip-flops     scheduler, tile state and spares gated; the fetch
 clock gates                            gated                 unit and the small units as measured by C0's runs
@@ -1080,15 +1092,14 @@ What stays equal to B0
 * Packets, bit for bit, for the same tile, pass kind and planes.
 * The rate figures of section Revision B0 and the 1.0 figures (4 detect pixels a cycle, 48
   cycles a plane, the 7-cycle decision and the one-cycle governor loop).
-* Which tile a merge loads from a given sweep, and the refill rules. The order of packets
-  follows from the times of sweeps and picks as in B0, and the interface leaves it free.
+* Which tile a merge loads from a given sweep, the refill rules, and the times of sweeps and
+  picks, so the order of packets too.
 
 What may move
 -------------
 
-* When sweeps run, and therefore which sweep a candidate comes from. A tile that changes while
-  the scan is idle is found by the sweep that its decision's write starts.
-* The cycles of scan reads and of change-decision writes in the state pipeline.
+* The cycles of the clamp's writes, once entries reach age 2^15, and with them the grants of
+  the clients below the clamp in the state pipeline.
 * ``STATUS`` and the performance counters read as in B0.
 
 For firmware nothing changes. For the chip, C0's abstract and pins equal A0's and B0's, and
