@@ -362,6 +362,70 @@ the budgets. The reading stopped at five serious cases, given below with the fix
        pass's last beat, and every detect burst spends from the earned account.
      - sweep and workload (sweep_refine_subblock_cycles, sweep_detect_pixels_per_cycle, run b07)
 
+Review of revision C0
+=====================
+
+Revision C0's section of the specification was read against the requirements and the request
+for C0, in ordinary operation, at limits, errors and mode changes (net reset and refresh sweep,
+budget events, the stamp clamp, scan shift) and against the budgets, before its RTL. It gave two
+serious cases, two moderate ones and six minor ones. The section now carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C0-1
+     - The plan held each sweep until the pick after the last merge was claimed. On a static
+       lossless screen the merge loads no slot and no pick follows, so after a refresh no sweep
+       starts and nothing is sent again. A change after the scan has passed its tile, a refused
+       pick, or ``CONTROL.enable`` low holds every later sweep too, the 4,096-interval clamp
+       sweep included.
+     - serious
+     - The plan had copied an inaccurate comment. As built in B0, a sweep waits only until the
+       merge of the last one has loaded the slots, and the scan pauses during a dispatch. No pick
+       is waited for. C0 now keeps B0's scan timing exactly and stops only bank reads.
+     - C0 bench: refresh (refresh and net reset on a static lossless screen), idle_change; ports
+       equal to B0's on all locked runs (run c02)
+   * - C0-2
+     - The display shrinks from 2,280 tiles to 32. Banks 1 to 4 are no longer read, and their
+       gated candidate registers keep the old display's tiles with old ages. These win the text
+       merge, their dispatches are refused, and a blocker empties the slot every sweep, so the
+       new display's text tiles wait about 2^15 intervals.
+     - serious
+     - At the first address of every sweep each bank's candidate and second are replaced, by the
+       entry read or by none where the bank was not read.
+     - geometry, whose screens change the display's size, with ports equal to B0's (run c02);
+       assertion that a phantom sweep's copy holds no candidate
+   * - C0-3
+     - A decision that writes only what changes writes nothing for a picture tile that is
+       already pending, so ``PERF_DECISION`` reads 0 after a core reset where B0 reads 6.
+     - moderate
+     - Decisions write as in B0. Only the sweep trigger tells a decision that changes a field.
+     - decision (``PERF_DECISION`` reads 6), found by run c01 and fixed in c02
+   * - C0-4
+     - The plan gave no disposition for the fetch unit's and small units' free-running
+       flip-flops (about 12.5 mW), for gating whole units high in the tree, or for operands.
+     - moderate
+     - A table of the requested items with the figure each acts on and what C0 does or why it
+       does not pay.
+     - runs p02 and c03
+   * - C0-5 to C0-10
+     - Minor: the estimates were added wrongly (38 mW, not 41); valid bits behind a new gate could
+       leave a stage valid; the new enables had no timing rule; a clamp write as a trigger would
+       sweep a static screen without end; one spare gate for the whole die would clock every
+       spare again after a metal change; the full-display figure was missing.
+     - minor
+     - Sum corrected; valid bits and held requests stay on the free clock; enables from registered
+       signals, the governor loop's registers ungated; the clamp is no trigger; one spare gate a
+       region; the full-display estimate given.
+     - specification, section Revision C0; the clamp's timing once ages reach 2^15 is listed in
+       run c02 as not covered by any test
+
 Cases from a second review of the plan
 ======================================
 
