@@ -32,6 +32,16 @@ export READ_REGISTERS_AT_PINS := 1
 FLOORPLAN_CHECK_OPTIONS := --frozen-outline
 endif
 
+# C0 clocks the spare flops through a clock gate of their own, places every clock gate by its registers before
+# the tree, keeps the gated trees as first built while the tree below the tap is made, and repairs the limits of the
+# scan enable's tree on the routed database.
+ifeq ($(REVISION),C0)
+export SPARE_CLOCK_GATE := 1
+export GATES_BY_LOADS := 1
+export KEEP_GATED_TREES := 1
+export REPAIR_UNCASED_PORTS := scan_en
+endif
+
 RTL ?= $(sort $(wildcard rtl/*.sv))
 BUILD ?= build/flow
 SYNTH_DIR := $(BUILD)/synth

@@ -421,8 +421,9 @@ serious cases, two moderate ones and six minor ones. The section now carries eac
        spare again after a metal change; the full-display figure was missing.
      - minor
      - Sum corrected; valid bits and held requests stay on the free clock; enables from registered
-       signals, the governor loop's registers ungated; the clamp is no trigger; one spare gate a
-       region; the full-display estimate given.
+       signals, the governor loop's registers ungated; the clamp is no trigger; the full-display
+       estimate given. One spare gate stays, because a metal change is rare and its 3.6 mW lie
+       inside the goal's margin.
      - specification, section Revision C0; the clamp's timing once ages reach 2^15 is listed in
        run c02 as not covered by any test
 

@@ -143,7 +143,7 @@ plan estimated about 300 groups and 38,000 um2, 5.8% of the planned cell area, a
 floor. Run p01 placed 490 groups on an 80 um grid (6.45% of cell area, every site within
 55.3 um of a group). After repair the routed block of run r15 has spares of 4.52% of placed
 cell area with every site within 56.3 um. Spare flops are on the core clock tree and on the
-scan chains.
+scan chains. In C0 they are behind a clock gate of their own (section Revision C0).
 
 
 Clock tree and power grid
@@ -1046,11 +1046,14 @@ estimates and C0's runs give the measured figures.
 * **Tile-state registers behind clock gates.** A bank's address pins load only when that bank
   is accessed, its read register only in the cycle after its macro read, and the write history
   and transport registers only when they carry a valid access. Estimate: 3 of 5 mW.
-* **Spare flip-flops behind clock gates.** The spare flip-flops of each region of the die hang
-  on a clock gate whose enable is tied low and whose test enable is ``scan_en``, so they still
-  shift on their scan chains. A later metal change that uses a spare flip-flop ties the enable
-  of its region's gate high, which clocks only the spares of that region again. Estimate:
-  3.6 mW with their leaf buffers.
+* **Spare flip-flops behind a clock gate.** The spare flip-flops hang on one clock gate whose
+  test enable is ``scan_en``, so they still shift on their scan chains. Its enable comes from a
+  register that loads 0 at every clock, because a tie cell there would stop the clock in the
+  timer and leave the spare flip-flops and their chain neighbours unclocked. A later metal
+  change that uses a spare flip-flop ties the enable high, which clocks all of them again. One
+  gate a region of the die would limit that to the region's spares, but a metal change is rare
+  and the 3.6 mW lie inside the goal's margin, so C0 keeps one gate. Estimate: 3.6 mW with
+  their leaf buffers.
 * **Clock gates placed by their loads.** Each clock gate is placed at the centre of its
   registers before the tree is built, so that the gated branches are short.
 

@@ -146,8 +146,36 @@ foreach port {clk_net clk_reg} {
   lappend root_nets [[[$block findBTerm $port] getNet] getName]
 }
 estimate_parasitics -placement
+
+# The functional constraints hold scan_en low, so C0's spare clock gate passes no clock there, and the tree builder
+# took it for a plain register and hung the spare tree a whole tree late, which cost hold cells on the spare
+# chains. Its test enable is held high while the trees are built. The modes below read the constraints afresh.
+if {[info exists ::env(SPARE_CLOCK_GATE)]} {
+  set_case_analysis 1 [get_pins spare_clock_gate/SCE]
+}
+
+set earlier [dict create]
+if {[info exists ::env(KEEP_GATED_TREES)]} {
+  foreach inst [$block getInsts] {
+    dict set earlier [$inst getName] 1
+  }
+}
 clock_tree_synthesis -clk_nets $gated_nets -sink_clustering_size $clock_max_fanout {*}$tree_options
+
+# Building below the tap, the tree builder resized most cells of the gated trees to sixteen times drive to shorten
+# their branches, at much clock power. C0 keeps the gated trees as built, and the tree below the tap balances them
+# by where it clocks each gate.
+set gated_cells {}
+if {[info exists ::env(KEEP_GATED_TREES)]} {
+  foreach inst [$block getInsts] {
+    if {![dict exists $earlier [$inst getName]]} { lappend gated_cells [$inst getName] }
+  }
+  set_dont_touch [get_cells $gated_cells]
+}
 clock_tree_synthesis -clk_nets $root_nets -sink_clustering_size $clock_max_fanout {*}$tree_options
+if {[llength $gated_cells]} {
+  unset_dont_touch [get_cells $gated_cells]
+}
 
 # The tree builder can leave more loads than the fanout limit on a clock's pin net, or none of a small clock's
 # registers behind a buffer. Such loads are split by position into groups under buffers of their own.
@@ -179,6 +207,12 @@ foreach port {clk_net clk_reg} {
 }
 global_connect
 detailed_placement
+
+# C0's spare clock gate and its enable register stay whole from here on, for the metal-only change that ties the
+# enable high.
+if {[info exists ::env(SPARE_CLOCK_GATE)]} {
+  set_dont_touch [get_cells {spare_clock_gate spare_clock_hold}]
+}
 
 # PORT BUDGETS AFTER THE TREE
 source [file join [file dirname [info script]] modes.tcl]

@@ -84,6 +84,62 @@ if {[info exists ::env(READ_REGISTERS_AT_PINS)]} {
   puts "read registers: $moved moved beside their macro pins"
 }
 
+# CLOCK GATES
+# In C0 each clock gate goes to the centre of the registers on its gated clock before legalization, so that the
+# tree below the gate stays short and the free tree reaches the gate instead of every register.
+if {[info exists ::env(GATES_BY_LOADS)]} {
+  set moved 0
+  set farthest 0
+  foreach gate [[ord::get_db_block] getInsts] {
+    set output [$gate findITerm GCLK]
+    if {$output eq "NULL" || [$output getNet] eq "NULL" || [$gate isFixed]} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach term [[$output getNet] getITerms] {
+      if {![$term isInputSignal]} continue
+      set box [[$term getInst] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr count
+    }
+    if {!$count} continue
+
+    # A centre on a macro goes to the nearest edge of its row halo, where the legalizer finds rows.
+    set x [ord::dbu_to_microns [expr {int($sum_x / $count)}]]
+    set y [ord::dbu_to_microns [expr {int($sum_y / $count)}]]
+    foreach macro $macro_boxes {
+      lassign $macro name x0 y0 x1 y1
+      set x0 [expr {$x0 - $row_halo - 1.0}]
+      set y0 [expr {$y0 - $row_halo - 1.0}]
+      set x1 [expr {$x1 + $row_halo + 1.0}]
+      set y1 [expr {$y1 + $row_halo + 1.0}]
+      if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+      set exits [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -real -index 0 $exits] 0] distance x y
+    }
+    set master [$gate getMaster]
+    set x [expr {int([ord::microns_to_dbu $x]) - [$master getWidth] / 2}]
+    set y [expr {int([ord::microns_to_dbu $y]) - [$master getHeight] / 2}]
+    lassign [$gate getLocation] old_x old_y
+    set farthest [expr {max($farthest, abs($x - $old_x) + abs($y - $old_y))}]
+    $gate setLocation $x $y
+    incr moved
+
+    # A tie cell that holds only this gate's enable goes with it
+    set enable [$gate findITerm GATE]
+    if {$enable eq "NULL" || [$enable getNet] eq "NULL" || [llength [[$enable getNet] getITerms]] != 2} continue
+    foreach term [[$enable getNet] getITerms] {
+      if {[$term isOutputSignal] && [string match sg13g2_tie* [[[$term getInst] getMaster] getName]]} {
+        [$term getInst] setLocation $x $y
+      }
+    }
+  }
+  puts [format "clock gates: %d moved to the centre of their registers, the farthest by %.0f um" $moved \
+    [ord::dbu_to_microns $farthest]]
+}
+
 # ELECTRICAL REPAIR
 # Slew, capacitance and the kit's fanout limit of 8 are repaired before legalization, because the high-fanout
 # register outputs otherwise dominate the placed timing.

@@ -27,15 +27,41 @@ foreach inst [$block getInsts] {
   }
 }
 
+# In C0 the test enables of its clock gates load scan_en too, and the buffers that repair strings on its tree
+# carry no slew under the case analysis of either mode, while sign-off read 2.81 ns there (run c03). The ports
+# named here leave the case analysis in both modes while limits are checked and repaired, like the ties.
+set uncased_ports {}
+if {[info exists ::env(REPAIR_UNCASED_PORTS)]} {
+  set uncased_ports $::env(REPAIR_UNCASED_PORTS)
+}
+
 proc detach_ties {} {
   foreach {iterm net} $::ties {
     odb::dbITerm_disconnect $iterm
+  }
+  if {[llength $::uncased_ports]} {
+    foreach mode {func shift} {
+      set_mode $mode
+      foreach port $::uncased_ports {
+        unset_case_analysis [get_ports $port]
+      }
+    }
+    set_mode func
   }
 }
 
 proc attach_ties {} {
   foreach {iterm net} $::ties {
     odb::dbITerm_connect $iterm $net
+  }
+  if {[llength $::uncased_ports]} {
+    foreach {mode value} {func 0 shift 1} {
+      set_mode $mode
+      foreach port $::uncased_ports {
+        set_case_analysis $value [get_ports $port]
+      }
+    }
+    set_mode func
   }
 }
 
@@ -174,6 +200,7 @@ set first_masters $masters
 # fresh extraction until none is left. A wider margin in later rounds moved more cells and made new detours.
 set rounds 0
 set changed_nets [dict create]
+
 set clock_nets 0
 set violators_after $violators_before
 while {$rounds < 4} {

@@ -28,6 +28,12 @@ foreach name $spare_masters {
 set clock_net [[$block findBTerm clk_core] getNet]
 set scan_enable [$block findNet scan_en]
 
+# C0 hangs the spare flops on a gated clock, whose gate is added once the groups stand.
+if {[info exists ::env(SPARE_CLOCK_GATE)]} {
+  set core_clock $clock_net
+  set clock_net [odb::dbNet_create $block spare_clock]
+}
+
 proc box_distance {x y box} {
   lassign $box x0 y0 x1 y1
   set dx [expr {max($x0 - $x, 0.0, $x - $x1)}]
@@ -142,6 +148,45 @@ foreach row $rows {
   }
 }
 
+# SPARE CLOCK GATE
+# The gate's enable comes from a register that loads 0 at every clock, so the spare flops draw no clock power in
+# functional mode, and its test enable is scan_en, so they still shift on their chains. A tie cell on the enable
+# would stop the clock in the timer, which then leaves the spare flops and their chain neighbours unclocked. A
+# metal-only change that uses a spare flop ties the enable high. The cells start at the centre of the spare flops,
+# and placement moves the gate to its loads like every clock gate.
+if {[info exists ::env(SPARE_CLOCK_GATE)]} {
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads [$clock_net getITerms]
+  foreach term $loads {
+    set box [[$term getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set gate [odb::dbInst_create $block [$db findMaster sg13g2_slgcp_1] spare_clock_gate]
+  set hold [odb::dbInst_create $block [$db findMaster sg13g2_dfrbpq_1] spare_clock_hold]
+  set low [odb::dbInst_create $block [$db findMaster sg13g2_tielo] spare_clock_tie]
+  set high [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] spare_clock_tie_high]
+  set enable [odb::dbNet_create $block spare_clock_enable]
+  set zero [odb::dbNet_create $block spare_clock_zero]
+  set one [odb::dbNet_create $block spare_clock_one]
+  odb::dbITerm_connect [$gate findITerm CLK] $core_clock
+  odb::dbITerm_connect [$gate findITerm GATE] $enable
+  odb::dbITerm_connect [$gate findITerm SCE] $scan_enable
+  odb::dbITerm_connect [$gate findITerm GCLK] $clock_net
+  odb::dbITerm_connect [$hold findITerm CLK] $core_clock
+  odb::dbITerm_connect [$hold findITerm D] $zero
+  odb::dbITerm_connect [$hold findITerm RESET_B] $one
+  odb::dbITerm_connect [$hold findITerm Q] $enable
+  odb::dbITerm_connect [$low findITerm L_LO] $zero
+  odb::dbITerm_connect [$high findITerm L_HI] $one
+  foreach inst [list $gate $hold $low $high] {
+    $inst setLocation [expr {int($sum_x / [llength $loads])}] [expr {int($sum_y / [llength $loads])}]
+    $inst setPlacementStatus PLACED
+  }
+  puts [format "spares: %d flops behind spare_clock_gate" [llength $loads]]
+}
+
 global_connect
 
 # Spare gates keep their place and form for the metal-only change. They are marked only now, because
@@ -151,6 +196,13 @@ foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] && ![string match *sdf* [[$inst getMaster] getName]]} {
     $inst setDoNotTouch 1
   }
+}
+
+# The tree builder moves the clock pins of the spare clock gate and of its enable register, which a dont_touch cell
+# refuses, so the tree stage marks them once the tree is built.
+if {[info exists ::env(SPARE_CLOCK_GATE)]} {
+  $gate setDoNotTouch 0
+  $hold setDoNotTouch 0
 }
 
 set spare_area 0.0
