@@ -119,10 +119,9 @@ module pxe_scheduler (
 
   // SCAN
   // A sweep ends at the highest address that bank 0 uses, because no other bank uses a higher one. The next
-  // sweep starts only after the merge of its candidates has loaded the slots and the pick that follows has been
-  // claimed, and the scan pauses during every dispatch. A read granted between a pick and its claim would make
-  // the picked tile a stale candidate, and a pick right after a merge is often of a low address, which the next
-  // sweep reads first. The scan requests and advances exactly as in B0.
+  // sweep starts once the merge of its candidates has loaded the slots, and the scan pauses during every
+  // dispatch, so that no read is granted between a pick and its claim. The scan requests and advances exactly as
+  // in B0.
   logic       scan_at_end;
   logic       sweep_hold;
   logic       sweep_open;    // a sweep has started and not yet read its last address
