@@ -151,9 +151,10 @@ foreach row $rows {
 # SPARE CLOCK GATE
 # The gate's enable comes from a register that loads 0 at every clock, so the spare flops draw no clock power in
 # functional mode, and its test enable is scan_en, so they still shift on their chains. A tie cell on the enable
-# would stop the clock in the timer, which then leaves the spare flops and their chain neighbours unclocked. A
-# metal-only change that uses a spare flop ties the enable high. The cells start at the centre of the spare flops,
-# and placement moves the gate to its loads like every clock gate.
+# would stop the clock in the timer, which then leaves the spare flops and their chain neighbours unclocked. The
+# register is a scan flop on the free clock, so stitching puts it on a chain like any other. A metal-only change
+# that uses a spare flop ties the enable high. The cells start at the centre of the spare flops, and placement
+# moves the gate to its loads like every clock gate.
 if {[info exists ::env(SPARE_CLOCK_GATE)]} {
   set sum_x 0.0
   set sum_y 0.0
@@ -164,7 +165,7 @@ if {[info exists ::env(SPARE_CLOCK_GATE)]} {
     set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
   }
   set gate [odb::dbInst_create $block [$db findMaster sg13g2_slgcp_1] spare_clock_gate]
-  set hold [odb::dbInst_create $block [$db findMaster sg13g2_dfrbpq_1] spare_clock_hold]
+  set hold [odb::dbInst_create $block [$db findMaster sg13g2_sdfrbp_1] spare_clock_hold]
   set low [odb::dbInst_create $block [$db findMaster sg13g2_tielo] spare_clock_tie]
   set high [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] spare_clock_tie_high]
   set enable [odb::dbNet_create $block spare_clock_enable]
@@ -178,6 +179,7 @@ if {[info exists ::env(SPARE_CLOCK_GATE)]} {
   odb::dbITerm_connect [$hold findITerm D] $zero
   odb::dbITerm_connect [$hold findITerm RESET_B] $one
   odb::dbITerm_connect [$hold findITerm Q] $enable
+  odb::dbITerm_connect [$hold findITerm SCE] $scan_enable
   odb::dbITerm_connect [$low findITerm L_LO] $zero
   odb::dbITerm_connect [$high findITerm L_HI] $one
   foreach inst [list $gate $hold $low $high] {
