@@ -546,7 +546,8 @@ power-breakdown:
 
 # C0 EXTRA BENCH
 # One run of C0's own bench on C0's design files, for example make sim-c0-extra TEST=idle_change.
-C0_BENCH_FILES := tb/pxe_tb_pkg.sv tb/pxe_axi_slave.sv tb/pxe_stream_rx.sv tests/bench/pxe_tb_c0.sv
+C0_BENCH_FILES := tb/pxe_tb_pkg.sv tb/pxe_axi_slave.sv tb/pxe_stream_rx.sv tests/bench/pxe_bank_activity.sv \
+  tests/bench/pxe_tb_c0.sv
 
 .PHONY: sim-c0-extra
 

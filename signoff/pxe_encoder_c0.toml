@@ -118,11 +118,13 @@ reason = "a domain's synchronized reset carried into another domain through a re
 workload = "test=workload"
 
 # C0 BENCH
-# Sweeps on demand, seen at the ports: a change, a larger display, a class and a refresh after a static spell.
-# The bench's static mode (+test=static) is a power run and is left out of these runs.
+# What C0's sweeps change: a change, a larger display, a class and a refresh after a static spell, at the ports,
+# and the banks' enables through a monitor bound into the bank macro: no live sweep on a static screen, and one
+# after 4,096 budget intervals. The bench's static mode (+test=static) is a power run and is left out of these runs.
 [[extra_bench]]
 top = "pxe_tb_c0"
-files = ["tb/pxe_tb_pkg.sv", "tb/pxe_axi_slave.sv", "tb/pxe_stream_rx.sv", "tests/bench/pxe_tb_c0.sv"]
+files = ["tb/pxe_tb_pkg.sv", "tb/pxe_axi_slave.sv", "tb/pxe_stream_rx.sv", "tests/bench/pxe_bank_activity.sv",
+         "tests/bench/pxe_tb_c0.sv"]
 timescale = "1ns/1ps"
 defines = ["PXE_REV_A1", "PXE_REV_B0", "PXE_REV_C0"]
 plusargs = ["+test=idle_change", "+test=geometry_grow", "+test=class_write", "+test=refresh"]

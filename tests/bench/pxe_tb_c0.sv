@@ -2,6 +2,7 @@
 
 module pxe_tb_c0;
   import pxe_tb_pkg::*;
+  import pxe_bank_activity_pkg::*;
 
   real   watchdog_ms = 2.0;
   string test_name;
@@ -370,12 +371,64 @@ module pxe_tb_c0;
       fail($sformatf("no detect pass of tile %0d seen", tile));
   endtask
 
+  // LIVE SWEEPS
+  // A live sweep of a static screen reads the display's T addresses in consecutive grants, one run of at least T
+  // enabled cycles in bank 0. Otherwise a static screen enables a bank only for the lookup and the decision of the
+  // tile under detection and for a guard read when the scan passes that tile. The scan moves one address a grant,
+  // so two guard reads meet only where the held tile steps on, and a run is at most guard, decision, lookup and
+  // guard, 4 cycles. A run of T cycles therefore counts as a live sweep, and the display must have T >= 8.
+  task automatic watch_sweeps();
+    if (monitors != 5)
+      fail($sformatf("%0d state banks monitored, 5 expected", monitors));
+    if (num_tiles() < 8)
+      fail($sformatf("%0d tiles are too few to tell a live sweep from a static screen", num_tiles()));
+    long_run = num_tiles();
+    clear_activity();
+  endtask
+
+  // Checks that no live sweep ran since watch_sweeps.
+  task automatic check_static_sweeps(string what);
+    if (long_runs != 0)
+      fail($sformatf("%s: %0d live sweeps on a static screen (runs of %0d bank enables, longest %0d)", what,
+                     long_runs, long_run, longest));
+    else
+      $display("%t: %s: no live sweep, %0d bank enables, longest run %0d", $realtime, what, enabled, longest);
+  endtask
+
+  // The last live sweep started between the interval count first and the count once the budgets stop, so the
+  // interval rule wants exactly one sweep between first + 4,096 and last + 4,096, and none before. That sweep starts
+  // live, and the one after it too where the demand meets a sweep's first grant, so 1 or 2 live sweeps follow.
+  // Budgets at the fastest pace still take about 200 us for the 4,096 intervals.
+  task automatic check_interval_rule(int first);
+    int last;
+    pace(0, 0);
+    core_cycles(100);
+    read_interval(last);
+    if (last - first >= INTERVAL_RULE) begin
+      fail($sformatf("%0d intervals since the change, too many for the interval rule", last - first));
+      return;
+    end
+    watch_sweeps();
+    advance_intervals(first + INTERVAL_RULE - 1 - last);
+    check_static_sweeps("before the interval rule");
+    watch_sweeps();
+    advance_intervals(last - first + 1);
+    core_cycles(2 * scan_cycles());
+    if (long_runs < 1 || long_runs > 2)
+      fail($sformatf("%0d live sweeps once %0d intervals have passed, 1 or 2 expected", long_runs, INTERVAL_RULE));
+    else
+      $display("%t: %0d live sweeps once %0d intervals have passed, longest run %0d", $realtime, long_runs,
+               INTERVAL_RULE, longest);
+  endtask
+
   // TESTS
-  // A static screen makes no state write, so no scan sweep runs, and a change must still start one.
+  // A static screen makes no state write, so no live sweep reads the banks, and a change must still start one. The
+  // interval rule starts one more after 4,096 budget intervals.
   task automatic test_idle_change();
     int     tile;
     int     bases;
     int     logged;
+    int     before_change;
     longint start;
     longint base_cycles;
     int     bound;
@@ -386,8 +439,15 @@ module pxe_tb_c0;
     pace(40, 16'hFFFF);
     start_screen(4, 64, MAX_TILES, 32'h1);
     settle(60000, "first screen");
+
+    // The sweep after the last commit is live, so the count starts once it has ended. The interval count is
+    // checked below 4,096 after the spell.
+    core_cycles(2 * scan_cycles());
+    watch_sweeps();
     hold_static(24000, "idle");
+    check_static_sweeps("idle");
     check_intervals("after the idle time");
+    read_interval(before_change);
 
     // change one tile just after its detect pass, with refinements to follow its base
     base_plane = 6;
@@ -427,6 +487,7 @@ module pxe_tb_c0;
         fail($sformatf("tile %0d sent after a change of tile %0d alone", headers[n].tile, tile));
     hold_static(6000, "after the change");
     check_intervals("at the end");
+    check_interval_rule(before_change);
   endtask
 
   // New tiles are pending from the initialization sweep, and a static screen writes nothing, so only the change
