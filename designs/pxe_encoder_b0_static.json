@@ -71,6 +71,7 @@
       "tb/pxe_tb_pkg.sv",
       "tb/pxe_axi_slave.sv",
       "tb/pxe_stream_rx.sv",
+      "tests/bench/pxe_bank_activity.sv",
       "tests/bench/pxe_tb_c0.sv"
     ],
     "inc": [],
