@@ -51,3 +51,7 @@ b10,991d6f9,rtl bench,,,,,,,,,B0 bench: half-row screen with bank 1's pair at ha
 r25,991d6f9,final,clk_core,0.821,0.000,0.092,358 edges over the reserve,0,1599907,74747,B0 working build with the bench of b10 (layout of r22); SIGNOFF PASS with --record; mutants 29/30 and 19/20; bench runs 41.8 s in the whole run and 34.1 s alone
 r26,155ac04,final,clk_core,0.821,0.000,0.092,358 edges over the reserve,0,1599907,74747,release 1.1 cut again (flow figures are B0's): make signoff; signoff-a1 and signoff-b0 with --release on fresh clones; SIGNOFF PASS for all three with nothing open; A0 and A1 layouts equal release 1.0; B0 equal to r22; B0 mutants 29/30 and 19/20
 p02,991d6f9,power breakdown,,,,,,,,,B0 workload power of sign-off run r25 (layout of r22) by kind and unit: banks 26.93 mW of which banks 1 to 4 21.48 on scan reads at MEN duty 0.66; flip-flops 49.34 with 5878 free-running at 29.07; clock 22.63 with free trees 14.04; spares 2.54; 62.0% of flip-flops gated
+c01,81ac8e0,rtl bench,,,,,,,,54174,C0 first RTL with sweeps on demand; 83.3% of flip-flops gated; workload bank reads 440400 to 24435; locked geometry run fails three refill-order checks that rest on B0's sweep timing
+c02,4163e84,rtl bench,,,,,,,,54599,C0 scan on B0's timing with phantom sweeps and guard reads; ports equal to B0's on all twelve locked runs; workload A_MEN cycles 444051 to 92574
+r27,427da45,final,clk_core,1.179,0.000,0.083,,0,1605600,,C0 working build; SIGNOFF PASS; 71.26 mW; own floorplan check failed on the spare gate's plain enable flop
+r28,a011a3f,final,clk_core,0.963,0.000,0.093,751 edges over the adjusted capacity (all with free tracks),0,1593820,,C0 working build; SIGNOFF PASS with --record; sign-off setup +0.849 hold +0.032; 70.50 mW on the workload; mutants 29/30 and 18/20 by the locked bench
