@@ -83,8 +83,41 @@ Power grid
   and is the chip's to budget.
 * A coarser TopMetal2 pitch, or straps that leave out part of the block, void the block's IR
   figure.
-* Power at the workload is reported by the block's sign-off, 102.7 mW at the typical corner in
-  run r17.
+* Power is given in section Power.
+
+Power
+=====
+
+Sign-off reports the block's power at the typical corner (1.20 V, 25 C) with the parasitics of
+its final layout and the activity of a netlist simulation. The workload is the testbench's
+sustained run: a display of 32 tiles, all in state bank 0, refined to lossless while detection
+sweeps. The static screen is a 1920x1200 display whose 2,280 tiles are all sent and lossless
+while detection sweeps it, the state in which a zero client spends most of its time.
+
+=========  ================  =====================  =======================================
+Revision   Workload (mW)     Static screen (mW)     Run
+=========  ================  =====================  =======================================
+A0, A1     102.66            not measured           r17
+B0         116.43            93.13                  r22 (workload), p03 (static)
+C0         70.50             27.01                  r28 (workload), p03 (static)
+=========  ================  =====================  =======================================
+
+========================================  ==========  ==========
+Group, workload                           B0 (mW)     C0 (mW)
+========================================  ==========  ==========
+state banks, five 512x64                  26.93       5.76
+coefficient buffers and output FIFO       7.77        7.77
+flip-flops                                49.34       35.18
+spare flip-flops                          2.54        0.07
+clock buffers and gates                   22.63       14.68
+combinational logic                       7.19        7.03
+leakage                                   0.02        0.02
+========================================  ==========  ==========
+
+The chip's power budget should take the block's figure on the display that it drives. On a busy
+1920x1200 display, where every bank holds display tiles, C0 saves only the reads of bank 4 above
+address 231 against B0 (about 2.9 mW by estimate, not measured) besides its clock gating. Runs
+p02 and p03 give the full breakdowns.
 
 Layers
 ======
@@ -312,6 +345,48 @@ recovery slack         +5.336 ns (A0: +2.377 ns)                    +6.822 ns
 removal slack          +1.147 ns                                    +0.424 ns
 =====================  ===========================================  ================================
 
+C0 is a full-layer revision with B0's function at lower power. For the chip it is a drop-in for
+B0:
+
+* Ports, pin positions, die, supply pins, clocks and constraints are A0's. Every pin of C0's
+  abstract matches A0's pin list and die (``make abstract-check-c0``), and its views come from
+  ``make views-c0``.
+* Its output stream and AXI4 address channel equal B0's cycle for cycle on all twelve runs of
+  the testbench (run c02), so B0's rate figures and its needs on read latency stand.
+* The spare flip-flops sit behind the clock gate ``spare_clock_gate``, whose enable comes from
+  the scan flop ``spare_clock_hold``, which loads 0. A metal-only change that uses a spare
+  flip-flop must tie the gate's ``GATE`` pin high (a spare tie-high will do), which clocks every
+  spare flip-flop again, about 3.6 mW.
+* Power is given in section Power. C0's timing figures of its layout are below (run c03).
+
+For firmware nothing changes: register map, ID, status bits and performance counters read as
+in B0.
+
+C0's figures come from its layout of run r28 by the same command. Its slowest path is the plane
+coder's read of a coefficient buffer, the free-running clock trees draw half of B0's, and the
+clock reaches its 15,734 sinks in 1.758 to 2.102 ns at the slow corner (0.758 to 0.991 fast),
+with a skew of 0.344 ns.
+
+=============  ==================================================  ==========  ===========
+Path group     Worst setup path, slow corner, C0                   Slack       Worst hold
+=============  ==================================================  ==========  ===========
+clk_core       buffer 1 ``A_DOUT[31]`` to the coder's plane word   +0.963 ns   +0.093 ns
+clk_net        FIFO ``B_DOUT[2]`` to the stream buffer             +1.708 ns   +0.163 ns
+clk_reg        ``request`` to ``reg_rdata[21]``                    +15.967 ns  +0.125 ns
+resets         core reset synchronizer to the FIFO's write flag    +3.326 ns   +0.258 ns
+               (recovery)                                                      (removal)
+AXI4 in/out    ``m_axi_arready`` in, ``m_axi_araddr[7]`` out       +3.380 ns,  +0.126 ns,
+                                                                   +2.841 ns   +0.095 ns
+budget in      ``budget_bytes[13]``                                +2.512 ns   +0.093 ns
+stream in/out  ``stream_ready`` in, ``stream_data[0]`` out         +2.022 ns,  +0.179 ns,
+                                                                   +3.317 ns   +0.165 ns
+register       ``reg_req`` in, ``reg_rdata[4]`` out                +8.681 ns,  +0.094 ns,
+                                                                   +8.635 ns   +0.168 ns
+=============  ==================================================  ==========  ===========
+
+C0's core reset reaches its 1,216 loads through a balanced tree, 4 buffers deep, with recovery
+slack of +6.128 ns and removal slack of +1.157 ns at the slow corner.
+
 Known limits
 ============
 
@@ -328,6 +403,9 @@ Known limits
   aborted close is seen only on the stream.
 * A tile whose encode passes keep meeting AXI errors keeps its stamp and can take its slot at
   every sweep while the errors last.
+* In C0, once tile ages reach 2^15 budget intervals, the scan's clamp writes take other cycles
+  than in B0, because phantom sweeps do not clamp. The ranking reads every such age as 2^15, so
+  no pick changes (run c02).
 * In four-state simulation at the chip, read data that is unknown in an accepted beat, such as
   an error beat from an interconnect model, fires the packer's assertion ``bits_clean``. Silicon
   codes any value (run b04).

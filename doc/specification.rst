@@ -1067,7 +1067,8 @@ The estimates add up to 36 mW, so C0 should draw about 80 mW on the workload, 10
 goal (the sweep change saves little there, see above). On a busy 1920x1200 display the bank
 change saves only bank 4 above address 231, about 2.9 mW, so there C0 draws about 97 mW. On a
 static 1920x1200 screen the scan stops and its reads go. B0 draws 93.13 mW there, 39.14 mW of
-it in its banks (run p03).
+it in its banks, and C0 27.01 mW, 0.29 mW in its banks (run p03). On the workload C0 draws 70.50
+mW (run r28).
 
 Requested items and where they stand
 ------------------------------------

@@ -55,3 +55,4 @@ c01,81ac8e0,rtl bench,,,,,,,,54174,C0 first RTL with sweeps on demand; 83.3% of 
 c02,4163e84,rtl bench,,,,,,,,54599,C0 scan on B0's timing with phantom sweeps and guard reads; ports equal to B0's on all twelve locked runs; workload A_MEN cycles 444051 to 92574
 r27,427da45,final,clk_core,1.179,0.000,0.083,,0,1605600,,C0 working build; SIGNOFF PASS; 71.26 mW; own floorplan check failed on the spare gate's plain enable flop
 r28,a011a3f,final,clk_core,0.963,0.000,0.093,751 edges over the adjusted capacity (all with free tracks),0,1593820,,C0 working build; SIGNOFF PASS with --record; sign-off setup +0.849 hold +0.032; 70.50 mW on the workload; mutants 29/30 and 18/20 by the locked bench
+p03,a011a3f,power static screen,,,,,,,,,static 1920x1200 screen every tile lossless while detection sweeps; sign-off power group alone on B0's release layout 93.13 mW and C0's layout of r28 27.01 mW
