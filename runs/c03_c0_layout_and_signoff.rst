@@ -49,9 +49,9 @@ Third sign-off (run r28, working build at commit a011a3f's sources, ``make signo
 clock figures, equivalence of the routed netlist, four-state) and sign-off ended SIGNOFF PASS
 with 29 passed. Its figures are in ``runs/signoff.csv`` (excerpt ``runs/r28_c0_signoff_excerpt.txt``).
 
-========================================  ===============  ===============
+========================================  ===============  ==========================
 Figure                                    B0 (r22)         C0 (r28)
-========================================  ===============  ===============
+========================================  ===============  ==========================
 power on the workload, typical            116.43 mW        70.50 mW
 setup, hold slack (sign-off)              +0.689, +0.057   +0.849, +0.032
 core clock insertion, skew (flow)         1.97, 0.21 ns    2.10, 0.34 ns
@@ -62,10 +62,12 @@ free-running clock trees, workload        14.04 mW         7.08 mW
 flip-flops behind clock gates             62.0%            83.3%
 spares, reach                             3.88%, 56.3 um   3.90%, 56.3 um
 starting utilization (53%'s counting)     57.7%            57.4%
+global routing, edges over the reserve    358              751 (all with free tracks)
+router DRC after detailed routing         0                0
 static IR drop, worst rail                0.108%           0.062%
 coverage, lines and branches              99.7%, 99.1%     99.7%, 98.7%
 mutants caught, all and control           96.7%, 95%       96.7%, 90% (bench alone)
-========================================  ===============  ===============
+========================================  ===============  ==========================
 
 C0's skew is larger than B0's because a gate's registers can sit on both sides of a bank (the
 scheduler's candidate registers of bank 4), so the gate at their centre drives a long branch.
