@@ -69,6 +69,28 @@ coverage, lines and branches              99.7%, 99.1%     99.7%, 98.7%
 mutants caught, all and control           96.7%, 95%       96.7%, 90% (bench alone)
 ========================================  ===============  ==========================
 
+Each change's saving, measured as the difference of the groups that it acts on between B0's
+run r25 (the release layout) and C0's run r28, both on the workload, from sign-off's
+per-instance power (``make power-breakdown``; excerpt ``runs/r28_c0_power_excerpt.txt``):
+
+==============================================  ==========  ==========  ==========  ==========
+Change, group                                   B0 (mW)     C0 (mW)     Saved       Estimate
+==============================================  ==========  ==========  ==========  ==========
+display banks only, phantom sweeps: banks       26.93       5.76        21.17       24.5
+scheduler registers behind gates: scheduler     12.11       1.85        10.25       8
+tile-state registers behind gates: its cells    5.16        1.47        3.70        3
+spare flip-flops behind a gate                  2.54        0.07        2.48        2.5
+clock buffers and gates (gates by their loads,  22.63       14.68       7.95        1.1
+trees kept, spare leaves, every gate above)
+all other groups                                47.06       46.68       0.38        --
+total                                           116.43      70.50       45.93       39
+==============================================  ==========  ==========  ==========  ==========
+
+The clock trees' saving comes from several changes at once: the free trees fell from 14.04 to
+7.08 mW, because 3,400 more flip-flops sit behind gates and the spare leaves no longer toggle.
+The flip-flops behind the new gates drew 0.51 uW each in the scheduler and 0.93 uW in the tile
+state, against 4.9 to 5.3 uW on the free clock.
+
 C0's skew is larger than B0's because a gate's registers can sit on both sides of a bank (the
 scheduler's candidate registers of bank 4), so the gate at their centre drives a long branch.
 It stays within the 0.45 ns given to the tree.
