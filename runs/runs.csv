@@ -27,7 +27,7 @@ g03,486d367,global route,clk_core,0.720,0.000,0.100,7 on 7,,1375181,47352,placer
 g04,486d367,global route,clk_core,0.720,0.000,0.100,7 on 7,,1375181,47352,as g03 with 100 congestion rounds; the router still stops at round 25
 r15,94524d6,final,clk_core,0.777,0.000,0.078,7 on 7,0,1375186,47352,first whole sign-off: OPEN on the metal density rules alone; insertion 1.98 ns skew 0.23 ns
 r16,eab78db,final,clk_core,0.777,0.000,0.078,7 on 7,0,1375186,47352,make signoff on a clean checkout; same DEF as r15; SIGNOFF OPEN with drc metal density rows pending; 29 checks pass
-x01,94524d6,drc with extra rules,,,,,,,,,GDS of r15 with a copy of the configuration setting extra_rules true; the extra rules add no marker; only the metal density rules fail, as in r15
+x01,94524d6,drc with extra rules,,,,,,,,,GDS of r15 with a copy of the configuration setting extra_rules true; the extra rules add no marker; only the metal density rules fail as in r15
 b06,317fc06,rtl bench,,,,,,,,,encode sub-block 272 cycles with the detect sweep running; 238 base 105 one-plane 130 two-plane refinement with detect bursts held off by the probe
 n00,8448bbe,global route,clk_core,1.024,0.000,0.100,24 on 23,,1372624,,SRAM Liberty from the kit; 21 edges over reserve in the congestion report after repair
 g05,2c6211c,global route,clk_core,0.999,0.000,0.100,1 on 1,,1376872,,45% partial blockage in the macro channels during global placement; 4 edges over reserve
