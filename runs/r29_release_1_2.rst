@@ -46,6 +46,11 @@ Survivors 99 and 108 lie in C0's sweep logic and change only the banks' enables 
 locked bench's runs took 77 s of processor time in C0's run beside the other clones; sign-off
 notes that over 40 s makes its gate-level and mutant checks slow.
 
+The project's CI (``.ci/run``, which calls ``make ci``) on a fresh clone of commit 475f163, which
+adds only records and documents to the release commit, with an empty home folder, passed 11 of 11
+steps in 885 s, with the four revisions' function checks side by side. With C0's extra bench
+counted there, C0's mutants were 29 of 30 and 20 of 20.
+
 C0's whole run took 4,610 s, A0's and A1's together 6,117 s, and B0's second sign-off step 1,746 s. At ``--release`` the kit's
 extra DRC rules are left out for a design of over 10,000 cells, as sign-off notes, and the
 density rules are not run, for the reason in ``signoff/pxe_encoder.toml``. No ``[[fault]]`` is
