@@ -14,28 +14,33 @@ SHIFT_SDC := constraints/$(TOP).shift.sdc
 # REVISION=B0 builds the full-layer revision into build/b0 from the file list and defines of its design file,
 # inside A0's outline, with a planned buffer tree on the synchronized core reset. A0 is built without it.
 # REVISION=C0 builds the power revision the same way into build/c0, from its own design file.
+# REVISION=D0 builds the 2560x1600 derivative into build/d0, from its own design file, in an outline of its own.
 REVISION ?= A0
 B0_DESIGN := designs/$(TOP)_b0.json
 C0_DESIGN := designs/$(TOP)_c0.json
+D0_DESIGN := designs/$(TOP)_d0.json
 design_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) $(2))
-REVISION_DESIGN := $(if $(filter B0,$(REVISION)),$(B0_DESIGN),$(if $(filter C0,$(REVISION)),$(C0_DESIGN)))
+revision_design = $(if $(filter B0,$(1)),$(B0_DESIGN),$(if $(filter C0,$(1)),$(C0_DESIGN),$(if $(filter D0,$(1)),$(D0_DESIGN))))
+REVISION_DESIGN := $(call revision_design,$(REVISION))
 
 ifneq ($(REVISION_DESIGN),)
 RTL := $(call design_list,$(REVISION_DESIGN),files)
 SYNTH_DEFINES := $(call design_list,$(REVISION_DESIGN),defines)
-BUILD ?= build/$(if $(filter B0,$(REVISION)),b0,c0)
+BUILD ?= build/$(if $(filter B0,$(REVISION)),b0,$(if $(filter C0,$(REVISION)),c0,d0))
 CHECKS_DIR := $(BUILD)/checks
 RESET_TREE := 1
 ROUTED_REPAIR := 1
-export FROZEN_OUTLINE := 1
 export READ_REGISTERS_AT_PINS := 1
+ifneq ($(REVISION),D0)
+export FROZEN_OUTLINE := 1
 FLOORPLAN_CHECK_OPTIONS := --frozen-outline
 endif
+endif
 
-# C0 clocks the spare flops through a clock gate of their own, places every clock gate by its registers before
+# C0 and D0 clock the spare flops through a clock gate of their own, places every clock gate by its registers before
 # the tree, keeps the gated trees as first built while the tree below the tap is made, and repairs the limits of the
 # scan enable's tree on the routed database.
-ifeq ($(REVISION),C0)
+ifneq ($(filter C0 D0,$(REVISION)),)
 export SPARE_CLOCK_GATE := 1
 export GATES_BY_LOADS := 1
 export KEEP_GATED_TREES := 1
@@ -367,7 +372,7 @@ BENCH_CELL_MODELS := tb/sg13g2_slgcp_1.sv tb/sg13g2_or2_1.sv
 
 # B0 and C0 take their file lists and macros from their design files, since they have files of their own for
 # some units.
-SIM_DESIGN = $(if $(filter B0,$(REVISION)),$(B0_DESIGN),$(if $(filter C0,$(REVISION)),$(C0_DESIGN)))
+SIM_DESIGN = $(call revision_design,$(REVISION))
 SIM_RTL = $(if $(SIM_DESIGN),$(call design_list,$(SIM_DESIGN),files),$(RTL))
 SIM_DEFINES = $(if $(SIM_DESIGN),$(call design_list,$(SIM_DESIGN),defines),$(if $(filter A1,$(REVISION)),PXE_REV_A1))
 
@@ -534,6 +539,21 @@ $(SYNTH_DIR) $(PNR_DIR):
 
 clean:
 	rm -rf $(BUILD)
+
+# D0 DERIVATIVE FOR 2560x1600
+# Each target runs A0's rule of the same name with REVISION=D0, in D0's own folder.
+D0_BUILD ?= build/d0
+D0_TARGETS := synth-d0 final-d0 views-d0 equiv-final-d0 final-checks-d0 xcheck-d0 timing-summary-d0 \
+  floorplan-d0 place-d0 cts-d0 groute-d0
+
+.PHONY: $(D0_TARGETS) signoff-d0
+
+$(D0_TARGETS):
+	$(MAKE) $(@:-d0=) REVISION=D0 BUILD=$(D0_BUILD) THREADS=$(THREADS)
+
+# D0 to its final database and GDS, its views and own checks, then the sign-off command on D0
+signoff-d0:
+	THREADS=$(THREADS) REVISION_BUILD=$(D0_BUILD) SIGNOFF_ARGS='$(SIGNOFF_ARGS)' scripts/signoff_revision.sh d0
 
 # POWER BREAKDOWN
 # Sign-off's per-instance power of a revision by kind and unit, its SRAM duties and its flip-flops behind clock
