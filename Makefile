@@ -37,8 +37,8 @@ FLOORPLAN_CHECK_OPTIONS := --frozen-outline
 endif
 endif
 
-# C0 and D0 clock the spare flops through a clock gate of their own, places every clock gate by its registers before
-# the tree, keeps the gated trees as first built while the tree below the tap is made, and repairs the limits of the
+# C0 and D0 clock the spare flops through a clock gate of their own, place every clock gate by its registers before
+# the tree, keep the gated trees as first built while the tree below the tap is made, and repair the limits of the
 # scan enable's tree on the routed database.
 ifneq ($(filter C0 D0,$(REVISION)),)
 export SPARE_CLOCK_GATE := 1
