@@ -1110,6 +1110,150 @@ For firmware nothing changes. For the chip, C0's abstract and pins equal A0's an
 only its power and timing views differ.
 
 
+Revision D0
+===========
+
+D0 is a derivative of C0 for a host chip with two 2560x1600 display heads (2560x1440 too). A
+2560x1600 head has 80 x 50 = 4,000 tiles, more than the 2,560 entries of five 512x64 banks, so
+D0 holds its tile state in four ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` banks (4,096 entries). It
+keeps C0's function, ports, clocks, port budgets, packets and power behaviour, C0's two
+coefficient buffers and output FIFO, and ``COEFFS_PER_CYCLE`` = 16. It has an outline of its own
+with seven macros. D0 is built from its own design file with C0's files, D0's own tile state and
+scheduler, and the macro ``PXE_REV_D0`` for the smaller changes. At four pixels a cycle a
+2560x1600 frame takes about 1.02 million cycles (8.7 ms at 118 MHz), so detection keeps up with
+60 Hz.
+
+Geometry and register map
+-------------------------
+
+==================  =============  ===========  =============================================
+Register            Field          Reset        Legal values
+==================  =============  ===========  =============================================
+ID                  [7:0] = 0xD0   0x5058_10D0  A0 to C0 read 0x5058_1000
+LINE_STRIDE         [15:6]         0x0000_2800  a multiple of 64, at least 128 x WIDTH_TILES
+WIDTH_TILES         [6:0]          0x0000_0050  1 to 80
+HEIGHT_LINES        [10:4]         0x0000_0640  16 to 1,600 in steps of 16
+==================  =============  ===========  =============================================
+
+The reset values give 2560x1600 with a packed frame (10,240 bytes a line). ``HEIGHT_LINES`` and
+``LINE_STRIDE`` keep their fields, which already reach 1,600 lines and 10,240 bytes. Everything
+else is C0's map. The tile index has 12 bits, and the highest tile of a 2560x1600 display is
+3,999.
+
+Tile-to-bank mapping
+--------------------
+
+Filled in tile order, a bank of 1,024 entries would hold nearly 13 tile rows of a 2560-wide
+display. A change that lies in one screen region then lies in one bank, and B0's refill gives a
+slot at most two picks from one bank a sweep (section Revision B0, Slot refill). A sweep of 1,000
+addresses takes about 1,020 cycles, so one-plane refinements would start about 510 cycles apart,
+against the 320 of the rate goal.
+
+D0 therefore spreads neighbouring tiles over the banks. The bank of tile t is t[1:0] and its
+address is t[11:2]. Any four neighbouring tiles of a row lie in four banks, so a change in one
+region reaches every bank, and a slot gets up to eight picks a sweep.
+
+* A sweep reads addresses 0 to L, where L = ceil(T / 4) - 1 for a display of T tiles (999 at
+  2560x1600). A scan read at address a enables bank b only if 4a + b < T, so banks are still read
+  only where display tiles lie, and every display tile is read once a sweep.
+* The ranking is C0's: age, then the lower ``next_plane`` for refinements, then the lower address,
+  then the lower bank. With this mapping the last two give the lower tile index.
+* A merge looks at banks 0 to 3. The candidate, second and blocker rules, the phantom sweeps, their
+  demands, the guard reads for open passes and for the tile that change detection holds, and the
+  stamp clamp are C0's, with four banks and 10-bit addresses.
+
+Deeper candidate lists were the other way. Two more entries a slot and bank would cost about 750
+flip-flops and a wider merge, and would still leave the large display at about 1,020 / 4 = 255
+cycles a pick, with no margin once a sweep is slowed by other clients. Spreading costs no
+flip-flops and gives about 128 cycles a pick.
+
+On a 2560x1600 display whose changed tiles all lie in the first 12 tile rows (tiles 0 to 959,
+addresses 0 to 239 of every bank), a sweep of about 1,020 cycles offers eight picks a slot, and a
+pass of four one-plane sub-blocks takes about 290 cycles at the writer's bound. Picks therefore
+never wait for a sweep, and passes start as they do on B0's own display (292 cycles a pass, run
+r24). The testbench prints this as ``bench_large_refine1_tile_cycles``, with a bound of 320.
+
+The price is on small displays. The workload's 32 tiles now lie at addresses 0 to 7 of all four
+banks, so a sweep takes about 24 cycles instead of 48 and the scan reads about 1.3 entries a
+cycle instead of 0.66 (section Power below).
+
+Sizes
+-----
+
+* Initialization: the sweep writes all 4,096 entries in 1,024 cycles, banks in parallel, so
+  ``STATUS.init_busy`` stays set for about 1,030 core cycles (8.7 us) after a core reset, a net
+  reset or ``CONTROL.refresh``, against 520 in C0.
+* Read path: the 1024x64 macro's read access is 7.27 to 7.58 ns at the slow corner (the kit's
+  Liberty), against 6.42 to 6.73 ns for the 512x64. With 0.255 ns of uncertainty and about
+  0.1 ns of setup, a read register under the pin leaves about 0.5 ns for the SRAM's clock lead
+  and the wire, so the read data still goes straight into a register at the pin and is used only
+  in the next cycle (section Read path of the state banks).
+* Decision: the change decision's edges are C0's, at most 7 cycles.
+* Scheduler loop: the governor's one-cycle loop is C0's. A merge compares four offers instead of
+  five, one level less, and the addresses it carries gain a bit.
+* Cells: the scheduler keeps a candidate and a second for three slots in four banks instead of
+  five, each with an address one bit wider. The fetch unit's column count and the tile index gain
+  a bit. The estimate is C0's cell count less about 1,000 cells.
+
+Floorplan
+---------
+
+================================  =====  ==================  ===========
+Macro                             Count  Size (um)           Area (um2)
+================================  =====  ==================  ===========
+RM_IHPSG13_1P_1024x64_c2_bm_bist  4      784.48 x 336.46     1,055,784
+RM_IHPSG13_1P_256x48_c2_bm_bist   2      596.48 x 118.78     141,700
+RM_IHPSG13_2P_256x32_c2_bm_bist   1      702.83 x 136.97     96,267
+Total                             7                          1,293,751
+================================  =====  ==================  ===========
+
+* The outline is a 3:2 rectangle at 53% starting utilization, counted as for A0, from D0's first
+  synthesis. With C0's synthesized cell area (1,130,190 um2) the core would be about
+  2,620 x 1,747 um and the die about 2,660 x 1,787 um (4.75 mm2), under the 4.875 mm2 goal.
+  D0's own figures are in section Floorplan of D0 below.
+* Two banks sit on the north edge with their pins south and two on the south edge with their pins
+  north, pushed east, so the southwest corner stays clear for the clock entry and the register
+  port. The coefficient buffers face each other across their channel in the middle band and the
+  FIFO stays at the east edge beside the stream pins, as in A0.
+* Every pin group is on A0's edge, in A0's order: AXI on the west, budget, stream and ``clk_net``
+  on the east, ``clk_core`` at the west end of the south edge with the register port, resets and
+  scan.
+* The die is about 12% wider and taller than A0's, so more of the core clock's loads lie far
+  from the southwest corner. Insertion must stay at most 2.7 ns and skew at most 0.6 ns, SRAM
+  clock pins included, as for A0.
+* Spares follow A0's rule (at least 3% of standard-cell area, every site within 60 um). D0 gives
+  each region of the die a spare clock gate and enable register of its own, so a metal change
+  that uses a spare flip-flop clocks only that region's spares, in place of C0's one gate for
+  all 489 (3.6 mW).
+
+Power
+-----
+
+The 1024x64 macro's typical Liberty gives 91.8 pJ a read and 110.9 pJ a write (512x64: 68.9 and
+80.0), 0.44 pJ for a clock edge with ``A_MEN`` low, and no leakage figure. On the workload C0
+reads bank 0 at a duty of 0.66 (5.38 mW, run r28). D0 reads about 1.3 entries a cycle for the
+reason above, about 14.4 mW. The scan pipeline runs twice as many sweeps, about 1 mW more, and
+the larger die adds about 2 mW of clock wire. The estimate on the workload is therefore about
+82 mW against the 90 mW goal (C0 70.50 mW).
+
+On a static 2560x1600 screen every sweep is a phantom sweep, and the banks see only the lookups
+and decisions of detection, one each a tile a frame (about 8 uW). Detection runs at four pixels a
+cycle as on C0's 1920x1200 static screen, which drew 27.01 mW (run p03), so D0 should draw about
+29 mW there.
+
+What stays equal to C0
+----------------------
+
+* Ports, clocks, modes, constraints, port budgets and the register map but for the rows above.
+* Packets, bit for bit, for the same tile, pass kind and planes.
+* The rate figures of section Revision B0 and the 1.0 figures.
+* The sweep timing rules, the refill rules and the phantom sweeps. Which tile wins a merge can
+  differ from C0's on the same display, because the banks hold other tiles.
+
+For firmware, D0 changes the geometry fields, their reset values, the ID and the time of
+``STATUS.init_busy``. For the chip, D0 has its own outline, pins and views.
+
+
 Sizes and margins
 =================
 
