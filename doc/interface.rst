@@ -194,6 +194,17 @@ Addr     Name               Access         Reset        Fields
 The ID shown is for ``COEFFS_PER_CYCLE`` = 16. STATUS reads 0x0000_0005 after a core reset,
 because the initialization sweep runs and the credit is 0 until the first budget event.
 
+D0, the derivative for 2560x1600 heads, differs in four rows. Its other registers are C0's.
+
+=======  =================  ===========  ==========================================================
+Addr     Name               Reset        Fields
+=======  =================  ===========  ==========================================================
+0x00     ID                 0x5058_10D0  [31:16] 0x5058, [15:8] COEFFS_PER_CYCLE, [7:0] 0xD0
+0x04     LINE_STRIDE        0x0000_2800  [15:6] line stride in bytes
+0x05     WIDTH_TILES        0x0000_0050  [6:0] display width in tiles
+0x06     HEIGHT_LINES       0x0000_0640  [10:4] display height in lines, bits [3:0] read 0
+=======  =================  ===========  ==========================================================
+
 Legal values
 ------------
 
@@ -202,8 +213,8 @@ Field               Legal values
 ==================  ==========================================================================
 FRAME_BASE          any multiple of 64
 LINE_STRIDE         a multiple of 64, at least 128 times the width in tiles
-WIDTH_TILES         1 to 60
-HEIGHT_LINES        16 to 1,200 in steps of 16
+WIDTH_TILES         1 to 60, in D0 1 to 80
+HEIGHT_LINES        16 to 1,200 in steps of 16, in D0 16 to 1,600
 base_plane          0 to 10
 refine_planes       1 or 2
 WATERMARKS          low at most high
@@ -223,7 +234,7 @@ Register behaviour
   their end, send their packets and commit. A detect pass cut off by clearing ``enable``
   makes no decision.
 * ``CONTROL.refresh`` starts the initialization sweep, so every tile is sent again at base.
-  ``STATUS.init_busy`` is high while a sweep runs (512 core cycles).
+  ``STATUS.init_busy`` is high while a sweep runs (512 core cycles, 1,024 in D0).
 * ``STATUS.axi_error`` is set by any beat with a nonzero ``m_axi_rresp``.
 * ``STATUS.credit_empty`` is high while the credit is 0.
 * ``STATUS.budget_starved`` is implemented in A1 and reads 0 in A0. In A1 it is set at a budget
@@ -348,7 +359,7 @@ W1C write and a new event, one cycle    The set wins, so an event is never lost.
 PERF write and an event, one cycle      Order free. The event may be counted or lost, so the
                                         testbench clears the counters while idle.
 refresh while a sweep runs              The sweep restarts at address 0. ``init_busy`` falls
-                                        512 cycles after the last request.
+                                        512 cycles after the last request (1,024 in D0).
 ======================================  ======================================================
 
 AXI port and errors
