@@ -1121,7 +1121,11 @@ coefficient buffers and output FIFO, and ``COEFFS_PER_CYCLE`` = 16. It has an ou
 with seven macros. D0 is built from its own design file with C0's files, D0's own tile state and
 scheduler, and the macro ``PXE_REV_D0`` for the smaller changes. At four pixels a cycle a
 2560x1600 frame takes about 1.02 million cycles (8.7 ms at 118 MHz), so detection keeps up with
-60 Hz.
+60 Hz while no encode work runs. While encode passes run, detection keeps B0's share of 5 beats
+in 16 (1.25 pixels a cycle), which was set for 1920x1200 (section Revision B0, Fetch
+arbitration). A 2560x1600 sweep then takes about 3.28 million cycles (27.8 ms), so a busy large
+display is checked about 36 times a second. D0 keeps that share, and with it C0's function and
+the rate goal of 1.172 pixels a cycle.
 
 Geometry and register map
 -------------------------

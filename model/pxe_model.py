@@ -18,14 +18,17 @@ KIND_BASE = 0
 KIND_REFINE = 1
 MAX_COLOURS = 8  # CLASS register reset values
 MIN_EDGES = 16
+BASE_PLANE = 6  # CODING register reset values
+REFINE_PLANES = 1
 LOW_WATERMARK = 256  # WATERMARKS register reset values, in bytes
 HIGH_WATERMARK = 1024
 WORD_BYTES = 4
 CREDIT_MAX = 0xFFFF
-REVISIONS = ("A0", "A1", "B0", "C0")
-FULL_LAYER = ("B0", "C0")  # revisions with B0's function
+REVISIONS = ("A0", "A1", "B0", "C0", "D0")
+FULL_LAYER = ("B0", "C0", "D0")  # revisions with B0's function
+LOW_POWER = ("C0", "D0")  # revisions with C0's scan and sweep rules
 SLOTS = ("base", "text", "picture")  # in order of priority
-BANKS = 5
+BANKS = 5  # tile-state banks of A0 to C0
 BANK_ENTRIES = 512
 AGE_LIMIT = 1 << 15  # the scan clamps older stamps, so an age never reads higher
 
@@ -415,7 +418,7 @@ def status_word(payload_count, aborted=False, error=False):
     return (STATUS_MARK << 28) | (int(aborted) << 17) | (int(error) << 16) | (payload_count & 0xFFFF)
 
 
-def pass_planes(kind, base_plane=6, next_plane=None, refine_planes=1):
+def pass_planes(kind, base_plane=BASE_PLANE, next_plane=None, refine_planes=REFINE_PLANES):
     """(first_plane, last_plane) of a base or refinement pass."""
     if kind == KIND_BASE:
         return TOP_PLANE, base_plane
@@ -548,6 +551,89 @@ def starving_events(credits, events, revision="A0"):
             if all(credits[cycle] == 0 for cycle in range(previous + 1, event + 1))]
 
 
+# GEOMETRY AND TILE STATE
+
+@dataclass(frozen=True)
+class Geometry:
+    """Display limits, ID and tile-state banks of a revision. The registers reset to the largest display.
+
+    A0 to C0 fill the banks in tile order (bank t[11:9], address t[8:0]). D0 interleaves them (bank t[1:0],
+    address t[11:2]), so neighbouring tiles lie in different banks."""
+    banks: int
+    bank_entries: int
+    interleaved: bool
+    width_limit: int  # WIDTH_TILES
+    height_limit: int  # HEIGHT_LINES
+    width_bits: int
+    id_low: int  # ID[7:0]
+
+
+A0_GEOMETRY = Geometry(BANKS, BANK_ENTRIES, False, 60, 1200, 6, 0x00)
+D0_GEOMETRY = Geometry(4, 1024, True, 80, 1600, 7, 0xD0)
+STRIDE_FIELD = (15, 6)
+HEIGHT_FIELD = (10, 4)
+
+
+def geometry(revision):
+    return D0_GEOMETRY if check_revision(revision) == "D0" else A0_GEOMETRY
+
+
+def packed_stride(width_tiles):
+    return TILE * WORD_BYTES * width_tiles
+
+
+def field_mask(high, low):
+    return (1 << (high + 1)) - (1 << low)
+
+
+def geometry_read(register, written, revision="A0"):
+    """Value that LINE_STRIDE, WIDTH_TILES or HEIGHT_LINES reads after a write."""
+    fields = {"LINE_STRIDE": STRIDE_FIELD, "WIDTH_TILES": (geometry(revision).width_bits - 1, 0),
+              "HEIGHT_LINES": HEIGHT_FIELD}
+    if register not in fields:
+        raise ValueError(f"{register!r} is no geometry register")
+    return written & field_mask(*fields[register])
+
+
+def check_geometry(width_tiles, height_lines, stride, revision="A0"):
+    """Tile count of a display, or ValueError where a geometry register value is not legal in the revision. A
+    stride that the field holds whole is a multiple of 64 below 65,536."""
+    layout = geometry(revision)
+    if not 1 <= width_tiles <= layout.width_limit:
+        raise ValueError(f"WIDTH_TILES {width_tiles} is outside 1 to {layout.width_limit} in {revision}")
+    if not SUBBLOCK <= height_lines <= layout.height_limit or height_lines % SUBBLOCK:
+        raise ValueError(f"HEIGHT_LINES {height_lines} is outside 16 to {layout.height_limit} in steps of 16")
+    if stride < packed_stride(width_tiles) or geometry_read("LINE_STRIDE", stride) != stride:
+        raise ValueError(f"LINE_STRIDE {stride} does not hold a line of {width_tiles} tiles")
+    return width_tiles * tiles_high(height_lines)
+
+
+def bank_address(tile, revision="A0"):
+    """(bank, address) of a tile's state entry."""
+    layout = geometry(revision)
+    if not 0 <= tile < layout.banks * layout.bank_entries:
+        raise ValueError(f"tile {tile} has no state entry in {revision}")
+    if layout.interleaved:
+        return tile % layout.banks, tile // layout.banks
+    return tile // layout.bank_entries, tile % layout.bank_entries
+
+
+def tile_of(bank, address, revision="A0"):
+    layout = geometry(revision)
+    if not (0 <= bank < layout.banks and 0 <= address < layout.bank_entries):
+        raise ValueError(f"bank {bank} address {address} is no state entry in {revision}")
+    if layout.interleaved:
+        return layout.banks * address + bank
+    return layout.bank_entries * bank + address
+
+
+def init_sweep(revision="A0"):
+    """Tiles that the initialization sweep writes in each of its cycles, one address of every bank a cycle."""
+    layout = geometry(revision)
+    return [[tile_of(bank, address, revision) for bank in range(layout.banks)]
+            for address in range(layout.bank_entries)]
+
+
 # REGISTER FIELDS
 
 CONTROL_FIELDS = {"enable": 0, "refresh": 1, "detect_hold": 2}
@@ -582,6 +668,32 @@ def register_read(register, values, revision="A0"):
         if value and name not in silent:
             word |= 1 << fields[name]
     return word
+
+
+ID_MARK = 0x5058
+COEFFS_PER_CYCLE = 16
+
+
+def register_resets(revision="A0"):
+    """Reset value of every register by name."""
+    layout = geometry(revision)
+    return {
+        "ID": ID_MARK << 16 | COEFFS_PER_CYCLE << 8 | layout.id_low,
+        "CONTROL": 0,
+        "STATUS": register_read("STATUS", {"init_busy": 1, "credit_empty": 1}, revision),
+        "FRAME_BASE": 0,
+        "LINE_STRIDE": packed_stride(layout.width_limit),
+        "WIDTH_TILES": layout.width_limit,
+        "HEIGHT_LINES": layout.height_limit,
+        "CODING": REFINE_PLANES << 4 | BASE_PLANE,
+        "WATERMARKS": HIGH_WATERMARK << 16 | LOW_WATERMARK,
+        "CLASS": MIN_EDGES << 16 | MAX_COLOURS,
+        "CREDIT": 0,
+        "BUDGET_SKIPPED": 0,
+        "PERF_PLANES": 0,
+        "PERF_PLANE_CYCLES": 0,
+        "PERF_DECISION": 0,
+    }
 
 
 # FETCH ARBITRATION
@@ -822,19 +934,19 @@ def slot_of(entry):
     return None
 
 
-def bank_candidates(entries, interval, tile_count):
+def bank_candidates(entries, interval, tile_count, revision="B0"):
     """Best candidate of every bank for each slot at the end of a scan sweep.
 
-    entries maps a tile to its state (pending, sent, in_flight, text, next_plane, stamp). A B0 sweep reads only
-    addresses below the display's tile count, which changes nothing here, because entries of tiles outside the
+    entries maps a tile to its state (pending, sent, in_flight, text, next_plane, stamp). From B0 on a sweep reads
+    only the addresses that hold display tiles, which changes nothing here, because entries of tiles outside the
     display are ignored. Returns {slot: [candidate or None for each bank]}."""
-    best = {slot: [None] * BANKS for slot in SLOTS}
+    best = {slot: [None] * geometry(revision).banks for slot in SLOTS}
     for tile, entry in entries.items():
         slot = slot_of(entry)
         if tile >= tile_count or slot is None:
             continue
         candidate = {"tile": tile, "next_plane": entry["next_plane"], "age": age_key(interval, entry["stamp"])}
-        bank = tile // BANK_ENTRIES
+        bank = bank_address(tile, revision)[0]
         held = best[slot][bank]
         if held is None or candidate_rank(candidate, slot) < candidate_rank(held, slot):
             best[slot][bank] = candidate
@@ -842,10 +954,28 @@ def bank_candidates(entries, interval, tile_count):
 
 
 def sweep_addresses(tile_count, revision="A0"):
-    """Bank addresses a scan sweep reads. B0 stops at the last address that a tile of the display uses."""
+    """Bank addresses a scan sweep reads. From B0 on it stops at the last address that a tile of the display uses,
+    which is address ceil(T / 4) - 1 with D0's four interleaved banks."""
+    layout = geometry(revision)
+    if revision not in FULL_LAYER:
+        return layout.bank_entries
+    if layout.interleaved:
+        return min((tile_count + layout.banks - 1) // layout.banks, layout.bank_entries)
+    return min(tile_count, layout.bank_entries)
+
+
+def sweep_pick_limit(tiles, revision="B0"):
+    """Picks that one slot can get from a sweep whose eligible entries are these tiles. A0 and A1 give a slot once
+    a sweep. From B0 on each bank offers its candidate and its second."""
+    if not tiles:
+        return 0
     if check_revision(revision) not in FULL_LAYER:
-        return BANK_ENTRIES
-    return min(tile_count, BANK_ENTRIES)
+        return 1
+    per_bank = {}
+    for tile in tiles:
+        bank = bank_address(tile, revision)[0]
+        per_bank[bank] = per_bank.get(bank, 0) + 1
+    return sum(min(count, 2) for count in per_bank.values())
 
 
 def refill_picks(candidates, picks, revision="B0"):
@@ -872,17 +1002,19 @@ SWEEP_INTERVALS = 4096  # budget intervals after which C0 sweeps for the stamp c
 
 
 def scan_banks(address, tile_count, revision="C0"):
-    """Banks that a scan read at one address enables. C0 reads only the banks whose tile at that address lies
-    inside the display; earlier revisions read all five."""
-    if check_revision(revision) != "C0":
-        return list(range(BANKS))
-    return [bank for bank in range(BANKS) if bank * BANK_ENTRIES + address < tile_count]
+    """Banks that a scan read at one address enables. C0 and D0 read only the banks whose tile at that address
+    lies inside the display, and earlier revisions read every bank."""
+    banks = range(geometry(revision).banks)
+    if revision not in LOW_POWER:
+        return list(banks)
+    return [bank for bank in banks if tile_of(bank, address, revision) < tile_count]
 
 
 def decision_writes(entry, changed, text, revision="C0"):
-    """Whether a change decision writes the entry. Earlier revisions write the class at every decision. C0 writes
-    only when the decision sets pending on an entry that is not pending, or changes the class."""
-    if check_revision(revision) != "C0":
+    """Whether a change decision alters the entry as the sweep demand sees it. Every revision writes the class at
+    each decision. C0 and D0 count it only when it sets pending on an entry that is not pending or changes the
+    class, and earlier revisions, which have no sweep demand, count every decision."""
+    if check_revision(revision) not in LOW_POWER:
         return True
     return (changed and not entry["pending"]) or text != entry["text"]
 

@@ -945,6 +945,198 @@ def test_sweep_demand():
     assert model.AGE_LIMIT + model.SWEEP_INTERVALS < 1 << 16
 
 
+
+# REVISION D0
+
+def refused(call):
+    try:
+        call()
+    except ValueError:
+        return True
+    return False
+
+
+def test_state_banks_by_revision():
+    for revision in ("A0", "A1", "B0", "C0"):
+        layout = model.geometry(revision)
+        assert (layout.banks, layout.bank_entries, layout.interleaved) == (5, 512, False), revision
+        assert (layout.width_limit, layout.height_limit, layout.width_bits) == (60, 1200, 6), revision
+    layout = model.geometry("D0")
+    assert (layout.banks, layout.bank_entries, layout.interleaved) == (4, 1024, True)
+    assert (layout.width_limit, layout.height_limit, layout.width_bits) == (80, 1600, 7)
+    assert refused(lambda: model.geometry("D1"))
+
+
+def test_d0_bank_mapping():
+    places = {0: (0, 0), 1: (1, 0), 3: (3, 0), 4: (0, 1), 959: (3, 239), 3999: (3, 999), 4095: (3, 1023)}
+    for tile, place in places.items():
+        assert model.bank_address(tile, "D0") == place, tile
+        assert model.tile_of(*place, "D0") == tile, tile
+    for tile in range(4096):
+        assert model.bank_address(tile, "D0") == (tile & 3, tile >> 2), tile
+        assert model.tile_of(*model.bank_address(tile, "D0"), "D0") == tile, tile
+    assert all(model.bank_address(tile, "D0")[0] != model.bank_address(tile + 1, "D0")[0] for tile in range(3999))
+
+    # A0 to C0 keep bank t[11:9] and address t[8:0]
+    for revision in ("A0", "C0"):
+        assert model.bank_address(511, revision) == (0, 511) and model.bank_address(512, revision) == (1, 0)
+        assert model.bank_address(2279, revision) == (4, 231) and model.tile_of(4, 231, revision) == 2279
+
+    for tile, revision in ((4096, "D0"), (-1, "D0"), (2560, "C0")):
+        assert refused(lambda: model.bank_address(tile, revision)), (tile, revision)
+    for bank, address, revision in ((4, 0, "D0"), (0, 1024, "D0"), (5, 0, "C0"), (0, 512, "B0")):
+        assert refused(lambda: model.tile_of(bank, address, revision)), (bank, address, revision)
+
+
+def test_d0_region_reaches_every_bank():
+    region = range(960)  # the first 12 tile rows of 2560x1600
+    places = {model.bank_address(tile, "D0") for tile in region}
+    assert places == {(bank, address) for bank in range(4) for address in range(240)}
+    assert {model.bank_address(tile, "C0")[0] for tile in region} == {0, 1}
+    assert model.sweep_pick_limit(region, "D0") == 8
+    assert model.sweep_pick_limit(region, "C0") == 4
+    assert model.sweep_pick_limit(region, "A1") == 1
+    assert model.sweep_pick_limit([0, 1, 2], "D0") == 3 and model.sweep_pick_limit([0, 1, 2], "C0") == 2
+    assert model.sweep_pick_limit([4, 8, 12], "D0") == 2
+    assert model.sweep_pick_limit([], "D0") == 0
+
+
+def test_d0_sweep_range():
+    for tile_count, addresses in ((1, 1), (4, 1), (5, 2), (8, 2), (959, 240), (3999, 1000), (4000, 1000),
+                                  (4096, 1024)):
+        assert model.sweep_addresses(tile_count, "D0") == addresses, tile_count
+    assert model.sweep_addresses(1, "A1") == 512 and model.sweep_addresses(4000, "C0") == 512
+
+    assert model.scan_banks(0, 1, "D0") == [0]
+    assert model.scan_banks(0, 4, "D0") == [0, 1, 2, 3]
+    assert model.scan_banks(0, 5, "D0") == [0, 1, 2, 3] and model.scan_banks(1, 5, "D0") == [0]
+    assert model.scan_banks(999, 4000, "D0") == [0, 1, 2, 3] and model.scan_banks(999, 3999, "D0") == [0, 1, 2]
+    assert model.scan_banks(1000, 4000, "D0") == []
+    assert model.scan_banks(0, 1, "B0") == [0, 1, 2, 3, 4]
+
+    # every display tile is read exactly once a sweep, and nothing else
+    for tile_count in (1, 4, 5, 959, 3998, 4000):
+        swept = [(bank, address) for address in range(model.sweep_addresses(tile_count, "D0"))
+                 for bank in model.scan_banks(address, tile_count, "D0")]
+        assert sorted(swept) == sorted(model.bank_address(tile, "D0") for tile in range(tile_count)), tile_count
+
+
+def test_d0_init_sweep():
+    cycles = model.init_sweep("D0")
+    assert len(cycles) == 1024
+    assert cycles[0] == [0, 1, 2, 3] and cycles[-1] == [4092, 4093, 4094, 4095]
+    assert all(sorted(model.bank_address(tile, "D0")[0] for tile in cycle) == [0, 1, 2, 3] for cycle in cycles)
+    assert sorted(tile for cycle in cycles for tile in cycle) == list(range(4096))
+    cycles = model.init_sweep("C0")
+    assert len(cycles) == 512 and cycles[0] == [0, 512, 1024, 1536, 2048]
+    assert sorted(tile for cycle in cycles for tile in cycle) == list(range(2560))
+
+
+def test_d0_register_resets():
+    d0 = model.register_resets("D0")
+    assert (d0["ID"], d0["LINE_STRIDE"], d0["WIDTH_TILES"], d0["HEIGHT_LINES"]) == (
+        0x5058_10D0, 0x0000_2800, 0x0000_0050, 0x0000_0640)
+    for revision in ("A0", "A1", "B0", "C0"):
+        resets = model.register_resets(revision)
+        assert (resets["ID"], resets["LINE_STRIDE"], resets["WIDTH_TILES"], resets["HEIGHT_LINES"]) == (
+            0x5058_1000, 0x0000_1E00, 0x0000_003C, 0x0000_04B0), revision
+    c0 = model.register_resets("C0")
+    assert sorted(d0) == sorted(c0)
+    assert {name for name in d0 if d0[name] != c0[name]} == {"ID", "LINE_STRIDE", "WIDTH_TILES", "HEIGHT_LINES"}
+    assert (c0["STATUS"], c0["CODING"], c0["WATERMARKS"], c0["CLASS"]) == (0x5, 0x16, 0x0400_0100, 0x0010_0008)
+
+    # the reset geometry is the largest legal display with a packed frame, and reads back whole
+    assert model.check_geometry(d0["WIDTH_TILES"], d0["HEIGHT_LINES"], d0["LINE_STRIDE"], "D0") == 4000
+    assert model.check_geometry(c0["WIDTH_TILES"], c0["HEIGHT_LINES"], c0["LINE_STRIDE"], "C0") == 2280
+    for register in ("LINE_STRIDE", "WIDTH_TILES", "HEIGHT_LINES"):
+        assert model.geometry_read(register, d0[register], "D0") == d0[register], register
+
+
+def test_d0_geometry_fields():
+    assert model.geometry_read("WIDTH_TILES", 80, "D0") == 80 and model.geometry_read("WIDTH_TILES", 80, "C0") == 16
+    assert model.geometry_read("WIDTH_TILES", 0xFFFF_FFFF, "D0") == 0x7F
+    assert model.geometry_read("WIDTH_TILES", 0xFFFF_FFFF, "C0") == 0x3F
+    assert model.geometry_read("HEIGHT_LINES", 1600 | 0xF, "D0") == 1600
+    assert model.geometry_read("HEIGHT_LINES", 0xFFFF_FFFF, "D0") == 0x7F0
+    assert model.geometry_read("LINE_STRIDE", 0xFFFF_FFFF, "D0") == 0xFFC0
+    assert refused(lambda: model.geometry_read("CODING", 0, "D0"))
+
+    for width, height, stride, tile_count in ((80, 1600, 10240, 4000), (80, 1584, 10240, 4000), (1, 16, 128, 1),
+                                              (1, 1600, 128, 50), (79, 1600, 10112, 3950), (80, 1600, 65472, 4000)):
+        assert model.check_geometry(width, height, stride, "D0") == tile_count, (width, height, stride)
+    for width, height, stride in ((0, 16, 128), (81, 16, 10368), (80, 0, 10240), (80, 1616, 10240),
+                                  (80, 1592, 10240), (80, 1600, 10176), (80, 1600, 10272), (80, 1600, 65536)):
+        assert refused(lambda: model.check_geometry(width, height, stride, "D0")), (width, height, stride)
+    assert refused(lambda: model.check_geometry(61, 1200, 7808, "C0"))
+    assert refused(lambda: model.check_geometry(60, 1216, 7680, "C0"))
+    assert model.check_geometry(60, 1200, 7680, "C0") == 2280
+
+
+def test_d0_merge_order():
+    # equal age and plane: the lower address wins, then the lower bank, which is the lower tile
+    interval = 100
+    entries = {tile: entry(stamp=10) for tile in (2, 5, 8, 15, 3999)}
+    best = model.bank_candidates(entries, interval, 3999, "D0")
+    assert [candidate and candidate["tile"] for candidate in best["text"]] == [8, 5, 2, 15]
+    assert best["base"] == [None] * 4 and best["picture"] == [None] * 4
+    assert model.refill_picks(best, ["text"] * 5, "D0") == [2, 5, 8, 15, None]
+
+    # the highest tile of the display takes its bank once it is inside and oldest
+    entries[3999] = entry(stamp=5)
+    best = model.bank_candidates(entries, interval, 4000, "D0")
+    assert best["text"][3] == {"tile": 3999, "next_plane": 5, "age": 95}
+    assert model.refill_picks(best, ["text"] * 2, "D0") == [3999, 2]
+
+    del entries[3999]
+    best = model.bank_candidates(entries, interval, 2280, "C0")
+    assert [candidate and candidate["tile"] for candidate in best["text"]] == [2, None, None, None, None]
+
+
+def test_largest_display_packets():
+    rng = np.random.default_rng(70)
+    frame = rng.integers(0, 1 << 32, size=(1600, 2560), dtype=np.uint64).astype(np.uint32)
+    tiles = list(model.frame_tiles(frame, 80, 1600))
+    assert len(tiles) == 4000 and tiles[-1][:4] == (3999, 49, 79, False)
+    assert (tiles[-1][4] == frame[1568:, 2528:]).all()
+    addresses = model.burst_addresses(0x40, 10240, 49, 79, half=False)
+    assert min(addresses) == 0x40 + 1568 * 10240 + 2528 * 4
+    assert max(addresses) + 16 * model.WORD_BYTES == 0x40 + 1600 * 10240
+
+    # 1,584 lines leave a half-height last tile row
+    halves = list(model.frame_tiles(frame[:1584], 80, 1584))
+    assert len(halves) == 4000 and halves[-1][:4] == (3999, 49, 79, True)
+    assert [half for _, _, _, half, _ in halves].index(True) == 3920
+    addresses = model.burst_addresses(0, 10240, 49, 79, half=True)
+    assert len(addresses) == 32 and max(addresses) + 16 * model.WORD_BYTES == 1584 * 10240
+
+    packet = model.parse_packet(model.encode_tile(tiles[-1][4], 3999, model.KIND_BASE, 10, 6))
+    assert (packet["tile"], packet["half"]) == (3999, 0)
+    pixels = halves[-1][4]
+    packet = model.parse_packet(model.encode_tile(pixels, 3999, model.KIND_REFINE, 5, 5))
+    assert (packet["tile"], packet["half"], packet["first_plane"]) == (3999, 1, 5)
+    receiver = reach_lossless(pixels, 6, 1, tile=3999)
+    assert (receiver.pixels(3999) == expected_pixels(pixels)).all()
+
+
+def test_d0_keeps_c0_rules():
+    for pending in (False, True):
+        for text in (0, 1):
+            state = entry(pending=pending, text=1)
+            for changed in (False, True):
+                assert (model.decision_writes(state, changed, text, "D0")
+                        == model.decision_writes(state, changed, text, "C0")), (pending, text, changed)
+    assert not model.decision_writes(entry(), changed=False, text=1, revision="D0")
+    for register in ("CONTROL", "STATUS"):
+        assert model.register_fields(register, "D0") == model.register_fields(register, "C0"), register
+    for credit in (0, model.LOW_WATERMARK, model.HIGH_WATERMARK, model.CREDIT_MAX):
+        assert model.eligible_slots(credit, revision="D0") == model.eligible_slots(credit, revision="C0"), credit
+    budgets = {10: 0, 60: 0, 110: 40, 160: 0}
+    assert run_status(200, budgets, revision="D0")[:2] == run_status(200, budgets, revision="C0")[:2]
+
+    demand = model.SweepDemand(4000)
+    assert demand.step(sweep_started=True) is False
+    assert demand.step(tile_count=4000) is False and demand.step(tile_count=3999) is True
+
 def main():
     tests = [(name, function) for name, function in globals().items() if name.startswith("test_")]
     failed = []
