@@ -1160,11 +1160,16 @@ region reaches every bank, and a slot gets up to eight picks a sweep.
 * A sweep reads addresses 0 to L, where L = ceil(T / 4) - 1 for a display of T tiles (999 at
   2560x1600). A scan read at address a enables bank b only if 4a + b < T, so banks are still read
   only where display tiles lie, and every display tile is read once a sweep.
-* The ranking is C0's: age, then the lower ``next_plane`` for refinements, then the lower address,
-  then the lower bank. With this mapping the last two give the lower tile index.
-* A merge looks at banks 0 to 3. The candidate, second and blocker rules, the phantom sweeps, their
-  demands, the guard reads for open passes and for the tile that change detection holds, and the
-  stamp clamp are C0's, with four banks and 10-bit addresses.
+* Inside a bank the ranking is C0's: age, then the lower ``next_plane`` for refinements, then
+  the lower address.
+* A merge looks at banks 0 to 3. C0's merge breaks equal keys by the lower bank alone. With
+  neighbouring tiles in different banks, tiles changed together have equal ages, so bank 0 would
+  win every tie, spend its two picks and then block the slot with its second's key until the next
+  sweep, which gives two picks a sweep again. D0's merge therefore breaks equal keys by the lower
+  address and then the lower bank, which is the lower tile index.
+* The candidate, second and blocker rules, the phantom sweeps, their demands, the guard reads for
+  open passes and for the tile that change detection holds, and the stamp clamp are C0's, with
+  four banks and 10-bit addresses.
 
 Deeper candidate lists were the other way. Two more entries a slot and bank would cost about 750
 flip-flops and a wider merge, and would still leave the large display at about 1,020 / 4 = 255
@@ -1184,14 +1189,18 @@ cycle instead of 0.66 (section Power below).
 Sizes
 -----
 
-* Initialization: the sweep writes all 4,096 entries in 1,024 cycles, banks in parallel, so
-  ``STATUS.init_busy`` stays set for about 1,030 core cycles (8.7 us) after a core reset, a net
-  reset or ``CONTROL.refresh``, against 520 in C0.
-* Read path: the 1024x64 macro's read access is 7.27 to 7.58 ns at the slow corner (the kit's
-  Liberty), against 6.42 to 6.73 ns for the 512x64. With 0.255 ns of uncertainty and about
-  0.1 ns of setup, a read register under the pin leaves about 0.5 ns for the SRAM's clock lead
-  and the wire, so the read data still goes straight into a register at the pin and is used only
-  in the next cycle (section Read path of the state banks).
+* Initialization: the sweep writes all 4,096 entries in 1,024 cycles, banks in parallel, and
+  ``STATUS.init_busy`` is set while it runs (8.7 us), against 512 cycles in C0.
+* Read path: the 1024x64 macro's read access at the slow corner is 7.31 ns at the slew and load
+  of A0's worst bank path (the kit's Liberty), 0.54 ns more than the 512x64's 6.77 ns there, and
+  7.68 ns with sign-off's 5% derate. With 0.255 ns of uncertainty and about 0.32 ns of setup for
+  a scan flip-flop, a read register under the pin has about 0.2 ns left for wire and clock
+  arrival. A bank's clock pin may run up to 0.15 ns ahead of its registers (section Clock tree
+  and power grid), so the layout lets the banks' clocks lead their read registers within that
+  rule. The read data still goes straight into a register at the pin and is used only in the
+  next cycle (section Read path of the state banks). Should the routed slack of this path still
+  fall short, the fallback is a second read register, which takes the decision's spare edge (7
+  of 7 cycles). D0's slack on this path is given in the integration notes.
 * Decision: the change decision's edges are C0's, at most 7 cycles.
 * Scheduler loop: the governor's one-cycle loop is C0's. A merge compares four offers instead of
   five, one level less, and the addresses it carries gain a bit.
@@ -1214,7 +1223,7 @@ Total                             7                          1,293,751
 * The outline is a 3:2 rectangle at 53% starting utilization, counted as for A0, from D0's first
   synthesis. With C0's synthesized cell area (1,130,190 um2) the core would be about
   2,620 x 1,747 um and the die about 2,660 x 1,787 um (4.75 mm2), under the 4.875 mm2 goal.
-  D0's own figures are in section Floorplan of D0 below.
+  D0's own outline is given in the integration notes, section Revision D0.
 * Two banks sit on the north edge with their pins south and two on the south edge with their pins
   north, pushed east, so the southwest corner stays clear for the clock entry and the register
   port. The coefficient buffers face each other across their channel in the middle band and the
@@ -1224,7 +1233,10 @@ Total                             7                          1,293,751
   scan.
 * The die is about 12% wider and taller than A0's, so more of the core clock's loads lie far
   from the southwest corner. Insertion must stay at most 2.7 ns and skew at most 0.6 ns, SRAM
-  clock pins included, as for A0.
+  clock pins included, as for A0. The trunk from the corner to the sinks' centroid grows by about
+  220 um, about 0.1 ns over C0's 2.10 ns. C0's skew of 0.344 ns came from a gate whose registers
+  lay on both sides of a bank, and D0's banks are 336 um tall against 191, so we expect 0.35 to
+  0.45 ns, inside the 0.45 ns given to the tree.
 * Spares follow A0's rule (at least 3% of standard-cell area, every site within 60 um). D0 gives
   each region of the die a spare clock gate and enable register of its own, so a metal change
   that uses a spare flip-flop clocks only that region's spares, in place of C0's one gate for
@@ -1233,8 +1245,9 @@ Total                             7                          1,293,751
 Power
 -----
 
-The 1024x64 macro's typical Liberty gives 91.8 pJ a read and 110.9 pJ a write (512x64: 68.9 and
-80.0), 0.44 pJ for a clock edge with ``A_MEN`` low, and no leakage figure. On the workload C0
+The estimates below are worked from the kit's typical Liberty and C0's measured breakdown. The
+1024x64 macro's Liberty gives 91.8 pJ a read and 110.9 pJ a write (512x64: 68.9 and 80.0) and
+0.44 pJ for a clock edge with ``A_MEN`` low. It gives no leakage, so none is counted. On the workload C0
 reads bank 0 at a duty of 0.66 (5.38 mW, run r28). D0 reads about 1.3 entries a cycle for the
 reason above, about 14.4 mW. The scan pipeline runs twice as many sweeps, about 1 mW more, and
 the larger die adds about 2 mW of clock wire. The estimate on the workload is therefore about
