@@ -17,7 +17,8 @@ top=${TOP:-pxe_encoder}
 
 # LIBRARIES
 libs=("$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
-for macro in RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist; do
+for macro in RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist \
+    RM_IHPSG13_2P_256x32_c2_bm_bist; do
   libs+=("$kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib")
 done
 lib_args=()

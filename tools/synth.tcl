@@ -7,7 +7,8 @@ set_thread_count $env(THREADS)
 # Views as the layout reads them: the flow platform's cells, and the SRAMs' Liberty from the kit, whose output
 # capacitance limit is in the library's unit.
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+    RM_IHPSG13_2P_256x32_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
 read_lef -tech $platform/lef/sg13g2_tech.lef
