@@ -24,8 +24,13 @@ module pxe_change_detect (
 `endif
 
   input  logic         update_signature_valid,
+`ifdef PXE_REV_D0
+  input  logic [3:0]   update_banks,
+  input  logic [9:0]   update_addr,
+`else
   input  logic [4:0]   update_banks,
   input  logic [8:0]   update_addr,
+`endif
   input  logic [31:0]  update_signature,
 `ifdef PXE_REV_C0
   input  logic         update_pending_valid,
@@ -52,6 +57,12 @@ module pxe_change_detect (
 
   localparam logic [1:0] KIND_LOOKUP = 2'd0;
 
+`ifdef PXE_REV_D0
+  // Hit on the held tile in the interleaved banks
+  function automatic logic held_entry_hit(input logic [3:0] banks, input logic [9:0] addr, input logic [11:0] tile);
+    return banks[tile[1:0]] && (addr == tile[11:2]);
+  endfunction
+`else
   function automatic logic [4:0] bank_select(input logic [2:0] bank);
     logic [4:0] onehot;
     onehot = '0;
@@ -60,6 +71,7 @@ module pxe_change_detect (
     end
     return onehot;
   endfunction
+`endif
 
   // LOOKUP REQUEST
   logic        request_pending;
@@ -129,8 +141,12 @@ module pxe_change_detect (
   assign lookup_return = result_valid && (result_kind == KIND_LOOKUP) && held_flight;
 
   // A later write to the held tile replaces its signature
+`ifdef PXE_REV_D0
+  assign held_hit           = update_signature_valid && held_entry_hit(update_banks, update_addr, held_tile);
+`else
   assign held_hit           = update_signature_valid && |(update_banks & bank_select(held_tile[11:9]))
                               && (update_addr == held_tile[8:0]);
+`endif
   assign held_signature_now = held_hit ? update_signature : held_signature;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -164,7 +180,11 @@ module pxe_change_detect (
 
 `ifdef PXE_REV_C0
   // Pending and class of the held entry take later writes in the same way
+`ifdef PXE_REV_D0
+  assign entry_hit        = held_entry_hit(update_banks, update_addr, held_tile);
+`else
   assign entry_hit        = |(update_banks & bank_select(held_tile[11:9])) && (update_addr == held_tile[8:0]);
+`endif
   assign held_pending_now = (entry_hit && update_pending_valid) ? update_pending : held_pending;
   assign held_class_now   = (entry_hit && update_class_valid) ? update_class : held_class;
 

@@ -27,7 +27,11 @@ module pxe_csr #(
   output logic        refresh_start,
   output logic [31:6] cfg_frame_base,
   output logic [15:6] cfg_stride,
+`ifdef PXE_REV_D0
+  output logic [6:0]  cfg_width_tiles,
+`else
   output logic [5:0]  cfg_width_tiles,
+`endif
   output logic [10:4] cfg_height_lines,
 `ifdef PXE_REV_B0
   output logic        cfg_detect_hold,
@@ -83,9 +87,15 @@ module pxe_csr #(
     if (!rst_n) begin
       cfg_enable         <= 1'b0;
       cfg_frame_base     <= 26'd0;
+`ifdef PXE_REV_D0
+      cfg_stride         <= 10'd160;
+      cfg_width_tiles    <= 7'd80;
+      cfg_height_lines   <= 7'd100;
+`else
       cfg_stride         <= 10'd120;
       cfg_width_tiles    <= 6'd60;
       cfg_height_lines   <= 7'd75;
+`endif
       cfg_base_plane     <= 4'd6;
       cfg_refine_planes  <= 2'd1;
       cfg_low_watermark  <= 16'd256;
@@ -104,7 +114,11 @@ module pxe_csr #(
           cfg_stride <= csr_wdata[15:6];
         end
         ADDR_WIDTH_TILES: begin
+`ifdef PXE_REV_D0
+          cfg_width_tiles <= csr_wdata[6:0];
+`else
           cfg_width_tiles <= csr_wdata[5:0];
+`endif
         end
         ADDR_HEIGHT_LINES: begin
           cfg_height_lines <= csr_wdata[10:4];
@@ -208,7 +222,11 @@ module pxe_csr #(
 
   always_comb begin
     case (csr_addr)
+`ifdef PXE_REV_D0
+      ADDR_ID:                csr_rdata = {16'h5058, COEFFS_FIELD, 8'hD0};
+`else
       ADDR_ID:                csr_rdata = {16'h5058, COEFFS_FIELD, 8'h00};
+`endif
 `ifdef PXE_REV_B0
       ADDR_CONTROL:           csr_rdata = {29'd0, cfg_detect_hold, 1'b0, cfg_enable};
 `else
@@ -217,7 +235,11 @@ module pxe_csr #(
       ADDR_STATUS:            csr_rdata = status_read;
       ADDR_FRAME_BASE:        csr_rdata = {cfg_frame_base, 6'd0};
       ADDR_LINE_STRIDE:       csr_rdata = {16'd0, cfg_stride, 6'd0};
+`ifdef PXE_REV_D0
+      ADDR_WIDTH_TILES:       csr_rdata = {25'd0, cfg_width_tiles};
+`else
       ADDR_WIDTH_TILES:       csr_rdata = {26'd0, cfg_width_tiles};
+`endif
       ADDR_HEIGHT_LINES:      csr_rdata = {21'd0, cfg_height_lines, 4'd0};
       ADDR_CODING:            csr_rdata = {26'd0, cfg_refine_planes, cfg_base_plane};
       ADDR_WATERMARKS:        csr_rdata = {cfg_high_watermark, cfg_low_watermark};

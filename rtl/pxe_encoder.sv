@@ -49,6 +49,18 @@ module pxe_encoder #(
   localparam int DESC_W         = 56;
   localparam int ENC_FIFO_BEATS = 16;
 
+  // Tile-state banks and their address width
+`ifdef PXE_REV_D0
+  localparam int STATE_BANKS  = 4;
+  localparam int STATE_ADDR_W = 10;
+  localparam int WIDTH_W      = 7;
+`else
+  localparam int STATE_BANKS  = 5;
+  localparam int STATE_ADDR_W = 9;
+  localparam int WIDTH_W      = 6;
+`endif
+  localparam int STATE_BANK_W = $clog2(STATE_BANKS);
+
   // RESETS
   logic rst_core_sync_n;
   logic rst_net_sync_n;
@@ -116,30 +128,30 @@ module pxe_encoder #(
   logic [11:0]       dispatch_tile;
   logic              dispatch_grant;
   logic              scan_req;
-  logic [8:0]        scan_addr;
+  logic [STATE_ADDR_W-1:0] scan_addr;
   logic              scan_grant;
   logic              claim_slot;
   logic              claim_req;
-  logic [4:0]        claim_banks;
+  logic [STATE_BANKS-1:0] claim_banks;
   logic              clamp_slot;
-  logic [4:0]        clamp_banks;
-  logic [8:0]        clamp_addr;
+  logic [STATE_BANKS-1:0] clamp_banks;
+  logic [STATE_ADDR_W-1:0] clamp_addr;
   logic [15:0]       clamp_stamp;
   logic              result_valid;
   logic [1:0]        result_kind;
-  logic [2:0]        result_bank;
-  logic [8:0]        result_addr;
+  logic [STATE_BANK_W-1:0] result_bank;
+  logic [STATE_ADDR_W-1:0] result_addr;
   logic [31:0]       result_signature;
-  logic [119:0]      result_status;
+  logic [24*STATE_BANKS-1:0] result_status;
   logic              update_signature_valid;
   logic              update_stamp_valid;
-  logic [4:0]        update_banks;
-  logic [8:0]        update_addr;
+  logic [STATE_BANKS-1:0] update_banks;
+  logic [STATE_ADDR_W-1:0] update_addr;
   logic [31:0]       update_signature;
 `ifdef PXE_REV_C0
-  logic [4:0]        scan_banks;
+  logic [STATE_BANKS-1:0] scan_banks;
   logic              state_written;
-  logic [4:0]        result_banks;
+  logic [STATE_BANKS-1:0] result_banks;
   logic              result_pending;
   logic              result_class;
   logic              update_pending_valid;
@@ -236,7 +248,7 @@ module pxe_encoder #(
   logic              cfg_enable;
   logic [31:6]       cfg_frame_base;
   logic [15:6]       cfg_stride;
-  logic [5:0]        cfg_width_tiles;
+  logic [WIDTH_W-1:0] cfg_width_tiles;
   logic [10:4]       cfg_height_lines;
   logic [3:0]        cfg_base_plane;
   logic [1:0]        cfg_refine_planes;

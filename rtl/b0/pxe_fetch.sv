@@ -23,7 +23,11 @@ module pxe_fetch #(
   input  logic              cfg_enable,
   input  logic [31:6]       cfg_frame_base,
   input  logic [15:6]       cfg_stride,
+`ifdef PXE_REV_D0
+  input  logic [6:0]        cfg_width_tiles,
+`else
   input  logic [5:0]        cfg_width_tiles,
+`endif
   input  logic [10:4]       cfg_height_lines,
   input  logic              cfg_detect_hold,
   input  logic              init_busy,
@@ -68,6 +72,11 @@ module pxe_fetch #(
 );
 
   localparam int CREDIT_W = $clog2(ENC_FIFO_BEATS + 1);
+`ifdef PXE_REV_D0
+  localparam int COL_W    = 7;   // tile columns, up to 80
+`else
+  localparam int COL_W    = 6;
+`endif
 
   // FIXED BURST FIELDS
 
@@ -226,11 +235,11 @@ module pxe_fetch #(
   logic       det_last_col;
   logic       det_last_row;
 
-  logic [5:0]  sweep_col;
+  logic [COL_W-1:0] sweep_col;
   logic [5:0]  sweep_row;
 
   assign tiles_high = cfg_height_lines[10:5] + {5'd0, cfg_height_lines[4]};
-  assign det_last_col = {1'b0, sweep_col} + 7'd1 >= {1'b0, cfg_width_tiles};
+  assign det_last_col = {1'b0, sweep_col} + (COL_W+1)'(1) >= {1'b0, cfg_width_tiles};
   assign det_last_row = {1'b0, sweep_row} + 7'd1 >= {1'b0, tiles_high};
 
   // DETECT SWEEP
@@ -258,14 +267,14 @@ module pxe_fetch #(
       det_block <= 2'd0;
       det_line <= 4'd0;
       sweep_tile <= 12'd0;
-      sweep_col <= 6'd0;
+      sweep_col <= '0;
       sweep_row <= 6'd0;
       det_line_addr <= '0;
       det_row_addr <= '0;
       det_lower_addr <= '0;
     end else if (!det_mid && !cfg_enable) begin
       sweep_tile <= 12'd0;
-      sweep_col <= 6'd0;
+      sweep_col <= '0;
       sweep_row <= 6'd0;
       det_line_addr <= cfg_frame_base;
       det_row_addr <= cfg_frame_base;
@@ -277,17 +286,17 @@ module pxe_fetch #(
         det_block <= 2'd0;
         if (!det_last_col) begin
           sweep_tile <= sweep_tile + 12'd1;
-          sweep_col <= sweep_col + 6'd1;
+          sweep_col <= sweep_col + COL_W'(1);
           det_line_addr <= det_row_addr;
         end else if (!det_last_row) begin
           sweep_tile <= sweep_tile + 12'd1;
-          sweep_col <= 6'd0;
+          sweep_col <= '0;
           sweep_row <= sweep_row + 6'd1;
           det_line_addr <= det_next_line;
           det_row_addr <= det_next_line;
         end else begin
           sweep_tile <= 12'd0;
-          sweep_col <= 6'd0;
+          sweep_col <= '0;
           sweep_row <= 6'd0;
           det_line_addr <= cfg_frame_base;
           det_row_addr <= cfg_frame_base;
@@ -314,7 +323,7 @@ module pxe_fetch #(
   logic [2:0]        enc_step;
   logic [11:0]       enc_rem;
   logic              enc_half;
-  logic [10:0]       div_width;
+  logic [COL_W+4:0]  div_width;
   logic [19:0]       div_stride;
   logic [12:0]       trial;
   logic              trial_fits;
@@ -333,7 +342,7 @@ module pxe_fetch #(
 
   // Tile row and column come from a restoring division of the tile index by the width, one
   // quotient bit a cycle, while the row address accumulates 32 lines of stride per quotient unit.
-  assign trial = {1'b0, enc_rem} - {2'b0, div_width};
+  assign trial = {1'b0, enc_rem} - 13'(div_width);
   assign trial_fits = ~trial[12];
   assign enc_sum = enc_line_addr + (enc_setup ? {6'd0, div_stride} : {16'd0, cfg_stride});
   assign enc_pass_end = (enc_line == 4'd15) & ((enc_block == 2'd3) | (enc_half & (enc_block == 2'd1)));
@@ -345,7 +354,7 @@ module pxe_fetch #(
       enc_step <= 3'd0;
       enc_rem <= 12'd0;
       enc_half <= 1'b0;
-      div_width <= 11'd0;
+      div_width <= '0;
       div_stride <= 20'd0;
       enc_block <= 2'd0;
       enc_line <= 4'd0;
@@ -446,7 +455,7 @@ module pxe_fetch #(
 
   logic        enc_go;
   logic [31:6] issue_line;
-  logic [6:0]  issue_offset;
+  logic [COL_W:0] issue_offset;
 
   // The AR registers load only while empty, so arready feeds nothing but arvalid
   assign enc_go = enc_active & enc_room & ~(det_want & det_due);
@@ -458,7 +467,7 @@ module pxe_fetch #(
   assign issue_first = enc_go ? (enc_block == 2'd0) & (enc_line == 4'd0) : ~det_mid;
   assign issue_last = enc_go ? enc_pass_end : det_pass_end;
   assign issue_line = enc_go ? enc_line_addr : det_line_addr;
-  assign issue_offset = enc_go ? {enc_rem[5:0], enc_block[0]} : {sweep_col, det_block[0]};
+  assign issue_offset = enc_go ? {enc_rem[COL_W-1:0], enc_block[0]} : {sweep_col, det_block[0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -472,7 +481,7 @@ module pxe_fetch #(
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      m_axi_araddr[31:6] <= issue_line + {19'd0, issue_offset};
+      m_axi_araddr[31:6] <= issue_line + 26'(issue_offset);
     end
   end
 
