@@ -1031,8 +1031,11 @@ estimates and C0's runs give the measured figures.
   decision, so a commit or a decision that lands on a read just granted finds it. With these
   rules C0's output stream and AXI address channel equal B0's cycle for cycle (run c02), so
   every candidate, refill, pick and packet is B0's. Once entries reach age 2^15, B0 clamps them
-  at every sweep and C0 only at live sweeps. The ranking reads every such age as 2^15, so no
-  pick differs, but the clamp's writes take other cycles than in B0. On the workload sweeps
+  at every sweep and C0 at live sweeps and on the entries that a phantom sweep's guard reads
+  return. On a static screen whose ages have all passed 2^15, the guard read of the tile that
+  change detection holds brings about one clamp a sweep (2,442 bank writes in 100,000 cycles in
+  the D0 bench's static probe on C0). The ranking reads every such age as 2^15, so no pick
+  differs, but the clamp's writes take other cycles than in B0. On the workload sweeps
   keep finding candidates, so nearly all of the saving comes from reading only the display's
   banks. On a static screen every sweep is a phantom sweep.
 * **Change decisions write as in B0.** Every decision still writes the class, so
@@ -1178,9 +1181,17 @@ flip-flops and gives about 128 cycles a pick.
 
 On a 2560x1600 display whose changed tiles all lie in the first 12 tile rows (tiles 0 to 959,
 addresses 0 to 239 of every bank), a sweep of about 1,020 cycles offers eight picks a slot, and a
-pass of four one-plane sub-blocks takes about 290 cycles at the writer's bound. Picks therefore
-never wait for a sweep, and passes start as they do on B0's own display (292 cycles a pass, run
-r24). The testbench prints this as ``bench_large_refine1_tile_cycles``, with a bound of 320.
+pass of four one-plane sub-blocks takes about 290 cycles at the writer's bound. The testbench
+prints the pass rate as ``bench_large_refine1_tile_cycles``, with a bound of 320, and takes it as
+B0 takes ``refine1_tile_cycles``, with a budget event every 200 ``clk_net`` cycles.
+
+The rate holds only while budget events arrive more often than about one a sweep. The scan
+takes an entry's age as it reads it, so with a steady interval count every changed tile has the
+same age, and each sweep finds the same lowest-address tiles first, before the previous sweep's
+picks have claimed them. Many picks of the next held set are then refused by the dispatch's
+check, and each refusal still uses one of its bank's two picks. With no budget event during the
+window the testbench's probe reads about 370 cycles a pass. Budget events during a 1,000-address
+sweep make the later addresses look older and spread the candidates over the region.
 
 The price is on small displays. The workload's 32 tiles now lie at addresses 0 to 7 of all four
 banks, so a sweep takes about 24 cycles instead of 48 and the scan reads about 1.3 entries a
