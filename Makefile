@@ -37,6 +37,17 @@ FLOORPLAN_CHECK_OPTIONS := --frozen-outline
 endif
 endif
 
+# D0 sizes its own core, and places its macros and pins and gives each region of the core a spare clock gate by
+# plans of its own in flow/d0. Its pins keep A0's edges and order, from A0's pin list.
+ifeq ($(REVISION),D0)
+REVISION_FLOW := $(wildcard flow/d0/*.tcl) flow/pins_a0.tcl
+export REVISION_SETTINGS := flow/d0/settings.tcl
+export MACRO_PLAN := flow/d0/macros.tcl
+export PIN_PLAN := flow/d0/pins.tcl
+export SPARE_CLOCK_REGIONS := 1
+FLOORPLAN_CHECK_OPTIONS := --settings $(REVISION_SETTINGS)
+endif
+
 # C0 and D0 clock the spare flops through a clock gate of their own, place every clock gate by its registers before
 # the tree, keep the gated trees as first built while the tree below the tap is made, and repair the limits of the
 # scan enable's tree on the routed database.
@@ -60,7 +71,7 @@ export BUILD_DIR := $(PNR_DIR)
 export NETLIST
 export FUNC_SDC SHIFT_SDC
 
-FLOW_COMMON := flow/settings.tcl flow/load.tcl
+FLOW_COMMON := flow/settings.tcl flow/load.tcl $(REVISION_FLOW)
 ROUTE_COMMON := $(FUNC_SDC) $(SHIFT_SDC) flow/modes.tcl flow/report.tcl tools/layout_hooks.tcl
 
 .PHONY: FORCE synth floorplan macros pins scan power spares place reset-tree stitch cts groute droute repair final gds timing picture check equiv equiv-final ci signoff clean
@@ -495,11 +506,13 @@ views-a1: $(A1_PNR)/$(TOP).gds $(A1_PNR)/12_final.odb $(A1_PNR)/12_final.v
 endif
 
 # A0's and A1's synthesized netlists from the sources at hand, against the SHA-256 sums of release 1.0's (run r19),
-# and B0's against release 1.1's (run r26)
-netlist-check: $(NETLIST) $(A1_SYNTH)/$(TOP).v runs/r19_netlists.sha256 runs/r26_netlists.sha256
+# B0's against release 1.1's (run r26) and C0's against release 1.2's (run r29)
+netlist-check: $(NETLIST) $(A1_SYNTH)/$(TOP).v runs/r19_netlists.sha256 runs/r26_netlists.sha256 runs/r29_netlists.sha256
 	$(MAKE) synth-b0 THREADS=$(THREADS)
+	$(MAKE) synth-c0 THREADS=$(THREADS)
 	sha256sum -c runs/r19_netlists.sha256
 	sha256sum -c runs/r26_netlists.sha256
+	sha256sum -c runs/r29_netlists.sha256
 
 # A0 to its final database and GDS, the ECO, A1's views and checks, then the sign-off command on A1
 signoff-a1:
@@ -554,6 +567,26 @@ $(D0_TARGETS):
 # D0 to its final database and GDS, its views and own checks, then the sign-off command on D0
 signoff-d0:
 	THREADS=$(THREADS) REVISION_BUILD=$(D0_BUILD) SIGNOFF_ARGS='$(SIGNOFF_ARGS)' scripts/signoff_revision.sh d0
+
+# D0's banks are 1024x64 macros, which the GDS merge, the scan shift and the four-state run take with the others.
+ifeq ($(REVISION),D0)
+SRAM_MASTERS := RM_IHPSG13_1P_1024x64_c2_bm_bist $(SRAM_MASTERS)
+SRAM_LEFS := $(foreach master,$(SRAM_MASTERS),$(call kit_view,lef,$(master)))
+SRAM_GDS := $(foreach master,$(SRAM_MASTERS),$(call kit_view,gds,$(master)))
+KIT_SRAM_MODELS += $(KIT_REFS)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
+endif
+
+.PHONY: abstract-check-d0 d0-sources
+
+# D0's outline is its own, so its abstract is held to A0's pin list by edge and order instead of by position.
+abstract-check-d0: $(D0_BUILD)/views/$(TOP).lef flow/pins_a0.tcl scripts/compare_pin_order.py
+	$(PYTHON) scripts/compare_pin_order.py --pins flow/pins_a0.tcl --size "$(A0_DIE)" --candidate $<
+
+# Sign-off's feed points for D0's outline, from D0's routed DEF. The committed file is this target's output.
+signoff/$(TOP)_d0.sources.toml: $(D0_BUILD)/pnr/12_final.def scripts/power_sources.py
+	$(PYTHON) scripts/power_sources.py --def $< --out $@
+
+d0-sources: signoff/$(TOP)_d0.sources.toml
 
 # POWER BREAKDOWN
 # Sign-off's per-instance power of a revision by kind and unit, its SRAM duties and its flip-flops behind clock

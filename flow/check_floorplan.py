@@ -112,7 +112,8 @@ class Checker:
 def main():
     parser = argparse.ArgumentParser(description="Holds a placed pxe_encoder DEF and the flow settings to the floorplan and scan targets")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="flow settings; a later file overrides an earlier one, as a revision's own settings do")
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the starting utilization")
     parser.add_argument("--platform", required=True, help="the flow platform's folder")
     parser.add_argument("--kit", required=True, help="the kit's libs.ref folder")
@@ -121,7 +122,9 @@ def main():
                         help="the core is the settings' frozen_core instead of one sized from the netlist")
     args = parser.parse_args()
 
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
     sram_masters = settings["sram_masters"]
     lefs = [f"{args.platform}/lef/sg13g2_stdcell.lef"]
     for master in sram_masters:
@@ -182,7 +185,8 @@ def main():
         check.expect(part["status"] in ("FIXED", "FIRM") and core[0] <= x0 and core[1] <= y0 and
                      x0 + width <= core[2] + 1e-3 and y0 + height <= core[3] + 1e-3,
                      f"macro {name} is fixed inside the core")
-    check.expect(len(macros) == 8, f"{len(macros)} macros (8 expected)")
+    bank_count = int(settings.get("bank_count", 5))
+    check.expect(len(macros) == bank_count + 3, f"{len(macros)} macros ({bank_count + 3} expected)")
     halo = float(settings["macro_halo"])
     names = sorted(boxes)
     closest = math.inf
@@ -210,8 +214,11 @@ def main():
     check.expect(len(south) == 2 and all(ORIENT[macros[name]["orient"]] == "MX" for name in south),
                  f"two banks on the south edge in MX ({len(south)} found)")
     fifth = [name for name in banks if name not in north + south]
-    check.expect(len(fifth) == 1 and ORIENT[macros[fifth[0]]["orient"]] == "R0",
-                 "fifth bank in the middle band in R0")
+    if bank_count == 5:
+        check.expect(len(fifth) == 1 and ORIENT[macros[fifth[0]]["orient"]] == "R0",
+                     "fifth bank in the middle band in R0")
+    else:
+        check.expect(len(banks) == bank_count and not fifth, f"{len(banks)} banks, all on the north and south edges")
     if len(coefs) == 2:
         upper, lower = sorted(coefs, key=lambda name: -boxes[name][1])
         channel = boxes[upper][1] - boxes[lower][3]

@@ -150,8 +150,11 @@ estimate_parasitics -placement
 # The functional constraints hold scan_en low, so C0's spare clock gate passes no clock there, and the tree builder
 # took it for a plain register and hung the spare tree a whole tree late, which cost hold cells on the spare
 # chains. Its test enable is held high while the trees are built. The modes below read the constraints afresh.
+# D0 has one such gate a region (spare_clock_gate_0 and on).
 if {[info exists ::env(SPARE_CLOCK_GATE)]} {
-  set_case_analysis 1 [get_pins spare_clock_gate/SCE]
+  foreach gate [get_cells spare_clock_gate*] {
+    set_case_analysis 1 [get_pins [get_full_name $gate]/SCE]
+  }
 }
 
 set earlier [dict create]
@@ -209,9 +212,9 @@ global_connect
 detailed_placement
 
 # C0's spare clock gate and its enable register stay whole from here on, for the metal-only change that ties the
-# enable high.
+# enable high, and so do D0's gates and registers of each region.
 if {[info exists ::env(SPARE_CLOCK_GATE)]} {
-  set_dont_touch [get_cells {spare_clock_gate spare_clock_hold}]
+  set_dont_touch [get_cells {spare_clock_gate* spare_clock_hold*}]
 }
 
 # PORT BUDGETS AFTER THE TREE

@@ -7,9 +7,12 @@ set core_y0 [ord::dbu_to_microns [$core yMin]]
 set die [$block getDieArea]
 set die_x1 [ord::dbu_to_microns [$die xMax]]
 
-# B0 keeps every pin where A0's final layout has it
+# B0 keeps every pin where A0's final layout has it. A revision with an outline of its own (D0) places them by
+# its own plan.
 if {[info exists ::env(FROZEN_OUTLINE)]} {
   source [file join [file dirname [info script]] pins_a0.tcl]
+} elseif {[info exists ::env(PIN_PLAN)]} {
+  source $::env(PIN_PLAN)
 } else {
   proc ports_like {patterns} {
     set names {}

@@ -137,3 +137,9 @@ set layer_adjustments {Metal1 0.80 Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.
 set antenna_margin 10
 set macro_metal1_keepout 0.5         ;# Metal1 kept clear along every macro edge
 set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# REVISION SETTINGS
+# A revision with an outline and macros of its own (D0) changes the settings above from a file of its own.
+if {[info exists ::env(REVISION_SETTINGS)]} {
+  source $::env(REVISION_SETTINGS)
+}

@@ -28,10 +28,28 @@ foreach name $spare_masters {
 set clock_net [[$block findBTerm clk_core] getNet]
 set scan_enable [$block findNet scan_en]
 
-# C0 hangs the spare flops on a gated clock, whose gate is added once the groups stand.
+# C0 hangs the spare flops on a gated clock, whose gate is added once the groups stand. D0 gives each region of the
+# core a gated clock of its own, so a metal change that uses a spare flop clocks only the spares of its region.
 if {[info exists ::env(SPARE_CLOCK_GATE)]} {
   set core_clock $clock_net
-  set clock_net [odb::dbNet_create $block spare_clock]
+  if {[info exists ::env(SPARE_CLOCK_REGIONS)]} {
+    lassign $spare_regions region_columns region_rows
+    set region_nets {}
+    for {set region 0} {$region < $region_columns * $region_rows} {incr region} {
+      lappend region_nets [odb::dbNet_create $block spare_clock_$region]
+    }
+  } else {
+    set clock_net [odb::dbNet_create $block spare_clock]
+  }
+}
+
+# Clock net of a spare flop at a point, by region where the core has them, counted by rows from the southwest
+proc spare_clock_at {x y} {
+  global clock_net region_nets region_columns region_rows core_x0 core_y0 core_x1 core_y1
+  if {![info exists region_nets]} { return $clock_net }
+  set column [expr {min($region_columns - 1, int(($x - $core_x0) * $region_columns / ($core_x1 - $core_x0)))}]
+  set row [expr {min($region_rows - 1, int(($y - $core_y0) * $region_rows / ($core_y1 - $core_y0)))}]
+  lindex $region_nets [expr {$row * $region_columns + $column}]
 }
 
 proc box_distance {x y box} {
@@ -93,7 +111,7 @@ proc add_group {spot} {
       switch -- $pin {
         L_LO    { odb::dbITerm_connect $iterm $low }
         L_HI    { odb::dbITerm_connect $iterm $high }
-        CLK     { odb::dbITerm_connect $iterm $clock_net }
+        CLK     { odb::dbITerm_connect $iterm [spare_clock_at $x $y] }
         RESET_B { odb::dbITerm_connect $iterm $high }
         SCE     { odb::dbITerm_connect $iterm $scan_enable }
         SCD     {}
@@ -154,27 +172,32 @@ foreach row $rows {
 # would stop the clock in the timer, which then leaves the spare flops and their chain neighbours unclocked. The
 # register is a scan flop on the free clock, so stitching puts it on a chain like any other. A metal-only change
 # that uses a spare flop ties the enable high. The cells start at the centre of the spare flops, and placement
-# moves the gate to its loads like every clock gate.
-if {[info exists ::env(SPARE_CLOCK_GATE)]} {
+# moves the gate to its loads like every clock gate. In D0 each region's gate has an enable register and ties of its
+# own.
+proc add_spare_clock_gate {suffix gated_net} {
+  global block db core_clock scan_enable
   set sum_x 0.0
   set sum_y 0.0
-  set loads [$clock_net getITerms]
+  set loads [$gated_net getITerms]
+  if {![llength $loads]} {
+    error "spares: no spare flop on [$gated_net getName]"
+  }
   foreach term $loads {
     set box [[$term getInst] getBBox]
     set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
     set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
   }
-  set gate [odb::dbInst_create $block [$db findMaster sg13g2_slgcp_1] spare_clock_gate]
-  set hold [odb::dbInst_create $block [$db findMaster sg13g2_sdfrbp_1] spare_clock_hold]
-  set low [odb::dbInst_create $block [$db findMaster sg13g2_tielo] spare_clock_tie]
-  set high [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] spare_clock_tie_high]
-  set enable [odb::dbNet_create $block spare_clock_enable]
-  set zero [odb::dbNet_create $block spare_clock_zero]
-  set one [odb::dbNet_create $block spare_clock_one]
+  set gate [odb::dbInst_create $block [$db findMaster sg13g2_slgcp_1] spare_clock_gate$suffix]
+  set hold [odb::dbInst_create $block [$db findMaster sg13g2_sdfrbp_1] spare_clock_hold$suffix]
+  set low [odb::dbInst_create $block [$db findMaster sg13g2_tielo] spare_clock_tie$suffix]
+  set high [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] spare_clock_tie_high$suffix]
+  set enable [odb::dbNet_create $block spare_clock_enable$suffix]
+  set zero [odb::dbNet_create $block spare_clock_zero$suffix]
+  set one [odb::dbNet_create $block spare_clock_one$suffix]
   odb::dbITerm_connect [$gate findITerm CLK] $core_clock
   odb::dbITerm_connect [$gate findITerm GATE] $enable
   odb::dbITerm_connect [$gate findITerm SCE] $scan_enable
-  odb::dbITerm_connect [$gate findITerm GCLK] $clock_net
+  odb::dbITerm_connect [$gate findITerm GCLK] $gated_net
   odb::dbITerm_connect [$hold findITerm CLK] $core_clock
   odb::dbITerm_connect [$hold findITerm D] $zero
   odb::dbITerm_connect [$hold findITerm RESET_B] $one
@@ -186,7 +209,19 @@ if {[info exists ::env(SPARE_CLOCK_GATE)]} {
     $inst setLocation [expr {int($sum_x / [llength $loads])}] [expr {int($sum_y / [llength $loads])}]
     $inst setPlacementStatus PLACED
   }
-  puts [format "spares: %d flops behind spare_clock_gate" [llength $loads]]
+  puts [format "spares: %d flops behind %s" [llength $loads] [$gate getName]]
+  list $gate $hold
+}
+
+if {[info exists ::env(SPARE_CLOCK_GATE)]} {
+  if {[info exists region_nets]} {
+    set spare_gates {}
+    foreach net $region_nets {
+      lappend spare_gates {*}[add_spare_clock_gate _[lindex [split [$net getName] _] end] $net]
+    }
+  } else {
+    set spare_gates [add_spare_clock_gate "" $clock_net]
+  }
 }
 
 global_connect
@@ -200,11 +235,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The tree builder moves the clock pins of the spare clock gate and of its enable register, which a dont_touch cell
-# refuses, so the tree stage marks them once the tree is built.
+# The tree builder moves the clock pins of the spare clock gates and of their enable registers, which a dont_touch
+# cell refuses, so the tree stage marks them once the tree is built.
 if {[info exists ::env(SPARE_CLOCK_GATE)]} {
-  $gate setDoNotTouch 0
-  $hold setDoNotTouch 0
+  foreach inst $spare_gates {
+    $inst setDoNotTouch 0
+  }
 }
 
 set spare_area 0.0
