@@ -427,6 +427,74 @@ serious cases, two moderate ones and six minor ones. The section now carries eac
      - specification, section Revision C0; the clamp's timing once ages reach 2^15 is listed in
        run c02 as not covered by any test
 
+Review of revision D0
+=====================
+
+Revision D0's section of the specification was read against the requirements and the request for
+D0, in ordinary operation, at limits (width 80, height 1,600, one tile, tile 3,999, tile counts that
+are not a multiple of four, a half-height last row), errors and mode changes (refresh at full
+size, geometry changes, net reset, budget events, the stamp clamp, scan shift) and against the
+budgets, before the layout. The rate figures of the review came from a small model of the scan,
+merge and picks with the plan's timing estimates. It gave one serious case, three moderate ones and
+five minor ones. The section now carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 9 28 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D0-1
+     - The plan gave the 1024x64 read path about 0.5 ns of margin. At sign-off's 5% derate and
+       with a scan flip-flop's 0.32 ns of setup, the access (7.68 ns) leaves about 0.2 ns, and
+       the same count gives A0's own worst path within 3 ps of its measured slack. On a die 12%
+       larger each way the path could fail setup.
+     - serious
+     - The budget is restated with these figures. Read registers stay under the banks' pins, the
+       banks' clocks may lead them within the 0.15 ns rule, and a second read register is the
+       fallback.
+     - D0 layout: the bank read path is the worst path, +0.145 ns at global route and +0.213 ns
+       extracted after routing (run d02); sign-off setup slack (run r30)
+   * - D0-2
+     - The plan said detection keeps up with 60 Hz on a 2560x1600 display. With encode work under
+       way detection keeps B0's share of 1.25 pixels a cycle, so a sweep takes about 27.8 ms.
+     - moderate
+     - The claim is restricted to an idle encoder, and the loaded rate is stated. D0 keeps C0's
+       share, and with it the locked rate goals.
+     - none: listed in the specification and the README
+   * - D0-3
+     - C0's merge breaks equal keys by the lower bank alone. Under D0's mapping tiles changed
+       together tie, bank 0 wins every tie and then blocks the slot, which gives two picks a
+       sweep again (497 cycles a pass in the review's model).
+     - moderate
+     - The merge breaks equal keys by the lower address and then the lower bank, which is the
+       lower tile index. The specification names it as a change from C0.
+     - merge assertions ``merge_*_ranked`` (seen to fire on the geometry run with the address
+       tie-break removed); ``bench_large_refine1_tile_cycles`` (run d01); the model's merge-order
+       test
+   * - D0-4
+     - The large-display rate run was not specified. Built through the ports it needs 4,000 base
+       passes, over a million cycles, before any refinement.
+     - moderate
+     - The run loads the banks' contents through the macro models after the initialization
+       sweep, and the testbench says so where it does it.
+     - large-display rate run, its cycle count and time in the log (run d01)
+   * - D0-5 to D0-9
+     - Minor: picks refused after a long sweep and blocker ties take some of the rate's margin
+       (303 to 307 cycles a pass in the model); ``init_busy`` was given three ways and the plan
+       named a section that did not exist; the spare regions were not stated; no clock tree
+       estimate was given for the larger die; the power figure was not marked as an estimate.
+     - minor
+     - The margin is measured, and a blocker keeps winning ties at equal address, which can only
+       leave a slot empty; one ``init_busy`` figure; four regions of the core, each gate's enable
+       a scan flip-flop that loads 0, and C0's repair of the ``scan_en`` tree; a clock estimate;
+       the power figures marked as estimates.
+     - large-display rate (292 cycles, run d01); floorplan and scan check and clock figures (run
+       d02); sign-off power (run r30)
+
 Cases from a second review of the plan
 ======================================
 
