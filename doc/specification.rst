@@ -1249,9 +1249,11 @@ Total                             7                          1,293,751
   lay on both sides of a bank, and D0's banks are 336 um tall against 191, so we expect 0.35 to
   0.45 ns, inside the 0.45 ns given to the tree.
 * Spares follow A0's rule (at least 3% of standard-cell area, every site within 60 um). D0 gives
-  each region of the die a spare clock gate and enable register of its own, so a metal change
-  that uses a spare flip-flop clocks only that region's spares, in place of C0's one gate for
-  all 489 (3.6 mW).
+  each quadrant of the core a spare clock gate and enable register of its own, so a metal
+  change that uses a spare flip-flop clocks only that quadrant's spares, about a quarter of
+  them, in place of C0's one gate for all 489 (3.6 mW). Each enable register is a scan
+  flip-flop that loads 0 at every clock, as C0's, and the gates' test enables join the
+  ``scan_en`` tree, which the routed repair checks as in C0.
 
 Power
 -----
