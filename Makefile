@@ -386,11 +386,20 @@ BENCH_CELL_MODELS := tb/sg13g2_slgcp_1.sv tb/sg13g2_or2_1.sv
 SIM_DESIGN = $(call revision_design,$(REVISION))
 SIM_RTL = $(if $(SIM_DESIGN),$(call design_list,$(SIM_DESIGN),files),$(RTL))
 SIM_DEFINES = $(if $(SIM_DESIGN),$(call design_list,$(SIM_DESIGN),defines),$(if $(filter A1,$(REVISION)),PXE_REV_A1))
+bench_list = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(1))
+SIM_BENCH = $(if $(SIM_DESIGN),$(call bench_list,$(SIM_DESIGN)),$(BENCH_FILES))
 
-sim: $(RTL) $(BENCH_FILES) $(BENCH_CELL_MODELS)
+# BENCH_MONITOR=1 adds the bank monitor of C0's and D0's extra bench in sign-off, for example
+# make sim REVISION=D0 BENCH_MONITOR=1 TEST=large_rate.
+ifdef BENCH_MONITOR
+SIM_BENCH = $(filter-out tb/pxe_tb.sv,$(call bench_list,$(SIM_DESIGN))) tb/pxe_bank_activity.sv tb/pxe_tb.sv
+SIM_MONITOR_DEFINES := PXE_BANK_MONITOR
+endif
+
+sim: $(RTL) $(SIM_BENCH) $(BENCH_CELL_MODELS)
 	@mkdir -p $(SIM_DIR)
-	@printf '%s\n' $(abspath $(KIT_SRAM_MODELS) $(BENCH_CELL_MODELS) $(SIM_RTL) $(BENCH_FILES)) +test=$(TEST) \
-	  $(addprefix +define+,$(SIM_DEFINES)) > $(SIM_DIR)/$(TEST).f
+	@printf '%s\n' $(abspath $(KIT_SRAM_MODELS) $(BENCH_CELL_MODELS) $(SIM_RTL) $(SIM_BENCH)) +test=$(TEST) \
+	  $(addprefix +define+,$(SIM_DEFINES) $(SIM_MONITOR_DEFINES)) > $(SIM_DIR)/$(TEST).f
 	$(call SIMULATE,.,$(SIM_DIR)/$(TEST).f,pxe_tb) > $(SIM_DIR)/$(TEST).log 2>&1; status=$$?; \
 	  tail -3 $(SIM_DIR)/$(TEST).log; test $$status -eq 0 && tail -1 $(SIM_DIR)/$(TEST).log | grep -qx 'BENCH PASS'
 
@@ -600,18 +609,12 @@ power-breakdown:
 	$(PYTHON) scripts/power_breakdown.py --instances $(SIGNOFF_OUT)/power/instances.tsv \
 	  --activity $(SIGNOFF_OUT)/activity/activity.tcl --netlist $(POWER_NETLIST) --report $(SIGNOFF_OUT)/report.json
 
-# C0 EXTRA BENCH
-# One run of C0's own bench on C0's design files, for example make sim-c0-extra TEST=idle_change.
-C0_BENCH_FILES := tb/pxe_tb_pkg.sv tb/pxe_axi_slave.sv tb/pxe_stream_rx.sv tests/bench/pxe_bank_activity.sv \
-  tests/bench/pxe_tb_c0.sv
-
+# C0 RUNS WITH THE BANK MONITOR
+# One run of C0's bench with the bank monitor, as in C0's extra bench in sign-off, for example
+# make sim-c0-extra TEST=idle_change. The power run of a static screen is make sim REVISION=C0 TEST=static, which
+# sign-off's static configurations run.
 .PHONY: sim-c0-extra
 
 sim-c0-extra: TEST = idle_change
-sim-c0-extra: $(C0_BENCH_FILES) $(BENCH_CELL_MODELS)
-	@mkdir -p $(SIM_DIR)
-	@printf '%s\n' $(abspath $(KIT_SRAM_MODELS) $(BENCH_CELL_MODELS) $(call design_list,$(C0_DESIGN),files) \
-	  $(C0_BENCH_FILES)) +test=$(TEST) $(addprefix +define+,$(call design_list,$(C0_DESIGN),defines)) \
-	  > $(SIM_DIR)/c0_$(TEST).f
-	$(call SIMULATE,.,$(SIM_DIR)/c0_$(TEST).f,pxe_tb_c0) > $(SIM_DIR)/c0_$(TEST).log 2>&1; status=$$?; \
-	  tail -3 $(SIM_DIR)/c0_$(TEST).log; test $$status -eq 0 && tail -1 $(SIM_DIR)/c0_$(TEST).log | grep -qx 'BENCH PASS'
+sim-c0-extra:
+	$(MAKE) sim REVISION=C0 BENCH_MONITOR=1 TEST=$(TEST) SIM_DIR=$(SIM_DIR) THREADS=$(THREADS)

@@ -66,13 +66,12 @@
     "PXE_REV_B0"
   ],
   "bench": {
-    "top": "pxe_tb_c0",
+    "top": "pxe_tb",
     "files": [
       "tb/pxe_tb_pkg.sv",
       "tb/pxe_axi_slave.sv",
       "tb/pxe_stream_rx.sv",
-      "tests/bench/pxe_bank_activity.sv",
-      "tests/bench/pxe_tb_c0.sv"
+      "tb/pxe_tb.sv"
     ],
     "inc": [],
     "defines": [

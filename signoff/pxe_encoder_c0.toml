@@ -117,17 +117,16 @@ reason = "a domain's synchronized reset carried into another domain through a re
 [power]
 workload = "test=workload"
 
-# C0 BENCH
-# What C0's sweeps change: a change, a larger display, a class and a refresh after a static spell, at the ports,
-# and the banks' enables through a monitor bound into the bank macro: no live sweep on a static screen, and one
-# after 4,096 budget intervals. The bench's static mode (+test=static) is a power run and is left out of these runs.
+# BENCH WITH THE BANK MONITOR
+# The regular bench sees C0's sweep rules at the ports. This one adds a monitor bound into the bank macro, which
+# sign-off takes for a reach into the design and so allows in an extra bench only. It checks the banks' enables: no
+# live sweep on a static screen, one after 4,096 budget intervals, and none while scan_en is high.
 [[extra_bench]]
-top = "pxe_tb_c0"
-files = ["tb/pxe_tb_pkg.sv", "tb/pxe_axi_slave.sv", "tb/pxe_stream_rx.sv", "tests/bench/pxe_bank_activity.sv",
-         "tests/bench/pxe_tb_c0.sv"]
+top = "pxe_tb"
+files = ["tb/pxe_tb_pkg.sv", "tb/pxe_axi_slave.sv", "tb/pxe_stream_rx.sv", "tb/pxe_bank_activity.sv", "tb/pxe_tb.sv"]
 timescale = "1ns/1ps"
-defines = ["PXE_REV_A1", "PXE_REV_B0", "PXE_REV_C0"]
-plusargs = ["+test=idle_change", "+test=geometry_grow", "+test=class_write", "+test=refresh"]
+defines = ["PXE_REV_A1", "PXE_REV_B0", "PXE_REV_C0", "PXE_BANK_MONITOR"]
+plusargs = ["+test=idle_change", "+test=scan_enable"]
 
 # DECKS
 # The kit's extra rules are left out as at a release, which drops them for a design of over 10,000 cells. They

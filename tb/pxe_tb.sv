@@ -259,13 +259,13 @@ module pxe_tb;
   endtask
 
   task automatic check_reset_values();
-    reg_expect(REG_ID, 32'hFFFF_FFFF, 32'h5058_1000);
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
     reg_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h0);
     reg_expect(REG_STATUS, 32'hFFFF_FFFE, 32'h4);
     reg_expect(REG_FRAME_BASE, 32'hFFFF_FFFF, 32'h0);
-    reg_expect(REG_LINE_STRIDE, 32'hFFFF_FFFF, 32'h1E00);
-    reg_expect(REG_WIDTH_TILES, 32'hFFFF_FFFF, 32'd60);
-    reg_expect(REG_HEIGHT_LINES, 32'hFFFF_FFFF, 32'd1200);
+    reg_expect(REG_LINE_STRIDE, 32'hFFFF_FFFF, RESET_STRIDE);
+    reg_expect(REG_WIDTH_TILES, 32'hFFFF_FFFF, RESET_WIDTH);
+    reg_expect(REG_HEIGHT_LINES, 32'hFFFF_FFFF, RESET_HEIGHT);
     reg_expect(REG_CODING, 32'hFFFF_FFFF, 32'h16);
     reg_expect(REG_WATERMARKS, 32'hFFFF_FFFF, 32'h0400_0100);
     reg_expect(REG_CLASS, 32'hFFFF_FFFF, 32'h0010_0008);
@@ -283,7 +283,7 @@ module pxe_tb;
   task automatic register_walk();
     logic [7:0]  addresses [7] = '{REG_FRAME_BASE, REG_LINE_STRIDE, REG_WIDTH_TILES, REG_HEIGHT_LINES,
                                    REG_CODING, REG_WATERMARKS, REG_CLASS};
-    logic [31:0] masks [7]     = '{32'hFFFF_FFC0, 32'h0000_FFC0, 32'h0000_003F, 32'h0000_07F0,
+    logic [31:0] masks [7]     = '{32'hFFFF_FFC0, 32'h0000_FFC0, WIDTH_MASK, 32'h0000_07F0,
                                    32'h0000_003F, 32'hFFFF_FFFF, 32'h03FF_001F};
     logic [31:0] patterns [3]  = '{32'hFFFF_FFFF, 32'hA5A5_5A5A, 32'h0000_0000};
     foreach (patterns[p]) begin
@@ -295,7 +295,7 @@ module pxe_tb;
     reg_write_word(REG_ID, 32'hFFFF_FFFF);
     reg_write_word(REG_CREDIT, 32'hFFFF_FFFF);
     reg_write_word(REG_BUDGET_SKIPPED, 32'hFFFF_FFFF);
-    reg_expect(REG_ID, 32'hFFFF_FFFF, 32'h5058_1000);
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE);
     reg_expect(REG_CREDIT, 32'hFFFF_FFFF, 32'h0);
     reg_expect(REG_BUDGET_SKIPPED, 32'hFFFF_FFFF, 32'h0);
 
@@ -495,6 +495,9 @@ module pxe_tb;
 `ifdef PXE_REV_B0
     rate_figures();
 `endif
+`ifdef PXE_REV_C0
+    idle_change();
+`endif
   endtask
 
   task automatic test_decision();
@@ -538,6 +541,10 @@ module pxe_tb;
     rank_text_refinements_paused();
 `else
     rank_text_refinements();
+`endif
+`ifdef PXE_REV_C0
+    geometry_grow();
+    clamped_static();
 `endif
   endtask
 
@@ -634,9 +641,9 @@ module pxe_tb;
         rst_core_n = 1'b1;
       end
     join
-    if (!id_done || id != 32'h5058_1000)
+    if (!id_done || id != ID_VALUE)
       fail($sformatf("ID read cut by the core reset gave 0x%08h", id));
-    if (!done || width != 32'd60)
+    if (!done || width != RESET_WIDTH)
       fail($sformatf("WIDTH_TILES read across the core reset gave 0x%08h, not its reset value", width));
     configure(1'b1);
     traffic(6000, 1500);
@@ -644,6 +651,9 @@ module pxe_tb;
     if (expect_abort && rx_aborted == aborted)
       fail("no aborted close after a core reset cut a packet");
     core_resets_under_stall();
+`ifdef PXE_REV_C0
+    scan_enable_banks();
+`endif
   endtask
 
   task automatic test_reset_net();
@@ -674,6 +684,9 @@ module pxe_tb;
         fail($sformatf("tile %0d not resent at base after the net reset", tile));
     check_refreshed("net reset");
     refresh_during_base();
+`ifdef PXE_REV_C0
+    static_refresh();
+`endif
   endtask
 
   task automatic test_reset_reg();
@@ -728,6 +741,9 @@ module pxe_tb;
     settle(100000, "after the register reset");
     if (rx_aborted != 0)
       fail("a register reset cut a packet");
+`ifdef PXE_REV_D0
+    edges();
+`endif
   endtask
 
 `ifdef PXE_REV_B0
@@ -946,6 +962,9 @@ module pxe_tb;
     settle(200000, "budget");
 `endif
     starved_status_under_traffic();
+`ifdef PXE_REV_C0
+    test_stamp_clamp();
+`endif
   endtask
 
   task automatic test_axi();
@@ -1280,6 +1299,9 @@ module pxe_tb;
     // position of a beat, and the sixteenth saturates the count.
     check_classes(15, 960, '{15, 16, 14, 15}, '{1, 1, 2, 1});
     check_classes(4, 448, '{4, 5, 3, 4}, '{2, 2, 4, 1});
+`ifdef PXE_REV_C0
+    class_write();
+`endif
   endtask
 
   // Paints tiles 0 to 3 with the given colour counts and stripe widths while nothing reads them, then
@@ -1486,6 +1508,9 @@ module pxe_tb;
         fail($sformatf("expected packet %0d (header 0x%08h) sent %0d times", n, case_words[case_index[2 * n]],
                        case_seen[n]));
     $display("%0d of %0d design packets equal the model's", case_matches, rx_packets);
+`ifdef PXE_REV_D0
+    large_rate_built();
+`endif
   endtask
 
   // REFRESH AND ERROR CASES
@@ -1886,6 +1911,10 @@ module pxe_tb;
 `include "tb/pxe_tb_a1.svh"
 `ifdef PXE_REV_B0
 `include "tb/pxe_tb_b0.svh"
+`include "tb/pxe_tb_c0.svh"
+`endif
+`ifdef PXE_REV_D0
+`include "tb/pxe_tb_d0.svh"
 `endif
 
   task automatic run_test(string name);
@@ -1902,6 +1931,29 @@ module pxe_tb;
       "changes":    test_changes();
       "cases":      test_cases();
       "stream":     test_stream();
+`ifdef PXE_REV_B0
+      "static":     test_static();
+`endif
+`ifdef PXE_REV_C0
+      "idle_change":   idle_change();
+      "geometry_grow": geometry_grow();
+      "class_write":   class_write();
+      "refresh":       static_refresh();
+      "stamp_clamp":   test_stamp_clamp();
+      "clamped":       clamped_static();
+      "scan_enable":   scan_enable_banks();
+`endif
+`ifdef PXE_REV_D0
+      "edges":         edges();
+      "large_built":   large_rate_built();
+`endif
+`ifdef PXE_BANK_MONITOR
+`ifdef PXE_REV_D0
+      "large":         large_display();
+      "refresh_full":  refresh_full();
+      "large_rate":    large_rate();
+`endif
+`endif
       default:      fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -1952,6 +2004,10 @@ module pxe_tb;
         order_tile.push_back(int'(stream_data[11:0]));
         order_refine.push_back(stream_data[24]);
         order_cycle.push_back(core_cycle);
+`ifdef PXE_REV_C0
+        order_text.push_back(stream_data[25]);
+        order_first.push_back(int'(stream_data[23:20]));
+`endif
       end
       order_words = stream_last ? 0 : order_words + 1;
     end

@@ -142,6 +142,17 @@
       fail($sformatf("%s: no base of tile %0d after %0d cycles", what, tile, max_cycles));
   endtask
 
+  int refill_first;                // order log index of the refill screen's first base
+  int refill_budget;               // order log index at the budget that makes the later tiles younger
+
+  function automatic int bank_of_tile(int tile);
+`ifdef PXE_REV_D0
+    return tile % 4;
+`else
+    return tile / 512;
+`endif
+  endfunction
+
   // Bases of a static screen go out in tile order, two a bank a sweep, and the second of a sweep follows the first as
   // soon as the fetch can take it. From tile lead_first on, tiles are sent at base plane 9, so that they lead the
   // picture refinements at equal age, and tiles after lead_last one interval later.
@@ -152,6 +163,7 @@
     int  first;
     bit  skip_gap;
     first = order_tile.size();
+    refill_first = first;
     wait_for_base(lead_first - 1, 700000, what);
     pause();
     base_plane = 9;
@@ -159,6 +171,7 @@
     reg_write_word(REG_CONTROL, 32'h5);
     wait_for_base(lead_last, 20000, what);
     pause();
+    refill_budget = order_tile.size();
     pulse_queue.push_back(0);
     repeat (40) @(posedge clk_net);
     reg_write_word(REG_CONTROL, 32'h5);
@@ -174,9 +187,9 @@
         return;
       end
       if (!skip_gap && expected != lead_first && expected != lead_last + 1) begin
-        count[expected / 512]++;
+        count[bank_of_tile(expected)]++;
         if (order_cycle[n] - order_cycle[n - 1] <= QUICK_BASE)
-          quick[expected / 512]++;
+          quick[bank_of_tile(expected)]++;
       end
       skip_gap = 0;
       expected++;
@@ -213,9 +226,26 @@
     read_credit(credit, interval, skipped);
     if (interval != 64)
       fail($sformatf("%s: interval count %0d after 64 budgets", what, interval));
+`ifdef PXE_REV_D0
+    // D0 sends bases eight a sweep, so the pause after the base of lead_first - 1 lands some tiles later, and the tiles
+    // that lead are those sent at plane 9 before the budget. A sweep of D0's 390 addresses is shorter than the lead
+    // passes, so one may read the failed tile again before tile 0 is picked, and that tile, still at plane 8, then
+    // goes ahead of tile 0. Either order of the two is taken.
+    for (int tile = lead_first; tile < num_tiles(); tile++) begin
+      int index;
+      index = order_index(refill_first, tile, 1'b0);
+      if (rx_next[tile] == 4'd8 && index >= 0 && index < refill_budget)
+        expected.push_back(tile);
+    end
+    if (error_tile inside {expected})
+      expected.push_back(error_tile);
+    else
+      fail($sformatf("%s: tile %0d does not lead the picture refinements", what, error_tile));
+`else
     for (int tile = lead_first; tile <= lead_last; tile++)
       if (rx_next[tile] == 4'd8)
         expected.push_back(tile);
+`endif
     expected.push_back(0);
     rx_error_tile              = -1;
     u_memory.error_tile        = error_tile;
@@ -243,6 +273,12 @@
     for (int n = first; n < order_tile.size() && seen.size() < expected.size(); n++)
       if (order_refine[n])
         seen.push_back(order_tile[n]);
+`ifdef PXE_REV_D0
+    if (seen.size() == expected.size() && seen[seen.size() - 2] == 0 && seen[seen.size() - 1] == error_tile) begin
+      seen[seen.size() - 2] = error_tile;
+      seen[seen.size() - 1] = 0;
+    end
+`endif
     if (seen != expected)
       fail($sformatf("%s: picture refinements of tiles %p, expected %p", what, seen, expected));
     else
@@ -267,7 +303,14 @@
   // a text tile is now the interval count. Text tiles of banks 2 and 3 are open in every round, so each round checks
   // the merge of the text slot across the banks.
   localparam int CROSS_FILLERS [2] = '{1510, 1511};
+`ifdef PXE_REV_D0
+  // In D0 tile 1534 took its base at plane 10 before the lead tiles and tile 1538 led the picture refinements, so
+  // their last commits are at intervals 0 and 64, and the three go out in the order 1533, 1534, 1538.
+  localparam int CROSS_RANKED [3]  = '{1533, 1534, 1538};
+`else
   localparam int CROSS_RANKED [3]  = '{1533, 1538, 1534};
+`endif
+  localparam int CROSS_LAST        = 1538;   // the last of the three that detection reads
   localparam int CROSS_TEXT [2]    = '{1535, 1536};
 
   function automatic int order_index(int first, int tile, bit refine);
@@ -324,8 +367,8 @@
         fail($sformatf("across banks: no refinement after the resume of round %0d", round));
       rounds++;
     end
-    $display("%t: across banks: text tiles ranked in %0d rounds, tiles %0d and %0d on each side of banks 2 and 3",
-             $realtime, rounds, CROSS_TEXT[0], CROSS_TEXT[1]);
+    $display("%t: across banks: text tiles ranked in %0d rounds, tiles %0d and %0d in banks %0d and %0d", $realtime,
+             rounds, CROSS_TEXT[0], CROSS_TEXT[1], bank_of_tile(CROSS_TEXT[0]), bank_of_tile(CROSS_TEXT[1]));
   endtask
 
   task automatic cross_bank_ranking();
@@ -354,7 +397,7 @@
     resume();
     wait_for_read(CROSS_FILLERS[0] - 4, 600000, "across banks");
     u_receiver.stall_pct = 100;
-    wait_for_read(CROSS_RANKED[1], 60000, "across banks");
+    wait_for_read(CROSS_LAST, 60000, "across banks");
     core_cycles(2000);
     u_receiver.stall_pct = 0;
     start = core_cycle;
@@ -393,7 +436,13 @@
     refill_bases(1534, 1537, "refill");
     refill_pictures(1534, 1537, 1536, 0, 0, "refill");
     cross_bank_ranking();
+`ifdef PXE_REV_D0
+    // The half-row screen needs one bank whose tiles all lie in the row of half tiles. D0 spreads every row over the
+    // four banks, so no such screen exists, and the check is not run.
+    $display("%t: half row: not run, no D0 screen puts one bank's tiles in the row of half tiles", $realtime);
+`else
     half_row_refill();
+`endif
   endtask
 
   // HALF ROW OF BANK 1

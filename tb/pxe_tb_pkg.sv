@@ -4,7 +4,11 @@ package pxe_tb_pkg;
 
   // FRAME BUFFER AND GEOMETRY
   localparam int          FB_WORDS   = 1 << 22;
+`ifdef PXE_REV_D0
+  localparam int          MAX_TILES  = 4000;
+`else
   localparam int          MAX_TILES  = 2280;
+`endif
   localparam int          TILE_COEFS = 3072;       // 4 sub-blocks x 3 components x 256
   localparam int          MAX_WORDS  = 4096;       // longest packet is about 2,200 words
 
@@ -24,6 +28,21 @@ package pxe_tb_pkg;
   localparam logic [7:0] REG_PERF_PLANES    = 8'h0C;
   localparam logic [7:0] REG_PERF_CYCLES    = 8'h0D;
   localparam logic [7:0] REG_PERF_DECISION  = 8'h0E;
+
+  // Values that D0's larger display changes
+`ifdef PXE_REV_D0
+  localparam logic [31:0] ID_VALUE     = 32'h5058_10D0;
+  localparam logic [31:0] RESET_STRIDE = 32'h0000_2800;
+  localparam logic [31:0] RESET_WIDTH  = 32'd80;
+  localparam logic [31:0] RESET_HEIGHT = 32'd1600;
+  localparam logic [31:0] WIDTH_MASK   = 32'h0000_007F;
+`else
+  localparam logic [31:0] ID_VALUE     = 32'h5058_1000;
+  localparam logic [31:0] RESET_STRIDE = 32'h0000_1E00;
+  localparam logic [31:0] RESET_WIDTH  = 32'd60;
+  localparam logic [31:0] RESET_HEIGHT = 32'd1200;
+  localparam logic [31:0] WIDTH_MASK   = 32'h0000_003F;
+`endif
 
   logic [31:0] fb [FB_WORDS];
   logic [31:0] fb_base = 32'h2000_0000;   // runs move it to vary the address bits

@@ -1,265 +1,48 @@
-`timescale 1ns/1ps
+  // SCREENS OF B0 AND LATER
+  // The static power run of B0 and C0 and the sweep rules of C0 bring the block up with the tasks below.
 
-module pxe_tb_c0;
-  import pxe_tb_pkg::*;
-  import pxe_bank_activity_pkg::*;
-
-  real   watchdog_ms = 2.0;
-  string test_name;
-
-  // CLOCKS AND RESETS
-  real core_period = 8.474;
-  real net_period  = 8.0;
-  real reg_period  = 20.0;
-
-  logic clk_core   = 1'b0;
-  logic clk_net    = 1'b0;
-  logic clk_reg    = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_net_n  = 1'b0;
-  logic rst_reg_n  = 1'b0;
-
-  initial begin
-    void'($value$plusargs("period_ns=%f", core_period));
-    #1.3;
-    forever #(core_period / 2) clk_core = ~clk_core;
-  end
-
-  initial begin
-    #2.9;
-    forever #(net_period / 2) clk_net = ~clk_net;
-  end
-
-  initial begin
-    #0.7;
-    forever #(reg_period / 2) clk_reg = ~clk_reg;
-  end
-
-  // DUT PORTS
-  logic         m_axi_arvalid;
-  logic         m_axi_arready;
-  logic [31:0]  m_axi_araddr;
-  logic [7:0]   m_axi_arlen;
-  logic [2:0]   m_axi_arsize;
-  logic [1:0]   m_axi_arburst;
-  logic [3:0]   m_axi_arcache;
-  logic [2:0]   m_axi_arprot;
-  logic         m_axi_rvalid;
-  logic         m_axi_rready;
-  logic [127:0] m_axi_rdata;
-  logic [1:0]   m_axi_rresp;
-  logic         m_axi_rlast;
-  logic         budget_valid = 1'b0;
-  logic [15:0]  budget_bytes = '0;
-  logic         stream_valid;
-  logic         stream_ready;
-  logic [31:0]  stream_data;
-  logic         stream_last;
-  logic         reg_req      = 1'b0;
-  logic         reg_write    = 1'b0;
-  logic [7:0]   reg_addr     = '0;
-  logic [31:0]  reg_wdata    = '0;
-  logic         reg_ack;
-  logic [31:0]  reg_rdata;
-  logic         scan_en      = 1'b0;
-  logic         test_mode    = 1'b0;
-  logic [15:0]  scan_in      = '0;
-  logic [15:0]  scan_out;
-
-  pxe_encoder dut (.*);
-
-  pxe_axi_slave u_memory (
-    .clk     (clk_core),
-    .rst_n   (rst_core_n),
-    .arvalid (m_axi_arvalid),
-    .arready (m_axi_arready),
-    .araddr  (m_axi_araddr),
-    .arlen   (m_axi_arlen),
-    .arsize  (m_axi_arsize),
-    .arburst (m_axi_arburst),
-    .arcache (m_axi_arcache),
-    .arprot  (m_axi_arprot),
-    .rvalid  (m_axi_rvalid),
-    .rready  (m_axi_rready),
-    .rdata   (m_axi_rdata),
-    .rresp   (m_axi_rresp),
-    .rlast   (m_axi_rlast)
-  );
-
-  pxe_stream_rx u_receiver (
-    .clk        (clk_net),
-    .rst_net_n  (rst_net_n),
-    .rst_core_n (rst_core_n),
-    .valid      (stream_valid),
-    .ready      (stream_ready),
-    .data       (stream_data),
-    .last       (stream_last)
-  );
-
-  always @(posedge clk_core)
-    core_cycle++;
-
-  // HEADER LOG
-  // The receiver keeps no class of a refinement, so every header is logged here as it crosses the port.
-  typedef struct {
-    int     tile;
-    bit     refine;
-    bit     text;
-    int     first;
-    longint cycle;
-  } header_t;
-
-  header_t headers [$];
-  int      packet_words;
-
-  always @(posedge clk_net) begin
-    if (!rst_net_n) begin
-      packet_words = 0;
-    end else if (stream_valid && stream_ready) begin
-      if (packet_words == 0 && stream_data[31:28] == 4'hA) begin
-        header_t entry;
-        entry.tile   = int'(stream_data[11:0]);
-        entry.refine = stream_data[24];
-        entry.text   = stream_data[25];
-        entry.first  = int'(stream_data[23:20]);
-        entry.cycle  = core_cycle;
-        headers.push_back(entry);
-      end
-      packet_words = stream_last ? 0 : packet_words + 1;
-    end
-  end
-
-  // PACER
-  int pacer_period;
-  int pacer_bytes;
-  int pacer_count;
-  int pacer_left = -1;             // pulses still to send, or -1 for no limit
-
-  always @(posedge clk_net) begin
-    if (pacer_period > 0 && rst_net_n && pacer_count + 1 >= pacer_period && pacer_left != 0) begin
-      pacer_count = 0;
-      if (pacer_left > 0)
-        pacer_left--;
-      budget_valid <= 1'b1;
-      budget_bytes <= 16'(pacer_bytes);
-    end else begin
-      pacer_count = pacer_count + 1;
-      budget_valid <= 1'b0;
-    end
-  end
-
-  task automatic pace(int period, int bytes);
-    pacer_period = period;
-    pacer_bytes  = bytes;
+  // Puts back what the regular runs may have left changed
+  task automatic screen_defaults(real run_ms);
+    watchdog_ms           = $realtime / 1.0e6 + run_ms;
+    u_memory.latency      = 6;
+    u_memory.ar_stall_pct = 0;
+    u_memory.r_stall_pct  = 0;
+    u_memory.accept_limit = 16;
+    u_memory.error_tile   = -1;
+    u_memory.ar_hold      = 0;
+    u_memory.r_hold       = 0;
+    u_receiver.stall_pct  = 0;
+    sweep_on_start        = 0;
+    sweep_lenient         = 0;
+    sweep_state           = 0;
+    paint_limit           = MAX_TILES;
+    screen_style          = -1;
+    low_watermark         = 256;
+    high_watermark        = 1024;
+    expect_refine_tile    = -1;
+    check_refine_text_only = 0;
+    track_on              = 0;
+    pace(0, 0);
+    pulse_queue.delete();
   endtask
-
-  // REGISTER PORT
-  task automatic reg_access(bit write, logic [7:0] address, logic [31:0] wdata, output logic [31:0] rdata);
-    int waited;
-    @(posedge clk_reg);
-    if (write && address == REG_CONTROL && wdata[1])
-      rx_restart("refresh requested");
-    reg_req   <= 1'b1;
-    reg_write <= write;
-    reg_addr  <= address;
-    reg_wdata <= wdata;
-    waited = 0;
-    do begin
-      @(posedge clk_reg);
-      waited++;
-    end while (!reg_ack && waited <= 200);
-    rdata = reg_rdata;
-    reg_req <= 1'b0;
-    if (!reg_ack) begin
-      fail($sformatf("no reg_ack for register 0x%02h", address));
-      return;
-    end
-    waited = 0;
-    do begin
-      @(posedge clk_reg);
-      waited++;
-    end while (reg_ack && waited <= 200);
-    if (reg_ack)
-      fail($sformatf("reg_ack stays high for register 0x%02h", address));
-  endtask
-
-  task automatic reg_write_word(logic [7:0] address, logic [31:0] data);
-    logic [31:0] unused;
-    reg_access(1'b1, address, data, unused);
-  endtask
-
-  task automatic reg_read_word(logic [7:0] address, output logic [31:0] data);
-    reg_access(1'b0, address, '0, data);
-  endtask
-
-  // SEQUENCING
-  task automatic core_cycles(int count);
-    repeat (count) @(posedge clk_core);
-  endtask
-
-  task automatic reset_all();
-    u_memory.checking   = 0;
-    u_receiver.checking = 0;
-    rst_core_n = 1'b0;
-    rst_net_n  = 1'b0;
-    rst_reg_n  = 1'b0;
-    repeat (8) @(posedge clk_reg);
-    epoch++;
-    epoch_swept = 0;
-    rx_length   = 0;
-    u_memory.checking   = 1;
-    u_receiver.checking = 1;
-    @(posedge clk_net);
-    rst_net_n = 1'b1;
-    @(posedge clk_reg);
-    rst_reg_n = 1'b1;
-    @(posedge clk_core);
-    rst_core_n = 1'b1;
-  endtask
-
-  task automatic wait_init();
-    logic [31:0] status;
-    int          polls;
-    polls = 0;
-    do begin
-      reg_read_word(REG_STATUS, status);
-      polls++;
-    end while (status[0] && polls < 400);
-    if (status[0])
-      fail("STATUS.init_busy never clears");
-  endtask
-
-  int low_watermark  = 256;
-  int high_watermark = 1024;
 
   task automatic write_coding();
     reg_write_word(REG_CODING, (refine_planes << 4) | base_plane);
   endtask
 
-  task automatic configure(logic [31:0] control);
-    reg_write_word(REG_FRAME_BASE, fb_base);
-    reg_write_word(REG_LINE_STRIDE, stride_bytes);
-    reg_write_word(REG_WIDTH_TILES, width_tiles);
-    reg_write_word(REG_HEIGHT_LINES, height_lines);
-    write_coding();
-    reg_write_word(REG_WATERMARKS, (high_watermark << 16) | low_watermark);
-    reg_write_word(REG_CLASS, 32'h0010_0008);
-    wait_init();
-    reg_write_word(REG_CONTROL, control);
-  endtask
-
-  // Fills the frame buffer, paints the given tiles and brings the block up on the given geometry.
-  task automatic start_screen(int width, int height, int painted, logic [31:0] control);
+  // Fills the frame buffer, paints the tiles below paint_limit and brings the block up with the given CONTROL.
+  task automatic paced_screen(int width, int height, logic [31:0] control);
     width_tiles  = width;
     height_lines = height;
     stride_bytes = width * 128;
     for (int n = 0; n < FB_WORDS; n++)
       fb[n] = 32'hDEAD_0000 | n[15:0];
-    paint_limit = painted;
     paint_screen();
     rx_clear();
     reset_all();
-    configure(control);
+    configure(1'b0);
+    reg_write_word(REG_CLASS, 32'h0010_0008);
+    reg_write_word(REG_CONTROL, control);
   endtask
 
   task automatic read_interval(output int interval);
@@ -268,8 +51,89 @@ module pxe_tb_c0;
     interval = int'(data[31:16]);
   endtask
 
-  // Waits until every tile of the display is rebuilt at lossless and equals the frame buffer.
-  task automatic settle(int max_cycles, string what);
+  // STATIC SCREEN
+  // Checks that a whole detect sweep runs in order with no other beat and that no packet leaves, over the given
+  // number of cycles.
+  task automatic hold_static(int cycles, string what, bit whole_sweep = 1);
+    int packets;
+    packets = rx_packets;
+    sweep_lenient = 0;
+    sweep_arm();
+    core_cycles(cycles);
+    if (rx_packets != packets)
+      fail($sformatf("%s: %0d packets sent on a static screen", what, rx_packets - packets));
+    if (sweep_state == 4)
+      fail($sformatf("%s: beat at 0x%08h inside a detect sweep of a static screen", what, sweep_foreign));
+    else if (whole_sweep && sweep_state != 3)
+      fail($sformatf("%s: no whole detect sweep in %0d cycles of a static screen", what, cycles));
+    sweep_state = 0;
+  endtask
+
+  // STATIC DISPLAY FOR POWER
+  // The full display is built to lossless as fast as the coder allows: one base pass from plane 10 to 0 per tile
+  // and flat tiles, so that each packet is short. Detection then sweeps the static screen for the window.
+  task automatic test_static();
+    real    window_ns;
+    longint start;
+    screen_defaults(80.0);
+    if (!$value$plusargs("static_window_ns=%f", window_ns))
+      window_ns = 500000.0;
+    fb_base       = 32'h2000_0000;
+    base_plane    = 0;
+    refine_planes = 1;
+    screen_style  = 3;
+    pace(600, 16'hFFFF);
+`ifdef PXE_REV_D0
+    paced_screen(80, 1600, 32'h1);
+`else
+    paced_screen(60, 1200, 32'h1);
+`endif
+    start = core_cycle;
+    while (unverified_tiles() != 0 && core_cycle - start < 7000000)
+      core_cycles(2000);
+    if (unverified_tiles() != 0) begin
+      fail($sformatf("static display: %0d of %0d tiles not lossless after %0d cycles", unverified_tiles(),
+                     num_tiles(), core_cycle - start));
+      return;
+    end
+    $display("FIGURE static_from_ns %0d", longint'($realtime));
+    hold_static(int'(window_ns / core_period), "static display", 0);
+    $display("FIGURE static_to_ns %0d", longint'($realtime));
+  endtask
+
+`ifdef PXE_REV_C0
+  // SWEEP RULES OF C0
+  // Each check starts from a reset of its own at the end of a regular run and looks at the ports. The bench with
+  // PXE_BANK_MONITOR defined also sees the banks' enables through the monitor that tb/pxe_bank_activity.sv binds
+  // into the bank macro. Sign-off counts such a bind as a reach into the design, so that bench is an extra one.
+`ifdef PXE_BANK_MONITOR
+  import pxe_bank_activity_pkg::*;
+`endif
+
+`ifdef PXE_REV_D0
+  localparam int STATE_BANKS = 4;
+  localparam int INIT_CYCLES = 1024;     // initialization sweep
+`else
+  localparam int STATE_BANKS = 5;
+  localparam int INIT_CYCLES = 512;
+`endif
+  localparam int INTERVAL_RULE = 4096;   // budget intervals after which a sweep runs anyway
+
+  // Class and first plane of each logged header, beside B0's order log
+  bit order_text [$];
+  int order_first [$];
+
+  function automatic int bases_since(int first);
+    int count;
+    count = 0;
+    for (int n = first; n < order_tile.size(); n++)
+      if (!order_refine[n])
+        count++;
+    return count;
+  endfunction
+
+  // Waits until every tile is lossless, at the pace that the check has set.
+  task automatic settle_paced(int max_cycles, string what);
     longint start;
     start = core_cycle;
     while (unverified_tiles() != 0 && core_cycle - start < max_cycles)
@@ -289,8 +153,6 @@ module pxe_tb_c0;
   endtask
 
   // BOUNDS
-  localparam int INTERVAL_RULE = 4096;   // budget intervals after which a sweep runs anyway
-
   // Each bound is a sum of worst cases from Rashtel-PXE tile encoder specification, sections Detection rate,
   // Change decision, Scheduler and governor, Coding rate, Fetch arbitration and Revision C0, in core cycles.
 
@@ -304,9 +166,18 @@ module pxe_tb_c0;
     return (beside_encode ? beats * 16 / 5 : beats) + 64;
   endfunction
 
-  // A scan sweep of addresses 0 to L, its pipeline, the copy and the merge, and the dispatch that follows
+  // Addresses that a scan sweep reads in each bank
+  function automatic int sweep_addresses();
+`ifdef PXE_REV_D0
+    return (num_tiles() + 3) / 4;
+`else
+    return num_tiles() < 512 ? num_tiles() : 512;
+`endif
+  endfunction
+
+  // A scan sweep, its pipeline, the copy and the merge, and the dispatch that follows
   function automatic int scan_cycles();
-    return (num_tiles() < 512 ? num_tiles() : 512) + 32;
+    return sweep_addresses() + 32;
   endfunction
 
   // A pass of the given planes with nothing overlapped: per sub-block its 64 beats at 11 in 16 cycles, its
@@ -328,24 +199,6 @@ module pxe_tb_c0;
   function automatic int refinements_cycles();
     return base_plane == 0 ? 0 : refine_count(base_plane - 1) * (scan_cycles() + pass_cycles(refine_planes));
   endfunction
-
-  // STATIC SCREEN
-  // Checks that a whole detect sweep runs in order with no other beat and that no packet leaves, over the given
-  // number of cycles.
-  task automatic hold_static(int cycles, string what, bit whole_sweep = 1);
-    int packets;
-    packets = rx_packets;
-    sweep_lenient = 0;
-    sweep_arm();
-    core_cycles(cycles);
-    if (rx_packets != packets)
-      fail($sformatf("%s: %0d packets sent on a static screen", what, rx_packets - packets));
-    if (sweep_state == 4)
-      fail($sformatf("%s: beat at 0x%08h inside a detect sweep of a static screen", what, sweep_foreign));
-    else if (whole_sweep && sweep_state != 3)
-      fail($sformatf("%s: no whole detect sweep in %0d cycles of a static screen", what, cycles));
-    sweep_state = 0;
-  endtask
 
   task automatic check_intervals(string what);
     int interval;
@@ -371,26 +224,59 @@ module pxe_tb_c0;
       fail($sformatf("no detect pass of tile %0d seen", tile));
   endtask
 
+  // Sends the given number of empty budgets, spaced so that none is skipped (48 ns, about one crossing), and checks
+  // the interval count that they leave.
+  task automatic advance_intervals(int count);
+    int from_count;
+    int to_count;
+    read_interval(from_count);
+    pace(0, 0);
+    for (int n = 0; n < count; n++) begin
+      pulse_queue.push_back(0);
+      repeat (6) @(posedge clk_net);
+    end
+    core_cycles(100);
+    read_interval(to_count);
+    if (to_count != ((from_count + count) & 16'hFFFF))
+      fail($sformatf("%0d budgets moved the interval count from %0d to %0d", count, from_count, to_count));
+  endtask
+
+`ifdef PXE_BANK_MONITOR
   // LIVE SWEEPS
-  // A live sweep of a static screen reads the display's T addresses in consecutive grants, one run of at least T
-  // enabled cycles in bank 0. Otherwise a static screen enables a bank only for the lookup and the decision of the
-  // tile under detection and for a guard read when the scan passes that tile. The scan moves one address a grant,
-  // so two guard reads meet only where the held tile steps on, and a run is at most guard, decision, lookup and
-  // guard, 4 cycles. A run of T cycles therefore counts as a live sweep, and the display must have T >= 8.
+  // A live sweep of a static screen reads the display's addresses in consecutive grants, one run of at least L + 1
+  // enabled cycles in bank 0, where L is the sweep's last address. Otherwise a static screen enables a bank only
+  // for the lookup and the decision of the tile under detection and for a guard read when the scan passes that
+  // tile. The scan moves one address a grant, so two guard reads meet only where the held tile steps on, and a
+  // run is at most guard, decision, lookup and guard, 4 cycles. A run of L + 1 cycles therefore counts as a live
+  // sweep, and the display must have L + 1 >= 8.
   task automatic watch_sweeps();
-    if (monitors != 5)
-      fail($sformatf("%0d state banks monitored, 5 expected", monitors));
-    if (num_tiles() < 8)
+    if (monitors != STATE_BANKS)
+      fail($sformatf("%0d state banks monitored, %0d expected", monitors, STATE_BANKS));
+`ifdef PXE_REV_D0
+    for (int b = 0; b < STATE_BANKS; b++)
+      if (bank_seen[b] != 1)
+        fail($sformatf("%0d monitors found bank %0d in their instance names", bank_seen[b], b));
+`endif
+    if (sweep_addresses() < 8)
       fail($sformatf("%0d tiles are too few to tell a live sweep from a static screen", num_tiles()));
-    long_run = num_tiles();
+    long_run = sweep_addresses();
     clear_activity();
   endtask
 
+  // D0 reads every bank that holds display tiles at each address of a sweep, so bank 0 alone counts the sweeps.
+  function automatic int live_sweeps();
+`ifdef PXE_REV_D0
+    return bank_runs[0];
+`else
+    return long_runs;
+`endif
+  endfunction
+
   // Checks that no live sweep ran since watch_sweeps.
   task automatic check_static_sweeps(string what);
-    if (long_runs != 0)
+    if (live_sweeps() != 0)
       fail($sformatf("%s: %0d live sweeps on a static screen (runs of %0d bank enables, longest %0d)", what,
-                     long_runs, long_run, longest));
+                     live_sweeps(), long_run, longest));
     else
       $display("%t: %s: no live sweep, %0d bank enables, longest run %0d", $realtime, what, enabled, longest);
   endtask
@@ -414,17 +300,19 @@ module pxe_tb_c0;
     watch_sweeps();
     advance_intervals(last - first + 1);
     core_cycles(2 * scan_cycles());
-    if (long_runs < 1 || long_runs > 2)
-      fail($sformatf("%0d live sweeps once %0d intervals have passed, 1 or 2 expected", long_runs, INTERVAL_RULE));
+    if (live_sweeps() < 1 || live_sweeps() > 2)
+      fail($sformatf("%0d live sweeps once %0d intervals have passed, 1 or 2 expected", live_sweeps(), INTERVAL_RULE));
     else
-      $display("%t: %0d live sweeps once %0d intervals have passed, longest run %0d", $realtime, long_runs,
+      $display("%t: %0d live sweeps once %0d intervals have passed, longest run %0d", $realtime, live_sweeps(),
                INTERVAL_RULE, longest);
   endtask
+`endif
 
-  // TESTS
+  // IDLE SCREEN AND ONE CHANGE
   // A static screen makes no state write, so no live sweep reads the banks, and a change must still start one. The
-  // interval rule starts one more after 4,096 budget intervals.
-  task automatic test_idle_change();
+  // interval rule starts one more after 4,096 budget intervals. D0 spreads 8 tiles over two addresses, too few for a
+  // live sweep to stand out, so its screen is four tiles wide and eight high.
+  task automatic idle_change();
     int     tile;
     int     bases;
     int     logged;
@@ -432,20 +320,33 @@ module pxe_tb_c0;
     longint start;
     longint base_cycles;
     int     bound;
-    watchdog_ms = 1.5;
+    screen_defaults(1.5);
     fb_base       = 32'h1C40_0000;
     base_plane    = 0;
     refine_planes = 2;
     pace(40, 16'hFFFF);
-    start_screen(4, 64, MAX_TILES, 32'h1);
-    settle(60000, "first screen");
+`ifdef PXE_REV_D0
+    paced_screen(4, 256, 32'h1);
+    settle_paced(200000, "idle screen");
+`else
+    paced_screen(4, 64, 32'h1);
+    settle_paced(60000, "idle screen");
+`endif
 
     // The sweep after the last commit is live, so the count starts once it has ended. The interval count is
     // checked below 4,096 after the spell.
     core_cycles(2 * scan_cycles());
+`ifdef PXE_BANK_MONITOR
     watch_sweeps();
+`endif
+`ifdef PXE_REV_D0
+    hold_static(3 * detect_sweep_cycles(), "idle");
+`else
     hold_static(24000, "idle");
+`endif
+`ifdef PXE_BANK_MONITOR
     check_static_sweeps("idle");
+`endif
     check_intervals("after the idle time");
     read_interval(before_change);
 
@@ -454,7 +355,7 @@ module pxe_tb_c0;
     write_coding();
     tile   = 5;
     bases  = rx_bases[tile];
-    logged = headers.size();
+    logged = order_tile.size();
     after_detect_pass(tile);
     touch_tile(tile, 1);
     start = core_cycle;
@@ -482,23 +383,30 @@ module pxe_tb_c0;
     else
       $display("%t: tile %0d lossless %0d cycles after its base, bound %0d", $realtime, tile, core_cycle - start,
                bound);
-    for (int n = logged; n < headers.size(); n++)
-      if (headers[n].tile != tile)
-        fail($sformatf("tile %0d sent after a change of tile %0d alone", headers[n].tile, tile));
+    for (int n = logged; n < order_tile.size(); n++)
+      if (order_tile[n] != tile)
+        fail($sformatf("tile %0d sent after a change of tile %0d alone", order_tile[n], tile));
+`ifdef PXE_REV_D0
+    hold_static(2 * detect_sweep_cycles() + 2000, "after the change");
+`else
     hold_static(6000, "after the change");
+`endif
     check_intervals("at the end");
+`ifdef PXE_BANK_MONITOR
     check_interval_rule(before_change);
+`endif
   endtask
 
+  // GROWTH OF THE DISPLAY
   // New tiles are pending from the initialization sweep, and a static screen writes nothing, so only the change
   // of the tile count can start the sweep that finds them.
-  task automatic test_geometry_grow();
+  task automatic geometry_grow();
     int     old_tiles;
     int     bases [MAX_TILES];
     int     bound;
     longint start;
     bit     all_sent;
-    watchdog_ms = 1.5;
+    screen_defaults(1.5);
     fb_base       = 32'h0B00_0FC0;
     base_plane    = 0;
     refine_planes = 2;
@@ -519,8 +427,9 @@ module pxe_tb_c0;
     old_tiles    = num_tiles();
     rx_clear();
     reset_all();
-    configure(32'h1);
-    settle(60000, "old tiles");
+    configure(1'b0);
+    reg_write_word(REG_CONTROL, 32'h1);
+    settle_paced(60000, "old tiles");
     hold_static(8000, "before the growth");
 
     // Bases of the new tiles at plane 10, below the high watermark, so that no refinement follows. No refresh
@@ -560,17 +469,18 @@ module pxe_tb_c0;
     check_intervals("at the end");
   endtask
 
+  // CLASS WRITE OF AN EQUAL SIGNATURE
   // The bases leave while detect_hold keeps every tile from its first detect pass, so each carries the class of
   // the initialization sweep (picture). Picture refinements wait for the high watermark, which the credit never
   // reaches, while text refinements go at any credit. Once detection runs, a text tile's equal signature must
   // still write its class, and its refinements then carry it.
-  task automatic test_class_write();
+  task automatic class_write();
     int     text_tiles [2] = '{1, 6};
     int     bound;
     int     logged;
     longint start;
     bit     done;
-    watchdog_ms = 1.5;
+    screen_defaults(1.5);
     fb_base        = 32'h0700_2040;
     base_plane     = 6;
     refine_planes  = 2;
@@ -593,25 +503,27 @@ module pxe_tb_c0;
         fail($sformatf("tile %0d painted with the wrong class", tile));
     rx_clear();
     reset_all();
-    configure(32'h5);
+    configure(1'b0);
+    reg_write_word(REG_CONTROL, 32'h5);
+    logged = order_tile.size();
 
     bound = num_tiles() * (scan_cycles() + pass_cycles(11 - base_plane));
     start = core_cycle;
-    while (rx_base_count < num_tiles() && core_cycle - start < bound)
+    while (bases_since(logged) < num_tiles() && core_cycle - start < bound)
       core_cycles(50);
-    if (rx_base_count != num_tiles())
-      fail($sformatf("%0d of %0d bases sent under detect_hold", rx_base_count, num_tiles()));
+    if (bases_since(logged) != num_tiles())
+      fail($sformatf("%0d of %0d bases sent under detect_hold", bases_since(logged), num_tiles()));
     else
       $display("%t: %0d bases sent under detect_hold in %0d cycles, bound %0d", $realtime, num_tiles(),
                core_cycle - start, bound);
     core_cycles(3000);
-    foreach (headers[n])
-      if (headers[n].refine || headers[n].text)
-        fail($sformatf("tile %0d sent with kind %0d and class %0d before its first detect pass", headers[n].tile,
-                       headers[n].refine, headers[n].text));
+    for (int n = logged; n < order_tile.size(); n++)
+      if (order_refine[n] || order_text[n])
+        fail($sformatf("tile %0d sent with kind %0d and class %0d before its first detect pass", order_tile[n],
+                       order_refine[n], order_text[n]));
 
     // release detection
-    logged = headers.size();
+    logged = order_tile.size();
     reg_write_word(REG_CONTROL, 32'h1);
     start = core_cycle;
     bound = detect_sweep_cycles(1) + 7 + refine_count(base_plane - 1) * $size(text_tiles)
@@ -631,25 +543,26 @@ module pxe_tb_c0;
       $display("%t: text tiles refined to lossless %0d cycles after detection started, bound %0d", $realtime,
                core_cycle - start, bound);
     core_cycles(2000);
-    for (int n = logged; n < headers.size(); n++) begin
-      if (!headers[n].refine)
-        fail($sformatf("tile %0d sent again at base with no change", headers[n].tile));
-      else if (!(headers[n].tile inside {text_tiles}))
-        fail($sformatf("picture tile %0d refined below the high watermark", headers[n].tile));
-      else if (!headers[n].text)
-        fail($sformatf("refinement of text tile %0d from plane %0d carries class picture", headers[n].tile,
-                       headers[n].first));
+    for (int n = logged; n < order_tile.size(); n++) begin
+      if (!order_refine[n])
+        fail($sformatf("tile %0d sent again at base with no change", order_tile[n]));
+      else if (!(order_tile[n] inside {text_tiles}))
+        fail($sformatf("picture tile %0d refined below the high watermark", order_tile[n]));
+      else if (!order_text[n])
+        fail($sformatf("refinement of text tile %0d from plane %0d carries class picture", order_tile[n],
+                       order_first[n]));
     end
-    $display("%t: %0d refinements after detection started", $realtime, headers.size() - logged);
+    $display("%t: %0d refinements after detection started", $realtime, order_tile.size() - logged);
   endtask
 
+  // REFRESH AND NET RESET OF A STATIC SCREEN
   // A refresh and a net reset each run the initialization sweep over a static screen, which must start the scan
   // again so that every tile is sent at base. The tiles are flat and so picture, the class that the sweep writes,
   // so that no decision after the sweep writes the state.
   task automatic resend_all(string what);
     int     bound;
     longint start;
-    bound = 512 + scan_cycles() + num_tiles() * (scan_cycles() + pass_cycles(11 - base_plane));
+    bound = INIT_CYCLES + scan_cycles() + num_tiles() * (scan_cycles() + pass_cycles(11 - base_plane));
     start = core_cycle;
     while (unverified_tiles() != 0 && core_cycle - start < bound)
       core_cycles(50);
@@ -659,15 +572,15 @@ module pxe_tb_c0;
                core_cycle - start, bound);
   endtask
 
-  task automatic test_refresh();
-    watchdog_ms = 1.5;
+  task automatic static_refresh();
+    screen_defaults(1.5);
     fb_base       = 32'h3300_0000;
     base_plane    = 0;
     refine_planes = 1;
     screen_style  = 3;
     pace(40, 16'hFFFF);
-    start_screen(4, 32, MAX_TILES, 32'h1);
-    settle(40000, "first screen");
+    paced_screen(4, 32, 32'h1);
+    settle_paced(40000, "first screen");
     hold_static(6000, "before the refresh");
     reg_write_word(REG_CONTROL, 32'h3);
     resend_all("refresh");
@@ -682,24 +595,112 @@ module pxe_tb_c0;
     hold_static(6000, "after the net reset");
   endtask
 
-  // Sends the given number of empty budgets, spaced so that none is skipped (48 ns, about one crossing), and checks
-  // the interval count that they leave.
-  task automatic advance_intervals(int count);
-    int from_count;
-    int to_count;
-    read_interval(from_count);
-    pacer_left = count;
-    pace(6, 0);
-    while (pacer_left != 0)
-      core_cycles(1000);
-    core_cycles(100);
-    pace(0, 0);
-    pacer_left = -1;
-    read_interval(to_count);
-    if (to_count != ((from_count + count) & 16'hFFFF))
-      fail($sformatf("%0d budgets moved the interval count from %0d to %0d", count, from_count, to_count));
+  // SCAN ENABLE
+  // scan_en and test_mode are raised for 200 cycles while the initialization sweep writes every bank, as at the
+  // start of a scan test, with the network domain in reset, so that nothing leaves on the stream. The gated
+  // registers take their inputs meanwhile, so the block is reset afterwards and must come up as from any reset.
+  // With the bank monitor the banks must also stay disabled while scan_en is high (Rashtel-PXE tile encoder
+  // specification, section Test).
+  task automatic scan_enable_banks();
+`ifdef PXE_BANK_MONITOR
+    int sweep_enables;
+`endif
+    screen_defaults(0.5);
+    fb_base       = 32'h0510_0400;
+    base_plane    = 8;
+    refine_planes = 2;
+    screen_style  = 2;
+    width_tiles   = 4;
+    height_lines  = 64;
+    stride_bytes  = 512;
+    paint_screen();
+    rx_clear();
+    reset_all();
+    @(posedge clk_net);
+    rst_net_n = 1'b0;
+    core_cycles(20);
+`ifdef PXE_BANK_MONITOR
+    clear_activity();
+    core_cycles(50);
+    sweep_enables = enabled;
+`endif
+
+    checking            = 0;
+    u_memory.checking   = 0;
+    u_receiver.checking = 0;
+    #1;
+    test_mode = 1'b1;
+    scan_en   = 1'b1;
+`ifdef PXE_BANK_MONITOR
+    clear_activity();
+`endif
+    core_cycles(200);
+`ifdef PXE_BANK_MONITOR
+    if (sweep_enables == 0)
+      fail("scan enable: no bank enabled during the initialization sweep");
+    if (enabled != 0)
+      fail($sformatf("scan enable: %0d bank enables in 200 cycles with scan_en high", enabled));
+    else
+      $display("%t: scan enable: %0d bank enables in 50 cycles of the initialization sweep, none with scan_en high",
+               $realtime, sweep_enables);
+`endif
+    #1;
+    scan_en   = 1'b0;
+    test_mode = 1'b0;
+
+    reset_all();
+    configure(1'b1);
+    wait_bases(40000, "after scan enable");
+    check_base_crcs("after scan enable");
   endtask
 
+  // STATIC SCREEN WITH CLAMPED AGES
+  // Once an entry's age has reached 2^15, a sweep that reads it writes its clamp, and a clamp write goes ahead of a
+  // change decision in the state pipeline. A static screen with no budget event runs only phantom sweeps, whose
+  // one read a sweep of the tile that change detection holds may still clamp that tile, so a decision waits at most
+  // one cycle and takes at most 7 (PERF_DECISION). A live sweep clamps every entry and holds decisions back longer.
+  // The count of intervals is left odd, so that a rule that took the low bit for an advance would see one every
+  // cycle.
+  localparam int CLAMP_WINDOW = 100000;
+
+  task automatic clamped_static();
+    logic [31:0] value;
+    int          decisions;
+    screen_defaults(4.5);
+    fb_base       = 32'h0E00_1000;
+    base_plane    = 0;
+    refine_planes = 1;
+    screen_style  = 3;
+    paced_screen(4, 256, 32'h1);
+    settle_paced(150000, "screen for the clamp");
+    advance_intervals(32768 + INTERVAL_RULE + 1);
+    core_cycles(2 * scan_cycles());
+
+    decisions = 0;
+    for (int tile = 0; tile < num_tiles(); tile++)
+      decisions -= tile_reads[tile];
+    reg_write_word(REG_PERF_DECISION, 32'h0);
+`ifdef PXE_BANK_MONITOR
+    watch_sweeps();
+`endif
+    hold_static(CLAMP_WINDOW, "clamped ages", 0);
+    reg_read_word(REG_PERF_DECISION, value);
+`ifdef PXE_BANK_MONITOR
+    check_static_sweeps("clamped ages");
+`endif
+    for (int tile = 0; tile < num_tiles(); tile++)
+      decisions += tile_reads[tile];
+    if (decisions < CLAMP_WINDOW / detect_sweep_cycles() * num_tiles() / 2)
+      fail($sformatf("clamped ages: only %0d detect passes in %0d cycles", decisions, CLAMP_WINDOW));
+    if (value[7:0] < 8'd6 || value[7:0] > 8'd7)
+      fail($sformatf("clamped ages: PERF_DECISION %0d over %0d decisions of a static screen, 6 or 7 expected",
+                     value[7:0], decisions));
+    else
+      $display("%t: clamped ages: %0d decisions of a static screen, the longest in %0d cycles", $realtime, decisions,
+               value[7:0]);
+  endtask
+
+  // STAMP CLAMP
   task automatic wait_base(int tile, int bases, int bound, string what);
     longint start;
     start = core_cycle;
@@ -715,24 +716,24 @@ module pxe_tb_c0;
   // lower index. With no sweep in between, the age of tile 0 would have wrapped to 300 and tile 1 would go first.
   // The run takes about 3.2 ms of simulated time, so it is not among the regular runs.
   task automatic test_stamp_clamp();
-    int interval;
-    int logged;
-    int bases;
+    int     interval;
+    int     logged;
+    int     bases;
     longint start;
-    watchdog_ms    = 5.0;
+    screen_defaults(5.0);
     fb_base        = 32'h1200_0000;
     base_plane     = 6;
     refine_planes  = 1;
     screen_style   = 3;
     low_watermark  = 16'h4000;
     high_watermark = 16'h8000;
-    pace(0, 0);
-    start_screen(4, 32, MAX_TILES, 32'h1);
+    logged = order_tile.size();
+    paced_screen(4, 32, 32'h1);
     start = core_cycle;
-    while (rx_base_count < num_tiles() && core_cycle - start < num_tiles() * (scan_cycles() + pass_cycles(5)))
+    while (bases_since(logged) < num_tiles() && core_cycle - start < num_tiles() * (scan_cycles() + pass_cycles(5)))
       core_cycles(50);
-    if (rx_base_count != num_tiles())
-      fail($sformatf("%0d of %0d bases sent", rx_base_count, num_tiles()));
+    if (bases_since(logged) != num_tiles())
+      fail($sformatf("%0d of %0d bases sent", bases_since(logged), num_tiles()));
     read_interval(interval);
     if (interval != 0)
       fail($sformatf("interval count %0d before the first budget", interval));
@@ -744,8 +745,8 @@ module pxe_tb_c0;
     wait_base(1, bases, detect_sweep_cycles() + base_after_detect_cycles(), "second base");
 
     advance_intervals(65536 + 300 - 1000);
-    if (rx_refine_count != 0)
-      fail($sformatf("%0d refinements sent at zero credit", rx_refine_count));
+    if (order_tile.size() - bases_since(logged) != logged)
+      fail($sformatf("%0d refinements sent at zero credit", order_tile.size() - bases_since(logged) - logged));
     bases = rx_bases[2];
     after_detect_pass(2);
     touch_tile(2, 3);
@@ -753,95 +754,18 @@ module pxe_tb_c0;
     core_cycles(2 * scan_cycles());
 
     // one budget over the high watermark releases picture refinements
-    logged = headers.size();
-    pacer_left = 1;
-    pace(6, 16'hFFFF);
+    logged = order_tile.size();
+    pulse_queue.push_back(16'hFFFF);
     start = core_cycle;
-    while (headers.size() == logged && core_cycle - start < scan_cycles() + 200)
+    while (order_tile.size() == logged && core_cycle - start < scan_cycles() + 200)
       core_cycles(10);
-    if (headers.size() == logged)
+    if (order_tile.size() == logged)
       fail("no refinement after the budget over the high watermark");
-    else if (!headers[logged].refine || headers[logged].tile != 0)
-      fail($sformatf("first pick after the wrap is tile %0d (kind %0d), tile 0 ranks first", headers[logged].tile,
-                     headers[logged].refine));
+    else if (!order_refine[logged] || order_tile[logged] != 0)
+      fail($sformatf("first pick after the wrap is tile %0d (kind %0d), tile 0 ranks first", order_tile[logged],
+                     order_refine[logged]));
     else
       $display("%t: first refinement after 2^16 + 300 intervals is tile 0", $realtime);
     core_cycles(3000);
-    pacer_left = -1;
   endtask
-
-  // STATIC DISPLAY FOR POWER
-  // The full display is built to lossless as fast as the coder allows: one base pass from plane 10 to 0 per tile
-  // and flat tiles, so that each packet is short. Detection then sweeps the static screen for the window.
-  task automatic test_static();
-    real    window_ns;
-    longint start;
-    watchdog_ms = 80.0;
-    if (!$value$plusargs("static_window_ns=%f", window_ns))
-      window_ns = 500000.0;
-    fb_base       = 32'h2000_0000;
-    base_plane    = 0;
-    refine_planes = 1;
-    screen_style  = 3;
-    pace(600, 16'hFFFF);
-    start_screen(60, 1200, MAX_TILES, 32'h1);
-    start = core_cycle;
-    while (unverified_tiles() != 0 && core_cycle - start < 7000000)
-      core_cycles(2000);
-    if (unverified_tiles() != 0) begin
-      fail($sformatf("static display: %0d of %0d tiles not lossless after %0d cycles", unverified_tiles(),
-                     num_tiles(), core_cycle - start));
-      return;
-    end
-    $display("FIGURE static_from_ns %0d", longint'($realtime));
-    hold_static(int'(window_ns / core_period), "static display", 0);
-    $display("FIGURE static_to_ns %0d", longint'($realtime));
-  endtask
-
-  task automatic run_test(string name);
-    case (name)
-      "idle_change":   test_idle_change();
-      "geometry_grow": test_geometry_grow();
-      "class_write":   test_class_write();
-      "refresh":       test_refresh();
-      "stamp_clamp":   test_stamp_clamp();
-      "static":        test_static();
-      default:         fail($sformatf("unknown test %s", name));
-    endcase
-  endtask
-
-  // WATCHDOG AND VERDICT
-  task automatic verdict();
-    $display("%0d packets: %0d bases, %0d refinements (%0d text), %0d dropped, %0d aborted", rx_packets,
-             rx_base_count, rx_refine_count, rx_refine_text, rx_dropped, rx_aborted);
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL with %0d errors", errors);
-      $error("test %s failed", test_name);
-    end
-    $finish;
-  endtask
-
-  initial begin
-    int seed;
-    $timeformat(-9, 1, " ns", 0);
-    crc_init();
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "idle_change";
-    if ($value$plusargs("seed=%d", seed))
-      void'($urandom(seed));
-    quiet = 1;
-    run_test(test_name);
-    verdict();
-  end
-
-  initial begin
-    #1;
-    while ($realtime < watchdog_ms * 1.0e6)
-      #10000;
-    fail($sformatf("watchdog: test %s still running after %0.1f ms", test_name, watchdog_ms));
-    verdict();
-  end
-
-endmodule
+`endif

@@ -1,0 +1,404 @@
+  // LARGE DISPLAY OF D0
+  // The bank of tile t is t[1:0] and its address t[11:2]. The bases of a whole 2560x1600 screen take about 1.2
+  // million cycles, and a detect sweep of it about a million, so only the rate run of the regular bench builds the
+  // screen through the ports. The bench with the bank monitor instead loads the entries of the tiles that a run does
+  // not exercise straight into the kit's SRAM model, through the monitor, once the initialization sweep is done and
+  // while CONTROL.enable is 0, and the receiver is told that it holds what those entries claim was sent. Every check
+  // still looks only at the ports and at the banks' pins.
+  localparam int FULL_WIDTH  = 80;
+  localparam int FULL_LINES  = 1600;
+  localparam int FULL_TILES  = 4000;
+  localparam int REGION_ROWS = 12;   // tile rows of the changed region of the rate run
+
+  // One-plane refinements of the changed rows under detect_hold, with budgets at the pace of B0's rate windows.
+  task automatic large_window(string what);
+    logic [31:0] control;
+    real         figure;
+    int          first;
+    longint      start;
+    reg_write_word(REG_CONTROL, 32'h4);
+    reg_read_word(REG_CONTROL, control);
+    if (!control[2])
+      fail("CONTROL.detect_hold reads back 0 after a write of 1");
+    track_start(1'b0);
+    first = order_tile.size();
+    reg_write_word(REG_CONTROL, 32'h5);
+    pace(200, 16'hFFFF);
+    start = core_cycle;
+    while (track_starts < 2 && core_cycle - start < 20000)
+      core_cycles(10);
+    meter_begin();
+    while (meter_passes < RATE_PASSES && core_cycle - start < 80000)
+      core_cycles(10);
+    meter_end();
+    track_on = 0;
+    pace(0, 0);
+    pause();
+    $display("%t: %s: %0d passes, %0d encode and %0d detect bursts in %0d cycles, %0d unmatched", $realtime, what,
+             meter_passes, meter_encode, meter_detect, meter_stop - meter_start, meter_foreign);
+    if (meter_passes < RATE_PASSES - RATE_PASSES / 6 || meter_starts < 2)
+      fail($sformatf("%s: %0d whole passes measured, at least %0d needed", what, meter_passes,
+                     RATE_PASSES - RATE_PASSES / 6));
+    if (meter_foreign != 0 || meter_detect != 0)
+      fail($sformatf("%s: %0d detect bursts and %0d bursts of neither kind under detect_hold", what, meter_detect,
+                     meter_foreign));
+    figure = real'(meter_last_start - meter_first_start) / real'(meter_starts > 1 ? meter_starts - 1 : 1);
+    $display("FIGURE large_refine1_tile_cycles %0.1f", figure);
+    rate_bound("large_refine1_tile_cycles", figure, 320.0, 1'b1);
+    for (int n = first; n < order_tile.size(); n++)
+      if (!order_refine[n] || order_tile[n] >= REGION_ROWS * FULL_WIDTH) begin
+        fail($sformatf("%s: packet of tile %0d (kind %0d) among the refinements of the first %0d tile rows", what,
+                       order_tile[n], order_refine[n], REGION_ROWS));
+        break;
+      end
+  endtask
+
+`ifdef PXE_BANK_MONITOR
+  localparam logic [63:0] SWEPT_ENTRY = 64'h0040_0000_0000_0000;   // pending, as the initialization sweep writes
+
+  // Entry as in Rashtel-PXE tile encoder specification, section Tile state
+  function automatic logic [63:0] state_entry(logic [31:0] signature, bit text, int plane, int stamp, bit sent,
+                                              bit pending);
+    return {8'h00, 1'b0, pending, sent, 16'(stamp), 4'(plane), text, signature};
+  endfunction
+
+  function automatic void image_clear();
+    foreach (preload_image[b, a])
+      preload_image[b][a] = SWEPT_ENTRY;
+  endfunction
+
+  function automatic void image_set(int tile, logic [63:0] entry);
+    preload_image[tile % 4][tile / 4] = entry;
+  endfunction
+
+  // Loads the image at the next core edge. Scan reads may run meanwhile, and the sweep after the next one reads
+  // the new entries.
+  task automatic preload_banks();
+    preload_serial++;
+    core_cycles(4);
+    core_cycles(2 * scan_cycles());
+  endtask
+
+  // The receiver takes the tile as sent down to plane + 1, with the coefficients of a flat tile, whose magnitudes
+  // are below 2^8, so planes 10 to 8 carry no bit, or as lossless where plane is 15.
+  function automatic void assume_received(int tile, int plane);
+    rx_have_base[tile] = 1;
+    rx_crc[tile]       = tile_crc(tile);
+    rx_next[tile]      = 4'(plane);
+    rx_half[tile]      = tile_is_half(tile);
+    rx_text[tile]      = 0;
+    rx_epoch[tile]     = epoch;
+    rx_verified[tile]  = plane == 15;
+    for (int n = 0; n < TILE_COEFS; n++)
+      rx_coef[tile * TILE_COEFS + n] = '0;
+  endfunction
+
+  // Brings the block up on a frame buffer of the given geometry with CONTROL at 0, so that nothing but the scan
+  // reads the banks.
+  task automatic held_screen(int width, int lines);
+    width_tiles  = width;
+    height_lines = lines;
+    stride_bytes = width * 128;
+    for (int n = 0; n < FB_WORDS; n++)
+      fb[n] = 32'hDEAD_0000 | n[15:0];
+    paint_screen();
+    rx_clear();
+    reset_all();
+    configure(1'b0);
+  endtask
+
+  // Every bank that holds display tiles is read up to address L = ceil(T / 4) - 1 and no further, and bank b not
+  // at all past the last address a with 4a + b < T.
+  task automatic check_bank_tops(string what);
+    for (int b = 0; b < STATE_BANKS; b++) begin
+      int top;
+      top = (num_tiles() - 1 - b) >= 0 ? (num_tiles() - 1 - b) / 4 : -1;
+      if (bank_top[b] != top)
+        fail($sformatf("%s: bank %0d enabled up to address %0d, %0d expected for %0d tiles", what, b, bank_top[b],
+                       top, num_tiles()));
+    end
+    $display("%t: %s: highest bank addresses %0d %0d %0d %0d, %0d %0d %0d %0d enables", $realtime, what, bank_top[0],
+             bank_top[1], bank_top[2], bank_top[3], bank_enabled[0], bank_enabled[1], bank_enabled[2],
+             bank_enabled[3]);
+  endtask
+
+  // FULL SCREEN
+  // Tiles in every bank, past the 2,560 entries of C0 and up to the highest, 3,999, wait for a base on a screen
+  // whose other tiles are lossless. Under detect_hold they alone are sent, in tile order. Detection then finds a
+  // change of tile 6 and no other, which holds only if the stored signatures are the frame buffer's.
+  task automatic large_display();
+    int     changed [12] = '{0, 1, 2, 3, 1022, 2047, 2559, 2560, 3001, 3997, 3998, 3999};
+    int     first;
+    int     bases;
+    int     bound;
+    longint start;
+    screen_defaults(2.5);
+    fb_base       = 32'h0100_0000;
+    base_plane    = 0;
+    refine_planes = 2;
+    screen_style  = 3;
+    held_screen(FULL_WIDTH, FULL_LINES);
+    foreach (changed[n])
+      touch_tile(changed[n], n % 3);
+    image_clear();
+    for (int tile = 0; tile < FULL_TILES; tile++)
+      if (tile inside {changed})
+        rx_verified[tile] = 0;
+      else begin
+        image_set(tile, state_entry(tile_crc(tile), 0, 15, 0, 1, 0));
+        assume_received(tile, 15);
+      end
+    preload_banks();
+
+    clear_activity();
+    first = order_tile.size();
+    reg_write_word(REG_CONTROL, 32'h5);
+    bound = $size(changed) * (scan_cycles() + pass_cycles(11));
+    start = core_cycle;
+    while (unverified_tiles() != 0 && core_cycle - start < bound)
+      core_cycles(200);
+    foreach (changed[n])
+      if (!rx_verified[changed[n]])
+        fail($sformatf("full screen: tile %0d not sent lossless within %0d cycles (base %0d, CRC 0x%08h, screen 0x%08h)",
+                       changed[n], bound, rx_have_base[changed[n]], rx_crc[changed[n]], tile_crc(changed[n])));
+    for (int n = first; n < order_tile.size(); n++)
+      if (order_refine[n] || n - first >= $size(changed) || order_tile[n] != changed[n - first])
+        fail($sformatf("full screen: packet %0d is of tile %0d (kind %0d), base of tile %0d expected", n - first,
+                       order_tile[n], order_refine[n], n - first < $size(changed) ? changed[n - first] : -1));
+    check_bank_tops("full screen");
+    $display("%t: full screen: %0d bases sent in %0d cycles, up to tile %0d", $realtime, order_tile.size() - first,
+             core_cycle - start, changed[$size(changed) - 1]);
+
+    // detection from tile 0
+    first = order_tile.size();
+    bases = rx_bases[6];
+    touch_tile(6, 3);
+    reg_write_word(REG_CONTROL, 32'h1);
+    bound = 8 * 64 * 4 + 64 + base_after_detect_cycles();
+    start = core_cycle;
+    while (rx_bases[6] == bases && core_cycle - start < bound)
+      core_cycles(50);
+    core_cycles(2000);
+    if (rx_bases[6] == bases)
+      fail($sformatf("full screen: change of tile 6 not sent within %0d cycles", bound));
+    for (int n = first; n < order_tile.size(); n++)
+      if (order_tile[n] != 6)
+        fail($sformatf("full screen: tile %0d sent after a change of tile 6 alone", order_tile[n]));
+    pause();
+  endtask
+`endif
+
+  // EDGES OF THE GEOMETRY
+  // One tile, a display whose tile count is no multiple of the four banks, a row of 80 half tiles and a column of
+  // 50 tiles at the full stride. Banks past the display's last tile stay disabled after the initialization sweep.
+  task automatic edge_screen(int width, int lines, int stride);
+    width_tiles  = width;
+    height_lines = lines;
+    stride_bytes = stride;
+    for (int n = 0; n < FB_WORDS; n++)
+      fb[n] = 32'hDEAD_0000 | n[15:0];
+    paint_screen();
+    rx_clear();
+    reset_all();
+    configure(1'b0);
+`ifdef PXE_BANK_MONITOR
+    clear_activity();
+`endif
+    reg_write_word(REG_CONTROL, 32'h1);
+  endtask
+
+  task automatic edges();
+    int     refinements;
+    longint start;
+    screen_defaults(2.0);
+    fb_base = 32'h0280_0000;
+
+    // one half tile, sent at base and refined to lossless
+    base_plane    = 4;
+    refine_planes = 2;
+    screen_style  = 2;
+    pace(200, 16'hFFFF);
+    refinements = rx_refine_count;
+    edge_screen(1, 16, 128);
+    settle_paced(40000, "one half tile");
+    if (!rx_half[0] || rx_refine_count == refinements)
+      fail($sformatf("one tile: half flag %0d, %0d refinements", rx_half[0], rx_refine_count - refinements));
+`ifdef PXE_BANK_MONITOR
+    check_bank_tops("one tile");
+`endif
+
+    // six tiles, two addresses in banks 0 and 1 and one in banks 2 and 3
+    base_plane = 6;
+    edge_screen(3, 64, 384);
+    settle_paced(80000, "six tiles");
+`ifdef PXE_BANK_MONITOR
+    check_bank_tops("six tiles");
+`endif
+
+    // the widest display, one row of half tiles
+    pace(0, 0);
+    base_plane   = 10;
+    screen_style = 3;
+    edge_screen(FULL_WIDTH, 16, FULL_WIDTH * 128);
+    wait_bases(120000, "80 half tiles");
+    check_base_crcs("80 half tiles");
+    for (int tile = 0; tile < num_tiles(); tile++)
+      if (rx_have_base[tile] && !rx_half[tile])
+        fail($sformatf("80 half tiles: tile %0d sent as a whole tile", tile));
+`ifdef PXE_BANK_MONITOR
+    check_bank_tops("80 half tiles");
+`endif
+
+    // the tallest display, one tile wide at the stride of the full display, swept from tile 0 and back to it
+    fb_base        = 32'h0A00_0000;
+    sweep_lenient  = 1;
+    sweep_on_start = 1;
+    edge_screen(1, FULL_LINES, FULL_WIDTH * 128);
+    sweep_arm(51);
+    start = core_cycle;
+    while (sweep_state < 3 && core_cycle - start < 80000)
+      core_cycles(500);
+    if (sweep_state != 3)
+      fail($sformatf("1 x 50 tiles: %0d of %0d beats of a sweep and its return to tile 0 seen in order", sweep_expect,
+                     sweep_addrs.size()));
+    wait_bases(60000, "1 x 50 tiles");
+    check_base_crcs("1 x 50 tiles");
+`ifdef PXE_BANK_MONITOR
+    check_bank_tops("1 x 50 tiles");
+`endif
+    sweep_lenient  = 0;
+    sweep_on_start = 0;
+  endtask
+
+  // REFRESH OF THE FULL SCREEN
+  // The initialization sweep of a refresh writes every entry of every bank in 1,024 consecutive cycles, so
+  // STATUS.init_busy stays set for that long, and the bases go out again from tile 0 in tile order. Only the first
+  // bases are awaited, which take every bank in turn. A budget of zero bytes first holds every refinement back.
+  localparam int REFRESH_BASES = 48;
+
+  task automatic refresh_resend();
+    logic [31:0] status;
+    int          first;
+    longint      written;
+    longint      busy;
+    longint      start;
+    pulse_queue.push_back(0);
+    core_cycles(100);
+    first = order_tile.size();
+    reg_write_word(REG_CONTROL, 32'h3);
+    written = core_cycle;
+    do
+      reg_read_word(REG_STATUS, status);
+    while (status[0] && core_cycle - written < 4 * INIT_CYCLES);
+    busy = core_cycle - written;
+    if (status[0] || busy < INIT_CYCLES || busy > INIT_CYCLES + 100)
+      fail($sformatf("refresh of the full screen: STATUS.init_busy set for %0d cycles after the write, %0d expected",
+                     busy, INIT_CYCLES));
+    else
+      $display("%t: refresh of the full screen: STATUS.init_busy clear %0d cycles after the write", $realtime, busy);
+
+    start = core_cycle;
+    while (order_tile.size() - first < REFRESH_BASES && core_cycle - start < 60000)
+      core_cycles(200);
+    core_cycles(3000);
+    for (int n = 0; n < REFRESH_BASES; n++)
+      if (first + n >= order_tile.size() || order_refine[first + n] || order_tile[first + n] != n) begin
+        fail($sformatf("refresh of the full screen: packet %0d after the refresh is of tile %0d (kind %0d), not the base of tile %0d",
+                       n, first + n < order_tile.size() ? order_tile[first + n] : -1,
+                       first + n < order_tile.size() ? order_refine[first + n] : -1, n));
+        break;
+      end
+    for (int tile = 0; tile < REFRESH_BASES; tile++)
+      if (!rx_refreshed[tile] || rx_crc[tile] != tile_crc(tile))
+        fail($sformatf("refresh of the full screen: tile %0d not sent again as painted", tile));
+    $display("%t: refresh of the full screen: first %0d bases in tile order", $realtime, REFRESH_BASES);
+    refresh_open = 0;
+  endtask
+
+  // RATE ON THE LARGE DISPLAY, THROUGH THE PORTS
+  // The same figure with every entry written by the design itself. Every tile is sent at base down to plane 10
+  // under detect_hold, the first 12 tile rows at interval 0 and the others after 64 budget events, so that these
+  // are younger and rank behind the changed rows. The bases take about 1.2 million cycles.
+  task automatic large_rate_built();
+    longint start;
+    screen_defaults(14.0);
+    fb_base       = 32'h1A80_0400;
+    base_plane    = 10;
+    refine_planes = 1;
+    screen_style  = 3;
+    width_tiles   = FULL_WIDTH;
+    height_lines  = FULL_LINES;
+    stride_bytes  = FULL_WIDTH * 128;
+    for (int n = 0; n < FB_WORDS; n++)
+      fb[n] = 32'hDEAD_0000 | n[15:0];
+    paint_screen();
+    rx_clear();
+    reset_all();
+    configure(1'b0);
+    reg_write_word(REG_CONTROL, 32'h5);
+    start = core_cycle;
+    while (!rx_have_base[REGION_ROWS * FULL_WIDTH - 1] && core_cycle - start < 400000)
+      core_cycles(100);
+    pause();
+    repeat (64) begin
+      pulse_queue.push_back(0);
+      repeat (6) @(posedge clk_net);
+    end
+    reg_write_word(REG_CONTROL, 32'h5);
+    wait_bases(1200000, "large display");
+    check_base_crcs("large display");
+    pause();
+    large_window("large display, built through the ports");
+    refresh_resend();
+    pause();
+  endtask
+
+`ifdef PXE_BANK_MONITOR
+  // REFRESH OF A STATIC FULL SCREEN
+  // The screen is lossless, loaded into the banks.
+  task automatic refresh_full();
+    screen_defaults(2.0);
+    fb_base       = 32'h0040_0000;
+    base_plane    = 10;
+    refine_planes = 1;
+    screen_style  = 3;
+    held_screen(FULL_WIDTH, FULL_LINES);
+    image_clear();
+    for (int tile = 0; tile < FULL_TILES; tile++) begin
+      image_set(tile, state_entry(tile_crc(tile), 0, 15, 0, 1, 0));
+      assume_received(tile, 15);
+    end
+    preload_banks();
+    hold_static(4 * 256 + 2000, "full screen before the refresh", 0);
+    clear_activity();
+    refresh_resend();
+    for (int b = 0; b < STATE_BANKS; b++)
+      if (bank_writes[b] < INIT_CYCLES || bank_longest[b] < INIT_CYCLES || bank_top[b] != INIT_CYCLES - 1)
+        fail($sformatf("refresh of the full screen: bank %0d written %0d times, longest run %0d, up to address %0d",
+                       b, bank_writes[b], bank_longest[b], bank_top[b]));
+    pause();
+  endtask
+
+  // RATE ON THE LARGE DISPLAY
+  // The tiles of the first 12 tile rows, 0 to 959, wait for one-plane refinements from plane 7, every other tile is
+  // lossless, and the stream takes the refinements while detect_hold keeps detection off the port. The figure is
+  // taken as B0's refine1_tile_cycles, from pass start to pass start at the address channel.
+  task automatic large_rate();
+    screen_defaults(2.0);
+    fb_base       = 32'h1A80_0400;
+    base_plane    = 8;
+    refine_planes = 1;
+    screen_style  = 3;
+    held_screen(FULL_WIDTH, FULL_LINES);
+    write_coding();
+    image_clear();
+    for (int tile = 0; tile < FULL_TILES; tile++) begin
+      bit changed;
+      changed = tile < REGION_ROWS * FULL_WIDTH;
+      image_set(tile, state_entry(tile_crc(tile), 0, changed ? 7 : 15, 0, 1, 0));
+      assume_received(tile, changed ? 7 : 15);
+    end
+    preload_banks();
+    large_window("large display, preloaded");
+  endtask
+`endif
