@@ -27,7 +27,7 @@ step() {
 }
 
 # FUNCTION
-# Lock, design, bench and mutants of each revision, from the sources alone. The four runs go side by side in the
+# Lock, design, bench and mutants of each revision, from the sources alone. The five runs go side by side in the
 # background while the steps below run. The goals wait for the whole run, since the outline's goal needs a layout.
 started() {
   local name=$1
@@ -54,7 +54,7 @@ finished() {
   fi
 }
 
-functions=(function function-a1 function-b0 function-c0)
+functions=(function function-a1 function-b0 function-c0 function-d0)
 for name in "${functions[@]}"; do
   rm -f "$OUT/$name.status"
 done
@@ -62,6 +62,7 @@ started function signoff run signoff/pxe_encoder.toml --only lock,design,bench,m
 started function-a1 signoff run signoff/pxe_encoder_a1.toml --only lock,design,bench,mutants --out "$OUT/function_a1"
 started function-b0 signoff run signoff/pxe_encoder_b0.toml --only lock,design,bench,mutants --out "$OUT/function_b0"
 started function-c0 signoff run signoff/pxe_encoder_c0.toml --only lock,design,bench,mutants --out "$OUT/function_c0"
+started function-d0 signoff run signoff/pxe_encoder_d0.toml --only lock,design,bench,mutants --out "$OUT/function_d0"
 
 # MODEL
 step model python3 model/test_model.py
@@ -75,7 +76,8 @@ step four-state make xcheck THREADS="$THREADS"
 step early signoff run signoff/pxe_encoder.toml --early build/flow/pnr/8_stitch.def --out "$OUT/early"
 
 # RELEASED NETLISTS
-# A0 and A1 must still synthesize to release 1.0's netlists, and B0 to release 1.1's, byte for byte
+# A0 and A1 must still synthesize to release 1.0's netlists, B0 to release 1.1's and C0 to release 1.2's, byte for
+# byte
 step netlists make netlist-check THREADS="$THREADS"
 
 # FUNCTION RESULTS
