@@ -181,6 +181,9 @@ doc/pictures/routed_b0.png: $(or $(B0_BUILD),build/b0)/pnr/routed.png
 doc/pictures/routed_c0.png: $(or $(C0_BUILD),build/c0)/pnr/routed.png
 	convert $< -resize 800x -colors 64 -strip $@
 
+doc/pictures/routed_d0.png: $(or $(D0_BUILD),build/d0)/pnr/routed.png
+	convert $< -resize 800x -colors 64 -strip $@
+
 # GDS
 # The DEF is merged with the cell and macro layouts by the flow platform's script, then the kit's filler adds the
 # Activ and GatPoly fill inside a temporary frame (flow/gds_fill.py). Metal fill is left to the chip.
