@@ -1,5 +1,10 @@
 include = ["signoff/pxe_encoder_d0.limits.toml", "signoff/pxe_encoder_d0.sources.toml"]
 name = "pxe_encoder_d0"
+
+# D0's bench builds a full 2560x1600 screen of 4,000 tiles through the ports, about 1.2 million cycles, because a
+# bench may not load the state banks. At gate level that run and the geometry run take about 20 minutes each, the
+# tool's time-out, so D0 doubles every time-out.
+patience = 2
 design = "designs/pxe_encoder_d0.json"
 
 [vars]
