@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
-# Builds a full-layer revision's routed block (b0 or c0) from committed files and runs the project's own checks on
+# Builds a full-layer revision's routed block (b0, c0 or d0) from committed files and runs the project's own checks on
 # it, then every check of the sign-off command on it. Each step runs even when an earlier one failed, and the last
 # lines give the count and the sign-off verdict.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-REVISION="${1:?revision b0 or c0}"
+REVISION="${1:?revision b0, c0 or d0}"
 THREADS="${THREADS:-8}"
 REVISION_BUILD="${REVISION_BUILD:-build/$REVISION}"
 read -r -a signoff_args <<< "${SIGNOFF_ARGS:-}"
