@@ -387,6 +387,62 @@ register       ``reg_req`` in, ``reg_rdata[4]`` out                +8.681 ns,  +
 C0's core reset reaches its 1,216 loads through a balanced tree, 4 buffers deep, with recovery
 slack of +6.128 ns and removal slack of +1.157 ns at the slow corner.
 
+D0 is a derivative for 2560x1600 display heads, with C0's function and power behaviour and an
+outline of its own. For the chip:
+
+* The die is 2,637.12 x 1,776.60 um (4.685 mm2, against A0's 3.863 mm2), with a core of
+  2,596.80 x 1,731.24 um at 53.05% starting utilization. It holds seven macros: four
+  ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` tile-state banks, two on the north edge and two on the
+  south edge pushed east, and C0's coefficient buffers and output FIFO.
+* Every pin is on A0's edge, in A0's order, with A0's layer and size (``make
+  abstract-check-d0``). West pins are spread over the taller edge in proportion (A0's offsets
+  times 1.1007, on the Metal3 tracks), the east group is moved up by 146.16 um to stay level
+  with the FIFO, and south pins keep A0's places, with ``clk_core`` at the southwest corner.
+  The supply pins are the vertical TopMetal1 straps at A0's pitch. ``make views-d0`` writes the
+  views.
+* The spare flip-flops sit behind four clock gates, ``spare_clock_gate_0`` to ``_3``, one a
+  quadrant of the core (161, 106, 138 and 145 flip-flops), each with its own enable register
+  ``spare_clock_hold_N`` that loads 0. A metal-only change that uses a spare flip-flop ties that
+  quadrant's ``GATE`` pin high.
+* Power is given in section Power.
+
+For firmware:
+
+* ``WIDTH_TILES`` is 7 bits wide (1 to 80) and ``HEIGHT_LINES`` reaches 1,600. The reset values
+  give 2560x1600 with a packed frame (``LINE_STRIDE`` 0x2800, ``WIDTH_TILES`` 0x50,
+  ``HEIGHT_LINES`` 0x640). Rashtel-PXE tile encoder interface, section Registers, gives the rows.
+* The ID reads 0x5058_10D0, so firmware tells D0 from the others by register.
+* ``STATUS.init_busy`` stays set for the 1,024 cycles of the initialization sweep (8.7 us),
+  after a core reset, a network reset or ``CONTROL.refresh``. The testbench saw 1,033 to 1,053
+  cycles from the refresh write to the bit's fall at the register port.
+* On a busy 2560x1600 display detection keeps B0's share of 1.25 pixels a cycle, so a sweep takes
+  about 27.8 ms while encode passes run (section Known limits).
+
+D0's figures come from its layout of run d02 by the same command. Its slowest path is the colour
+transform's pixel register, and the clock reaches its 15,300 sinks in 1.686 to 1.977 ns at the
+slow corner (0.768 to 0.919 fast), with a skew of 0.291 ns.
+
+=============  ==================================================  ==========  ===========
+Path group     Worst setup path, slow corner, D0                   Slack       Worst hold
+=============  ==================================================  ==========  ===========
+clk_core       ``read_ptr[2]`` to the transform's ``px_y[23]``     +0.213 ns   +0.089 ns
+clk_net        FIFO ``B_DOUT[14]`` to the stream buffer            +1.693 ns   +0.160 ns
+clk_reg        ``request`` to ``reg_rdata[16]``                    +17.133 ns  +0.109 ns
+resets         core reset synchronizer to the FIFO's read          +2.531 ns   +0.295 ns
+               pointer synchronizer (recovery)                                 (removal)
+AXI4 in/out    ``m_axi_arready`` in, ``m_axi_araddr[7]`` out       +3.387 ns,  +0.141 ns,
+                                                                   +3.363 ns   +0.147 ns
+budget in      ``budget_bytes[9]``                                 +2.263 ns   +0.099 ns
+stream in/out  ``stream_ready`` in, ``stream_data[21]`` out        +1.805 ns,  +0.161 ns,
+                                                                   +3.346 ns   +0.158 ns
+register       ``reg_wdata[13]`` in, ``reg_ack`` out               +8.743 ns,  +0.098 ns,
+                                                                   +8.703 ns   +0.176 ns
+=============  ==================================================  ==========  ===========
+
+D0's core reset reaches its 1,198 loads through a balanced tree, 4 buffers deep, with recovery
+slack of +6.200 ns and removal slack of +1.062 ns at the slow corner.
+
+
 Known limits
 ============
 
@@ -404,8 +460,17 @@ Known limits
 * A tile whose encode passes keep meeting AXI errors keeps its stamp and can take its slot at
   every sweep while the errors last.
 * In C0, once tile ages reach 2^15 budget intervals, the scan's clamp writes take other cycles
-  than in B0, because phantom sweeps do not clamp. The ranking reads every such age as 2^15, so
-  no pick changes (run c02).
+  than in B0, because phantom sweeps clamp only what their guard reads return. The ranking reads
+  every such age as 2^15, so no pick changes (run c02).
+* In D0, on a busy 2560x1600 display, detection keeps B0's share of 1.25 pixels a cycle while
+  encode passes run, so a detect sweep takes about 27.8 ms and a changed tile is seen up to about
+  two frames late. With no encode work it sweeps in 8.7 ms.
+* In D0, one-plane refinements of a changed region start every 292 cycles only while budget
+  events keep arriving, more often than about one a sweep of 1,000 addresses. With a steady
+  interval count the testbench's probe read about 370 cycles a pass (run d01).
+* In C0 and D0, on a static screen whose ages have all passed 2^15, a phantom sweep's guard read
+  of the tile that change detection holds brings a clamp write about once a sweep. In D0 such a
+  write can take a change decision to 7 cycles, the limit (run d01).
 * In four-state simulation at the chip, read data that is unknown in an accepted beat, such as
   an error beat from an interconnect model, fires the packer's assertion ``bits_clean``. Silicon
   codes any value (run b04).
