@@ -1444,6 +1444,10 @@ module pxe_tb;
     u_receiver.stall_pct = 0;
     if (count > 0)
       fail($sformatf("%0d of 8 noise tiles not rebuilt at lossless behind a slow stream", count));
+`ifdef PXE_REV_D0
+    bank_text_order();
+    base_age_order();
+`endif
   endtask
 
   logic [31:0] case_frame [64 * 1200];

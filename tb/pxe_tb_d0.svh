@@ -402,3 +402,241 @@
     large_window("large display, preloaded");
   endtask
 `endif
+
+  // TEXT RANKING INSIDE BANK 0
+  // Tiles 0, 4 and 8 of a 4 x 3 screen are text, all in bank 0, and every other tile is lossless. Text is refined
+  // at any credit, so each round pauses, predicts the first text refinement from the planes that the receiver
+  // holds and the stamps that the bench has noted, and resumes until that refinement arrives. Budgets come only
+  // while the block is paused, so the stamp of a tile is the interval count of the run in which its last packet
+  // arrived. A round refines one or two of the three tiles, so the next, one interval later, sees ages that
+  // differ in their low bits as well as equal ages at different planes.
+  localparam int RANK_TEXT [3] = '{0, 4, 8};
+
+  int rank_stamp [3];
+
+  // From a pause, runs until the base of the given tile arrives, or with tile -1 the first refinement, and
+  // pauses again
+  task automatic rank_run(int tile, string what);
+    int         bases [3];
+    logic [3:0] planes [3];
+    int         previous;
+    int         credit;
+    int         interval;
+    int         skipped;
+    bit         seen;
+    longint     start;
+    read_credit(credit, interval, skipped);
+    foreach (RANK_TEXT[n]) begin
+      bases[n]  = rx_bases[RANK_TEXT[n]];
+      planes[n] = rx_next[RANK_TEXT[n]];
+    end
+    previous = (tile >= 0) ? rx_bases[tile] : rx_refine_count;
+    resume();
+    start = core_cycle;
+    seen  = 0;
+    while (!seen && core_cycle - start < 20000) begin
+      core_cycles(20);
+      seen = ((tile >= 0) ? rx_bases[tile] : rx_refine_count) != previous;
+    end
+    pause();
+    if (!seen)
+      fail($sformatf("%s: no %s within 20000 cycles", what, (tile >= 0) ? "base" : "refinement"));
+    foreach (RANK_TEXT[n])
+      if (rx_bases[RANK_TEXT[n]] != bases[n] || rx_next[RANK_TEXT[n]] != planes[n])
+        rank_stamp[n] = interval;
+  endtask
+
+  // Index into RANK_TEXT of the tile that ranks first, and what decided against the runner-up: 0 the age, 1 the
+  // plane at equal age, 2 the tile index
+  function automatic int rank_best(int interval, output int decided);
+    int best;
+    int second;
+    best   = -1;
+    second = -1;
+    foreach (RANK_TEXT[n]) begin
+      int tile;
+      tile = RANK_TEXT[n];
+      if (!rx_have_base[tile] || rx_next[tile] == 4'hF)
+        continue;
+      if (best < 0 || rank_wins(n, best, interval)) begin
+        second = best;
+        best   = n;
+      end else if (second < 0 || rank_wins(n, second, interval)) begin
+        second = n;
+      end
+    end
+    decided = 2;
+    if (best >= 0 && second >= 0) begin
+      if (16'(interval - rank_stamp[best]) != 16'(interval - rank_stamp[second]))
+        decided = 0;
+      else if (rx_next[RANK_TEXT[best]] != rx_next[RANK_TEXT[second]])
+        decided = 1;
+    end
+    return best;
+  endfunction
+
+  function automatic bit rank_wins(int challenger, int holder, int interval);
+    logic [15:0] age_challenger;
+    logic [15:0] age_holder;
+    age_challenger = 16'(interval - rank_stamp[challenger]);
+    age_holder     = 16'(interval - rank_stamp[holder]);
+    if (age_challenger != age_holder)
+      return age_challenger > age_holder;
+    if (rx_next[RANK_TEXT[challenger]] != rx_next[RANK_TEXT[holder]])
+      return rx_next[RANK_TEXT[challenger]] < rx_next[RANK_TEXT[holder]];
+    return RANK_TEXT[challenger] < RANK_TEXT[holder];
+  endfunction
+
+  task automatic bank_text_order();
+    int rounds [3];
+    int credit;
+    int interval;
+    int skipped;
+    watchdog_ms    = $realtime / 1.0e6 + 1.0;
+    fb_base        = 32'h0230_0800;
+    base_plane     = 0;
+    refine_planes  = 1;
+    screen_style   = 3;
+    paint_limit    = MAX_TILES;
+    sweep_on_start = 0;
+    pace(0, 0);
+    u_receiver.stall_pct = 0;
+    start_screen(4, 96, 512, 1'b0);
+    wait_bases(40000, "bank 0 text");
+    pause();
+    foreach (rank_stamp[n])
+      rank_stamp[n] = 0;
+
+    // text bases at interval 0
+    base_plane = 10;
+    reg_write_word(REG_CODING, (refine_planes << 4) | base_plane);
+    foreach (RANK_TEXT[n]) begin
+      touch_tile(RANK_TEXT[n], 0);
+      if (!tile_is_text(RANK_TEXT[n], 8, 16))
+        fail($sformatf("bank 0 text: tile %0d not painted as text", RANK_TEXT[n]));
+    end
+    rank_run(RANK_TEXT[2], "bank 0 text, bases");
+    foreach (RANK_TEXT[n])
+      if (rx_bases[RANK_TEXT[n]] != 2)
+        fail($sformatf("bank 0 text: tile %0d sent at base %0d times", RANK_TEXT[n], rx_bases[RANK_TEXT[n]]));
+
+    // rounds one interval apart
+    for (int round = 0; round < 6; round++) begin
+      int best;
+      int decided;
+      send_budgets(1);
+      read_credit(credit, interval, skipped);
+      best = rank_best(interval, decided);
+      if (best < 0)
+        break;
+      expect_refine_tile  = RANK_TEXT[best];
+      expect_refine_plane = rx_next[RANK_TEXT[best]];
+      rank_run(-1, $sformatf("bank 0 text, round %0d", round));
+      expect_refine_tile = -1;
+      rounds[decided]++;
+    end
+    $display("%t: bank 0 text: first refinements ranked in %0d rounds by age, %0d by plane and %0d by tile",
+             $realtime, rounds[0], rounds[1], rounds[2]);
+    if (rounds[0] == 0 || rounds[1] == 0)
+      fail($sformatf("bank 0 text: %0d rounds decided by age and %0d by plane, at least one of each expected",
+                     rounds[0], rounds[1]));
+  endtask
+
+  // BASE RANKING ACROSS BANKS
+  // On a 4 x 4 screen sent lossless, tiles 6, 5 and 10 are sent at base again at intervals 0, 5 and 8, so that
+  // at interval 10 their ages are 10, 5 and 2. Bank 2 then holds the oldest and the youngest, and bank 1 the
+  // middle one. Noise bases of tiles 0 to 3 fill every open pass behind a held stream before detection reaches
+  // the three changed tiles, so that one merge sees all three pending. They must go out in the order of age,
+  // 6, 5, 10, which is neither the tile order nor the order of detection, so a tile sent as soon as detection
+  // decided it fails the check as well. The decision is written 7 cycles after the last beat.
+  localparam int BASE_RANKED [3] = '{6, 5, 10};
+  localparam int BASE_STAMPS [3] = '{0, 5, 8};
+  localparam int BASE_NOW        = 10;
+  localparam int BASE_FILLERS    = 4;
+
+  task automatic base_rebase(int tile, string what);
+    int     bases;
+    longint start;
+    pause();
+    touch_tile(tile, 3);
+    bases = rx_bases[tile];
+    resume();
+    start = core_cycle;
+    while (rx_bases[tile] == bases && core_cycle - start < 20000)
+      core_cycles(100);
+    if (rx_bases[tile] == bases)
+      fail($sformatf("%s: tile %0d not sent at base after its change", what, tile));
+    pause();
+  endtask
+
+  task automatic base_age_order();
+    int     credit;
+    int     interval;
+    int     skipped;
+    int     first;
+    int     bases [3];
+    int     index [3];
+    int     reads;
+    longint start;
+    watchdog_ms    = $realtime / 1.0e6 + 1.0;
+    fb_base        = 32'h0370_0000;
+    base_plane     = 0;
+    refine_planes  = 1;
+    screen_style   = 3;
+    paint_limit    = MAX_TILES;
+    sweep_on_start = 0;
+    pace(0, 0);
+    u_receiver.stall_pct = 0;
+    start_screen(4, 128, 512, 1'b0);
+    wait_bases(40000, "bases across banks");
+
+    // stamps
+    for (int n = 0; n < 3; n++) begin
+      read_credit(credit, interval, skipped);
+      if (BASE_STAMPS[n] > interval)
+        send_budgets(BASE_STAMPS[n] - interval);
+      base_rebase(BASE_RANKED[n], "bases across banks");
+    end
+    read_credit(credit, interval, skipped);
+    send_budgets(BASE_NOW - interval);
+    read_credit(credit, interval, skipped);
+    if (interval != BASE_NOW)
+      fail($sformatf("bases across banks: interval count %0d, %0d expected", interval, BASE_NOW));
+
+    // fillers, then the ranked tiles, behind a held stream
+    pause();
+    for (int tile = 0; tile < BASE_FILLERS; tile++)
+      touch_tile(tile, 2);
+    foreach (BASE_RANKED[n]) begin
+      touch_tile(BASE_RANKED[n], 3);
+      bases[n] = rx_bases[BASE_RANKED[n]];
+    end
+    first = order_tile.size();
+    reads = tile_reads[BASE_RANKED[2]];
+    u_receiver.stall_pct = 100;
+    resume();
+    start = core_cycle;
+    while (tile_reads[BASE_RANKED[2]] == reads && core_cycle - start < 40000)
+      core_cycles(50);
+    if (tile_reads[BASE_RANKED[2]] == reads)
+      fail($sformatf("bases across banks: detection has not read tile %0d behind the held stream", BASE_RANKED[2]));
+    core_cycles(300);
+    u_receiver.stall_pct = 0;
+    start = core_cycle;
+    while ((rx_bases[BASE_RANKED[0]] == bases[0] || rx_bases[BASE_RANKED[1]] == bases[1]
+            || rx_bases[BASE_RANKED[2]] == bases[2]) && core_cycle - start < 60000)
+      core_cycles(200);
+    foreach (BASE_RANKED[n]) begin
+      index[n] = order_index(first, BASE_RANKED[n], 1'b0);
+      if (index[n] < 0) begin
+        fail($sformatf("bases across banks: tile %0d not sent at base", BASE_RANKED[n]));
+        return;
+      end
+    end
+    if (!(index[0] < index[1] && index[1] < index[2]))
+      fail($sformatf("bases across banks: tiles 6, 5 and 10 of ages 10, 5 and 2 sent at places %0d, %0d and %0d",
+                     index[0] - first, index[1] - first, index[2] - first));
+    else
+      $display("%t: bases across banks: tiles 6, 5 and 10 sent in the order of their ages", $realtime);
+    pause();
+  endtask
