@@ -400,6 +400,91 @@
     end
     preload_banks();
     large_window("large display, preloaded");
+    bank3_picture_seconds();
+  endtask
+
+  // PICTURE SECONDS OF BANK 3
+  // Tiles 3, 7 and 11 lie at addresses 0, 1 and 2 of bank 3 and are the only tiles below lossless, all picture
+  // tiles at plane 7. Tile 3 is the oldest, so it is the bank's candidate. Tile 7 is older than tile 11 by bits
+  // 15 to 6 of the age, while tile 11 has the larger low bits, so tile 7 becomes the bank's second only when the
+  // whole key is compared. One budget fills the credit and no budget follows, which keeps the ages fixed.
+  //
+  // Tile 7 must follow tile 3 quickly, because only the refill from the second can load it before the next copy.
+  // A copy that led with tile 7 would need a scan sweep that reads address 0 after the claim of tile 3, so its
+  // packet would come at least a sweep of 1,000 addresses after the packet of tile 3.
+  localparam int SECOND_TILES [3] = '{3, 7, 11};
+  localparam int SECOND_AGES  [3] = '{400, 130, 60};
+
+  task automatic bank3_picture_seconds();
+    int     credit;
+    int     interval;
+    int     skipped;
+    int     first;
+    int     bound;
+    int     gap_limit;
+    longint gap;
+    int     picture [$];
+    int     errors_before;
+    longint start;
+    errors_before = errors;
+
+    // credit and fixed ages
+    pulse_queue.push_back(16'hFFFF);
+    repeat (40) @(posedge clk_net);
+    core_cycles(20);
+    read_credit(credit, interval, skipped);
+    if (credit < high_watermark)
+      fail($sformatf("bank 3 seconds: credit %0d below the high watermark %0d", credit, high_watermark));
+
+    // screen
+    image_clear();
+    for (int tile = 0; tile < FULL_TILES; tile++) begin
+      image_set(tile, state_entry(tile_crc(tile), 0, 15, 0, 1, 0));
+      assume_received(tile, 15);
+    end
+    foreach (SECOND_TILES[n]) begin
+      image_set(SECOND_TILES[n], state_entry(tile_crc(SECOND_TILES[n]), 0, 7, interval - SECOND_AGES[n], 1, 0));
+      assume_received(SECOND_TILES[n], 7);
+    end
+    preload_banks();
+
+    // refinements
+    first = order_tile.size();
+    reg_write_word(REG_CONTROL, 32'h5);
+    bound = 3 * (scan_cycles() + pass_cycles(1));
+    start = core_cycle;
+    while (picture.size() < 3 && core_cycle - start < bound) begin
+      core_cycles(50);
+      picture.delete();
+      for (int n = first; n < order_tile.size(); n++)
+        if (order_refine[n] && !order_text[n])
+          picture.push_back(n);
+    end
+    pause();
+
+    // order and refill
+    for (int n = first; n < order_tile.size(); n++)
+      if (!order_refine[n] || order_text[n] || !(order_tile[n] inside {SECOND_TILES})) begin
+        fail($sformatf("bank 3 seconds: packet of tile %0d (kind %0d, text %0d) among the picture refinements",
+                       order_tile[n], order_refine[n], order_text[n]));
+        return;
+      end
+    if (picture.size() < 3) begin
+      fail($sformatf("bank 3 seconds: %0d picture refinements within %0d cycles, 3 expected", picture.size(), bound));
+      return;
+    end
+    gap_limit = sweep_addresses() / 2;
+    gap       = order_cycle[picture[1]] - order_cycle[picture[0]];
+    if (order_tile[picture[0]] != SECOND_TILES[0] || order_tile[picture[1]] != SECOND_TILES[1]
+        || order_tile[picture[2]] != SECOND_TILES[2])
+      fail($sformatf("bank 3 seconds: picture refinements of tiles %0d, %0d, %0d, tiles 3, 7, 11 of ages 400, 130, 60 expected",
+                     order_tile[picture[0]], order_tile[picture[1]], order_tile[picture[2]]));
+    if (gap >= gap_limit)
+      fail($sformatf("bank 3 seconds: second picture refinement %0d cycles after the first, a refill from the second takes less than %0d",
+                     gap, gap_limit));
+    if (errors == errors_before)
+      $display("%t: bank 3 seconds: tiles 3, 7, 11 in the order of their ages, tile 7 refilled %0d cycles after tile 3",
+               $realtime, gap);
   endtask
 `endif
 
