@@ -1,5 +1,9 @@
 include = ["signoff/pxe_encoder_d0.limits.toml", "signoff/pxe_encoder_d0.sources.toml"]
 name = "pxe_encoder_d0_static"
+
+# The static run builds all 4,000 tiles to lossless before its window, and its activity comes from the final
+# netlist, which took over the 40 minutes that the tool allows by default.
+patience = 3
 design = "designs/pxe_encoder_d0_static.json"
 
 [vars]
