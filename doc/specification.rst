@@ -1217,7 +1217,8 @@ Sizes
   five, one level less, and the addresses it carries gain a bit.
 * Cells: the scheduler keeps a candidate and a second for three slots in four banks instead of
   five, each with an address one bit wider. The fetch unit's column count and the tile index gain
-  a bit. The estimate is C0's cell count less about 1,000 cells.
+  a bit. The estimate is C0's cell count less about 1,000 cells. The first synthesis gave
+  52,440 cells, 2,159 fewer than C0's (run d01).
 
 Floorplan
 ---------
@@ -1247,7 +1248,8 @@ Total                             7                          1,293,751
   clock pins included, as for A0. The trunk from the corner to the sinks' centroid grows by about
   220 um, about 0.1 ns over C0's 2.10 ns. C0's skew of 0.344 ns came from a gate whose registers
   lay on both sides of a bank, and D0's banks are 336 um tall against 191, so we expect 0.35 to
-  0.45 ns, inside the 0.45 ns given to the tree.
+  0.45 ns, inside the 0.45 ns given to the tree. The routed layout has 1.98 ns of insertion and
+  0.29 ns of skew (run d02).
 * Spares follow A0's rule (at least 3% of standard-cell area, every site within 60 um). D0 gives
   each quadrant of the core a spare clock gate and enable register of its own, so a metal
   change that uses a spare flip-flop clocks only that quadrant's spares, about a quarter of
@@ -1264,7 +1266,8 @@ The estimates below are worked from the kit's typical Liberty and C0's measured 
 reads bank 0 at a duty of 0.66 (5.38 mW, run r28). D0 reads about 1.3 entries a cycle for the
 reason above, about 14.4 mW. The scan pipeline runs twice as many sweeps, about 1 mW more, and
 the larger die adds about 2 mW of clock wire. The estimate on the workload is therefore about
-82 mW against the 90 mW goal (C0 70.50 mW).
+82 mW against the 90 mW goal (C0 70.50 mW). Sign-off measured 81.08 mW, of which 15.13 mW in the
+four banks, each enabled in 35% of cycles (run r30).
 
 On a static 2560x1600 screen every sweep is a phantom sweep, and the banks see only the lookups
 and decisions of detection, one each a tile a frame (about 8 uW). Detection runs at four pixels a
