@@ -100,24 +100,32 @@ Revision   Workload (mW)     Static screen (mW)     Run
 A0, A1     102.66            not measured           r17
 B0         116.43            93.13                  r22 (workload), p03 (static)
 C0         70.50             27.01                  r28 (workload), p03 (static)
+D0         81.08             not measured           r30 (workload), p04 (static, failed)
 =========  ================  =====================  =======================================
 
-========================================  ==========  ==========
-Group, workload                           B0 (mW)     C0 (mW)
-========================================  ==========  ==========
-state banks, five 512x64                  26.93       5.76
-coefficient buffers and output FIFO       7.77        7.77
-flip-flops                                49.34       35.18
-spare flip-flops                          2.54        0.07
-clock buffers and gates                   22.63       14.68
-combinational logic                       7.19        7.03
-leakage                                   0.02        0.02
-========================================  ==========  ==========
+========================================  ==========  ==========  ==========
+Group, workload                           B0 (mW)     C0 (mW)     D0 (mW)
+========================================  ==========  ==========  ==========
+state banks (five 512x64, four 1024x64)   26.93       5.76        15.13
+coefficient buffers and output FIFO       7.77        7.77        7.83
+flip-flops                                49.34       35.18       35.95
+spare flip-flops                          2.54        0.07        0.08
+clock buffers and gates                   22.63       14.68       15.06
+combinational logic                       7.19        7.03        7.00
+leakage                                   0.02        0.02        0.02
+========================================  ==========  ==========  ==========
 
 The chip's power budget should take the block's figure on the display that it drives. On a busy
 1920x1200 display, where every bank holds display tiles, C0 saves only the reads of bank 4 above
 address 231 against B0 (about 2.9 mW by estimate, not measured) besides its clock gating. Runs
-p02 and p03 give the full breakdowns.
+p02 and p03 give the full breakdowns. D0's static screen would be 2560x1600 with all 4,000 tiles
+lossless, but its run did not give a figure (run p04): building 4,000 tiles to lossless through
+the ports takes about 8.4 million cycles, since a lossless base pass takes the coder about 2,100
+cycles, which is over the bench's limit of 7 million and far over what sign-off's gate-level
+activity run finishes in its time-out. By estimate D0 draws about 29 mW there.
+On the workload D0's scan reads all four banks at the workload's eight addresses, about 1.4
+entries a cycle, where C0 reads one bank at 0.66 (Rashtel-PXE tile encoder specification,
+section Revision D0, Power).
 
 Layers
 ======

@@ -1272,7 +1272,8 @@ four banks, each enabled in 35% of cycles (run r30).
 On a static 2560x1600 screen every sweep is a phantom sweep, and the banks see only the lookups
 and decisions of detection, one each a tile a frame (about 8 uW). Detection runs at four pixels a
 cycle as on C0's 1920x1200 static screen, which drew 27.01 mW (run p03), so D0 should draw about
-29 mW there.
+29 mW there. The figure was not measured: the testbench's static run cannot build 4,000 tiles to
+lossless within its limit of 7 million cycles (run p04).
 
 What stays equal to C0
 ----------------------
