@@ -59,5 +59,5 @@ p03,a011a3f,power static screen,,,,,,,,,static 1920x1200 screen every tile lossl
 r29,a011a3f,final,clk_core,0.963,0.000,0.093,751 edges over the adjusted capacity (all with free tracks),0,1593820,,release 1.2 (flow figures are C0's): make signoff; signoff-a1; signoff-b0 and signoff-c0 with --release on fresh clones; SIGNOFF PASS for all four with nothing open; every final layout equal to its working build; B0's sign-off step run twice after a memory kill
 d01,05aa0f1,rtl bench,,,,,,,1090917,52440,D0 RTL: interleaved banks and merge ties by tile index; 82.8% of flops gated; bench 12 of 12 under D0 with FIGURE large_refine1_tile_cycles 292; C0 mutants 29/30 and 20/20 and branches 99.39% by the bench
 d02,11fd7fd,final,clk_core,0.213,0.000,0.089,19 edges over the reserve before repair and 11 after (none short of tracks),0,1549868,52440,D0 layout in its own outline 2637.12 x 1776.60 um at 53.05%; insertion 1.977 skew 0.291; spares 4.51% of placed area within 51.1 um; four quadrant spare gates
-r30,b016adc,final,clk_core,0.213,0.000,0.089,11 edges over the reserve (none short of tracks),0,1549868,52440,D0 working build; SIGNOFF PASS with --record after a first run whose gate-level cases and geometry runs passed the 20-minute time-out; sign-off setup +0.043 hold +0.057; 81.08 mW on the workload
+r30,b016adc,final,clk_core,0.213,0.000,0.089,11 edges over the reserve (none short of tracks),0,1549868,52440,D0 working build; SIGNOFF PASS with --record after a first run whose gate-level cases and geometry runs ran past the 20-minute time-out; sign-off setup +0.043 hold +0.057; 81.08 mW on the workload
 p04,838d1d6,power static screen,,,,,,,,,D0 static 2560x1600 screen: not measured; the static run needs about 8.4 million cycles to build 4000 lossless tiles, over its 7 million limit and the gate-level time-out
