@@ -22,8 +22,9 @@ step that ``make signoff-c0`` ends with. In the second attempt too, with only C0
 machine, the gate-level geometry run from all ones on the final netlist ended at the time-out with
 an empty log after 20 minutes, so C0 fails gatesim at this release, where release 1.2's run passed.
 C0's bench runs took 107 s together under sign-off's simulator in run d01 (geometry 43 s), against
-77 to 88 s at release 1.2. The second attempt was still running its mutants when this record was
-written, and its verdict is not recorded here. Release 1.3 is therefore not complete: C0 needs
+77 to 88 s at release 1.2. The second attempt ended ``SIGNOFF FAIL`` with 29 groups passing and
+gatesim failing on that run alone (``runs/r31_c0_release_excerpt.txt``); its record check passed on
+23 figures and its goals on 10 of 10. Release 1.3 is therefore not complete: C0 needs
 its gate-level runs within the time-out (a shorter geometry run, or the time-outs doubled in its
 configuration as D0's are) and a new release run. The
 clones had been made at commit 11fd7fd and later, once the layout's scripts and every revision's
