@@ -129,7 +129,10 @@ max = 320
 
 # RATE ON THE LARGE DISPLAY
 # One-plane refinement passes, start to start, on a 2560x1600 display (80 x 50 tiles) whose
-# changed tiles all lie in its first 12 tile rows: at most B0's bound on its own display.
+# changed tiles all lie in its first 12 tile rows: at most B0's bound on its own display. The
+# figure is the slowest window of 96 passes over at least the first 1,920 passes after the
+# region's bases (every tile refined twice), with a budget event every 200 clk_net cycles, so
+# that it takes in the steady state.
 [[goal]]
 figure = "bench_large_refine1_tile_cycles"
 max = 320
