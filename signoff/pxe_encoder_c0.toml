@@ -1,5 +1,8 @@
 include = ["signoff/pxe_encoder_c0.limits.toml", "signoff/pxe_encoder.sources.toml"]
 name = "pxe_encoder_c0"
+# C0's geometry run, which holds the sweep checks, takes about 20 minutes at gate level, the tool's time-out,
+# so C0 doubles every time-out as D0 does.
+patience = 2
 design = "designs/pxe_encoder_c0.json"
 
 [vars]
