@@ -51,10 +51,12 @@ AXI4 read port
 * ``m_axi_rready`` is high whenever the core is out of reset, so the interconnect never sees
   back-pressure inside a burst.
 * Detection runs at one beat a cycle, 1.89 GB/s, during a detect sweep (4.000 pixels a cycle
-  at 6 cycles of latency in run r15). At most 16 bursts are outstanding, so the full rate needs
-  a read latency of at most 64 core cycles (542 ns) from the address handshake to the first
-  beat. This bound is derived, and no testbench run has gone beyond 30 cycles. A longer latency
-  slows detection in proportion and breaks nothing.
+  at 6 cycles of latency in run r15). At most 16 bursts are outstanding, and each holds its
+  place until three core cycles after its last beat, so the full rate needs a read latency of
+  at most 58 core cycles (492 ns) from the address handshake to the first beat. At a longer
+  latency of L cycles detection runs at 64 / (L + 6) beats a cycle (3.66 pixels at 64) and
+  nothing breaks. The bound is derived in Rashtel-PXE tile encoder specification, section
+  Detection rate, and no testbench run has gone beyond 30 cycles.
 * Frame base and line stride are multiples of 64 bytes, so no burst crosses a 4 KB boundary.
 
 Budget and stream
@@ -492,7 +494,7 @@ Item                            Requirement
 core clock                      118 MHz at the southwest corner pin
 network and register clocks     125 MHz on the east edge, 50 MHz on the south edge
 AXI port reset                  the interconnect's port reset on ``rst_core_n``
-memory latency                  at most 64 core cycles for full detection rate
+memory latency                  at most 58 core cycles for full detection rate
 read order                      in order, one ID, ``m_axi_rlast`` on every fourth beat
 stream sink                     drops withdrawn words and packets cut by a network reset
 pacer                           first budget no earlier than the third ``clk_net`` edge

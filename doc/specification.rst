@@ -809,7 +809,7 @@ encode pass gets about one beat in four (SP-15). B0 issues bursts by these rules
   once a whole burst is earned, and a due burst goes ahead of a ready encode burst. Encode passes
   therefore keep up to 11 beats in 16 (93.1 cycles for a sub-block's 64 beats) and the sweep at
   least 1.25 pixels a cycle, above the floor of 1.172. Because the floor is earned by time, it
-  holds at every read latency up to the 64 cycles of section Detection rate.
+  holds at every read latency up to 64 cycles.
 * While encode work is under way, a detect burst that is not due is issued only when the
   transform's FIFO holds at least 12 beats and no detect burst is outstanding. Encode work
   counts from a waiting pass descriptor until the transform has taken the pass's last beat, so
@@ -1329,9 +1329,16 @@ Detection rate
 Detection runs at one beat of four pixels a cycle on a sweep with no encode work, and the
 sweep run measured 4.000 pixels a cycle (run r15) at the testbench's memory latency of
 6 cycles. A 1920x1200 frame is 576,000 beats, so a full sweep takes 4.88 ms at 118 MHz and
-reads 1.89 GB/s. With 16 outstanding bursts of 4 beats the port keeps the rate for a read
-latency of up to 64 core cycles (542 ns), from the address handshake to the first beat. That
-latency bound is derived and not measured, because no testbench run goes beyond 30 cycles.
+reads 1.89 GB/s.
+
+The read latency L is counted in core cycles from the edge of the address handshake to the edge
+that takes the first beat. The fetch unit holds a tag for each issued burst in one of 16 places
+and frees the place one edge after the burst's last beat. The next burst in that place is issued
+at the following edge and, with the memory taking the address at once, reaches its handshake one
+edge later. Each place therefore carries 4 beats every L + 6 cycles, and the 64 beats of the 16
+places keep one beat a cycle up to L = 58 (492 ns). Beyond that detection runs at 64 / (L + 6)
+beats a cycle, 3.66 pixels a cycle at L = 64. These figures are derived from the tag release and
+not measured, because no testbench run goes beyond 30 cycles.
 
 Change decision
 ---------------
@@ -1378,8 +1385,8 @@ governor loop                      one cycle, 8.22 ns, with 0.4 ns kept for     
                                    the A1 path
 change decision                    7 cycles, last beat on the pins to the SRAM  6 cycles, uncontended (r15)
                                    write, one spare
-detection                          4 pixels a cycle, memory latency up to 64    4.000 at 6 cycles of latency (r15)
-                                   cycles
+detection                          4 pixels a cycle, memory latency up to 64    4.000 at 6 cycles of latency (r15),
+                                   cycles                                       full rate up to 58 cycles, derived
 coding                             48 cycles per sub-block plane                48.00 (r15)
 one-plane refinement               72 cycles a sub-block                        272 with the sweep, 105 without (b06)
 core clock                         insertion 2.7 ns (2.6 estimated), skew       1.98 ns, 0.23 ns (r15, flow)
