@@ -224,6 +224,10 @@ of the tile at (tile_row, tile_col) starts at::
 
     frame_base + (32 tile_row + 16 (k >> 1) + r) * stride + (32 tile_col + 16 (k & 1)) * 4
 
+Tiles are numbered in raster order, so the tile at (tile_row, tile_col) has the index
+tile_row x WIDTH_TILES + tile_col. The header's tile field, the bank mapping and the ranking
+use this index.
+
 * A detect pass sweeps the tiles in raster order, one beat a cycle, and repeats while
   ``CONTROL.enable`` is set and no initialization sweep runs. Its beats go to the CRC and the
   classifier, which never stall.
