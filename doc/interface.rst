@@ -58,7 +58,7 @@ m_axi_arburst   out  2      always 2'b01 (INCR)
 m_axi_arcache   out  4      always 4'b0000
 m_axi_arprot    out  3      always 3'b000
 m_axi_rvalid    in   1      read data valid
-m_axi_rready    out  1      high whenever the core is out of reset
+m_axi_rready    out  1      low in core reset, high from the core edge after the release
 m_axi_rdata     in   128    four pixels, pixel 0 in bits [31:0]
 m_axi_rresp     in   2      any nonzero value is an error
 m_axi_rlast     in   1      must be high on every fourth beat

@@ -238,12 +238,13 @@ use this index.
   fetch unit keeps a FIFO of issued bursts in issue order (kind and position), with at most
   16 bursts outstanding. AXI returns the beats in order on one ID.
 * The fetch unit issues an encode burst only when the transform's 16-beat input FIFO has room
-  for all its beats. ``m_axi_rready`` is therefore high whenever the core is out of reset and
-  never falls inside a burst (Circuit Design, Design Example [Cache], Implementation Notes,
-  section Data In FIFO). An encode burst is issued ahead of a detect burst when both are ready.
-  While a detect sweep runs, though, detect bursts take every free burst slot whenever the
-  transform's FIFO has no room, so each encode burst waits behind 15 outstanding bursts and an
-  encode pass gets about one beat in four (run b06, section Coding rate).
+  for all its beats. ``m_axi_rready`` is therefore high from the first core edge after the
+  release of the core reset and never falls inside a burst (Circuit Design, Design Example
+  [Cache], Implementation Notes, section Data In FIFO). An encode burst is issued ahead of a
+  detect burst when both are ready. While a detect sweep runs, though, detect bursts take every
+  free burst slot whenever the transform's FIFO has no room, so each encode burst waits behind
+  15 outstanding bursts and an encode pass gets about one beat in four (run b06, section Coding
+  rate).
 * The display of 1920x1200 pixels is 60 x 38 = 2,280 tiles. Width is set in tiles (1 to 60)
   and height in lines (a multiple of 16, from 16 to 1,200). When the height is an odd
   multiple of 16 the bottom tile row is a half tile with sub-blocks 0 and 1 only (32 bursts,
