@@ -262,8 +262,9 @@ Register behaviour
   held longer behind a stalled stream adds 255.
 * ``PERF_DECISION`` holds the largest decision time over detect passes that wrote the tile
   state. The time is counted in core cycles from the cycle in which the tile's last beat is on
-  the pins (cycle 0) to the SRAM write edge. An uncontended decision reads 6. The limit is 7.
-  The register saturates at 255.
+  the pins (cycle 0) to the SRAM write edge. An uncontended decision reads 6, against the limit
+  of 7. The scan's clamp writes go ahead of a decision, so once tile ages reach 2^15 a decision
+  that meets only clamp writes can read up to 13. The register saturates at 255.
 * A write of any value clears a PERF register.
 
 

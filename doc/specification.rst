@@ -365,6 +365,11 @@ Edge   Register loaded
 7      spare
 =====  ==================================================================
 
+The scan's clamp writes are granted ahead of a decision (section Clients). A clamp takes its
+grant seven cycles after the grant of the scan read that found the old stamp, and no scan read
+is granted in a clamp's cycle, so at most seven clamps come in a row. Clamp writes alone can
+therefore take a decision to 13 cycles.
+
 Dispatch and commit
 -------------------
 
