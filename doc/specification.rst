@@ -1342,13 +1342,14 @@ sweep run measured 4.000 pixels a cycle (run r15) at the testbench's memory late
 reads 1.89 GB/s.
 
 The read latency L is counted in core cycles from the edge of the address handshake to the edge
-that takes the first beat. The fetch unit holds a tag for each issued burst in one of 16 places
-and frees the place one edge after the burst's last beat. The next burst in that place is issued
-at the following edge and, with the memory taking the address at once, reaches its handshake one
-edge later. Each place therefore carries 4 beats every L + 6 cycles, and the 64 beats of the 16
-places keep one beat a cycle up to L = 58 (492 ns). Beyond that detection runs at 64 / (L + 6)
-beats a cycle, 3.66 pixels a cycle at L = 64. These figures are derived from the tag release and
-not measured, because no testbench run goes beyond 30 cycles.
+that takes the first beat, so a burst's last beat is taken L + 3 cycles after its handshake. The
+fetch unit holds a tag for each issued burst in one of 16 places and frees the place one edge
+after the last beat. The next burst in that place is issued at the following edge and, with the
+memory taking the address at once, reaches its handshake one edge later. Each place therefore
+carries 4 beats every L + 6 cycles, and the 64 beats of the 16 places keep one beat a cycle up to
+L = 58 (492 ns). Beyond that detection runs at 64 / (L + 6) beats a cycle, 3.66 pixels a cycle at
+L = 64. These figures are derived from the tag release and not measured, because no testbench
+run goes beyond 30 cycles.
 
 Change decision
 ---------------
