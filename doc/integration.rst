@@ -48,8 +48,9 @@ AXI4 read port
 * The block masters a read-only AXI4 port on ``clk_core`` with 128-bit data and one ID. Every
   burst is 4 beats of 16 bytes, INCR, aligned to 64 bytes.
 * Beats must return in order. ``m_axi_rlast`` must be high on every fourth beat.
-* ``m_axi_rready`` rises at the first core edge after the release of ``rst_core_n`` and stays
-  high, so the interconnect never sees back-pressure inside a burst.
+* ``m_axi_rready`` rises one core edge after the block releases its core reset, at the third
+  rising edge of ``clk_core`` after ``rst_core_n`` rises, and stays high, so the interconnect
+  never sees back-pressure inside a burst.
 * Detection runs at one beat a cycle, 1.89 GB/s, during a detect sweep (4.000 pixels a cycle
   at 6 cycles of latency in run r15). At most 16 bursts are outstanding, and each holds its
   place until three core cycles after its last beat, so the full rate needs a read latency of
