@@ -58,7 +58,7 @@ m_axi_arburst   out  2      always 2'b01 (INCR)
 m_axi_arcache   out  4      always 4'b0000
 m_axi_arprot    out  3      always 3'b000
 m_axi_rvalid    in   1      read data valid
-m_axi_rready    out  1      high whenever the core is out of reset
+m_axi_rready    out  1      low in core reset, high from the core edge after the release
 m_axi_rdata     in   128    four pixels, pixel 0 in bits [31:0]
 m_axi_rresp     in   2      any nonzero value is an error
 m_axi_rlast     in   1      must be high on every fourth beat
@@ -262,8 +262,9 @@ Register behaviour
   held longer behind a stalled stream adds 255.
 * ``PERF_DECISION`` holds the largest decision time over detect passes that wrote the tile
   state. The time is counted in core cycles from the cycle in which the tile's last beat is on
-  the pins (cycle 0) to the SRAM write edge. An uncontended decision reads 6. The limit is 7.
-  The register saturates at 255.
+  the pins (cycle 0) to the SRAM write edge. An uncontended decision reads 6, against the limit
+  of 7. The scan's clamp writes go ahead of a decision, so once tile ages reach 2^15 a decision
+  that meets only clamp writes can read up to 13. The register saturates at 255.
 * A write of any value clears a PERF register.
 
 
