@@ -833,8 +833,9 @@ The encode rates also need a short read latency, because an encode burst waits f
 transform's 16-beat FIFO, and so at most 16 beats of a pass are in flight. Counted from the
 issue of a burst to its first beat in that FIFO, the reference model meets 72 cycles a
 sub-block up to 14 cycles of latency, and 96 while a sweep runs up to 16. The fetch adds 3 of
-these cycles to the memory's own latency, which is 6 cycles in the testbench. Detection keeps
-its floor at any latency.
+these cycles to the memory's own latency, which is 6 cycles in the testbench. Encode passes
+hold at most 4 of the 16 places, so detection keeps its floor of 5 beats in 16 cycles up to a
+latency of 147 cycles (48 / (L + 6) beats a cycle, derived as in section Detection rate).
 * At most 16 bursts are outstanding in all, and ``m_axi_rready`` stays high.
 
 Wavelet collection and intake
