@@ -374,6 +374,19 @@ xcheck: $(RTL) scripts/xcheck.py
 	$(call SIMULATE,$(CHECKS_DIR)/xcheck,$(CHECKS_DIR)/xcheck/files.f,pxe_xcheck_tb) > $(CHECKS_DIR)/xcheck/sim.log 2>&1; \
 	  $(PYTHON) scripts/xcheck.py check --log $(CHECKS_DIR)/xcheck/sim.log --status $$?
 
+# RESET CROSSINGS
+# Every register that samples a register cleared out of step with its clock by another domain's reset, in the
+# synthesized netlist under the functional mode's case analysis. RESET_CHECK_NETLIST can name another netlist.
+RESET_CHECK_NETLIST ?= $(NETLIST)
+RESET_CHECK_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach master,$(SRAM_MASTERS),$(KIT_REFS)/sg13g2_sram/lib/$(master)_typ_1p20V_25C.lib)
+
+.PHONY: reset-check
+
+reset-check: $(RESET_CHECK_NETLIST) scripts/reset_check.py
+	$(PYTHON) scripts/reset_check.py --netlist $(RESET_CHECK_NETLIST) --top $(TOP) --liberty $(RESET_CHECK_LIBS) \
+	  --domain clk_core:rst_core_n clk_net:rst_net_n clk_reg:rst_reg_n --hold test_mode=0 scan_en=0
+
 # SIMULATION
 # One run of the top-level bench in four states, for example make sim TEST=workload, or REVISION=A1 for the
 # respin and REVISION=B0 for the full-layer revision. The run's plusargs go into the file list.
@@ -486,6 +499,11 @@ $(A1_SYNTH)/$(TOP).v: $(SYNTH_DIR)/rtl.f $(RTL) $(FUNC_SDC) tools/synth.tcl | $(
 
 synth-a1: $(A1_SYNTH)/$(TOP).v
 
+.PHONY: reset-check-a1
+
+reset-check-a1: $(A1_SYNTH)/$(TOP).v
+	$(MAKE) reset-check RESET_CHECK_NETLIST=$< THREADS=$(THREADS)
+
 # CHECKS OF THE RESPIN
 # Spare gates of each change, and no cell added, removed, moved or resized
 eco-count: $(A0_PNR)/12_final.def $(A1_PNR)/12_final.def scripts/eco_count.py
@@ -533,7 +551,8 @@ signoff-a1:
 # B0 FULL-LAYER REVISION
 # Each target runs A0's rule of the same name with REVISION=B0, in B0's own folder.
 B0_BUILD ?= build/b0
-B0_TARGETS := synth-b0 final-b0 views-b0 equiv-final-b0 final-checks-b0 xcheck-b0 abstract-check-b0 timing-summary-b0
+B0_TARGETS := synth-b0 final-b0 views-b0 equiv-final-b0 final-checks-b0 xcheck-b0 abstract-check-b0 timing-summary-b0 \
+  reset-check-b0
 
 .PHONY: $(B0_TARGETS) signoff-b0
 
@@ -548,7 +567,7 @@ signoff-b0:
 # Each target runs A0's rule of the same name with REVISION=C0, in C0's own folder.
 C0_BUILD ?= build/c0
 C0_TARGETS := synth-c0 final-c0 views-c0 equiv-final-c0 final-checks-c0 xcheck-c0 abstract-check-c0 timing-summary-c0 \
-  place-c0 groute-c0
+  place-c0 groute-c0 reset-check-c0
 
 .PHONY: $(C0_TARGETS) signoff-c0
 
@@ -569,7 +588,7 @@ clean:
 # Each target runs A0's rule of the same name with REVISION=D0, in D0's own folder.
 D0_BUILD ?= build/d0
 D0_TARGETS := synth-d0 final-d0 views-d0 equiv-final-d0 final-checks-d0 xcheck-d0 timing-summary-d0 \
-  floorplan-d0 place-d0 cts-d0 groute-d0
+  floorplan-d0 place-d0 cts-d0 groute-d0 reset-check-d0
 
 .PHONY: $(D0_TARGETS) signoff-d0
 
