@@ -3,6 +3,8 @@
   "files": [
     "rtl/pxe_sync.sv",
     "rtl/pxe_reset_sync.sv",
+    "rtl/pxe_reset_copy.sv",
+    "rtl/pxe_reset_hold.sv",
     "rtl/pxe_clock_gate.sv",
     "rtl/pxe_sram_512x64.sv",
     "rtl/pxe_sram_256x48.sv",

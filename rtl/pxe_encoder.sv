@@ -65,8 +65,10 @@ module pxe_encoder #(
   logic rst_core_sync_n;
   logic rst_net_sync_n;
   logic rst_reg_sync_n;
-  logic net_reset_core_n;     // network reset as seen on clk_core
-  logic core_reset_net_n;     // core reset as seen on clk_net
+  logic core_hold_n;          // core side of the crossings, held until clk_net has seen the core reset
+  logic net_hold_n;           // network side, held until clk_core has seen the network reset
+  logic net_reset_core_n;     // network hold as seen on clk_core
+  logic core_reset_net_n;     // core hold as seen on clk_net
   logic core_reset_reg_n;     // core reset as seen on clk_reg
   logic net_reset_core;
   logic core_side_rst_n;
@@ -282,30 +284,54 @@ module pxe_encoder #(
     .rst_n     (rst_reg_sync_n)
   );
 
-  // Each side of a crossing is held in reset by the other side's reset as well. These
-  // copies assert at once and release on their own clock.
-  pxe_reset_sync u_net_reset_core_sync (
-    .clk       (clk_core),
-    .rst_pin_n (rst_net_sync_n),
-    .test_mode (test_mode),
-    .rst_n     (net_reset_core_n)
+  // CROSSING RESETS
+  // Each side of a crossing is held in reset by the other side's reset as well. The copy of a reset in
+  // another domain passes two flops of that domain, so it clears registers there just after an edge of
+  // their own clock. A side that was reset stays held until the far side's copy has asserted, since a
+  // reset shorter than the far clock's period could otherwise empty one side of a FIFO and not the other.
+  pxe_reset_hold u_core_hold (
+    .clk        (clk_core),
+    .rst_n      (rst_core_sync_n),
+    .far_copy_n (core_reset_net_n),
+    .test_mode  (test_mode),
+    .hold_n     (core_hold_n)
   );
 
-  pxe_reset_sync u_core_reset_net_sync (
-    .clk       (clk_net),
-    .rst_pin_n (rst_core_sync_n),
-    .test_mode (test_mode),
-    .rst_n     (core_reset_net_n)
+  pxe_reset_hold u_net_hold (
+    .clk        (clk_net),
+    .rst_n      (rst_net_sync_n),
+    .far_copy_n (net_reset_core_n),
+    .test_mode  (test_mode),
+    .hold_n     (net_hold_n)
   );
 
-  pxe_reset_sync u_core_reset_reg_sync (
-    .clk       (clk_reg),
-    .rst_pin_n (rst_core_sync_n),
-    .test_mode (test_mode),
-    .rst_n     (core_reset_reg_n)
+  pxe_reset_copy u_net_reset_core_sync (
+    .clk        (clk_core),
+    .rst_n      (rst_core_sync_n),
+    .far_rst_n  (net_hold_n),
+    .test_mode  (test_mode),
+    .copy_rst_n (net_reset_core_n)
+  );
+
+  pxe_reset_copy u_core_reset_net_sync (
+    .clk        (clk_net),
+    .rst_n      (rst_net_sync_n),
+    .far_rst_n  (core_hold_n),
+    .test_mode  (test_mode),
+    .copy_rst_n (core_reset_net_n)
+  );
+
+  pxe_reset_copy u_core_reset_reg_sync (
+    .clk        (clk_reg),
+    .rst_n      (rst_reg_sync_n),
+    .far_rst_n  (rst_core_sync_n),
+    .test_mode  (test_mode),
+    .copy_rst_n (core_reset_reg_n)
   );
 
 `ifdef PXE_REV_B0
+  // The register-port reset clears only idle_seen on clk_core, and the one register that samples it is
+  // held by the same reset, so this copy may assert at once
   pxe_reset_sync u_reg_reset_core_sync (
     .clk       (clk_core),
     .rst_pin_n (rst_reg_sync_n),
@@ -314,8 +340,8 @@ module pxe_encoder #(
   );
 
 `endif
-  assign core_side_rst_n = rst_core_sync_n & net_reset_core_n;
-  assign net_side_rst_n  = rst_net_sync_n & core_reset_net_n;
+  assign core_side_rst_n = core_hold_n & net_reset_core_n;
+  assign net_side_rst_n  = net_hold_n & core_reset_net_n;
   assign reg_ack_rst_n   = rst_reg_sync_n & core_reset_reg_n;
 
   // The packer and the refresh sweep take the network reset as a level on clk_core

@@ -40,14 +40,14 @@ endmodule
 # are free, so a unit that is equivalent is equivalent in the whole design.
 UNITS = {
     "out_fifo": {
-        "instances": ["u_rst_core_sync", "u_rst_net_sync", "u_net_reset_core_sync", "u_core_reset_net_sync",
-                      "u_out_fifo"],
+        "instances": ["u_rst_core_sync", "u_rst_net_sync", "u_core_hold", "u_net_hold", "u_net_reset_core_sync",
+                      "u_core_reset_net_sync", "u_out_fifo"],
         "assigns": ["core_side_rst_n", "net_side_rst_n"],
         "inputs": ["clk_core", "clk_net", "rst_core_n", "rst_net_n", "test_mode", "scan_en", "word_valid",
                    "[31:0] word_data", "word_last", "read_take"],
         "outputs": ["word_ready", "read_avail", "read_valid", "[31:0] read_data", "read_last"],
-        "wires": ["rst_core_sync_n", "rst_net_sync_n", "net_reset_core_n", "core_reset_net_n", "core_side_rst_n",
-                  "net_side_rst_n"],
+        "wires": ["rst_core_sync_n", "rst_net_sync_n", "core_hold_n", "net_hold_n", "net_reset_core_n",
+                  "core_reset_net_n", "core_side_rst_n", "net_side_rst_n"],
         "clocks": ["clk_core", "clk_net"],
         "resets": ["rst_core_n", "rst_net_n"],
         "constants": ["scan_en", "test_mode"],
