@@ -20,6 +20,14 @@ module pxe_stream_rx
   bit     header_next;             // a net reset leaves no packet open
   logic [31:0] held_data;
   logic        held_last;
+  bit          core_cut;                // a core reset fell, and the packet under way must not go on
+  int          core_cut_edges;
+
+  // A core reset may be shorter than a clk_net period, so its fall is taken as an event
+  always @(negedge rst_core_n) begin
+    core_cut       = 1;
+    core_cut_edges = 0;
+  end
 
   // Packets are judged as they complete, so an open packet at a reset is closed by the design's aborted word.
   always @(posedge clk) begin
@@ -36,6 +44,20 @@ module pxe_stream_rx
         fail($sformatf("stream word 0x%08h (last %0d) withdrawn or changed before stream_ready: valid %0d, 0x%08h",
                        held_data, held_last, valid, data));
     end
+
+    // Four edges after a core reset falls the network side has seen it. From then on the first word that was
+    // not already offered must be the aborted close if a packet is open.
+    if (core_cut) begin
+      core_cut_edges++;
+      if (!rst_net_n)
+        core_cut = 0;
+    end
+    if (checking && core_cut && core_cut_edges > 4 && rst_net_n && valid && ready && !held) begin
+      if (rx_length > 0 && !(data == 32'h5002_0000 && last))
+        fail($sformatf("word 0x%08h continues a packet of %0d words that a core reset cut", data, rx_length));
+      core_cut = 0;
+    end
+
     net_reset_seen = !rst_net_n;
     held      = valid && !ready && rst_net_n;
     held_data = data;

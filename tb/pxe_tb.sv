@@ -112,11 +112,12 @@ module pxe_tb;
     core_reset_seen = !rst_core_n;
   end
 
-  // Both resets reach reg_ack asynchronously, so it must be low from the second edge of either.
+  // The register reset reaches reg_ack at once, so it must be low from the second edge of that reset. The core
+  // reset passes two clk_reg flops first, so reg_ack must be low from the third edge of it.
   always @(posedge clk_reg) begin
     core_reset_reg_cycles = rst_core_n ? 0 : core_reset_reg_cycles + 1;
     reg_reset_cycles      = rst_reg_n ? 0 : reg_reset_cycles + 1;
-    if (checking && reg_ack && core_reset_reg_cycles >= 2)
+    if (checking && reg_ack && core_reset_reg_cycles >= 3)
       fail("reg_ack high during the core reset");
     if (checking && reg_ack && reg_reset_cycles >= 2)
       fail("reg_ack high during the register reset");
@@ -651,6 +652,7 @@ module pxe_tb;
     if (expect_abort && rx_aborted == aborted)
       fail("no aborted close after a core reset cut a packet");
     core_resets_under_stall();
+    core_resets_swept();
 `ifdef PXE_REV_C0
     scan_enable_banks();
 `endif
@@ -684,6 +686,7 @@ module pxe_tb;
         fail($sformatf("tile %0d not resent at base after the net reset", tile));
     check_refreshed("net reset");
     refresh_during_base();
+    net_resets_swept();
 `ifdef PXE_REV_C0
     static_refresh();
 `endif
@@ -741,6 +744,7 @@ module pxe_tb;
     settle(100000, "after the register reset");
     if (rx_aborted != 0)
       fail("a register reset cut a packet");
+    reg_resets_swept();
 `ifdef PXE_REV_D0
     edges();
 `endif
@@ -1910,6 +1914,110 @@ module pxe_tb;
     core_cycles(3000);
     core_reset_under_stall(1'b0, "word taken after the core reset");
     settle(100000, "after the core resets under a stall");
+  endtask
+
+  // RESETS AT SWEPT OFFSETS
+  // Each reset is asserted alone while a packet is under way on the port, at offsets that step through a period
+  // of another domain's clock in tenths. A zero-delay simulation clears a register at once wherever the reset
+  // falls, so these runs judge the outcomes at the ports and not the timing of the clears.
+  localparam int OFFSET_STEPS = 10;
+
+  task automatic wait_packet_under_way(string what);
+    longint start;
+    start = core_cycle;
+    while (rx_length < 2 && core_cycle - start < 20000)
+      @(posedge clk_net);
+    if (rx_length < 2)
+      fail($sformatf("%s: no packet under way", what));
+  endtask
+
+  // The pacer is stopped, so the interval count shows any budget event that a net reset makes. Each pulse
+  // spans an edge of clk_net, as the sink shares the reset and samples it there.
+  task automatic net_resets_swept();
+    int credit;
+    int interval;
+    int skipped;
+    int interval_after;
+    base_plane    = 4;
+    refine_planes = 2;
+    u_receiver.stall_pct = 20;
+    start_screen(4, 64, 512, 1'b0);
+    pace(400, 2500);
+    traffic(6000, 1500);
+    pace(0, 0);
+    core_cycles(400);
+    read_credit(credit, interval, skipped);
+    for (int step = 0; step < OFFSET_STEPS; step++) begin
+      change_random_tiles(2);
+      wait_packet_under_way("swept net reset");
+      @(posedge clk_core);
+      #(core_period * step / OFFSET_STEPS) rst_net_n = 1'b0;
+      rx_restart("swept net reset");
+      #(net_period * (1 + step % 3) + 0.3) rst_net_n = 1'b1;
+    end
+    $display("%t: %0d net resets at offsets of %0.2f ns against clk_core", $realtime, OFFSET_STEPS,
+             core_period / OFFSET_STEPS);
+    read_credit(credit, interval_after, skipped);
+    if (interval_after != interval)
+      fail($sformatf("interval count %0d after the swept net resets, %0d before", interval_after, interval));
+    settle(100000, "after the swept net resets");
+    check_refreshed("swept net resets");
+  endtask
+
+  // Each core reset lasts one to three core cycles, so the network side sees most of them only through its
+  // copy of the reset. The sink checks that no word of the cut packet follows but the held one.
+  task automatic core_resets_swept();
+    int aborted;
+    fb_base       = 32'h1C40_0FC0;
+    base_plane    = 4;
+    refine_planes = 2;
+    u_receiver.stall_pct = 20;
+    start_screen(4, 64, 512, 1'b0);
+    pace(400, 2500);
+    aborted = rx_aborted;
+    for (int step = 0; step < OFFSET_STEPS; step++) begin
+      change_random_tiles(2);
+      wait_packet_under_way("swept core reset");
+      @(posedge clk_net);
+      #(net_period * step / OFFSET_STEPS) rst_core_n = 1'b0;
+      epoch++;
+      #(core_period * (1 + step % 3) + 0.3) rst_core_n = 1'b1;
+      configure(1'b1);
+    end
+    $display("%t: %0d core resets at offsets of %0.2f ns against clk_net, %0d aborted closes", $realtime,
+             OFFSET_STEPS, net_period / OFFSET_STEPS, rx_aborted - aborted);
+    if (rx_aborted == aborted)
+      fail("no aborted close after the swept core resets");
+    settle(100000, "after the swept core resets");
+  endtask
+
+  // Each register reset cuts a read after zero to three clk_reg cycles, and the next read must be served
+  // normally, with no packet cut.
+  task automatic reg_resets_swept();
+    logic [31:0] data;
+    bit          done;
+    int          aborted;
+    aborted = rx_aborted;
+    for (int step = 0; step < OFFSET_STEPS; step++) begin
+      fork
+        reg_access(1'b0, REG_ID, '0, data, done);
+        begin
+          repeat (step % 4) @(posedge clk_reg);
+          @(posedge clk_core);
+          #(core_period * step / OFFSET_STEPS) rst_reg_n = 1'b0;
+          #(reg_period * (1 + step % 2) + 0.3) rst_reg_n = 1'b1;
+        end
+      join
+      reg_read_word(REG_WIDTH_TILES, data);
+      if (data != width_tiles)
+        fail($sformatf("WIDTH_TILES reads %0d after swept register reset %0d", data, step));
+    end
+    $display("%t: %0d register resets at offsets of %0.2f ns against clk_core", $realtime, OFFSET_STEPS,
+             core_period / OFFSET_STEPS);
+    traffic(3000, 1500);
+    settle(100000, "after the swept register resets");
+    if (rx_aborted != aborted)
+      fail("a swept register reset cut a packet");
   endtask
 
 `include "tb/pxe_tb_a1.svh"
