@@ -107,10 +107,22 @@ to = ["u_net_reset_level_sync.stage1*"]
 reason = "network reset carried to clk_core as a level for the packer and the refresh sweep"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_rst_core_sync.stage2*", "u_rst_net_sync.stage2*"]
-modes = ["func"]
-reason = "a domain's synchronized reset carried into another domain through a reset synchronizer there, which asserts at once and releases after two edges"
+scheme = "synchroniser"
+from = ["u_rst_core_sync.stage2*"]
+to = ["u_core_reset_reg_sync.stage1*"]
+reason = "core reset carried to clk_reg as a level through a copy there, which asserts and releases on clk_reg and clears only reg_ack"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_hold.released*", "u_net_hold.released*"]
+to = ["u_core_reset_net_sync.stage1*", "u_net_reset_core_sync.stage1*"]
+reason = "hold of the core or network side of the FIFO and budget crossings, carried to the other clock as a level through a copy there, which asserts and releases on that clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_net_sync.stage2*", "u_net_reset_core_sync.stage2*"]
+to = ["u_core_hold.u_far_sync.stage1*", "u_net_hold.u_far_sync.stage1*"]
+reason = "each copy of a hold carried back to the side that holds, which keeps its hold until it has seen the copy asserted"
 
 # POWER
 [power]
