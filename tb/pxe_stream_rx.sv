@@ -22,6 +22,7 @@ module pxe_stream_rx
   logic        held_last;
   bit          core_cut;                // a core reset fell, and the packet under way must not go on
   int          core_cut_edges;
+  bit          offered_at_cut;
 
   // A core reset may be shorter than a clk_net period, so its fall is taken as an event
   always @(negedge rst_core_n) begin
@@ -45,18 +46,24 @@ module pxe_stream_rx
                        held_data, held_last, valid, data));
     end
 
-    // Four edges after a core reset falls the network side has seen it. From then on the first word that was
-    // not already offered must be the aborted close if a packet is open.
+    // Four edges after a core reset falls the network side has seen it. A word offered then may still be taken,
+    // and the next word must be the aborted close if a packet is open.
     if (core_cut) begin
       core_cut_edges++;
       if (!rst_net_n)
         core_cut = 0;
     end
-    if (checking && core_cut && core_cut_edges > 4 && rst_net_n && valid && ready && !held) begin
-      if (rx_length > 0 && !(data == 32'h5002_0000 && last))
-        fail($sformatf("word 0x%08h continues a packet of %0d words that a core reset cut", data, rx_length));
-      core_cut = 0;
+    if (checking && core_cut && core_cut_edges > 4 && rst_net_n && valid && ready) begin
+      if (offered_at_cut) begin
+        offered_at_cut = 0;
+      end else begin
+        if (rx_length > 0 && !(data == 32'h5002_0000 && last))
+          fail($sformatf("word 0x%08h continues a packet of %0d words that a core reset cut", data, rx_length));
+        core_cut = 0;
+      end
     end
+    if (core_cut && core_cut_edges == 4)
+      offered_at_cut = valid && !ready && rst_net_n;
 
     net_reset_seen = !rst_net_n;
     held      = valid && !ready && rst_net_n;
