@@ -111,13 +111,13 @@ outside that reset.
 
 A0's 27 core registers with a reset are ten of the packer (``acc``, ``fill``, ``in_packet``,
 ``head_pending``, ``end_seen``, ``crc_sent``, ``dropping``, ``payload_words``, ``commit_valid``,
-``word_written``), eleven of the coder, the governor's ``credit``, ``interval`` and ``busy``, and the
-scheduler's ``dispatch_state``, ``slot_text_valid`` and ``slot_picture_valid``. The check counts
+``word_written``), eleven of the coder, the governor's ``credit``, ``interval`` and ``busy``, and
+the scheduler's ``dispatch_state``, ``slot_text_valid`` and ``slot_picture_valid``. The check counts
 registers by name, with buses as one, and finds 27 where the report of the fault counted 28. A1 adds
-``u_csr.budget_starved`` and ``credit_zero_run``. B0 adds these two, four registers of its coder
-and the scheduler's held use counts, ``merge_load`` and ``refill_want``. The four network
-registers are ``stream_valid``, ``stream_last``, ``pending_valid`` and ``pending_skipped``, and
-the register-domain one is ``reg_rdata``.
+``u_csr.budget_starved`` and ``credit_zero_run``. B0 adds these two, four registers of its coder and
+the scheduler's held use counts, ``merge_load`` and ``refill_want``. The four network registers are
+``stream_valid``, ``stream_last``, ``pending_valid`` and ``pending_skipped``, and the
+register-domain one is ``reg_rdata``.
 
 The bench
 ---------
