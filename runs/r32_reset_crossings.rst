@@ -158,7 +158,9 @@ The run times were taken on a machine shared with other jobs, and B0's geometry 
 41.6 s of its total (34.1 s for all twelve at release 1.1). The three new phases add 0.9 ms of
 simulated time to A0's runs and 0.6 ms to B0's, about 2 s and 1.4 s of run time. Sign-off notes
 that A1's, B0's, C0's and D0's runs took over 40 s together (D0's took 150 s in run r30). The
-four-state runs of A0 and B0 (``make xcheck``, ``make xcheck-b0``) pass.
+four-state runs of A0 and B0 (``make xcheck``, ``make xcheck-b0``) pass, and sign-off's design
+check passes for all eight configurations, the static-screen ones included. Those three have no
+crossing entries of their own.
 
 Not checked
 -----------
