@@ -40,7 +40,9 @@ Resets
   sampled no earlier than the third rising edge of ``clk_net`` after ``rst_net_n`` rises, since
   earlier pulses are ignored.
 * Each reset may be asserted alone, at any time. The interface specification gives the outcome
-  at every port.
+  at every port. A reset of any length is taken by the other domains, which see it two or three
+  edges of their own clocks later. The output FIFO and the budget channel leave a core or
+  network reset only while both ``clk_core`` and ``clk_net`` run.
 
 AXI4 read port
 ==============

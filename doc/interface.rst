@@ -108,7 +108,8 @@ stream_last     out  1      high on the status word of a packet and on an aborte
   ``stream_ready`` both high. ``stream_data`` and ``stream_last`` are stable while
   ``stream_valid`` is high and ``stream_ready`` low.
 * A network reset is the only case in which ``stream_valid`` falls without a transfer (see
-  Resets). A word offered when the core enters reset stays offered, unchanged, until it is taken.
+  Resets). A word offered when the network side has seen a core reset stays offered, unchanged,
+  until it is taken.
 * Packets follow each other with no gap word. Each starts with a header and ends with its
   status word.
 
@@ -122,7 +123,7 @@ reg_req         in   1      request
 reg_write       in   1      1 = write, 0 = read
 reg_addr        in   8      word index, one 32-bit register per address
 reg_wdata       in   32     write data
-reg_ack         out  1      acknowledge, low while the core is in reset
+reg_ack         out  1      acknowledge, low from the third ``clk_reg`` edge of a core reset
 reg_rdata       out  32     read data, valid while ``reg_ack`` is high after a read
 ==============  ===  =====  ===============================================================
 
@@ -410,15 +411,16 @@ reset and after it leaves reset.
      - Pulses are ignored. No event comes from the reset. The credit is unchanged.
      - unaffected
    * - stream
-     - A word already offered stays offered, unchanged, until it is taken. No further word
-       of the packet follows. Once that word is taken and the core has left reset, an aborted
+     - Words of the packet may still be offered for two or three ``clk_net`` edges after the
+       reset is asserted. The word offered after that stays offered, unchanged, until it is
+       taken, and no further word of the packet follows. Once that word is taken and the core has left reset, an aborted
        close comes first if a packet is still open on the port.
      - ``stream_valid`` is low. A packet cut on the port is not closed. The first word after
        the reset is a header.
      - unaffected
    * - register port
-     - ``reg_ack`` is low. A request waits and is served once the core leaves reset, with every
-       register at its reset value.
+     - ``reg_ack`` falls within three ``clk_reg`` edges and stays low. A request waits and is
+       served once the core leaves reset, with every register at its reset value.
      - unaffected. ``init_busy`` rises for the refresh sweep.
      - ``reg_ack`` is low. A write cut by the reset takes effect as issued or not at all.
 

@@ -654,8 +654,15 @@ Reset rules
 
 No port accepts a transfer while the logic behind it is in reset. ``m_axi_rready`` and
 ``m_axi_arvalid`` are low while the core is in reset. ``stream_valid`` is low while the network
-side is in reset, and no word is read from the FIFO while either side is. ``reg_ack`` is low while
-the core is in reset.
+side is in reset, and no word is read from the FIFO while either side is. ``reg_ack`` falls
+within three rising edges of ``clk_reg`` after the core reset is asserted and stays low while the
+core is in reset.
+
+A reset reaches another domain through two flip-flops of that domain's clock, which that
+domain's own reset clears, so it clears registers there only just after an edge of their clock.
+The core and network sides of the output FIFO and of the budget channel each stay in reset after
+their own reset until the other side's copy of it has asserted, so a reset of any length empties
+both sides. Both ``clk_core`` and ``clk_net`` must run for these sides to leave reset.
 
 Core reset alone
 ----------------
@@ -663,8 +670,9 @@ Core reset alone
 * Every core register returns to its reset value, and the initialization sweep runs after the
   release. The credit and the interval count are zero until the next budget event.
 * The interconnect's AXI port is reset with the core, so no beats are owed after the release.
-* The output FIFO is emptied. The net side sees the core reset through a synchronizer, stops
-  reading the FIFO and resets its read pointer. A word that the port already offers stays in the
+* The output FIFO is emptied. The net side sees the core reset two or three ``clk_net`` edges
+  after it is asserted, then stops reading the FIFO and resets its read pointer. Until then the
+  port may still send words of the packet. A word that the port offers at that edge stays in the
   output register, unchanged, until it is taken, because an offered word may not be withdrawn
   under the valid/ready handshake. Once that word is taken (or at once, if none is offered) and
   the core is out of reset, the net side sends the aborted close before any new packet if a
@@ -672,23 +680,27 @@ Core reset alone
 * Both halves of the budget toggle pair are held in reset while either side is in reset, so
   the channel restarts idle and no event comes from the reset. A budget whose toggle pair the
   reset cut is lost. A budget still pending on the net side is delivered after the release.
+* The core's side of the FIFO and of the budget channel leaves reset about three core cycles
+  after the core's own release, once it has seen the network side's copy of the reset.
 * A register request that is high when the core leaves reset is served then. A write may
   therefore take effect twice, which no register's meaning depends on.
 
 Net reset alone
 ---------------
 
-* The output FIFO is emptied. The core's write pointer is held in reset, asserted
-  asynchronously by ``rst_net_n``, until both sides are out of reset.
+* The output FIFO is emptied. The core's write pointer is held in reset from the second or third
+  ``clk_core`` edge after ``rst_net_n`` falls until two ``clk_core`` edges after the network
+  side's hold ends, three ``clk_net`` edges after the network domain leaves reset.
 * The packer drops the rest of its packet and commits it as aborted, so the tile goes back to
   pending. The first word on the port after a net reset is always a header.
 * The core starts the refresh sweep. The commits of passes claimed before it are stale and
   dropped (section Dispatch and commit), so a packet lost in the FIFO never leaves its tile
   marked as sent.
 * The budget toggle pair is held in reset on both sides, as for a core reset. The net reset
-  reaches the core through a reset synchronizer, which asserts at once, so the core's side is
-  in reset before the toggle's change can pass its two flops. A net reset therefore never makes
-  a budget event. The pending budget is cleared.
+  reaches the core through a copy that samples the network side's hold, which falls before the
+  request toggle is cleared, so the core's side is in reset by the edge on which the toggle's
+  change leaves its two flops, and a net reset never makes a budget event. The pending budget is
+  cleared.
 * The credit and interval count in the core are unchanged.
 
 Register-port reset alone
