@@ -193,7 +193,8 @@ module pxe_fetch #(
   assign det_error = rvalid_q & ~head_kind & pin_beat_last & (det_bad | beat_bad);
 
   // At most 16 bursts are outstanding and a pass has at least 32, so the sweep still points
-  // at the tile of a detect pass when its first beat arrives.
+  // at the tile of a detect pass when its first beat arrives. A pass cut by clearing enable
+  // may find the sweep back at tile 0, but such a pass makes no decision.
   assign det_tile = det_start ? sweep_tile : det_tile_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -259,7 +260,10 @@ module pxe_fetch #(
   assign det_mid = (det_block != 2'd0) | (det_line != 4'd0);
   assign det_half = det_last_row & cfg_height_lines[4];
   assign det_pass_end = (det_line == 4'd15) & ((det_block == 2'd3) | (det_half & (det_block == 2'd1)));
-  assign det_want = det_mid | (cfg_enable & ~init_busy & ~cfg_detect_hold);
+  // Clearing enable cuts a pass at once and sends the sweep back to tile 0. The bursts already
+  // issued are still taken, but none of them carries the last-burst tag, so the cut pass gives
+  // no signature and no class. The next pass's first beat restarts both.
+  assign det_want = cfg_enable & (det_mid | (~init_busy & ~cfg_detect_hold));
   assign det_next_line = det_line_addr + {16'd0, cfg_stride};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -272,7 +276,9 @@ module pxe_fetch #(
       det_line_addr <= '0;
       det_row_addr <= '0;
       det_lower_addr <= '0;
-    end else if (!det_mid && !cfg_enable) begin
+    end else if (!cfg_enable) begin
+      det_block <= 2'd0;
+      det_line <= 4'd0;
       sweep_tile <= 12'd0;
       sweep_col <= '0;
       sweep_row <= 6'd0;
