@@ -498,6 +498,7 @@ module pxe_tb;
 `ifdef PXE_REV_C0
     idle_change();
 `endif
+    enable_cut();
   endtask
 
   task automatic test_decision();
@@ -2017,5 +2018,8 @@ module pxe_tb;
     end
   end
 `endif
+
+  // Declared after every process of the runs, so that their random sequences stay as they were
+`include "tb/pxe_tb_enable.svh"
 
 endmodule
