@@ -499,6 +499,7 @@ module pxe_tb;
 `ifdef PXE_REV_C0
     idle_change();
 `endif
+    enable_cut();
   endtask
 
   task automatic test_decision();
@@ -2125,5 +2126,8 @@ module pxe_tb;
     end
   end
 `endif
+
+  // Declared after every process of the runs, so that their random sequences stay as they were
+`include "tb/pxe_tb_enable.svh"
 
 endmodule
