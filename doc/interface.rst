@@ -230,10 +230,13 @@ runs gives unspecified packets until the next refresh.
 Register behaviour
 ------------------
 
-* ``CONTROL.enable`` starts the detect sweep and allows picks. Clearing it stops new detect
-  bursts and new picks. Bursts already issued complete, and passes already started run to
-  their end, send their packets and commit. A detect pass cut off by clearing ``enable``
-  makes no decision.
+* ``CONTROL.enable`` starts the detect sweep at tile 0 and allows picks. Clearing it stops new
+  detect bursts and new picks from the core cycle after the write takes effect, before
+  ``reg_ack`` rises. An address already offered completes its handshake, detect bursts already
+  issued complete and their beats are discarded, and encode passes already started run to their
+  end, send their packets and commit. A detect pass cut off by clearing ``enable`` makes no
+  decision. After an initialization sweep with ``enable`` set throughout, the detect sweep goes
+  on with the next tile in raster order.
 * ``CONTROL.refresh`` starts the initialization sweep, so every tile is sent again at base.
   ``STATUS.init_busy`` is high while a sweep runs (512 core cycles, 1,024 in D0).
 * ``STATUS.axi_error`` is set by any beat with a nonzero ``m_axi_rresp``.

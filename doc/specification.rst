@@ -302,6 +302,11 @@ therefore goes out at base. Detection and the scan wait for the sweep
 (``STATUS.init_busy``). A net reset and ``CONTROL.refresh`` start the same sweep, because
 the receiver has lost its tiles or must get them all again.
 
+A detect pass under way when the sweep starts issues its remaining bursts but makes no
+decision, because change detection drops its lookup and signature while ``init_busy`` is high.
+A decision granted in the cycle of the request is overwritten by the sweep. The tile's class is
+therefore set again by its next detect pass. No new detect pass starts until ``init_busy`` falls.
+
 Clients
 -------
 
