@@ -494,6 +494,7 @@ module pxe_tb;
 `endif
 `ifdef PXE_REV_B0
     rate_figures();
+    one_bank_rate();
 `endif
 `ifdef PXE_REV_C0
     idle_change();
@@ -1937,6 +1938,7 @@ module pxe_tb;
       "stream":     test_stream();
 `ifdef PXE_REV_B0
       "static":     test_static();
+      "one_bank":   one_bank_rate();
 `endif
 `ifdef PXE_REV_C0
       "idle_change":   idle_change();

@@ -483,3 +483,109 @@
     refill_bases(512, 513, "half row");
     refill_pictures(512, 513, 512, HALF_ROW_HOLD, HALF_ROW_DELAY, "half row");
   endtask
+
+  // WINDOWS OF PASSES
+  // A long run of refinements is timed in consecutive windows of passes, start to start, from the meter's first
+  // pass start, and its figure is the slowest window.
+  longint window_marks [$];
+
+  task automatic slowest_window(int size, int count, int max_cycles, string what, output real slowest);
+    string  figures;
+    longint start;
+    window_marks.delete();
+    meter_begin();
+    start = core_cycle;
+    while (window_marks.size() <= size * count && core_cycle - start < max_cycles) begin
+      core_cycles(10);
+      if (meter_starts > window_marks.size() + 1)
+        fail($sformatf("%s: %0d pass starts within 10 cycles", what, meter_starts - window_marks.size()));
+      if (meter_starts > window_marks.size())
+        window_marks.push_back(meter_last_start);
+    end
+    meter_end();
+    slowest = 0.0;
+    figures = "";
+    for (int w = 0; (w + 1) * size < window_marks.size(); w++) begin
+      real figure;
+      figure  = real'(window_marks[(w + 1) * size] - window_marks[w * size]) / real'(size);
+      figures = {figures, $sformatf(" %0.1f", figure)};
+      if (figure > slowest)
+        slowest = figure;
+    end
+    $display("%t: %s: %0d pass starts in %0d cycles, windows of %0d passes:%s", $realtime, what,
+             window_marks.size(), meter_stop - meter_start, size, figures);
+    if (window_marks.size() <= size * count)
+      fail($sformatf("%s: %0d pass starts within %0d cycles, %0d needed", what, window_marks.size(), max_cycles,
+                     size * count + 1));
+    if (meter_foreign != 0 || meter_detect != 0)
+      fail($sformatf("%s: %0d detect bursts and %0d bursts of neither kind under detect_hold", what, meter_detect,
+                     meter_foreign));
+  endtask
+
+  // ONE LOADED BANK
+  // A screen of 60 x 9 tiles whose text tiles are bank 0's, with every other tile flat. A sweep reads 512
+  // addresses, as on any display of 512 tiles or more, so the few tiles of the other banks only shorten the bases.
+  // Bases go out while detection gives the text tiles their class. Then a budget below the high watermark every
+  // 200 clk_net cycles lets only the text tiles refine, so every pass comes from bank 0, which gives the text slot
+  // two tiles a sweep. Two passes take about as long as a sweep, and once the ages have spread a pick that the
+  // dispatch refuses leaves the slot empty until the next sweep. The slowest window of 48 passes must stay within
+  // refine1_tile_cycles.
+  localparam int BANK_WINDOW  = 48;
+  localparam int BANK_WINDOWS = 12;
+
+  function automatic int last_of_bank(int bank);
+    for (int tile = num_tiles() - 1; tile >= 0; tile--)
+      if (bank_of_tile(tile) == bank)
+        return tile;
+    return -1;
+  endfunction
+
+  task automatic one_bank_rate();
+    logic [31:0] control;
+    real         slowest;
+    int          first;
+    screen_defaults(12.0);
+    fb_base       = 32'h1A80_0400;
+    base_plane    = 10;
+    refine_planes = 1;
+    screen_style  = 3;
+    width_tiles   = 60;
+    height_lines  = 288;
+    stride_bytes  = 7680;
+    for (int n = 0; n < FB_WORDS; n++)
+      fb[n] = 32'hDEAD_0000 | n[15:0];
+    paint_screen();
+    for (int tile = 0; tile < num_tiles(); tile++)
+      if (bank_of_tile(tile) == 0)
+        paint_tile(tile, 0);
+    rx_clear();
+    reset_all();
+    configure(1'b0);
+
+    reg_write_word(REG_CONTROL, 32'h1);
+    wait_bases(400000, "one bank");
+    check_base_crcs("one bank");
+    wait_for_read(last_of_bank(0), 400000, "one bank");
+    reg_write_word(REG_CONTROL, 32'h5);
+
+    reg_read_word(REG_CONTROL, control);
+    if (!control[2])
+      fail("CONTROL.detect_hold reads back 0 after a write of 1");
+    pause();
+    track_start(1'b0);
+    first = order_tile.size();
+    reg_write_word(REG_CONTROL, 32'h5);
+    pace(200, 16'h0200);
+    slowest_window(BANK_WINDOW, BANK_WINDOWS, BANK_WINDOW * BANK_WINDOWS * 600, "one bank", slowest);
+    track_on = 0;
+    pace(0, 0);
+    pause();
+    $display("one bank: slowest window %0.1f cycles a pass", slowest);
+    rate_bound("one bank refine1_tile_cycles", slowest, 320.0, 1'b1);
+    for (int n = first; n < order_tile.size(); n++)
+      if (!order_refine[n] || bank_of_tile(order_tile[n]) != 0) begin
+        fail($sformatf("one bank: packet of tile %0d (kind %0d) among the text refinements of bank 0",
+                       order_tile[n], order_refine[n]));
+        break;
+      end
+  endtask

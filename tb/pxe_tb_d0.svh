@@ -53,6 +53,38 @@
       end
   endtask
 
+  // Steady one-plane refinements of the changed rows, which are text, under detect_hold: the slowest window of
+  // LARGE_WINDOW passes over the first LARGE_WINDOWS windows, every tile of the rows refined twice. A budget below
+  // the high watermark every 200 clk_net cycles keeps the flat tiles of the other rows from refining.
+  localparam int LARGE_WINDOW  = 96;
+  localparam int LARGE_WINDOWS = 20;
+
+  task automatic large_steady(string what);
+    logic [31:0] control;
+    real         slowest;
+    int          first;
+    reg_write_word(REG_CONTROL, 32'h4);
+    reg_read_word(REG_CONTROL, control);
+    if (!control[2])
+      fail("CONTROL.detect_hold reads back 0 after a write of 1");
+    track_start(1'b0);
+    first = order_tile.size();
+    reg_write_word(REG_CONTROL, 32'h5);
+    pace(200, 16'h0200);
+    slowest_window(LARGE_WINDOW, LARGE_WINDOWS, LARGE_WINDOW * LARGE_WINDOWS * 500, what, slowest);
+    track_on = 0;
+    pace(0, 0);
+    pause();
+    $display("FIGURE large_refine1_tile_cycles %0.1f", slowest);
+    rate_bound("large_refine1_tile_cycles", slowest, 320.0, 1'b1);
+    for (int n = first; n < order_tile.size(); n++)
+      if (!order_refine[n] || !order_text[n] || order_tile[n] >= REGION_ROWS * FULL_WIDTH) begin
+        fail($sformatf("%s: packet of tile %0d (kind %0d, text %0d) among the text refinements of the first %0d tile rows",
+                       what, order_tile[n], order_refine[n], order_text[n], REGION_ROWS));
+        break;
+      end
+  endtask
+
 `ifdef PXE_BANK_MONITOR
   localparam logic [63:0] SWEPT_ENTRY = 64'h0040_0000_0000_0000;   // pending, as the initialization sweep writes
 
@@ -316,12 +348,14 @@
   endtask
 
   // RATE ON THE LARGE DISPLAY, THROUGH THE PORTS
-  // The same figure with every entry written by the design itself. Every tile is sent at base down to plane 10
-  // under detect_hold, the first 12 tile rows at interval 0 and the others after 64 budget events, so that these
-  // are younger and rank behind the changed rows. The bases take about 1.2 million cycles.
+  // The figure with every entry written by the design itself. The first 12 tile rows are text and the others flat.
+  // Every tile is sent at base down to plane 10, the first 12 tile rows under detect_hold at interval 0 and the
+  // others after 64 budget events, so that these are younger and rank behind the changed rows. Detection runs
+  // beside the later bases and gives the changed rows their text class.
   task automatic large_rate_built();
+    int     reads;
     longint start;
-    screen_defaults(14.0);
+    screen_defaults(24.0);
     fb_base       = 32'h1A80_0400;
     base_plane    = 10;
     refine_planes = 1;
@@ -332,6 +366,8 @@
     for (int n = 0; n < FB_WORDS; n++)
       fb[n] = 32'hDEAD_0000 | n[15:0];
     paint_screen();
+    for (int tile = 0; tile < REGION_ROWS * FULL_WIDTH; tile++)
+      paint_tile(tile, 0);
     rx_clear();
     reset_all();
     configure(1'b0);
@@ -344,11 +380,17 @@
       pulse_queue.push_back(0);
       repeat (6) @(posedge clk_net);
     end
-    reg_write_word(REG_CONTROL, 32'h5);
-    wait_bases(1200000, "large display");
+    reads = tile_reads[REGION_ROWS * FULL_WIDTH - 1];
+    reg_write_word(REG_CONTROL, 32'h1);
+    wait_bases(2000000, "large display");
     check_base_crcs("large display");
+    start = core_cycle;
+    while (tile_reads[REGION_ROWS * FULL_WIDTH - 1] == reads && core_cycle - start < 1000000)
+      core_cycles(500);
+    if (tile_reads[REGION_ROWS * FULL_WIDTH - 1] == reads)
+      fail($sformatf("large display: detection has not read tile %0d", REGION_ROWS * FULL_WIDTH - 1));
     pause();
-    large_window("large display, built through the ports");
+    large_steady("large display, built through the ports");
     refresh_resend();
     pause();
   endtask
