@@ -391,6 +391,9 @@
       fail($sformatf("large display: detection has not read tile %0d", REGION_ROWS * FULL_WIDTH - 1));
     pause();
     large_steady("large display, built through the ports");
+
+    // No tile is text after the refresh, so that its first packets are bases alone
+    reg_write_word(REG_CLASS, 32'h03FF_0008);
     refresh_resend();
     pause();
   endtask
