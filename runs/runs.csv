@@ -62,3 +62,4 @@ d02,11fd7fd,final,clk_core,0.213,0.000,0.089,19 edges over the reserve before re
 r30,b016adc,final,clk_core,0.213,0.000,0.089,11 edges over the reserve (none short of tracks),0,1549868,52440,D0 working build; SIGNOFF PASS with --record after a first run whose gate-level cases and geometry runs ran past the 20-minute time-out; sign-off setup +0.043 hold +0.057; 81.08 mW on the workload
 p04,838d1d6,power static screen,,,,,,,,,D0 static 2560x1600 screen: not measured; the static run needs about 8.4 million cycles to build 4000 lossless tiles, over its 7 million limit and the gate-level time-out
 r31,838d1d6,final,clk_core,0.213,0.000,0.089,,0,1549868,52440,release 1.3 cut (flow figures are D0s): SIGNOFF PASS at --release for D0 A0 A1 and B0 on fresh clones; C0 fails gatesim (geometry run on the final netlist past the 20-minute time-out in two attempts); release not complete
+r33,87d8063,rtl bench,,,,,,,,,refused picks: new rate windows fail on the present scheduler (B0 and C0 one-bank 337.8 and D0 large display 474.5 cycles a pass against 320); mend by dropping claimed tiles from the sweep gave 292 but broke the base order and was not kept
