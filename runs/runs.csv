@@ -63,3 +63,4 @@ r30,b016adc,final,clk_core,0.213,0.000,0.089,11 edges over the reserve (none sho
 p04,838d1d6,power static screen,,,,,,,,,D0 static 2560x1600 screen: not measured; the static run needs about 8.4 million cycles to build 4000 lossless tiles, over its 7 million limit and the gate-level time-out
 r31,838d1d6,final,clk_core,0.213,0.000,0.089,,0,1549868,52440,release 1.3 cut (flow figures are D0s): SIGNOFF PASS at --release for D0 A0 A1 and B0 on fresh clones; C0 fails gatesim (geometry run on the final netlist past the 20-minute time-out in two attempts); release not complete
 r32,9ad07bd,synthesis,,,,,,,,47609,A0 after the reset-crossing fix: 6 flops more (13185); make reset-check passes in A0 A1 B0 C0 D0 where A0 had 71 samplers of registers cleared out of step; bench 12 of 12 in each revision
+r33,87d8063,rtl bench,,,,,,,,,refused picks: new rate windows fail on the present scheduler (B0 and C0 one-bank 337.8 and D0 large display 474.5 cycles a pass against 320); mend by dropping claimed tiles from the sweep gave 292 but broke the base order and was not kept
