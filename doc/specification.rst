@@ -920,7 +920,11 @@ gives exactly the tile that a merge of that sweep would give without the tiles p
   the other banks' entries. The highest key wins, and on equal keys the lower bank. A slot whose
   winner is a blocker stays empty until the next sweep.
 * A pick advances the count of its bank for that slot, and a refill merge follows. The slot is
-  valid again 9 cycles after the pick. A refused dispatch still counts as a use.
+  valid again 9 cycles after the pick. A refused dispatch still counts as a use. A sweep can
+  read a tile as eligible that the held set of the sweep before picks after the read. The next
+  copy then leads with that tile and its refused pick takes one of the bank's two picks, so a
+  change confined to one bank refines at two tiles a slot a sweep only until the ages of its
+  tiles spread (at worst 337.8 cycles a pass in windows of 48, run r33).
 
 A refill can offer a tile whose state changed after the sweep read it. The dispatch's
 compare-and-set refuses such a pick as before (section Dispatch and commit), so no tile is
@@ -1210,16 +1214,16 @@ flip-flops and gives about 128 cycles a pick.
 On a 2560x1600 display whose changed tiles all lie in the first 12 tile rows (tiles 0 to 959,
 addresses 0 to 239 of every bank), a sweep of about 1,020 cycles offers eight picks a slot, and a
 pass of four one-plane sub-blocks takes about 290 cycles at the writer's bound. The testbench
-prints the pass rate as ``bench_large_refine1_tile_cycles``, with a bound of 320, and takes it as
-B0 takes ``refine1_tile_cycles``, with a budget event every 200 ``clk_net`` cycles.
+prints the pass rate as ``bench_large_refine1_tile_cycles``, the slowest window of 96 one-plane
+passes over the first 1,920 after the bases of the first 12 tile rows, which are text, with a
+budget event every 200 ``clk_net`` cycles. The bound is 320.
 
-The rate holds only while budget events arrive more often than about one a sweep. The scan
-takes an entry's age as it reads it, so with a steady interval count every changed tile has the
-same age, and each sweep finds the same lowest-address tiles first, before the previous sweep's
-picks have claimed them. Many picks of the next held set are then refused by the dispatch's
-check, and each refusal still uses one of its bank's two picks. With no budget event during the
-window the testbench's probe reads about 370 cycles a pass. Budget events during a 1,000-address
-sweep make the later addresses look older and spread the candidates over the region.
+The design misses that bound. A scan sweep runs while the slots are still refilled from the held
+set of the sweep before, so it can read as eligible a tile that the held set picks after the
+read. The next copy then leads with that tile, the dispatch's check refuses its pick, and the
+refusal still uses one of its bank's two picks (section Slot refill of Revision B0). The first
+windows read 292 cycles a pass, and once the ages of the refined tiles spread the slowest reads
+474.5 (run r33). With no budget event at all the testbench's probe read about 370 (run d01).
 
 The price is on small displays. The workload's 32 tiles now lie at addresses 0 to 7 of all four
 banks, so a sweep takes about 24 cycles instead of 48 and the scan reads about 1.3 entries a
