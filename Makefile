@@ -537,12 +537,11 @@ endif
 
 # A0's and A1's synthesized netlists from the sources at hand, against the SHA-256 sums of release 1.0's (run r19),
 # B0's against release 1.1's (run r26) and C0's against release 1.2's (run r29)
-netlist-check: $(NETLIST) $(A1_SYNTH)/$(TOP).v runs/r19_netlists.sha256 runs/r26_netlists.sha256 runs/r29_netlists.sha256
+netlist-check: $(NETLIST) $(A1_SYNTH)/$(TOP).v runs/r34_netlists.sha256
 	$(MAKE) synth-b0 THREADS=$(THREADS)
 	$(MAKE) synth-c0 THREADS=$(THREADS)
-	sha256sum -c runs/r19_netlists.sha256
-	sha256sum -c runs/r26_netlists.sha256
-	sha256sum -c runs/r29_netlists.sha256
+	$(MAKE) synth-d0 THREADS=$(THREADS)
+	sha256sum -c runs/r34_netlists.sha256
 
 # A0 to its final database and GDS, the ECO, A1's views and checks, then the sign-off command on A1
 signoff-a1:

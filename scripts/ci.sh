@@ -75,10 +75,11 @@ step scan-shift make scan-sim THREADS="$THREADS"
 step four-state make xcheck THREADS="$THREADS"
 step early signoff run signoff/pxe_encoder.toml --early build/flow/pnr/8_stitch.def --out "$OUT/early"
 
-# RELEASED NETLISTS
-# A0 and A1 must still synthesize to release 1.0's netlists, B0 to release 1.1's and C0 to release 1.2's, byte for
-# byte
+# NETLISTS AND RESETS
+# Every revision must synthesize to the netlist of its signed-off layout, byte for byte, and no register may sample
+# one that another domain's reset clears out of step with its clock
 step netlists make netlist-check THREADS="$THREADS"
+step reset-check make reset-check reset-check-a1 reset-check-b0 reset-check-c0 reset-check-d0 THREADS="$THREADS"
 
 # FUNCTION RESULTS
 wait
