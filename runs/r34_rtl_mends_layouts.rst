@@ -28,6 +28,8 @@ lines 99.65% and branches 98.56%, mutants 96.7% and 95%). Its figures are in
 ``runs/signoff.csv``. B0's run ended ``SIGNOFF FAIL`` on coverage, mutants, gatesim and goals,
 all because the sweep run fails its one-bank rate window (336.2 cycles a pass against 320) on
 the RTL and both netlists; that is the open refill fault, and its rows in ``signoff/pending``
-cover only the bench. B0's recorded figures were not kept. C0's and D0's sign-off runs had not
-ended when this record was written, and A1's was not run. ``runs/r34_netlists.sha256`` holds the
+cover only the bench. B0's recorded figures were not kept. C0's and D0's runs ended ``SIGNOFF FAIL``
+with 24 checks passed each, on the same cause: their failing rate runs (C0's sweep run, D0's
+cases run) leave coverage, mutants and gatesim failing, and C0's goals too. Every other check of
+C0 and D0 passed, crossings and timing included. A1's sign-off was not run. ``runs/r34_netlists.sha256`` holds the
 five synthesized netlists of these layouts, which ``make netlist-check`` now compares.

@@ -64,4 +64,4 @@ p04,838d1d6,power static screen,,,,,,,,,D0 static 2560x1600 screen: not measured
 r31,838d1d6,final,clk_core,0.213,0.000,0.089,,0,1549868,52440,release 1.3 cut (flow figures are D0s): SIGNOFF PASS at --release for D0 A0 A1 and B0 on fresh clones; C0 fails gatesim (geometry run on the final netlist past the 20-minute time-out in two attempts); release not complete
 r32,9ad07bd,synthesis,,,,,,,,47609,A0 after the reset-crossing fix: 6 flops more (13185); make reset-check passes in A0 A1 B0 C0 D0 where A0 had 71 samplers of registers cleared out of step; bench 12 of 12 in each revision
 r33,87d8063,rtl bench,,,,,,,,,refused picks: new rate windows fail on the present scheduler (B0 and C0 one-bank 337.8 and D0 large display 474.5 cycles a pass against 320); mend by dropping claimed tiles from the sweep gave 292 but broke the base order and was not kept
-r34,dd2e1b1,final,clk_core,0.980,0.000,0.074,,0,1423299,47231,A0 B0 C0 D0 laid out again after the enable and reset-crossing mends; A0 SIGNOFF PASS with --record (setup +0.876 hold +0.026 106.68 mW); B0 fails on the open one-bank rate window; C0 D0 sign-off not ended; A1 not run
+r34,dd2e1b1,final,clk_core,0.980,0.000,0.074,,0,1423299,47231,A0 B0 C0 D0 laid out again after the enable and reset-crossing mends; A0 SIGNOFF PASS with --record (setup +0.876 hold +0.026 106.68 mW); B0 fails on the open one-bank rate window; C0 and D0 fail only through the open rate runs (24 checks passed each); A1 not run
