@@ -142,9 +142,6 @@
       fail($sformatf("%s: no base of tile %0d after %0d cycles", what, tile, max_cycles));
   endtask
 
-  int refill_first;                // order log index of the refill screen's first base
-  int refill_budget;               // order log index at the budget that makes the later tiles younger
-
   function automatic int bank_of_tile(int tile);
 `ifdef PXE_REV_D0
     return tile % 4;
@@ -153,9 +150,31 @@
 `endif
   endfunction
 
+  // Waits for the first burst of the tile's pass, which detection, being held, cannot have issued. The pause that
+  // follows takes effect long before the pass ends, so the tile's pass is the last before the pause.
+  task automatic wait_for_pass(int tile, int max_cycles, string what);
+    longint start;
+    watch_tile = tile;
+    watch_seen = 0;
+    start      = core_cycle;
+    while (!watch_seen && core_cycle - start < max_cycles)
+      core_cycles(1);
+    watch_tile = -1;
+    if (!watch_seen)
+      fail($sformatf("%s: no pass of tile %0d after %0d cycles", what, tile, max_cycles));
+  endtask
+
+  // The pass of the tile was the last before a pause
+  task automatic check_last_base(int tile, string what);
+    wait_for_base(tile, 20000, what);
+    if (rx_have_base[tile + 1])
+      fail($sformatf("%s: base of tile %0d sent after the pass of tile %0d and a pause", what, tile + 1, tile));
+  endtask
+
   // Bases of a static screen go out in tile order, two a bank a sweep, and the second of a sweep follows the first as
   // soon as the fetch can take it. From tile lead_first on, tiles are sent at base plane 9, so that they lead the
-  // picture refinements at equal age, and tiles after lead_last one interval later.
+  // picture refinements at equal age, and tiles after lead_last one interval later. Each change waits for the pass
+  // of the tile before it to start and pauses, since the next pass can start before that tile's packet arrives.
   task automatic refill_bases(int lead_first, int lead_last, string what);
     int  quick [4];
     int  count [4];
@@ -163,15 +182,15 @@
     int  first;
     bit  skip_gap;
     first = order_tile.size();
-    refill_first = first;
-    wait_for_base(lead_first - 1, 700000, what);
+    wait_for_pass(lead_first - 1, 700000, what);
     pause();
+    check_last_base(lead_first - 1, what);
     base_plane = 9;
     reg_write_word(REG_CODING, (refine_planes << 4) | base_plane);
     reg_write_word(REG_CONTROL, 32'h5);
-    wait_for_base(lead_last, 20000, what);
+    wait_for_pass(lead_last, 20000, what);
     pause();
-    refill_budget = order_tile.size();
+    check_last_base(lead_last, what);
     pulse_queue.push_back(0);
     repeat (40) @(posedge clk_net);
     reg_write_word(REG_CONTROL, 32'h5);
@@ -226,25 +245,16 @@
     read_credit(credit, interval, skipped);
     if (interval != 64)
       fail($sformatf("%s: interval count %0d after 64 budgets", what, interval));
-`ifdef PXE_REV_D0
-    // D0 sends bases eight a sweep, so the pause after the base of lead_first - 1 lands some tiles later, and the tiles
-    // that lead are those sent at plane 9 before the budget. A sweep of D0's 390 addresses is shorter than the lead
-    // passes, so one may read the failed tile again before tile 0 is picked, and that tile, still at plane 8, then
-    // goes ahead of tile 0. Either order of the two is taken.
-    for (int tile = lead_first; tile < num_tiles(); tile++) begin
-      int index;
-      index = order_index(refill_first, tile, 1'b0);
-      if (rx_next[tile] == 4'd8 && index >= 0 && index < refill_budget)
+    for (int tile = lead_first; tile <= lead_last; tile++)
+      if (rx_next[tile] == 4'd8)
         expected.push_back(tile);
-    end
+`ifdef PXE_REV_D0
+    // A sweep of D0's 390 addresses is shorter than the lead passes, so one may read the failed tile again before tile
+    // 0 is picked, and that tile, still at plane 8, then goes ahead of tile 0. Either order of the two is taken.
     if (error_tile inside {expected})
       expected.push_back(error_tile);
     else
       fail($sformatf("%s: tile %0d does not lead the picture refinements", what, error_tile));
-`else
-    for (int tile = lead_first; tile <= lead_last; tile++)
-      if (rx_next[tile] == 4'd8)
-        expected.push_back(tile);
 `endif
     expected.push_back(0);
     rx_error_tile              = -1;
@@ -303,13 +313,7 @@
   // a text tile is now the interval count. Text tiles of banks 2 and 3 are open in every round, so each round checks
   // the merge of the text slot across the banks.
   localparam int CROSS_FILLERS [2] = '{1510, 1511};
-`ifdef PXE_REV_D0
-  // In D0 tile 1534 took its base at plane 10 before the lead tiles and tile 1538 led the picture refinements, so
-  // their last commits are at intervals 0 and 64, and the three go out in the order 1533, 1534, 1538.
-  localparam int CROSS_RANKED [3]  = '{1533, 1534, 1538};
-`else
   localparam int CROSS_RANKED [3]  = '{1533, 1538, 1534};
-`endif
   localparam int CROSS_LAST        = 1538;   // the last of the three that detection reads
   localparam int CROSS_TEXT [2]    = '{1535, 1536};
 

@@ -927,11 +927,17 @@ package pxe_tb_pkg;
     end
   endfunction
 
+  // A watch for the first burst of one tile, which starts the tile's pass while detection is held
+  int watch_tile = -1;
+  bit watch_seen;
+
   // Returns the kind of the burst: 0 detect, 1 encode, -1 unmatched or not tracked
   function automatic int note_burst(logic [31:0] address);
     int tile;
     int index;
     bit placed;
+    if (watch_tile >= 0 && burst_place(address, tile, index) && tile == watch_tile && index == 0)
+      watch_seen = 1;
     if (!track_on)
       return -1;
     placed = burst_place(address, tile, index);

@@ -130,6 +130,8 @@ module pxe_scheduler (
   logic       sweep_end_clk;
   logic       sweep_done;   // the candidates hold the whole sweep
   logic       copy_now;
+  logic       take_pick;
+  logic       sweep_ranked;  // the copy's comparisons hold the whole sweep
   logic       slots_settled;
   logic       dispatch_idle;
   logic [4:0] scan_range;    // banks that hold a display tile at scan_addr
@@ -487,6 +489,14 @@ module pxe_scheduler (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_ranked <= 1'b0;
+    end else begin
+      sweep_ranked <= sweep_done && !copy_now && !init_busy;
+    end
+  end
+
   // BANK CANDIDATES
   // Each bank keeps its best entry of the sweep and the best of its other entries (the second), each the earliest
   // of equal keys. An entry that beats the candidate pushes the candidate down to second.
@@ -515,25 +525,28 @@ module pxe_scheduler (
   logic [4:0]  base_second_take;
   logic [4:0]  text_second_take;
   logic [4:0]  picture_second_take;
+  logic [4:0]  base_fresh;      // eligible, and not a held entry whose pick may follow the read
+  logic [4:0]  text_fresh;
+  logic [4:0]  picture_fresh;
   logic        candidate_clk;
 
   // The first address of a sweep replaces the candidate, so a stale one never survives into the next merge
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       entry_key[b]           = {entry_age[b], ~entry_plane[b]};
-      base_take[b]           = scan_aged && base_ok[b]
+      base_take[b]           = scan_aged && base_fresh[b]
                                && (sweep_first || later_wins(base_valid[b], {base_age[b], 4'd0},
                                                              1'b1, {entry_age[b], 4'd0}));
-      text_take[b]           = scan_aged && text_ok[b]
+      text_take[b]           = scan_aged && text_fresh[b]
                                && (sweep_first || later_wins(text_valid[b], text_key[b], 1'b1, entry_key[b]));
-      picture_take[b]        = scan_aged && picture_ok[b]
+      picture_take[b]        = scan_aged && picture_fresh[b]
                                && (sweep_first || later_wins(picture_valid[b], picture_key[b], 1'b1, entry_key[b]));
-      base_second_take[b]    = scan_aged && base_ok[b] && !sweep_first
+      base_second_take[b]    = scan_aged && base_fresh[b] && !sweep_first
                                && later_wins(base_second_valid[b], {base_second[b], 4'd0},
                                              1'b1, {entry_age[b], 4'd0});
-      text_second_take[b]    = scan_aged && text_ok[b] && !sweep_first
+      text_second_take[b]    = scan_aged && text_fresh[b] && !sweep_first
                                && later_wins(text_second_valid[b], text_second[b], 1'b1, entry_key[b]);
-      picture_second_take[b] = scan_aged && picture_ok[b] && !sweep_first
+      picture_second_take[b] = scan_aged && picture_fresh[b] && !sweep_first
                                && later_wins(picture_second_valid[b], picture_second[b], 1'b1, entry_key[b]);
     end
   end
@@ -558,11 +571,11 @@ module pxe_scheduler (
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         if (scan_aged && sweep_first) begin
-          base_valid[b]          <= base_ok[b];
+          base_valid[b]          <= base_fresh[b];
           base_second_valid[b]    <= 1'b0;
-          text_valid[b]          <= text_ok[b];
+          text_valid[b]          <= text_fresh[b];
           text_second_valid[b]    <= 1'b0;
-          picture_valid[b]       <= picture_ok[b];
+          picture_valid[b]       <= picture_fresh[b];
           picture_second_valid[b] <= 1'b0;
         end else begin
           base_valid[b]          <= base_valid[b] | base_take[b];
@@ -689,7 +702,7 @@ module pxe_scheduler (
     end else if (init_busy) begin
       sweep_found <= 1'b0;
     end else if (copy_now) begin
-      sweep_found <= (base_valid != '0) || (text_valid != '0) || (picture_valid != '0);
+      sweep_found <= (copy_base_valid != '0) || (copy_text_valid != '0) || (copy_picture_valid != '0);
     end
   end
 
@@ -743,6 +756,341 @@ module pxe_scheduler (
     end
   end
 
+  // HELD ENTRIES IN THE NEXT SWEEP
+  // A sweep runs while the held set of the sweep before still gives picks, so a read can meet a held entry that
+  // is picked after the read, and the read is then stale. A held entry that was still unused when its read was
+  // granted stays out of the sweep's candidates. Its fresh key is carried instead, and the copy ranks it with
+  // the bank's candidate and second while it is still unused. A read is granted 7 cycles before its aged stage,
+  // and a slot is picked at most once in 9 cycles, so the latest advance of a slot's bank tells which entry a
+  // read in flight saw unused. The copy therefore holds the two best entries of the sweep's reads without the
+  // tiles picked since, and a pick of a leading entry is refused only where change detection or a commit changed
+  // the tile after the read.
+  logic [BANKS-1:0] base_advance;          // the pick of the base slot uses bank b's leading entry
+  logic [2:0]  base_window;                 // cycles in which a read in flight may predate the latest advance
+  logic [2:0]  base_window_bank;
+  logic        base_window_entry;           // entry that the latest advance used: 0 candidate, 1 second
+  logic [BANKS-1:0] base_hit         [2];     // the aged read's address is the held candidate (0) or second (1)
+  logic [BANKS-1:0] base_open        [2];     // the held entry was unused when the read was granted
+  logic [BANKS-1:0] base_carry_valid [2];     // the held entry, read eligible in this sweep and unused since
+  logic [15:0] base_carry_key   [2*BANKS];   // index e * BANKS + b
+  logic [4:0]  base_beats       [BANKS];    // C0 over C1, S1 over C1, S1 over C0, S0 over C1, S0 over C0
+  logic [BANKS-1:0] copy_base_valid;
+  logic [BANKS-1:0] copy_base_second_valid;
+  logic [8:0]  copy_base_addr        [BANKS];
+  logic [15:0] copy_base_key         [BANKS];
+  logic [8:0]  copy_base_second_addr [BANKS];
+  logic [15:0] copy_base_second      [BANKS];
+  logic [BANKS-1:0] text_advance;          // the pick of the text slot uses bank b's leading entry
+  logic [2:0]  text_window;                 // cycles in which a read in flight may predate the latest advance
+  logic [2:0]  text_window_bank;
+  logic        text_window_entry;           // entry that the latest advance used: 0 candidate, 1 second
+  logic [BANKS-1:0] text_hit         [2];     // the aged read's address is the held candidate (0) or second (1)
+  logic [BANKS-1:0] text_open        [2];     // the held entry was unused when the read was granted
+  logic [BANKS-1:0] text_carry_valid [2];     // the held entry, read eligible in this sweep and unused since
+  logic [19:0] text_carry_key   [2*BANKS];   // index e * BANKS + b
+  logic [4:0]  text_beats       [BANKS];    // C0 over C1, S1 over C1, S1 over C0, S0 over C1, S0 over C0
+  logic [BANKS-1:0] copy_text_valid;
+  logic [BANKS-1:0] copy_text_second_valid;
+  logic [8:0]  copy_text_addr        [BANKS];
+  logic [19:0] copy_text_key         [BANKS];
+  logic [8:0]  copy_text_second_addr [BANKS];
+  logic [19:0] copy_text_second      [BANKS];
+  logic [BANKS-1:0] picture_advance;          // the pick of the picture slot uses bank b's leading entry
+  logic [2:0]  picture_window;                 // cycles in which a read in flight may predate the latest advance
+  logic [2:0]  picture_window_bank;
+  logic        picture_window_entry;           // entry that the latest advance used: 0 candidate, 1 second
+  logic [BANKS-1:0] picture_hit         [2];     // the aged read's address is the held candidate (0) or second (1)
+  logic [BANKS-1:0] picture_open        [2];     // the held entry was unused when the read was granted
+  logic [BANKS-1:0] picture_carry_valid [2];     // the held entry, read eligible in this sweep and unused since
+  logic [19:0] picture_carry_key   [2*BANKS];   // index e * BANKS + b
+  logic [4:0]  picture_beats       [BANKS];    // C0 over C1, S1 over C1, S1 over C0, S0 over C1, S0 over C0
+  logic [BANKS-1:0] copy_picture_valid;
+  logic [BANKS-1:0] copy_picture_second_valid;
+  logic [8:0]  copy_picture_addr        [BANKS];
+  logic [19:0] copy_picture_key         [BANKS];
+  logic [8:0]  copy_picture_second_addr [BANKS];
+  logic [19:0] copy_picture_second      [BANKS];
+  logic        window_clk;
+  logic        carry_clk;
+  logic        beats_clk;
+
+  // One entry ranks above another of its bank by key, and on equal keys by the lower address
+  function automatic logic ranks_above(input logic [19:0] first_key, input logic [8:0] first_addr,
+                                       input logic [19:0] second_key, input logic [8:0] second_addr);
+    return (first_key > second_key) || ((first_key == second_key) && (first_addr < second_addr));
+  endfunction
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      base_advance[b] = slot_pick[0] && (slot_base_tile[11:9] == 3'(b)) && (lead_base_addr[b] == slot_base_tile[8:0])
+                       && (held_base_used[b] != 2'd2);
+      base_hit[0][b]  = held_base_valid[b] && (held_base_addr[b] == aged_addr);
+      base_hit[1][b]  = held_base_second_valid[b] && (held_base_second_addr[b] == aged_addr);
+      for (int e = 0; e < 2; e++) begin
+        base_open[e][b] = (held_base_used[b] <= 2'(e))
+                         || ((base_window != 3'd0) && (base_window_bank == 3'(b)) && (base_window_entry == e[0]));
+      end
+      base_fresh[b] = base_ok[b] && !(base_hit[0][b] && base_open[0][b]) && !(base_hit[1][b] && base_open[1][b]);
+      text_advance[b] = slot_pick[1] && (slot_text_tile[11:9] == 3'(b)) && (lead_text_addr[b] == slot_text_tile[8:0])
+                       && (held_text_used[b] != 2'd2);
+      text_hit[0][b]  = held_text_valid[b] && (held_text_addr[b] == aged_addr);
+      text_hit[1][b]  = held_text_second_valid[b] && (held_text_second_addr[b] == aged_addr);
+      for (int e = 0; e < 2; e++) begin
+        text_open[e][b] = (held_text_used[b] <= 2'(e))
+                         || ((text_window != 3'd0) && (text_window_bank == 3'(b)) && (text_window_entry == e[0]));
+      end
+      text_fresh[b] = text_ok[b] && !(text_hit[0][b] && text_open[0][b]) && !(text_hit[1][b] && text_open[1][b]);
+      picture_advance[b] = slot_pick[2] && (slot_picture_tile[11:9] == 3'(b)) && (lead_picture_addr[b] == slot_picture_tile[8:0])
+                       && (held_picture_used[b] != 2'd2);
+      picture_hit[0][b]  = held_picture_valid[b] && (held_picture_addr[b] == aged_addr);
+      picture_hit[1][b]  = held_picture_second_valid[b] && (held_picture_second_addr[b] == aged_addr);
+      for (int e = 0; e < 2; e++) begin
+        picture_open[e][b] = (held_picture_used[b] <= 2'(e))
+                         || ((picture_window != 3'd0) && (picture_window_bank == 3'(b)) && (picture_window_entry == e[0]));
+      end
+      picture_fresh[b] = picture_ok[b] && !(picture_hit[0][b] && picture_open[0][b]) && !(picture_hit[1][b] && picture_open[1][b]);
+    end
+  end
+
+  pxe_clock_gate u_window_gate (
+    .clk     (clk),
+    .enable  (init_busy || copy_now || (base_advance != '0) || (text_advance != '0) || (picture_advance != '0)
+              || (base_window != 3'd0) || (text_window != 3'd0) || (picture_window != 3'd0)),
+    .test_en (scan_en),
+    .gclk    (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_window <= 3'd0;
+      text_window <= 3'd0;
+      picture_window <= 3'd0;
+    end else if (init_busy || copy_now) begin
+      base_window <= 3'd0;
+      text_window <= 3'd0;
+      picture_window <= 3'd0;
+    end else begin
+      if (base_advance != '0) begin
+        base_window <= 3'd7;
+      end else if (base_window != 3'd0) begin
+        base_window <= base_window - 3'd1;
+      end
+      if (text_advance != '0) begin
+        text_window <= 3'd7;
+      end else if (text_window != 3'd0) begin
+        text_window <= text_window - 3'd1;
+      end
+      if (picture_advance != '0) begin
+        picture_window <= 3'd7;
+      end else if (picture_window != 3'd0) begin
+        picture_window <= picture_window - 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge window_clk) begin
+    if (base_advance != '0) begin
+      base_window_bank  <= slot_base_tile[11:9];
+      base_window_entry <= held_base_used[slot_base_tile[11:9]][0];
+    end
+    if (text_advance != '0) begin
+      text_window_bank  <= slot_text_tile[11:9];
+      text_window_entry <= held_text_used[slot_text_tile[11:9]][0];
+    end
+    if (picture_advance != '0) begin
+      picture_window_bank  <= slot_picture_tile[11:9];
+      picture_window_entry <= held_picture_used[slot_picture_tile[11:9]][0];
+    end
+  end
+
+  pxe_clock_gate u_carry_gate (
+    .clk     (clk),
+    .enable  (init_busy || copy_now || (scan_aged && ((base_hit[0] | base_hit[1] | text_hit[0] | text_hit[1]
+                                                       | picture_hit[0] | picture_hit[1]) != '0))),
+    .test_en (scan_en),
+    .gclk    (carry_clk)
+  );
+
+  always_ff @(posedge carry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_carry_valid[0] <= '0;
+      base_carry_valid[1] <= '0;
+      text_carry_valid[0] <= '0;
+      text_carry_valid[1] <= '0;
+      picture_carry_valid[0] <= '0;
+      picture_carry_valid[1] <= '0;
+    end else if (init_busy || copy_now) begin
+      base_carry_valid[0] <= '0;
+      base_carry_valid[1] <= '0;
+      text_carry_valid[0] <= '0;
+      text_carry_valid[1] <= '0;
+      picture_carry_valid[0] <= '0;
+      picture_carry_valid[1] <= '0;
+    end else if (scan_aged) begin
+      for (int b = 0; b < BANKS; b++) begin
+        for (int e = 0; e < 2; e++) begin
+          if (base_hit[e][b] && base_open[e][b]) begin
+            base_carry_valid[e][b] <= base_ok[b] && (held_base_used[b] <= 2'(e));
+          end
+          if (text_hit[e][b] && text_open[e][b]) begin
+            text_carry_valid[e][b] <= text_ok[b] && (held_text_used[b] <= 2'(e));
+          end
+          if (picture_hit[e][b] && picture_open[e][b]) begin
+            picture_carry_valid[e][b] <= picture_ok[b] && (held_picture_used[b] <= 2'(e));
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge carry_clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int e = 0; e < 2; e++) begin
+        if (scan_aged && base_hit[e][b] && base_open[e][b]) begin
+          base_carry_key[e*BANKS+b] <= entry_age[b];
+        end
+        if (scan_aged && text_hit[e][b] && text_open[e][b]) begin
+          text_carry_key[e*BANKS+b] <= entry_key[b];
+        end
+        if (scan_aged && picture_hit[e][b] && picture_open[e][b]) begin
+          picture_carry_key[e*BANKS+b] <= entry_key[b];
+        end
+      end
+    end
+  end
+
+  // The comparisons of the copy are registered; the sweep's candidates, the carried keys and the held addresses
+  // stay unchanged from the sweep's last read to the copy.
+  pxe_clock_gate u_beats_gate (
+    .clk     (clk),
+    .enable  (sweep_done && !sweep_ranked),
+    .test_en (scan_en),
+    .gclk    (beats_clk)
+  );
+
+  always_ff @(posedge beats_clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      base_beats[b] <= {ranks_above({base_carry_key[b], 4'd0}, held_base_addr[b], {base_carry_key[BANKS+b], 4'd0}, held_base_second_addr[b]),
+                        ranks_above({base_second[b], 4'd0}, base_second_addr[b], {base_carry_key[BANKS+b], 4'd0}, held_base_second_addr[b]),
+                        ranks_above({base_second[b], 4'd0}, base_second_addr[b], {base_carry_key[b], 4'd0}, held_base_addr[b]),
+                        ranks_above({base_age[b], 4'd0}, base_addr[b], {base_carry_key[BANKS+b], 4'd0}, held_base_second_addr[b]),
+                        ranks_above({base_age[b], 4'd0}, base_addr[b], {base_carry_key[b], 4'd0}, held_base_addr[b])};
+      text_beats[b] <= {ranks_above(text_carry_key[b], held_text_addr[b], text_carry_key[BANKS+b], held_text_second_addr[b]),
+                        ranks_above(text_second[b], text_second_addr[b], text_carry_key[BANKS+b], held_text_second_addr[b]),
+                        ranks_above(text_second[b], text_second_addr[b], text_carry_key[b], held_text_addr[b]),
+                        ranks_above(text_key[b], text_addr[b], text_carry_key[BANKS+b], held_text_second_addr[b]),
+                        ranks_above(text_key[b], text_addr[b], text_carry_key[b], held_text_addr[b])};
+      picture_beats[b] <= {ranks_above(picture_carry_key[b], held_picture_addr[b], picture_carry_key[BANKS+b], held_picture_second_addr[b]),
+                        ranks_above(picture_second[b], picture_second_addr[b], picture_carry_key[BANKS+b], held_picture_second_addr[b]),
+                        ranks_above(picture_second[b], picture_second_addr[b], picture_carry_key[b], held_picture_addr[b]),
+                        ranks_above(picture_key[b], picture_addr[b], picture_carry_key[BANKS+b], held_picture_second_addr[b]),
+                        ranks_above(picture_key[b], picture_addr[b], picture_carry_key[b], held_picture_addr[b])};
+    end
+  end
+
+  // The copy takes the two best of the candidate (S0), the second (S1) and the held entries still unused (C0, C1)
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic [3:0] valid;   // C1, C0, S1, S0
+      logic [1:0] rank [4];
+      valid   = {base_carry_valid[1][b] && (held_base_used[b] != 2'd2), base_carry_valid[0][b] && (held_base_used[b] == 2'd0),
+                 base_second_valid[b], base_valid[b]};
+      rank[0] = 2'(valid[2] && !base_beats[b][0]) + 2'(valid[3] && !base_beats[b][1]);
+      rank[1] = 2'(valid[0]) + 2'(valid[2] && !base_beats[b][2]) + 2'(valid[3] && !base_beats[b][3]);
+      rank[2] = 2'(valid[0] && base_beats[b][0]) + 2'(valid[1] && base_beats[b][2]) + 2'(valid[3] && !base_beats[b][4]);
+      rank[3] = 2'(valid[0] && base_beats[b][1]) + 2'(valid[1] && base_beats[b][3]) + 2'(valid[2] && base_beats[b][4]);
+      copy_base_valid[b]        = (valid != 4'd0);
+      copy_base_second_valid[b] = (valid & (valid - 4'd1)) != 4'd0;
+      copy_base_addr[b]         = base_addr[b];
+      copy_base_key[b]          = base_age[b];
+      copy_base_second_addr[b]  = base_second_addr[b];
+      copy_base_second[b]       = base_second[b];
+      if (valid[2] && rank[2] == 2'd0) begin
+        copy_base_addr[b] = held_base_addr[b];
+        copy_base_key[b]  = base_carry_key[b];
+      end else if (valid[3] && rank[3] == 2'd0) begin
+        copy_base_addr[b] = held_base_second_addr[b];
+        copy_base_key[b]  = base_carry_key[BANKS+b];
+      end
+      if (valid[0] && rank[0] == 2'd1) begin
+        copy_base_second_addr[b] = base_addr[b];
+        copy_base_second[b]      = base_age[b];
+      end else if (valid[2] && rank[2] == 2'd1) begin
+        copy_base_second_addr[b] = held_base_addr[b];
+        copy_base_second[b]      = base_carry_key[b];
+      end else if (valid[3] && rank[3] == 2'd1) begin
+        copy_base_second_addr[b] = held_base_second_addr[b];
+        copy_base_second[b]      = base_carry_key[BANKS+b];
+      end
+      valid   = {text_carry_valid[1][b] && (held_text_used[b] != 2'd2), text_carry_valid[0][b] && (held_text_used[b] == 2'd0),
+                 text_second_valid[b], text_valid[b]};
+      rank[0] = 2'(valid[2] && !text_beats[b][0]) + 2'(valid[3] && !text_beats[b][1]);
+      rank[1] = 2'(valid[0]) + 2'(valid[2] && !text_beats[b][2]) + 2'(valid[3] && !text_beats[b][3]);
+      rank[2] = 2'(valid[0] && text_beats[b][0]) + 2'(valid[1] && text_beats[b][2]) + 2'(valid[3] && !text_beats[b][4]);
+      rank[3] = 2'(valid[0] && text_beats[b][1]) + 2'(valid[1] && text_beats[b][3]) + 2'(valid[2] && text_beats[b][4]);
+      copy_text_valid[b]        = (valid != 4'd0);
+      copy_text_second_valid[b] = (valid & (valid - 4'd1)) != 4'd0;
+      copy_text_addr[b]         = text_addr[b];
+      copy_text_key[b]          = text_key[b];
+      copy_text_second_addr[b]  = text_second_addr[b];
+      copy_text_second[b]       = text_second[b];
+      if (valid[2] && rank[2] == 2'd0) begin
+        copy_text_addr[b] = held_text_addr[b];
+        copy_text_key[b]  = text_carry_key[b];
+      end else if (valid[3] && rank[3] == 2'd0) begin
+        copy_text_addr[b] = held_text_second_addr[b];
+        copy_text_key[b]  = text_carry_key[BANKS+b];
+      end
+      if (valid[0] && rank[0] == 2'd1) begin
+        copy_text_second_addr[b] = text_addr[b];
+        copy_text_second[b]      = text_key[b];
+      end else if (valid[2] && rank[2] == 2'd1) begin
+        copy_text_second_addr[b] = held_text_addr[b];
+        copy_text_second[b]      = text_carry_key[b];
+      end else if (valid[3] && rank[3] == 2'd1) begin
+        copy_text_second_addr[b] = held_text_second_addr[b];
+        copy_text_second[b]      = text_carry_key[BANKS+b];
+      end
+      valid   = {picture_carry_valid[1][b] && (held_picture_used[b] != 2'd2), picture_carry_valid[0][b] && (held_picture_used[b] == 2'd0),
+                 picture_second_valid[b], picture_valid[b]};
+      rank[0] = 2'(valid[2] && !picture_beats[b][0]) + 2'(valid[3] && !picture_beats[b][1]);
+      rank[1] = 2'(valid[0]) + 2'(valid[2] && !picture_beats[b][2]) + 2'(valid[3] && !picture_beats[b][3]);
+      rank[2] = 2'(valid[0] && picture_beats[b][0]) + 2'(valid[1] && picture_beats[b][2]) + 2'(valid[3] && !picture_beats[b][4]);
+      rank[3] = 2'(valid[0] && picture_beats[b][1]) + 2'(valid[1] && picture_beats[b][3]) + 2'(valid[2] && picture_beats[b][4]);
+      copy_picture_valid[b]        = (valid != 4'd0);
+      copy_picture_second_valid[b] = (valid & (valid - 4'd1)) != 4'd0;
+      copy_picture_addr[b]         = picture_addr[b];
+      copy_picture_key[b]          = picture_key[b];
+      copy_picture_second_addr[b]  = picture_second_addr[b];
+      copy_picture_second[b]       = picture_second[b];
+      if (valid[2] && rank[2] == 2'd0) begin
+        copy_picture_addr[b] = held_picture_addr[b];
+        copy_picture_key[b]  = picture_carry_key[b];
+      end else if (valid[3] && rank[3] == 2'd0) begin
+        copy_picture_addr[b] = held_picture_second_addr[b];
+        copy_picture_key[b]  = picture_carry_key[BANKS+b];
+      end
+      if (valid[0] && rank[0] == 2'd1) begin
+        copy_picture_second_addr[b] = picture_addr[b];
+        copy_picture_second[b]      = picture_key[b];
+      end else if (valid[2] && rank[2] == 2'd1) begin
+        copy_picture_second_addr[b] = held_picture_addr[b];
+        copy_picture_second[b]      = picture_carry_key[b];
+      end else if (valid[3] && rank[3] == 2'd1) begin
+        copy_picture_second_addr[b] = held_picture_second_addr[b];
+        copy_picture_second[b]      = picture_carry_key[BANKS+b];
+      end
+    end
+  end
+
+  read_to_aged: assert property (@(posedge clk) disable iff (!rst_n || init_busy) scan_aged |-> $past(scan_grant, 7));
+  base_pick_leads: assert property (@(posedge clk) disable iff (!rst_n) slot_pick[0] |-> base_advance != '0);
+  base_window_single: assert property (@(posedge clk) disable iff (!rst_n) base_advance != '0 |-> base_window == 3'd0);
+  text_pick_leads: assert property (@(posedge clk) disable iff (!rst_n) slot_pick[1] |-> text_advance != '0);
+  text_window_single: assert property (@(posedge clk) disable iff (!rst_n) text_advance != '0 |-> text_window == 3'd0);
+  picture_pick_leads: assert property (@(posedge clk) disable iff (!rst_n) slot_pick[2] |-> picture_advance != '0);
+  picture_window_single: assert property (@(posedge clk) disable iff (!rst_n) picture_advance != '0 |-> picture_window == 3'd0);
+
   // Use counts change only at a copy or a pick, and a pick needs its slot valid and the dispatch idle. The pick
   // itself ends the governor's one-cycle loop, so it stays off the enable of the clock gate.
   assign pick_possible = dispatch_idle && (slot_base_valid || slot_text_valid || slot_picture_valid);
@@ -781,29 +1129,25 @@ module pxe_scheduler (
       end
     end else if (copy_now) begin
       for (int b = 0; b < BANKS; b++) begin
-        held_base_valid[b]           <= base_valid[b];
-        held_base_second_valid[b]    <= base_second_valid[b];
+        held_base_valid[b]           <= copy_base_valid[b];
+        held_base_second_valid[b]    <= copy_base_second_valid[b];
         held_base_used[b]            <= 2'd0;
-        held_text_valid[b]           <= text_valid[b];
-        held_text_second_valid[b]    <= text_second_valid[b];
+        held_text_valid[b]           <= copy_text_valid[b];
+        held_text_second_valid[b]    <= copy_text_second_valid[b];
         held_text_used[b]            <= 2'd0;
-        held_picture_valid[b]        <= picture_valid[b];
-        held_picture_second_valid[b] <= picture_second_valid[b];
+        held_picture_valid[b]        <= copy_picture_valid[b];
+        held_picture_second_valid[b] <= copy_picture_second_valid[b];
         held_picture_used[b]         <= 2'd0;
       end
     end else begin
-      // A slot loaded before the latest copy may name a tile that the copy does not lead with
       for (int b = 0; b < BANKS; b++) begin
-        if (slot_pick[0] && slot_base_tile[11:9] == 3'(b) && lead_base_addr[b] == slot_base_tile[8:0]
-            && held_base_used[b] != 2'd2) begin
+        if (base_advance[b]) begin
           held_base_used[b] <= held_base_used[b] + 2'd1;
         end
-        if (slot_pick[1] && slot_text_tile[11:9] == 3'(b) && lead_text_addr[b] == slot_text_tile[8:0]
-            && held_text_used[b] != 2'd2) begin
+        if (text_advance[b]) begin
           held_text_used[b] <= held_text_used[b] + 2'd1;
         end
-        if (slot_pick[2] && slot_picture_tile[11:9] == 3'(b) && lead_picture_addr[b] == slot_picture_tile[8:0]
-            && held_picture_used[b] != 2'd2) begin
+        if (picture_advance[b]) begin
           held_picture_used[b] <= held_picture_used[b] + 2'd1;
         end
       end
@@ -831,44 +1175,44 @@ module pxe_scheduler (
 
     pxe_clock_gate u_base_gate (
       .clk     (clk),
-      .enable  (copy_now && base_valid[b]),
+      .enable  (copy_now && copy_base_valid[b]),
       .test_en (scan_en),
       .gclk    (base_clk)
     );
 
     always_ff @(posedge base_clk) begin
-      base_addr_q        <= base_addr[b];
-      base_age_q         <= base_age[b];
-      base_second_addr_q <= base_second_addr[b];
-      base_second_q      <= base_second[b];
+      base_addr_q        <= copy_base_addr[b];
+      base_age_q         <= copy_base_key[b];
+      base_second_addr_q <= copy_base_second_addr[b];
+      base_second_q      <= copy_base_second[b];
     end
 
     pxe_clock_gate u_text_gate (
       .clk     (clk),
-      .enable  (copy_now && text_valid[b]),
+      .enable  (copy_now && copy_text_valid[b]),
       .test_en (scan_en),
       .gclk    (text_clk)
     );
 
     always_ff @(posedge text_clk) begin
-      text_addr_q        <= text_addr[b];
-      text_key_q         <= text_key[b];
-      text_second_addr_q <= text_second_addr[b];
-      text_second_q      <= text_second[b];
+      text_addr_q        <= copy_text_addr[b];
+      text_key_q         <= copy_text_key[b];
+      text_second_addr_q <= copy_text_second_addr[b];
+      text_second_q      <= copy_text_second[b];
     end
 
     pxe_clock_gate u_picture_gate (
       .clk     (clk),
-      .enable  (copy_now && picture_valid[b]),
+      .enable  (copy_now && copy_picture_valid[b]),
       .test_en (scan_en),
       .gclk    (picture_clk)
     );
 
     always_ff @(posedge picture_clk) begin
-      picture_addr_q        <= picture_addr[b];
-      picture_key_q         <= picture_key[b];
-      picture_second_addr_q <= picture_second_addr[b];
-      picture_second_q      <= picture_second[b];
+      picture_addr_q        <= copy_picture_addr[b];
+      picture_key_q         <= copy_picture_key[b];
+      picture_second_addr_q <= copy_picture_second_addr[b];
+      picture_second_q      <= copy_picture_second[b];
     end
 
     assign held_base_addr[b]           = base_addr_q;
@@ -932,7 +1276,7 @@ module pxe_scheduler (
 
   assign merge_last   = merge_busy && (merge_bank == 3'd4);
   assign merge_active = merge_busy || stage_valid || merge_done;
-  assign copy_now     = sweep_done && !merge_active;
+  assign copy_now     = sweep_done && sweep_ranked && !merge_active && !take_pick;
   assign merge_start  = copy_now || (!merge_active && (refill_want != 3'd0));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1046,8 +1390,9 @@ module pxe_scheduler (
   copy_between_merges: assert property (@(posedge clk) disable iff (!rst_n) copy_now |-> !merge_active);
 
   // SLOTS
-  // A pick empties its slot at once, ahead of a merge that ends in the same cycle.
-  logic take_pick;
+  // A pick empties its slot at once, ahead of a merge that ends in the same cycle. The copy empties every slot,
+  // which the merge that follows loads from the new held set, so each pick uses a leading entry of the held set
+  // in place. The copy waits for a cycle without a pick.
   logic slot_base_clk;
   logic slot_text_clk;
   logic slot_picture_clk;
@@ -1061,6 +1406,10 @@ module pxe_scheduler (
       slot_text_valid    <= 1'b0;
       slot_picture_valid <= 1'b0;
     end else if (init_busy) begin
+      slot_base_valid    <= 1'b0;
+      slot_text_valid    <= 1'b0;
+      slot_picture_valid <= 1'b0;
+    end else if (copy_now) begin
       slot_base_valid    <= 1'b0;
       slot_text_valid    <= 1'b0;
       slot_picture_valid <= 1'b0;
