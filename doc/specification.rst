@@ -911,25 +911,28 @@ gives exactly the tile that a merge of that sweep would give without the tiles p
   a sweep, so the stamp clamp keeps ages from wrapping.
 * During a sweep each bank keeps, for each slot, its candidate and its second, the best eligible
   entry other than the candidate. Both rank by age, then by the lower ``next_plane`` for
-  refinements, then by the lower address.
-* When the last address of a sweep is in, every candidate and second is copied into a held set
-  with a use count of 0, and a merge loads the three slots.
+  refinements, then by the lower address. A sweep runs while the held set of the sweep before
+  still gives picks, so an entry of that held set that was unused when its read was granted
+  stays out of the candidate and second: it may be picked after the read. Its key as read is
+  kept with it instead.
+* When the last address of a sweep is in, each bank's candidate and second and the entries kept
+  from its held set that are still unused are ranked by key and then by the lower address, and
+  the best two are copied into a new held set with a use count of 0. The copy waits for a cycle
+  without a pick and empties the three slots, and a merge loads them.
 * A merge looks at the banks in order 0 to 4. A bank offers its candidate while its count is 0
   and its second while its count is 1. At count 2 it offers a blocker with the second's key,
   which can win but is never loaded, because the bank may hold further tiles that rank above
   the other banks' entries. The highest key wins, and on equal keys the lower bank. A slot whose
   winner is a blocker stays empty until the next sweep.
 * A pick advances the count of its bank for that slot, and a refill merge follows. The slot is
-  valid again 9 cycles after the pick. A refused dispatch still counts as a use. A sweep can
-  read a tile as eligible that the held set of the sweep before picks after the read. The next
-  copy then leads with that tile and its refused pick takes one of the bank's two picks, so a
-  change confined to one bank refines at two tiles a slot a sweep only until the ages of its
-  tiles spread (at worst 337.8 cycles a pass in windows of 48, run r33).
+  valid again 9 cycles after the pick.
 
-A refill can offer a tile whose state changed after the sweep read it. The dispatch's
-compare-and-set refuses such a pick as before (section Dispatch and commit), so no tile is
-encoded twice. A slot gets at most two picks a sweep from one bank, so a change confined to one
-bank of a large display refines at two tiles a slot a sweep of about 540 cycles.
+A refill can offer a tile whose state changed after the sweep read it, by change detection or a
+commit. The dispatch's compare-and-set refuses such a pick as before (section Dispatch and
+commit), so no tile is encoded twice, and the refused pick counts as a use. A slot gets at most
+two picks a sweep from one bank, so a change confined to one bank of a large display refines at
+two tiles a slot a sweep of about 540 cycles: 292.1 cycles a pass in the slowest window of 48 on
+a 60x9-tile display whose text tiles are all bank 0's (run r35).
 
 Register-port reset
 -------------------
@@ -1218,12 +1221,12 @@ prints the pass rate as ``bench_large_refine1_tile_cycles``, the slowest window 
 passes over the first 1,920 after the bases of the first 12 tile rows, which are text, with a
 budget event every 200 ``clk_net`` cycles. The bound is 320.
 
-The design misses that bound. A scan sweep runs while the slots are still refilled from the held
-set of the sweep before, so it can read as eligible a tile that the held set picks after the
-read. The next copy then leads with that tile, the dispatch's check refuses its pick, and the
-refusal still uses one of its bank's two picks (section Slot refill of Revision B0). The first
-windows read 292 cycles a pass, and once the ages of the refined tiles spread the slowest reads
-474.5 (run r33). With no budget event at all the testbench's probe read about 370 (run d01).
+The design misses that bound. Its slowest window reads 326.8 cycles a pass in sign-off's bench
+and 322.0 in the project's simulator, and most windows read 292 to 301 (run r35). The refined
+tiles' ages do not stay spread over the four banks: where the oldest tiles gather in one bank,
+that bank gives its two picks of the sweep, and its blocker then wins the merge against the other
+banks' younger tiles, so the slot stays empty until the sweep ends. Picks that the dispatch
+refuses take no part in it: one of the 1,920 passes' picks was refused (run r35).
 
 The price is on small displays. The workload's 32 tiles now lie at addresses 0 to 7 of all four
 banks, so a sweep takes about 24 cycles instead of 48 and the scan reads about 1.3 entries a
