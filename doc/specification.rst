@@ -969,8 +969,9 @@ Layout
 * The floorplan scripts, the macro placement and the outline are A0's. Every pin is placed where
   A0's final layout has it, from a list generated from A0's DEF, and the abstract is checked
   against that list.
-* B0 has about 9,100 more cells than A0 (56,442 against 47,363 synthesized, run r22), which
-  raises the starting utilization at 53%'s counting from 52.9% to 57.7% in the same core.
+* B0 has about 20,400 more cells than A0 (67,986 against 47,609 synthesized, runs r35 and r32),
+  about 11,800 of them in the slot refill's copy, which raises the starting utilization at 53%'s
+  counting from 52.9% to 61.4% in the same core.
 * Each SRAM read register that alone loads a macro output is moved beside its pin after global
   placement, as section Read path of the state banks requires.
 * The synchronized core reset is distributed by a balanced buffer tree that the flow builds after
@@ -1253,7 +1254,8 @@ Sizes
 * Cells: the scheduler keeps a candidate and a second for three slots in four banks instead of
   five, each with an address one bit wider. The fetch unit's column count and the tile index gain
   a bit. The estimate is C0's cell count less about 1,000 cells. The first synthesis gave
-  52,440 cells, 2,159 fewer than C0's (run d01).
+  52,440 cells, 2,159 fewer than C0's (run d01), and with the slot refill's copy D0 synthesizes
+  to 62,894 cells, 4,165 fewer than C0's 67,059 (run r35).
 
 Floorplan
 ---------
