@@ -103,7 +103,7 @@ while detection sweeps it, the state in which a zero client spends most of its t
 Revision   Workload (mW)     Static screen (mW)     Run
 =========  ================  =====================  =======================================
 A0, A1     102.66            not measured           r17
-B0         116.43            93.13                  r22 (workload), p03 (static)
+B0         121.17            93.13                  r35 (workload), p03 (static, before r35)
 C0         70.50             27.01                  r28 (workload), p03 (static)
 D0         81.08             not measured           r30 (workload), p04 (static, failed)
 =========  ================  =====================  =======================================

@@ -65,3 +65,4 @@ r31,838d1d6,final,clk_core,0.213,0.000,0.089,,0,1549868,52440,release 1.3 cut (f
 r32,9ad07bd,synthesis,,,,,,,,47609,A0 after the reset-crossing fix: 6 flops more (13185); make reset-check passes in A0 A1 B0 C0 D0 where A0 had 71 samplers of registers cleared out of step; bench 12 of 12 in each revision
 r33,87d8063,rtl bench,,,,,,,,,refused picks: new rate windows fail on the present scheduler (B0 and C0 one-bank 337.8 and D0 large display 474.5 cycles a pass against 320); mend by dropping claimed tiles from the sweep gave 292 but broke the base order and was not kept
 r34,dd2e1b1,final,clk_core,0.980,0.000,0.074,,0,1423299,47231,A0 B0 C0 D0 laid out again after the enable and reset-crossing mends; A0 SIGNOFF PASS with --record (setup +0.876 hold +0.026 106.68 mW); B0 fails on the open one-bank rate window; C0 and D0 fail only through the open rate runs (24 checks passed each); A1 not run
+r35,bbdeadc,final,clk_core,1.057,0.000,0.071,,0,1757702,67986,refill mend in B0 C0 D0: B0 SIGNOFF PASS (--record; setup +0.994 hold +0.040 121.17 mW) and A1 SIGNOFF PASS (30 checks); C0 and D0 laid out (flow setup +1.027 and +0.251) and their sign-off runs stopped in gate-level runs (C0 26 groups passed; D0 24 passed with bench coverage mutants open on the large-display window 326.8 against 320); one-bank rate 292.1 (was 337.8)
