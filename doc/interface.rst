@@ -140,6 +140,10 @@ While the core is out of reset, ``reg_ack`` rises within 16 ``clk_reg`` cycles o
 and falls within 16 cycles of ``reg_req`` falling. The path through the synchronizers each way
 is about 7 cycles. ``reg_rdata`` has no specified value after a write.
 
+The block holds ``reg_write``, ``reg_addr`` and ``reg_wdata`` as they were when it took
+``reg_req`` until it has seen ``reg_req`` fall, so values that the master puts on them after
+step 3 never reach an access, also around a core reset (see Resets).
+
 Port timing
 -----------
 
@@ -234,7 +238,7 @@ Register behaviour
   detect bursts and new picks from the core cycle after the write takes effect, before
   ``reg_ack`` rises. An address already offered completes its handshake, detect bursts already
   issued complete and their beats are discarded, and encode passes already started run to their
-  end, send their packets and commit. A detect pass cut off by clearing ``enable`` makes no
+  end over their tiles as laid out when they started, send their packets and commit. A detect pass cut off by clearing ``enable`` makes no
   decision. After an initialization sweep with ``enable`` set throughout, the detect sweep goes
   on with the next tile in raster order.
 * ``CONTROL.refresh`` starts the initialization sweep, so every tile is sent again at base.
@@ -423,7 +427,10 @@ reset and after it leaves reset.
      - unaffected
    * - register port
      - ``reg_ack`` falls within three ``clk_reg`` edges and stays low. A request waits and is
-       served once the core leaves reset, with every register at its reset value.
+       served once the core leaves reset, with every register at its reset value. A request
+       still high when the core leaves reset is served then with its own address and data, even
+       where ``reg_ack`` rose for it before the reset, and the next request waits until that
+       access has ended, so its ``reg_ack`` and ``reg_rdata`` are its own.
      - unaffected. ``init_busy`` rises for the refresh sweep.
      - ``reg_ack`` is low. A write cut by the reset takes effect as issued or not at all.
 

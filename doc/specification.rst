@@ -232,7 +232,10 @@ use this index.
   ``CONTROL.enable`` is set and no initialization sweep runs. Its beats go to the CRC and the
   classifier, which never stall.
 * An encode pass re-reads one dispatched tile for the transform. Its beats also go through the
-  CRC, so a detect pass and an encode pass over the same pixels give the same signature.
+  CRC, so a detect pass and an encode pass over the same pixels give the same signature. The
+  pass takes the frame base, the width and the line stride when it starts and steps its rows by
+  that stride, so a geometry written while it runs, after ``CONTROL.enable`` is cleared, does not
+  move it.
 * Every beat carries a tag of its pass kind. The CRC keeps one running state per kind and the
   classifier ignores encode beats, so the two kinds of burst can interleave beat by beat. The
   fetch unit keeps a FIFO of issued bursts in issue order (kind and position), with at most
@@ -687,8 +690,20 @@ Core reset alone
   reset cut is lost. A budget still pending on the net side is delivered after the release.
 * The core's side of the FIFO and of the budget channel leaves reset about three core cycles
   after the core's own release, once it has seen the network side's copy of the reset.
-* A register request that is high when the core leaves reset is served then. A write may
-  therefore take effect twice, which no register's meaning depends on.
+* A register request that is high when the core leaves reset is served then, with the address,
+  write flag and data that the register side holds for it. The register side loads them only
+  while its request is low, so inputs that the master changes after it drops ``reg_req`` never
+  reach the core. A write may therefore take effect twice, which no register's meaning depends
+  on.
+* The core reset clears ``core_idle``, which the register side sees through two ``clk_reg``
+  flops. The flag rises once the core's request synchronizer, refilled for two core edges after
+  the release, shows the request low with no acknowledge, and stays high until the next core
+  reset. The register side raises no new request until it sees the flag high and the
+  acknowledge low, so the acknowledge of a request that the core took again after the reset
+  never answers the next one. Where the core takes a request again, that request was high at
+  the reset, so ``reg_ack`` falls no earlier than the second ``clk_reg`` edge after the reset
+  started, and the master raises its next request only after it sees ``reg_ack`` low: the copy
+  of the flag that gates that request was taken after the reset.
 
 Net reset alone
 ---------------

@@ -328,6 +328,7 @@ module pxe_fetch #(
   logic [31:6]       enc_line_addr;
   logic [31:6]       enc_pair_addr;   // top line of the current pair of sub-blocks
   logic [31:6]       enc_sum;
+  logic [15:6]       enc_stride;
   logic              enc_pass_end;
   logic              issue_enc;
   logic              desc_room;
@@ -340,7 +341,11 @@ module pxe_fetch #(
   // quotient bit a cycle, while the row address accumulates 32 lines of stride per quotient unit.
   assign trial = {1'b0, enc_rem} - {2'b0, div_width};
   assign trial_fits = ~trial[12];
-  assign enc_sum = enc_line_addr + (enc_setup ? {6'd0, div_stride} : {16'd0, cfg_stride});
+  // The setup shifts the stride of 1,024 lines right six times, so it ends as 16 lines' stride and bits 13 to 4
+  // hold one line's stride as it was when the pass started. The rows of the pass step by that, so a
+  // LINE_STRIDE written after CONTROL.enable is cleared cannot move a pass that is still running.
+  assign enc_stride = div_stride[13:4];
+  assign enc_sum = enc_line_addr + (enc_setup ? {6'd0, div_stride} : {16'd0, enc_stride});
   assign enc_pass_end = (enc_line == 4'd15) & ((enc_block == 2'd3) | (enc_half & (enc_block == 2'd1)));
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -25,12 +25,15 @@ module pxe_reg_port (
   logic [31:0] wdata_pin;
   logic        request;
   logic        acknowledge_reg;
+  logic        core_idle_reg;
   logic        request_core;
   logic        request_seen;
   logic        arrived;
   logic        copy_taken;
   logic        copy_checked;
   logic        acknowledge;
+  logic [1:0]  core_settled;
+  logic        core_idle;
   logic [31:0] rdata_hold;
 
   // PIN REGISTERS
@@ -42,21 +45,29 @@ module pxe_reg_port (
     end
   end
 
-  // The master holds these stable while reg_req is high, so they serve as the held copy
+  // The held copy of the access. The master may change these inputs as soon as it drops reg_req, which reaches
+  // the request flop one edge later, so they load only while the request is low and hold while it is high. A copy
+  // that the core takes while it still sees the request is then the request's own, even where a core reset made
+  // the core take the request again after the master had its acknowledge.
   always_ff @(posedge clk_reg) begin
-    write_pin <= reg_write;
-    addr_pin  <= reg_addr;
-    wdata_pin <= reg_wdata;
+    if (!request) begin
+      write_pin <= reg_write;
+      addr_pin  <= reg_addr;
+      wdata_pin <= reg_wdata;
+    end
   end
 
   // REQUEST LEVEL (clk_reg)
-  // A new request waits until the core has dropped its acknowledge of the last one
+  // A new request waits until the core has dropped its acknowledge of the last one, and after a
+  // core reset also until the core reports the handshake idle. The core takes a request that is
+  // still high when it leaves reset again, and its acknowledge can rise after the master has
+  // taken the acknowledge of before the reset and dropped the request.
   always_ff @(posedge clk_reg or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       request   <= 1'b0;
       reg_rdata <= 32'd0;
     end else begin
-      request <= req_pin & (request | ~acknowledge_reg);
+      request <= req_pin & (request | (~acknowledge_reg & core_idle_reg));
       if (acknowledge_reg & request & ~reg_ack) begin
         reg_rdata <= rdata_hold;
       end
@@ -76,6 +87,13 @@ module pxe_reg_port (
     .rst_n (reg_rst_n),
     .d     (acknowledge),
     .q     (acknowledge_reg)
+  );
+
+  pxe_sync #(.WIDTH(1)) u_core_idle_sync (
+    .clk   (clk_reg),
+    .rst_n (reg_rst_n),
+    .d     (core_idle),
+    .q     (core_idle_reg)
   );
 
   // ACCESS (clk_core)
@@ -106,6 +124,30 @@ module pxe_reg_port (
     end
   end
 
+  // CORE IDLE REPORT (clk_core)
+  // The core reset clears the flag at once, and the register side's copy of it two clk_reg edges
+  // later. The flag rises once the request synchronizer, refilled for two edges after the reset,
+  // shows the request low with no acknowledge, and then stays high until the next core reset. A
+  // request that was high when the core left reset has then been served or dropped, and its
+  // acknowledge has fallen, so the next request's acknowledge is its own. Where the core can take
+  // the last request again, that request was still high at the reset, so reg_ack falls no earlier
+  // than the second clk_reg edge after the reset started, and the master raises its next request
+  // only after it sees reg_ack low: the copy of the flag that gates that request is taken after
+  // the reset.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_settled <= 2'b00;
+      core_idle    <= 1'b0;
+    end else begin
+      core_settled <= {core_settled[0], 1'b1};
+      core_idle    <= core_idle | (core_settled[1] & ~request_core & ~acknowledge);
+    end
+  end
+
+  core_idle_flushed: assert property (@(posedge clk_core) disable iff (!core_rst_n)
+                                      $rose(core_idle) |-> $past(!request_core && !acknowledge));
+
+  // HELD COPIES
   always_ff @(posedge clk_core) begin
     if (arrived) begin
       csr_write <= write_pin;

@@ -166,6 +166,9 @@ module pxe_tb;
   bit          port_done;
   int          port_wait;
   bit          port_at_once;       // raise reg_req in the cycle of the call, which comes just after an edge
+  bit          port_swap;          // on dropping reg_req, put a write of swap_data to swap_address on the pins
+  logic [7:0]  swap_address;
+  logic [31:0] swap_data;
 
   initial forever begin
     wait (port_busy);
@@ -186,6 +189,11 @@ module pxe_tb;
       port_wait++;
     end while (!reg_ack && rst_reg_n && port_wait <= 5000);
     reg_req <= 1'b0;
+    if (port_swap && rst_reg_n && reg_ack) begin
+      reg_write <= 1'b1;
+      reg_addr  <= swap_address;
+      reg_wdata <= swap_data;
+    end
     if (rst_reg_n && reg_ack) begin
       port_rdata = reg_rdata;
       port_wait  = 0;
@@ -501,6 +509,7 @@ module pxe_tb;
     idle_change();
 `endif
     enable_cut();
+    encode_cut();
   endtask
 
   task automatic test_decision();
@@ -655,6 +664,7 @@ module pxe_tb;
       fail("no aborted close after a core reset cut a packet");
     core_resets_under_stall();
     core_resets_swept();
+    core_resets_at_ack();
 `ifdef PXE_REV_C0
     scan_enable_banks();
 `endif
@@ -1991,6 +2001,72 @@ module pxe_tb;
     if (rx_aborted == aborted)
       fail("no aborted close after the swept core resets");
     settle(100000, "after the swept core resets");
+  endtask
+
+  // CORE RESETS AROUND THE ACKNOWLEDGE OF A WRITE
+  // With the block disabled, a core reset of one or two core cycles comes at 36 offsets from the request of a write
+  // of WATERMARKS to past the fall of its request in the port. The master drops reg_req as soon as it sees reg_ack,
+  // puts a write of another value to another mapped register on the pins at once, and then reads WATERMARKS. The
+  // core must perform no access with values that the master put on the pins after it dropped reg_req, and each
+  // access must get its own acknowledge and data: every read-write register and CONTROL hold their reset values,
+  // except WATERMARKS, which holds its reset value or the written one, and the read that follows the write gives the
+  // value that WATERMARKS holds from then on.
+  localparam int ACK_OFFSETS = 36;
+
+  task automatic core_resets_at_ack();
+    logic [7:0]  checked [8]   = '{REG_CONTROL, REG_FRAME_BASE, REG_LINE_STRIDE, REG_WIDTH_TILES, REG_HEIGHT_LINES,
+                                   REG_CODING, REG_WATERMARKS, REG_CLASS};
+    logic [7:0]  targets [5]   = '{REG_FRAME_BASE, REG_LINE_STRIDE, REG_HEIGHT_LINES, REG_CODING, REG_CLASS};
+    logic [31:0] values [5]    = '{32'h39EF_5740, 32'h0000_0F40, 32'h0000_0400, 32'h0000_0025, 32'h0155_0013};
+    logic [31:0] reset_value [8];
+    logic [31:0] written;
+    logic [31:0] first;
+    logic [31:0] data;
+    logic [31:0] unused;
+    bit          done;
+    int          kept;
+    watchdog_ms = $realtime / 1.0e6 + 1.5;
+    settle(100000, "before the core resets around an acknowledge");
+    pace(0, 0);
+    rst_core_n = 1'b0;
+    epoch++;
+    core_cycles(4);
+    rst_core_n = 1'b1;
+    wait_init();
+    foreach (checked[n])
+      reg_read_word(checked[n], reset_value[n]);
+    reg_write_word(REG_WATERMARKS, 32'hA31A_A037);
+    reg_read_word(REG_WATERMARKS, written);
+    kept = 0;
+    for (int step = 0; step < ACK_OFFSETS; step++) begin
+      swap_address = targets[step % 5];
+      swap_data    = values[step % 5];
+      port_swap    = 1;
+      fork
+        reg_access(1'b1, REG_WATERMARKS, 32'hA31A_A037, unused, done);
+        begin
+          @(posedge clk_reg);
+          #(12 * reg_period * step / ACK_OFFSETS) rst_core_n = 1'b0;
+          epoch++;
+          #(core_period * (1 + step % 2) + 0.3) rst_core_n = 1'b1;
+        end
+      join
+      port_swap = 0;
+      reg_read_word(REG_WATERMARKS, first);
+      if (first != reset_value[6] && first != written)
+        fail($sformatf("core reset %0d around an acknowledge: WATERMARKS read after the write gives 0x%08h", step,
+                       first));
+      wait_init();
+      foreach (checked[n]) begin
+        reg_read_word(checked[n], data);
+        if (checked[n] == REG_WATERMARKS ? data != first : data != reset_value[n])
+          fail($sformatf("core reset %0d around an acknowledge: register 0x%02h reads 0x%08h, expected 0x%08h", step,
+                         checked[n], data, checked[n] == REG_WATERMARKS ? first : reset_value[n]));
+      end
+      kept += (first == written);
+    end
+    $display("%t: %0d core resets around the acknowledge of a write, WATERMARKS kept the written value after %0d",
+             $realtime, ACK_OFFSETS, kept);
   endtask
 
   // Each register reset cuts a read after zero to three clk_reg cycles, and the next read must be served

@@ -6,6 +6,8 @@
   bit          cut_first_seen;
   logic [31:0] cut_first_address;  // first burst after enable is set again
   logic [31:0] cut_last_address;   // last burst before the watch
+  logic [31:0] cut_row;            // bursts at this address are counted
+  int          cut_row_seen;
 
   // The address that was already offered when reg_ack rose may still complete its handshake
   always @(posedge clk_core) begin
@@ -18,6 +20,8 @@
       end else begin
         cut_last_address = m_axi_araddr;
       end
+      if (m_axi_araddr == cut_row)
+        cut_row_seen++;
       if (!cut_first_seen) begin
         cut_first_seen    = 1;
         cut_first_address = m_axi_araddr;
@@ -120,4 +124,89 @@
       fail($sformatf("enable cut: %0d packets of an unchanged screen after the cut", rx_packets - packets));
     $display("%t: enable cut after 0x%08h: %0d bursts after reg_ack, next sweep from 0x%08h, decision time %0d",
              $realtime, cut_point, cut_late, cut_first_address, decision[7:0]);
+  endtask
+
+  // ENABLE CLEARED INSIDE AN ENCODE PASS
+  // A 2 x 2 screen of noise at base plane 0. Once the base pass of tile 0 has issued row 4 of sub-block 0, CONTROL.enable
+  // is cleared, and LINE_STRIDE is written to 512 as soon as that write is acknowledged. The pass runs to its end, so
+  // from the acknowledge on the pass of tile 0 must issue the rest of its rows as laid out when it started, each
+  // once and in order, and any later pass that had started must issue all of its rows in the same way. With the
+  // stride set back and enable set again, every tile must become lossless.
+  task automatic encode_cut();
+    int     tile;
+    int     index;
+    int     next [4];
+    longint start;
+    watchdog_ms           = $realtime / 1.0e6 + 1.0;
+    fb_base               = 32'h0068_0000;
+    base_plane            = 0;
+    refine_planes         = 2;
+    screen_style          = 2;
+    paint_limit           = MAX_TILES;
+    sweep_on_start        = 0;
+    u_memory.latency      = 6;
+    u_memory.ar_stall_pct = 0;
+    u_memory.r_stall_pct  = 0;
+    u_memory.accept_limit = 16;
+    u_memory.error_tile   = -1;
+    u_memory.ar_hold      = 0;
+    u_memory.r_hold       = 0;
+    u_receiver.stall_pct  = 0;
+    cut_row      = fb_base + 4 * 256;
+    cut_row_seen = 0;
+    start_screen(2, 64, 256, 1'b0);
+
+    // Both the sweep and the base pass of tile 0, which the initialization sweep has made pending, read row 4 of
+    // sub-block 0, in either order
+    start = core_cycle;
+    while (cut_row_seen < 2 && core_cycle - start < 20000)
+      @(posedge clk_core);
+    if (cut_row_seen < 2) begin
+      fail("encode cut: no pass of tile 0 reached row 4 of sub-block 0");
+      return;
+    end
+
+    cut_late = 0;
+    cut_addresses.delete();
+    fork
+      reg_write_word(REG_CONTROL, 32'h0);
+      begin
+        wait (reg_ack);
+        cut_offered = m_axi_arvalid;
+        cut_watch   = 1;
+      end
+    join
+    reg_write_word(REG_LINE_STRIDE, 32'd512);
+    core_cycles(3000);
+    cut_watch = 0;
+
+    next = '{-1, 0, 0, 0};
+    foreach (cut_addresses[n]) begin
+      if (!burst_place(cut_addresses[n], tile, index)) begin
+        fail($sformatf("encode cut: burst at 0x%08h after the clear is no row of the display as laid out",
+                       cut_addresses[n]));
+        break;
+      end
+      if (tile == 0 && next[0] < 0 && index > 4)
+        next[0] = index;
+      if (index != next[tile]) begin
+        fail($sformatf("encode cut: burst at 0x%08h after the clear is row %0d of tile %0d, expected row %0d",
+                       cut_addresses[n], index, tile, next[tile]));
+        break;
+      end
+      next[tile]++;
+    end
+    if (next[0] != pass_bursts(0))
+      fail($sformatf("encode cut: the pass of tile 0 ended at row %0d of %0d after the clear", next[0],
+                     pass_bursts(0)));
+    for (int t = 1; t < 4; t++)
+      if (next[t] != 0 && next[t] != pass_bursts(t))
+        fail($sformatf("encode cut: the pass of tile %0d issued %0d of %0d rows after the clear", t, next[t],
+                       pass_bursts(t)));
+    $display("%t: encode cut: %0d bursts after reg_ack of CONTROL = 0, up to row %0d of tile 0 and rows %0d, %0d and %0d of tiles 1 to 3",
+             $realtime, cut_addresses.size(), next[0], next[1], next[2], next[3]);
+
+    reg_write_word(REG_LINE_STRIDE, stride_bytes);
+    reg_write_word(REG_CONTROL, 32'h1);
+    settle(200000, "after the encode cut");
   endtask
