@@ -488,8 +488,8 @@ five minor ones. The section now carries each fix.
        named a section that did not exist; the spare regions were not stated; no clock tree
        estimate was given for the larger die; the power figure was not marked as an estimate.
      - minor
-     - The margin is measured, and a blocker keeps winning ties at equal address, which can only
-       leave a slot empty; one ``init_busy`` figure; four regions of the core, each gate's enable
+     - The margin is measured, and D0's merge has no blocker, so a bank that has given its two
+       picks of a sweep leaves the slot to the other banks (run r36); one ``init_busy`` figure; four regions of the core, each gate's enable
        a scan flip-flop that loads 0, and C0's repair of the ``scan_en`` tree; a clock estimate;
        the power figures marked as estimates.
      - large-display rate (292 cycles, run d01); floorplan and scan check and clock figures (run

@@ -478,10 +478,10 @@ Known limits
 * In D0, on a busy 2560x1600 display, detection keeps B0's share of 1.25 pixels a cycle while
   encode passes run, so a detect sweep takes about 27.8 ms and a changed tile is seen up to about
   two frames late. With no encode work it sweeps in 8.7 ms.
-* On D0's 2560x1600 display, one-plane refinements of changed tiles in the first 12 tile rows
-  slow to about 327 cycles a pass in their slowest window of 96, against the goal of 320 (run
-  r35). Where the oldest tiles gather in one bank, that bank gives two picks a sweep and its
-  blocker leaves the slot empty until the sweep ends.
+* In D0 a bank gives a slot at most two picks a sweep, and the slot's next refills come from the
+  other banks. Where the oldest tiles gather in one bank, its third and later ones wait for the
+  next sweep, up to about 1,020 cycles on a 2560x1600 display, while younger tiles of the other
+  banks are refined first.
 * In C0 and D0, on a static screen whose ages have all passed 2^15, a phantom sweep's guard read
   of the tile that change detection holds brings a clamp write about once a sweep. In D0 such a
   write can take a change decision to 7 cycles, the limit (run d01).

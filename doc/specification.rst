@@ -1221,9 +1221,16 @@ region reaches every bank, and a slot gets up to eight picks a sweep.
   win every tie, spend its two picks and then block the slot with its second's key until the next
   sweep, which gives two picks a sweep again. D0's merge therefore breaks equal keys by the lower
   address and then the lower bank, which is the lower tile index.
-* The candidate, second and blocker rules, the phantom sweeps, their demands, the guard reads for
-  open passes and for the tile that change detection holds, and the stamp clamp are C0's, with
-  four banks and 10-bit addresses.
+* The candidate and second rules, the phantom sweeps, their demands, the guard reads for open
+  passes and for the tile that change detection holds, and the stamp clamp are C0's, with four
+  banks and 10-bit addresses.
+* A bank that has given its two picks of a sweep offers nothing more to the merges until the
+  next copy: D0 has no blocker. A refill is the best of the other banks' held entries, so it is
+  not always the tile that a merge of the whole sweep without the picked tiles would give. A
+  bank's third and later entries wait for the next copy, at most one sweep (about 1,020 cycles
+  on a 2560x1600 display), while younger tiles of the other banks go first. Where the oldest
+  tiles gather in one bank, C0's blocker would win the merge against the other banks' entries
+  and leave the slot empty until the sweep ended.
 
 Deeper candidate lists were the other way. Two more entries a slot and bank would cost about 750
 flip-flops and a wider merge, and would still leave the large display at about 1,020 / 4 = 255
@@ -1237,12 +1244,9 @@ prints the pass rate as ``bench_large_refine1_tile_cycles``, the slowest window 
 passes over the first 1,920 after the bases of the first 12 tile rows, which are text, with a
 budget event every 200 ``clk_net`` cycles. The bound is 320.
 
-The design misses that bound. Its slowest window reads 326.8 cycles a pass in sign-off's bench
-and 322.0 in the project's simulator, and most windows read 292 to 301 (run r35). The refined
-tiles' ages do not stay spread over the four banks: where the oldest tiles gather in one bank,
-that bank gives its two picks of the sweep, and its blocker then wins the merge against the other
-banks' younger tiles, so the slot stays empty until the sweep ends. Picks that the dispatch
-refuses take no part in it: one of the 1,920 passes' picks was refused (run r35).
+Without the blocker the slowest window reads 292.0 cycles a pass in the project's simulator, the
+writer's bound in every window (run r36). With C0's blocker it read 326.8 cycles a pass in
+sign-off's bench, where the refined tiles' ages gathered in one bank (run r35).
 
 The price is on small displays. The workload's 32 tiles now lie at addresses 0 to 7 of all four
 banks, so a sweep takes about 24 cycles instead of 48 and the scan reads about 1.3 entries a
@@ -1333,8 +1337,9 @@ What stays equal to C0
 * Ports, clocks, modes, constraints, port budgets and the register map but for the rows above.
 * Packets, bit for bit, for the same tile, pass kind and planes.
 * The rate figures of section Revision B0 and the 1.0 figures.
-* The sweep timing rules, the refill rules and the phantom sweeps. Which tile wins a merge can
-  differ from C0's on the same display, because the banks hold other tiles.
+* The sweep timing rules, the refill rules but for the blocker, and the phantom sweeps. Which
+  tile wins a merge can differ from C0's on the same display, because the banks hold other tiles
+  and a bank with two picks of a sweep offers nothing more.
 
 For firmware, D0 changes the geometry fields, their reset values, the ID and the time of
 ``STATUS.init_busy``. For the chip, D0 has its own outline, pins and views.

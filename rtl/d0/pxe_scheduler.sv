@@ -726,10 +726,10 @@ module pxe_scheduler (
 
   // HELD CANDIDATES
   // The merges between two sweeps work on a copy of every bank's candidate and second. Each pick of a bank's
-  // leading entry advances its use count. After two picks the bank stands for the rest of its sweep by the key of
-  // the second alone, which takes part in the merge but can never be loaded. A refill therefore gives exactly the
-  // tile that a merge of the sweep without the picked tiles would give, or leaves the slot empty when that tile is
-  // one the sweep did not keep.
+  // leading entry advances its use count. After two picks the bank offers nothing more for the rest of its sweep,
+  // so a refill gives the best of the other banks' held entries. A bank's further entries, which the sweep did not
+  // keep, wait for the next copy. Where the oldest tiles gather in one bank, the slot is thus refilled from the
+  // other banks instead of staying empty until the sweep ends.
   logic [BANKS-1:0] held_base_valid;  // bit b is bank b
   logic [9:0]  held_base_addr            [BANKS];
   logic [15:0] held_base_age             [BANKS];
@@ -1170,7 +1170,7 @@ module pxe_scheduler (
   end
 
   // Each slot of each bank is copied only when its candidate is valid. A slot whose candidate and second are both
-  // invalid never offers a tile or a blocker, so its old addresses and keys do not matter.
+  // invalid never offers a tile, so its old addresses and keys do not matter.
   for (genvar b = 0; b < BANKS; b++) begin : g_held
     logic        base_clk;
     logic        text_clk;
@@ -1259,27 +1259,21 @@ module pxe_scheduler (
   logic        stage_valid;
   logic [1:0]  stage_bank;
   logic        stage_base_valid;
-  logic        stage_base_open;
   logic [15:0] stage_base_age;
   logic [9:0]  stage_base_addr;
   logic        stage_text_valid;
-  logic        stage_text_open;
   logic [19:0] stage_text_key;
   logic [9:0]  stage_text_addr;
   logic        stage_picture_valid;
-  logic        stage_picture_open;
   logic [19:0] stage_picture_key;
   logic [9:0]  stage_picture_addr;
   logic        merge_base_valid;
-  logic        merge_base_open;
   logic [15:0] merge_base_age;
   logic [11:0] merge_base_tile;
   logic        merge_text_valid;
-  logic        merge_text_open;
   logic [19:0] merge_text_key;
   logic [11:0] merge_text_tile;
   logic        merge_picture_valid;
-  logic        merge_picture_open;
   logic [19:0] merge_picture_key;
   logic [11:0] merge_picture_tile;
   logic        base_replace;
@@ -1345,17 +1339,17 @@ module pxe_scheduler (
     stage_bank <= merge_bank;
     for (int b = 0; b < BANKS; b++) begin
       if (merge_bank == 2'(b)) begin
-        stage_base_valid    <= (held_base_used[b] == 2'd0) ? held_base_valid[b] : held_base_second_valid[b];
-        stage_base_open     <= (held_base_used[b] != 2'd2);
+        stage_base_valid    <= (held_base_used[b] == 2'd0) ? held_base_valid[b]
+                                                           : (held_base_used[b] == 2'd1) && held_base_second_valid[b];
         stage_base_age      <= (held_base_used[b] == 2'd0) ? held_base_age[b] : held_base_second[b];
         stage_base_addr     <= lead_base_addr[b];
-        stage_text_valid    <= (held_text_used[b] == 2'd0) ? held_text_valid[b] : held_text_second_valid[b];
-        stage_text_open     <= (held_text_used[b] != 2'd2);
+        stage_text_valid    <= (held_text_used[b] == 2'd0) ? held_text_valid[b]
+                                                           : (held_text_used[b] == 2'd1) && held_text_second_valid[b];
         stage_text_key      <= (held_text_used[b] == 2'd0) ? held_text_key[b] : held_text_second[b];
         stage_text_addr     <= lead_text_addr[b];
         stage_picture_valid <= (held_picture_used[b] == 2'd0) ? held_picture_valid[b]
-                                                              : held_picture_second_valid[b];
-        stage_picture_open  <= (held_picture_used[b] != 2'd2);
+                                                              : (held_picture_used[b] == 2'd1)
+                                                                && held_picture_second_valid[b];
         stage_picture_key   <= (held_picture_used[b] == 2'd0) ? held_picture_key[b] : held_picture_second[b];
         stage_picture_addr  <= lead_picture_addr[b];
       end
@@ -1384,19 +1378,16 @@ module pxe_scheduler (
     if (stage_valid) begin
       if (base_replace) begin
         merge_base_valid <= stage_base_valid;
-        merge_base_open  <= stage_base_open;
         merge_base_age   <= stage_base_age;
         merge_base_tile  <= {stage_base_addr, stage_bank};
       end
       if (text_replace) begin
         merge_text_valid <= stage_text_valid;
-        merge_text_open  <= stage_text_open;
         merge_text_key   <= stage_text_key;
         merge_text_tile  <= {stage_text_addr, stage_bank};
       end
       if (picture_replace) begin
         merge_picture_valid <= stage_picture_valid;
-        merge_picture_open  <= stage_picture_open;
         merge_picture_key   <= stage_picture_key;
         merge_picture_tile  <= {stage_picture_addr, stage_bank};
       end
@@ -1438,13 +1429,17 @@ module pxe_scheduler (
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      offer_base_valid[b]    = (held_base_used[b] == 2'd0) ? held_base_valid[b] : held_base_second_valid[b];
+      offer_base_valid[b]    = (held_base_used[b] == 2'd0) ? held_base_valid[b]
+                                                           : (held_base_used[b] == 2'd1) && held_base_second_valid[b];
       offer_base_key[b]      = {(held_base_used[b] == 2'd0) ? held_base_age[b] : held_base_second[b], 4'd0};
       offer_base_addr[b]     = lead_base_addr[b];
-      offer_text_valid[b]    = (held_text_used[b] == 2'd0) ? held_text_valid[b] : held_text_second_valid[b];
+      offer_text_valid[b]    = (held_text_used[b] == 2'd0) ? held_text_valid[b]
+                                                           : (held_text_used[b] == 2'd1) && held_text_second_valid[b];
       offer_text_key[b]      = (held_text_used[b] == 2'd0) ? held_text_key[b] : held_text_second[b];
       offer_text_addr[b]     = lead_text_addr[b];
-      offer_picture_valid[b] = (held_picture_used[b] == 2'd0) ? held_picture_valid[b] : held_picture_second_valid[b];
+      offer_picture_valid[b] = (held_picture_used[b] == 2'd0) ? held_picture_valid[b]
+                                                              : (held_picture_used[b] == 2'd1)
+                                                                && held_picture_second_valid[b];
       offer_picture_key[b]   = (held_picture_used[b] == 2'd0) ? held_picture_key[b] : held_picture_second[b];
       offer_picture_addr[b]  = lead_picture_addr[b];
     end
@@ -1491,17 +1486,17 @@ module pxe_scheduler (
       if (slot_pick[0]) begin
         slot_base_valid <= 1'b0;
       end else if (merge_done && merge_load[0]) begin
-        slot_base_valid <= merge_base_valid && merge_base_open;
+        slot_base_valid <= merge_base_valid;
       end
       if (slot_pick[1]) begin
         slot_text_valid <= 1'b0;
       end else if (merge_done && merge_load[1]) begin
-        slot_text_valid <= merge_text_valid && merge_text_open;
+        slot_text_valid <= merge_text_valid;
       end
       if (slot_pick[2]) begin
         slot_picture_valid <= 1'b0;
       end else if (merge_done && merge_load[2]) begin
-        slot_picture_valid <= merge_picture_valid && merge_picture_open;
+        slot_picture_valid <= merge_picture_valid;
       end
     end
   end
