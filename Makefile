@@ -535,13 +535,13 @@ views-a1: $(A1_PNR)/$(TOP).gds $(A1_PNR)/12_final.odb $(A1_PNR)/12_final.v
 
 endif
 
-# Every revision's synthesized netlist from the sources at hand, against the SHA-256 sums of run r35: A0's and A1's
-# are run r34's (the reset and enable mends), and B0's, C0's and D0's those of the layouts of run r35
-netlist-check: $(NETLIST) $(A1_SYNTH)/$(TOP).v runs/r35_netlists.sha256
+# Every revision's synthesized netlist from the sources at hand, against the SHA-256 sums of run r36, the netlists
+# of the layouts of the register-port, encode-stride and D0 merge mends
+netlist-check: $(NETLIST) $(A1_SYNTH)/$(TOP).v runs/r36_netlists.sha256
 	$(MAKE) synth-b0 THREADS=$(THREADS)
 	$(MAKE) synth-c0 THREADS=$(THREADS)
 	$(MAKE) synth-d0 THREADS=$(THREADS)
-	sha256sum -c runs/r35_netlists.sha256
+	sha256sum -c runs/r36_netlists.sha256
 
 # A0 to its final database and GDS, the ECO, A1's views and checks, then the sign-off command on A1
 signoff-a1:
