@@ -74,7 +74,7 @@ export FUNC_SDC SHIFT_SDC
 FLOW_COMMON := flow/settings.tcl flow/load.tcl $(REVISION_FLOW)
 ROUTE_COMMON := $(FUNC_SDC) $(SHIFT_SDC) flow/modes.tcl flow/report.tcl tools/layout_hooks.tcl
 
-.PHONY: FORCE synth floorplan macros pins scan power spares place reset-tree stitch cts groute droute repair final gds timing picture check equiv equiv-final ci signoff clean
+.PHONY: FORCE synth floorplan macros pins scan power spares place reset-tree stitch cts groute droute repair skew-repair final gds timing picture check equiv equiv-final ci signoff clean
 
 # SYNTHESIS
 # The source list is rewritten only when it changes, so that an added or removed file also rebuilds.
@@ -129,6 +129,13 @@ $(eval $(call stage,11_repair,$(PNR_DIR)/11_droute.odb,repair,$(ROUTE_COMMON)))
 ROUTED_DB := $(PNR_DIR)/11_repair.odb
 endif
 
+# B0's routed clock tree came out 0.2 ps over the skew limit where one leaf's far registers arrived last (run r36).
+# Its routed database gets a stage that moves such registers to a nearby leaf of the same root.
+ifeq ($(REVISION),B0)
+$(eval $(call stage,11_skew,$(PNR_DIR)/11_repair.odb,skew_repair,$(ROUTE_COMMON)))
+ROUTED_DB := $(PNR_DIR)/11_skew.odb
+endif
+
 # FINAL VIEWS
 $(PNR_DIR)/12_final.odb $(PNR_DIR)/12_final.def $(PNR_DIR)/12_final.v $(PNR_DIR)/12_final.spef &: \
   $(ROUTED_DB) flow/final.tcl $(FLOW_COMMON) $(ROUTE_COMMON)
@@ -159,6 +166,7 @@ cts: $(PNR_DIR)/9_cts.odb
 groute: $(PNR_DIR)/10_groute.odb
 droute: $(PNR_DIR)/11_droute.odb
 repair: $(PNR_DIR)/11_repair.odb
+skew-repair: $(PNR_DIR)/11_skew.odb
 final: $(PNR_DIR)/$(TOP).gds $(PNR_DIR)/routed.png
 timing: $(PNR_DIR)/timing_func.rpt $(PNR_DIR)/timing_shift.rpt
 
