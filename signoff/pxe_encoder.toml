@@ -80,13 +80,13 @@ reason = "held budget word, stable from the request toggle until its acknowledge
 # REGISTER PORT
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_port.request", "u_reg_port.acknowledge"]
-reason = "four-phase request and acknowledge levels between clk_reg and clk_core"
+from = ["u_reg_port.request", "u_reg_port.acknowledge", "u_reg_port.core_idle"]
+reason = "four-phase request and acknowledge levels between clk_reg and clk_core, and the core's idle flag that holds off the next request after a core reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_port.write_pin", "u_reg_port.addr_pin", "u_reg_port.wdata_pin"]
-reason = "write flag, address and data, held by the master while the request is high, copied on clk_core when the synchronized request arrives"
+reason = "write flag, address and data, loaded on clk_reg only while the request is low and held while it is high, copied on clk_core when the synchronized request arrives and used only if the request is still high two cycles later"
 
 [[crossing]]
 scheme = "qualified"
