@@ -49,12 +49,17 @@ FLOORPLAN_CHECK_OPTIONS := --settings $(REVISION_SETTINGS)
 endif
 
 # C0 and D0 clock the spare flops through a clock gate of their own, place every clock gate by its registers before
-# the tree, keep the gated trees as first built while the tree below the tap is made, and repair the limits of the
-# scan enable's tree on the routed database.
+# the tree, and keep the gated trees as first built while the tree below the tap is made.
 ifneq ($(filter C0 D0,$(REVISION)),)
 export SPARE_CLOCK_GATE := 1
 export GATES_BY_LOADS := 1
 export KEEP_GATED_TREES := 1
+endif
+
+# B0, C0 and D0 repair the limits of the scan enable's tree on the routed database with scan_en out of the case
+# analysis, which hides its slew from the flow's timer. B0's tree passed without it until run r36, where sign-off
+# read 3.05 ns of slew, against 2.51, behind a weak inverter on it.
+ifneq ($(filter B0 C0 D0,$(REVISION)),)
 export REPAIR_UNCASED_PORTS := scan_en
 endif
 
