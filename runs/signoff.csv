@@ -2,19 +2,19 @@ name,figure,value
 pxe_encoder,bench_decision_cycles,6
 pxe_encoder,bench_detect_pixels_per_cycle,4
 pxe_encoder,bench_plane_cycles,48
-pxe_encoder,cell_area_um2,1.4233e+06
+pxe_encoder,cell_area_um2,1.3784e+06
 pxe_encoder,core_area_um2,3.69109e+06
 pxe_encoder,die_area_um2,3.8629e+06
-pxe_encoder,excepted_endpoints,344
+pxe_encoder,excepted_endpoints,346
 pxe_encoder,exceptions,16
-pxe_encoder,hold_slack_ns,0.025656
+pxe_encoder,hold_slack_ns,0.051885
 pxe_encoder,max_delays_ns,8
 pxe_encoder,period_ns,8.474
-pxe_encoder,power_mw,106.681
-pxe_encoder,setup_slack_ns,0.875614
-pxe_encoder,synth_cells,47231
-pxe_encoder,timed_endpoints,57372
-pxe_encoder,wire_length_um,4.07001e+06
+pxe_encoder,power_mw,102.496
+pxe_encoder,setup_slack_ns,0.996607
+pxe_encoder,synth_cells,47538
+pxe_encoder,timed_endpoints,57400
+pxe_encoder,wire_length_um,4.03797e+06
 pxe_encoder_a1,bench_decision_cycles,6
 pxe_encoder_a1,bench_detect_pixels_per_cycle,4
 pxe_encoder_a1,bench_plane_cycles,48
