@@ -212,14 +212,22 @@ def main():
     zero_net, zero_polarity = sorted(zero, key=lambda entry: (entry[1] != "+", entry[0]))[0]
     notes.append(f"credit_zero {zero_net} {zero_polarity}")
 
-    # The inverted budget event has three loads
+    # The inverted budget event has three loads. A new inverter takes the event from the register's output, or,
+    # where repair has left that net at the fanout limit, from a buffered copy of it that has room.
     values, ones = simulator.run([event])
     event_inverted = sorted(net for net, table in values.items()
                             if table == 1 and net in simulator.drivers and plan.room(net, 3))
     if event_inverted:
         event_n = source_of(simulator, event_inverted[0])
-    else:
+    elif plan.room(event):
         event_n = plan.gate("budget_event_n", "inv", {"A": ("pin", event_reg, "Q")})
+    else:
+        copies = sorted(net for net, table in values.items()
+                        if table == 2 and net != event and net in simulator.drivers and plan.room(net))
+        if not copies:
+            raise SystemExit(f"eco_plan: the budget event {event} and every copy of it are at the fanout limit")
+        notes.append(f"budget_event_copy {copies[0]}")
+        event_n = plan.gate("budget_event_n", "inv", {"A": source_of(simulator, copies[0])})
 
     run = plan.gate("credit_zero_run", "flop", {})
     starved = plan.gate("budget_starved", "flop", {})
