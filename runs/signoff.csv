@@ -39,19 +39,19 @@ pxe_encoder_b0,bench_refine1_tile_cycles,292.7
 pxe_encoder_b0,bench_refine2_subblock_cycles,93
 pxe_encoder_b0,bench_sweep_detect_pixels_per_cycle,1.327
 pxe_encoder_b0,bench_sweep_refine_subblock_cycles,92.2
-pxe_encoder_b0,cell_area_um2,1.7577e+06
+pxe_encoder_b0,cell_area_um2,1.75476e+06
 pxe_encoder_b0,core_area_um2,3.69109e+06
 pxe_encoder_b0,die_area_um2,3.8629e+06
-pxe_encoder_b0,excepted_endpoints,352
+pxe_encoder_b0,excepted_endpoints,354
 pxe_encoder_b0,exceptions,16
-pxe_encoder_b0,hold_slack_ns,0.040384
+pxe_encoder_b0,hold_slack_ns,0.027503
 pxe_encoder_b0,max_delays_ns,8
 pxe_encoder_b0,period_ns,8.474
-pxe_encoder_b0,power_mw,121.167
-pxe_encoder_b0,setup_slack_ns,0.99409
-pxe_encoder_b0,synth_cells,67986
-pxe_encoder_b0,timed_endpoints,69695
-pxe_encoder_b0,wire_length_um,5.47966e+06
+pxe_encoder_b0,power_mw,120.909
+pxe_encoder_b0,setup_slack_ns,0.946168
+pxe_encoder_b0,synth_cells,68456
+pxe_encoder_b0,timed_endpoints,69723
+pxe_encoder_b0,wire_length_um,5.7059e+06
 pxe_encoder_c0,bench_decision_cycles,6
 pxe_encoder_c0,bench_detect_pixels_per_cycle,4
 pxe_encoder_c0,bench_plane_cycles,48
