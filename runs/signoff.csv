@@ -56,23 +56,23 @@ pxe_encoder_c0,bench_decision_cycles,6
 pxe_encoder_c0,bench_detect_pixels_per_cycle,4
 pxe_encoder_c0,bench_plane_cycles,48
 pxe_encoder_c0,bench_refine1_subblock_cycles,69.3
-pxe_encoder_c0,bench_refine1_tile_cycles,292
-pxe_encoder_c0,bench_refine2_subblock_cycles,93.6
-pxe_encoder_c0,bench_sweep_detect_pixels_per_cycle,1.328
-pxe_encoder_c0,bench_sweep_refine_subblock_cycles,92.4
-pxe_encoder_c0,cell_area_um2,1.59382e+06
+pxe_encoder_c0,bench_refine1_tile_cycles,292.7
+pxe_encoder_c0,bench_refine2_subblock_cycles,93
+pxe_encoder_c0,bench_sweep_detect_pixels_per_cycle,1.327
+pxe_encoder_c0,bench_sweep_refine_subblock_cycles,92.2
+pxe_encoder_c0,cell_area_um2,1.78061e+06
 pxe_encoder_c0,core_area_um2,3.69109e+06
 pxe_encoder_c0,die_area_um2,3.8629e+06
-pxe_encoder_c0,excepted_endpoints,350
+pxe_encoder_c0,excepted_endpoints,354
 pxe_encoder_c0,exceptions,16
-pxe_encoder_c0,hold_slack_ns,0.031873
+pxe_encoder_c0,hold_slack_ns,0.067022
 pxe_encoder_c0,max_delays_ns,8
 pxe_encoder_c0,period_ns,8.474
-pxe_encoder_c0,power_mw,70.5024
-pxe_encoder_c0,setup_slack_ns,0.84871
-pxe_encoder_c0,synth_cells,54599
-pxe_encoder_c0,timed_endpoints,67589
-pxe_encoder_c0,wire_length_um,5.11184e+06
+pxe_encoder_c0,power_mw,72.8775
+pxe_encoder_c0,setup_slack_ns,0.854351
+pxe_encoder_c0,synth_cells,67251
+pxe_encoder_c0,timed_endpoints,70495
+pxe_encoder_c0,wire_length_um,5.70368e+06
 pxe_encoder_d0,bench_decision_cycles,6
 pxe_encoder_d0,bench_detect_pixels_per_cycle,4
 pxe_encoder_d0,bench_large_refine1_tile_cycles,292
