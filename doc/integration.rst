@@ -102,9 +102,9 @@ while detection sweeps it, the state in which a zero client spends most of its t
 =========  ================  =====================  =======================================
 Revision   Workload (mW)     Static screen (mW)     Run
 =========  ================  =====================  =======================================
-A0, A1     102.66            not measured           r17
-B0         121.17            93.13                  r35 (workload), p03 (static, before r35)
-C0         70.50             27.01                  r28 (workload), p03 (static)
+A0, A1     102.50            not measured           r36 (A0's sign-off)
+B0         120.91            93.13                  r36 (workload), p03 (static, before r35)
+C0         72.88             27.01                  r36 (workload), p03 (static, r28's layout)
 D0         81.08             not measured           r30 (workload), p04 (static, failed)
 =========  ================  =====================  =======================================
 

@@ -984,9 +984,9 @@ Layout
 * The floorplan scripts, the macro placement and the outline are A0's. Every pin is placed where
   A0's final layout has it, from a list generated from A0's DEF, and the abstract is checked
   against that list.
-* B0 has about 20,400 more cells than A0 (67,986 against 47,609 synthesized, runs r35 and r32),
-  about 11,800 of them in the slot refill's copy, which raises the starting utilization at 53%'s
-  counting from 52.9% to 61.4% in the same core.
+* B0 has about 20,900 more cells than A0 (68,456 against 47,538 synthesized, run r36), about
+  11,800 of them in the slot refill's copy, which raises the starting utilization at 53%'s
+  counting from 53.0% to 61.6% in the same core.
 * Each SRAM read register that alone loads a macro output is moved beside its pin after global
   placement, as section Read path of the state banks requires.
 * The synchronized core reset is distributed by a balanced buffer tree that the flow builds after
@@ -995,7 +995,14 @@ Layout
   given in Rashtel-PXE tile encoder integration notes.
 * The routed database gets a repair of slew and load limits on the flow's own extraction,
   because detailed routes detour round the crowded north band. The stage repeats on fresh
-  extraction until no limit or slack miss is left.
+  extraction until no limit or slack miss is left. ``scan_en`` leaves the case analysis while
+  limits are checked and repaired, as in C0, since its tree carries no slew under it: sign-off
+  read 3.05 ns against 2.51 behind a weak inverter of B0's tree before (run r36).
+* A second stage on the routed database moves each register whose clock arrives later than the
+  earliest core-clock sink plus the skew limit less 0.05 ns to the nearest leaf of the same tree
+  root that has room under the fanout limit of 8 and no sink past that bound, and routes the
+  changed clock nets again. It adds and moves no cell. A leaf whose registers lay in two groups
+  225 um apart had put B0 0.2 ps over the 0.6 ns limit (run r36).
 * A kept cell and spare cells are placed as in A0, so that a later metal-only change is
   possible (at least 3% of the standard-cell area, every site within 60 um).
 
@@ -1244,8 +1251,8 @@ prints the pass rate as ``bench_large_refine1_tile_cycles``, the slowest window 
 passes over the first 1,920 after the bases of the first 12 tile rows, which are text, with a
 budget event every 200 ``clk_net`` cycles. The bound is 320.
 
-Without the blocker the slowest window reads 292.0 cycles a pass in the project's simulator, the
-writer's bound in every window (run r36). With C0's blocker it read 326.8 cycles a pass in
+Without the blocker every one of the 20 windows reads 292.0 cycles a pass, the writer's bound, in
+sign-off's bench and in the project's simulator (run r36). With C0's blocker it read 326.8 cycles a pass in
 sign-off's bench, where the refined tiles' ages gathered in one bank (run r35).
 
 The price is on small displays. The workload's 32 tiles now lie at addresses 0 to 7 of all four
@@ -1274,7 +1281,7 @@ Sizes
   five, each with an address one bit wider. The fetch unit's column count and the tile index gain
   a bit. The estimate is C0's cell count less about 1,000 cells. The first synthesis gave
   52,440 cells, 2,159 fewer than C0's (run d01), and with the slot refill's copy D0 synthesizes
-  to 62,894 cells, 4,165 fewer than C0's 67,059 (run r35).
+  to 63,029 cells, 4,222 fewer than C0's 67,251 (run r36).
 
 Floorplan
 ---------
