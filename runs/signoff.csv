@@ -18,19 +18,19 @@ pxe_encoder,wire_length_um,4.03797e+06
 pxe_encoder_a1,bench_decision_cycles,6
 pxe_encoder_a1,bench_detect_pixels_per_cycle,4
 pxe_encoder_a1,bench_plane_cycles,48
-pxe_encoder_a1,cell_area_um2,1.4233e+06
+pxe_encoder_a1,cell_area_um2,1.3784e+06
 pxe_encoder_a1,core_area_um2,3.69109e+06
 pxe_encoder_a1,die_area_um2,3.8629e+06
-pxe_encoder_a1,excepted_endpoints,344
+pxe_encoder_a1,excepted_endpoints,346
 pxe_encoder_a1,exceptions,16
-pxe_encoder_a1,hold_slack_ns,0.025656
+pxe_encoder_a1,hold_slack_ns,0.051885
 pxe_encoder_a1,max_delays_ns,8
 pxe_encoder_a1,period_ns,8.474
-pxe_encoder_a1,power_mw,106.685
-pxe_encoder_a1,setup_slack_ns,0.875633
-pxe_encoder_a1,synth_cells,47491
-pxe_encoder_a1,timed_endpoints,57380
-pxe_encoder_a1,wire_length_um,4.07303e+06
+pxe_encoder_a1,power_mw,102.497
+pxe_encoder_a1,setup_slack_ns,0.996607
+pxe_encoder_a1,synth_cells,47719
+pxe_encoder_a1,timed_endpoints,57408
+pxe_encoder_a1,wire_length_um,4.0412e+06
 pxe_encoder_b0,bench_decision_cycles,6
 pxe_encoder_b0,bench_detect_pixels_per_cycle,4
 pxe_encoder_b0,bench_plane_cycles,48
