@@ -137,8 +137,10 @@ Excerpts: ``runs/r36_a0_signoff_excerpt.txt``, ``runs/r36_a1_signoff_excerpt.txt
   17 ms about 57, against 40 at ``patience = 2``, so the cases run would not end either. Its
   mutant check had not ended when the work landed, so the run has no verdict and D0's figures in
   ``runs/signoff.csv`` are still run r30's. Its excerpt holds the group lines up to then.
-  Sign-off's function checks on D0 alone (``--only lock,design,bench,mutants -j 4``) had passed
-  lock, design and bench and were in the mutants at landing.
+  Sign-off's function checks on D0 alone (``--only lock,design,bench,mutants -j 4``) passed:
+  27 of 30 and 17 of 20 mutants caught, survivors 13 (the synchronizer flop), 27 and 29 (the
+  copy's second valid and a use-count bit, B0's 28 and 27), and control 91, 98 and 105 (the text
+  compare's lower half and the copy's ranking of carried entries).
 * A1: the ECO on A0's layout of run r36 took 1 spare gate for the starved rule and 18 for
   ``budget_starved`` (commit 9192f17 takes the inverted budget event from a rebuffered copy, since
   the repair had left the event's own net at the fanout limit); no cell added, removed or moved,
