@@ -1,8 +1,9 @@
 include = ["signoff/pxe_encoder_c0.limits.toml", "signoff/pxe_encoder.sources.toml"]
 name = "pxe_encoder_c0"
-# C0's geometry run, which holds the sweep checks, takes about 20 minutes at gate level, the tool's time-out,
-# so C0 doubles every time-out as D0 does.
-patience = 2
+# The final netlist of C0 simulates about 20 times slower than its synthesized one (about 5 us of a run a second,
+# against 90; run r36), so the geometry run's 13 ms take 45 to 55 minutes at gate level on a loaded machine. C0
+# gives every time-out four times the tool's default.
+patience = 4
 design = "designs/pxe_encoder_c0.json"
 
 [vars]

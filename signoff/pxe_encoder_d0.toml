@@ -2,9 +2,10 @@ include = ["signoff/pxe_encoder_d0.limits.toml", "signoff/pxe_encoder_d0.sources
 name = "pxe_encoder_d0"
 
 # D0's bench builds a full 2560x1600 screen of 4,000 tiles through the ports, about 1.2 million cycles, because a
-# bench may not load the state banks. At gate level that run and the geometry run take about 20 minutes each, the
-# tool's time-out, so D0 doubles every time-out.
-patience = 2
+# bench may not load the state banks. The final netlist simulates about 20 times slower than the synthesized one
+# (about 5 us of a run a second, against 90; run r36), so the cases run's 17 ms take about an hour at gate level
+# and the geometry run's 11 ms about 40 minutes. D0 gives every time-out five times the tool's default.
+patience = 5
 design = "designs/pxe_encoder_d0.json"
 
 [vars]
