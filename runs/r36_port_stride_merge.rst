@@ -67,7 +67,7 @@ Revision  utilization     setup (flow)   hold (flow)      insertion    skew     
 ========  ==============  =============  ===============  ===========  ==========  ===========
 A0        53.0%           +1.044 ns      +0.098 ns        2.056 ns     0.262 ns    0.090 ns
 B0        61.6%           +1.019 ns      +0.056 ns        2.244 ns     0.538 ns    0.106 ns
-C0        61.5%           +0.475 ns      +0.096 ns        2.004 ns     0.283 ns    0.087 ns
+C0        61.5%           +1.077 ns      +0.097 ns        2.004 ns     0.283 ns    0.087 ns
 D0        53.0%           +0.155 ns      +0.087 ns        2.143 ns     0.293 ns    0.097 ns
 ========  ==============  =============  ===============  ===========  ==========  ===========
 

@@ -67,3 +67,4 @@ r33,87d8063,rtl bench,,,,,,,,,refused picks: new rate windows fail on the presen
 r34,dd2e1b1,final,clk_core,0.980,0.000,0.074,,0,1423299,47231,A0 B0 C0 D0 laid out again after the enable and reset-crossing mends; A0 SIGNOFF PASS with --record (setup +0.876 hold +0.026 106.68 mW); B0 fails on the open one-bank rate window; C0 and D0 fail only through the open rate runs (24 checks passed each); A1 not run
 r35,bbdeadc,final,clk_core,1.057,0.000,0.071,,0,1757702,67986,refill mend in B0 C0 D0: B0 SIGNOFF PASS (--record; setup +0.994 hold +0.040 121.17 mW) and A1 SIGNOFF PASS (30 checks); C0 and D0 laid out (flow setup +1.027 and +0.251) and their sign-off runs stopped in gate-level runs (C0 26 groups passed; D0 24 passed with bench coverage mutants open on the large-display window 326.8 against 320); one-bank rate 292.1 (was 337.8)
 r36,060222d,final,clk_core,1.044,0.000,0.098,,0,1378400,47538,register-port and encode-stride mends in every revision and D0 merge without blocker; all laid out again (flow figures are A0s; B0 with a skew stage and scan_en repair); SIGNOFF PASS for A0 (29) and B0 (29); C0 FAIL (rtl in the full run only; gatesim geometry past the time-out); D0 not ended at landing (26 passed; gatesim cases needs over the time-out); A1 see record
+r37,f2ca463,final,clk_core,0.854,0.000,0.067,,0,1780609,67251,C0 and D0 signed off again on their r36 layouts with longer time-outs; C0 SIGNOFF PASS (29); D0 FAIL on its die (4928910 um2 against 4875000) and a stale pending row (all 24 gate-level runs passed); flow figures are C0s

@@ -78,20 +78,20 @@ pxe_encoder_d0,bench_detect_pixels_per_cycle,4
 pxe_encoder_d0,bench_large_refine1_tile_cycles,292
 pxe_encoder_d0,bench_plane_cycles,48
 pxe_encoder_d0,bench_refine1_subblock_cycles,69.3
-pxe_encoder_d0,bench_refine1_tile_cycles,292
-pxe_encoder_d0,bench_refine2_subblock_cycles,93.5
-pxe_encoder_d0,bench_sweep_detect_pixels_per_cycle,1.328
-pxe_encoder_d0,bench_sweep_refine_subblock_cycles,92.4
-pxe_encoder_d0,cell_area_um2,1.54987e+06
-pxe_encoder_d0,core_area_um2,4.49568e+06
-pxe_encoder_d0,die_area_um2,4.68511e+06
-pxe_encoder_d0,excepted_endpoints,350
+pxe_encoder_d0,bench_refine1_tile_cycles,293.6
+pxe_encoder_d0,bench_refine2_subblock_cycles,93.1
+pxe_encoder_d0,bench_sweep_detect_pixels_per_cycle,1.327
+pxe_encoder_d0,bench_sweep_refine_subblock_cycles,92.1
+pxe_encoder_d0,cell_area_um2,1.68787e+06
+pxe_encoder_d0,core_area_um2,4.73457e+06
+pxe_encoder_d0,die_area_um2,4.92891e+06
+pxe_encoder_d0,excepted_endpoints,354
 pxe_encoder_d0,exceptions,16
-pxe_encoder_d0,hold_slack_ns,0.057237
+pxe_encoder_d0,hold_slack_ns,0.027677
 pxe_encoder_d0,max_delays_ns,8
 pxe_encoder_d0,period_ns,8.474
-pxe_encoder_d0,power_mw,81.0776
-pxe_encoder_d0,setup_slack_ns,0.043102
-pxe_encoder_d0,synth_cells,52440
-pxe_encoder_d0,timed_endpoints,65549
-pxe_encoder_d0,wire_length_um,4.37797e+06
+pxe_encoder_d0,power_mw,82.4663
+pxe_encoder_d0,setup_slack_ns,0.127518
+pxe_encoder_d0,synth_cells,63029
+pxe_encoder_d0,timed_endpoints,67941
+pxe_encoder_d0,wire_length_um,4.99689e+06
